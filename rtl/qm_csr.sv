@@ -156,7 +156,7 @@ module qm_csr #(
             state <= CFG_WAIT;
           end else begin
             csr_error <= !local_hit;
-            csr_rdata <= (!local_hit) ? UNMAPPED : (access_write ? 32'd0 : local_data);
+            csr_rdata <= (!local_hit) ? UNMAPPED : (access_write ? access_wdata : local_data);
             state <= ACK;
           end
         end
@@ -169,7 +169,7 @@ module qm_csr #(
           end else if (cfg_rsp_valid) begin
             cfg_req_valid <= 1'b0;
             csr_error <= cfg_rsp_error;
-            csr_rdata <= cfg_rsp_data;
+            csr_rdata <= (access_write && !cfg_rsp_error) ? access_wdata : cfg_rsp_data;
             state <= ACK;
           end
         end

@@ -37,7 +37,8 @@ module qm_secded_dec #(
   logic                     position_valid;
 
   for (genvar j = 0; j < HAMMING_WIDTH; j++) begin : g_syndrome
-    assign syndrome[j] = ^(data & column_mask(j)) ^ check[j];
+    localparam logic [DATA_WIDTH-1:0] MASK = column_mask(j);
+    assign syndrome[j] = ^(data & MASK) ^ check[j];
   end
 
   assign parity = ^{data, check};

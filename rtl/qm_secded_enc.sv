@@ -32,7 +32,8 @@ module qm_secded_enc #(
   logic [HAMMING_WIDTH-1:0] hamming;
 
   for (genvar j = 0; j < HAMMING_WIDTH; j++) begin : g_hamming
-    assign hamming[j] = ^(data & column_mask(j));
+    localparam logic [DATA_WIDTH-1:0] MASK = column_mask(j);
+    assign hamming[j] = ^(data & MASK);
   end
 
   // overall parity in the top check bit

@@ -421,19 +421,19 @@ module ring_tb;
     // register block
     expect_access(1'b0, 16'h0000, 32'd0, OK, 32'h514D0001, "ID");
     expect_access(1'b0, 16'h0002, 32'd0, OK, 32'h3, "STATUS after reset");
-    expect_access(1'b1, 16'h0002, 32'h2, OK, 32'd0, "STATUS clear");
+    expect_access(1'b1, 16'h0002, 32'h2, OK, 32'h2, "STATUS clear");
     expect_access(1'b0, 16'h0002, 32'd0, OK, 32'h1, "STATUS after clear");
     expect_access(1'b0, 16'h0001, 32'd0, OK, 32'd0, "CONTROL after reset");
-    expect_access(1'b1, 16'h0001, 32'd1, OK, 32'd0, "CONTROL write");
+    expect_access(1'b1, 16'h0001, 32'd1, OK, 32'd1, "CONTROL write");
     expect_access(1'b0, 16'h0001, 32'd0, OK, 32'd1, "CONTROL read");
     if (traffic_enable !== 1'b1) fail("traffic_enable not set");
     expect_access(1'b0, 16'h0013, 32'd0, OK, 32'h33, "CREDIT[3]");
     expect_access(1'b0, 16'h0009, 32'd0, ERROR, 32'd3, "unmapped");
     expect_access(1'b0, 16'h1400, 32'd0, ERROR, 32'd3, "flow beyond FLOWS");
-    expect_access(1'b1, 16'h1005, 32'h77, OK, 32'd0, "FLOW_WHEEL write");
+    expect_access(1'b1, 16'h1005, 32'h77, OK, 32'h77, "FLOW_WHEEL write");
     expect_access(1'b0, 16'h1005, 32'd0, OK, 32'h77, "FLOW_WHEEL read");
     expect_access(1'b1, 16'h2003, 32'h4000_0001, ERROR, 32'd4, "refused WHEEL_CONFIG write");
-    expect_access(1'b1, 16'h0007, 32'h8000_0000 | (32'd1 << 16) | (32'd5 << 10) | (32'd3 << 4) | 32'd13, OK, 32'd0, "ECC_INJECT");
+    expect_access(1'b1, 16'h0007, 32'h8000_0000 | (32'd1 << 16) | (32'd5 << 10) | (32'd3 << 4) | 32'd13, OK, 32'h8000_0000 | (32'd1 << 16) | (32'd5 << 10) | (32'd3 << 4) | 32'd13, "ECC_INJECT");
     if (inject_armed !== 1'b1 || inject_macro !== 4'd13 || inject_mask !== 64'h28) fail("injection pins");
 
     // event counters, sticky bits and the first double error
@@ -472,7 +472,7 @@ module ring_tb;
     expect_access(1'b0, 16'h0008, 32'd0, OK, 32'd5, "DESC_DROP_COUNT");
     expect_access(1'b0, 16'h0006, 32'd0, OK, {1'b1, 8'd0, 4'd9, 8'd77, 11'd517}, "ECC_FAIL_INFO");
     expect_access(1'b0, 16'h0002, 32'd0, OK, 32'h1D, "STATUS with every sticky bit");
-    expect_access(1'b1, 16'h0002, 32'h14, OK, 32'd0, "STATUS partial clear");
+    expect_access(1'b1, 16'h0002, 32'h14, OK, 32'h14, "STATUS partial clear");
     expect_access(1'b0, 16'h0002, 32'd0, OK, 32'h09, "STATUS after partial clear");
     expect_access(1'b1, 16'h0003, 32'd0, OK, 32'd0, "ECC_SINGLE_COUNT clear");
     expect_access(1'b0, 16'h0003, 32'd0, OK, 32'd0, "ECC_SINGLE_COUNT after clear");
@@ -567,7 +567,7 @@ module ring_tb;
           core_reset(real'($urandom_range(1, 30)));
         end
       join
-      if (!((op == OK && data == 32'd0) || (op == ERROR && data == 32'd2))) begin
+      if (!((op == OK && data == (n[0] ? 32'd1 : 32'd0)) || (op == ERROR && data == 32'd2))) begin
         fail($sformatf("core reset %0d ns into an access: op %b data %h", delay, op, data));
       end
       wait_init();
