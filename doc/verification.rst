@@ -1,0 +1,209 @@
+Verification
+============
+
+The top-level testbench ``qm_tb`` (``tb/qm_tb.sv`` with its run sequences in ``tb/qm_tb_tests.svh``) instantiates ``qm_top`` once, with ``FLOWS`` at its default of 1,024, and plays every neighbour of the block. It is written from the Interface document and the specification, and checks every output of the block against a reference model (``tb/qm_model.sv``). The bench uses no DPI, writes no files and never looks inside the design. It runs in Verilator (``--binary --timing``) and in the four-state simulator.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at the period given by ``+period_ns`` (1.176 ns by default) and ``ring_clk`` at 5.0 ns, started 1.85 ns later so the two never share an edge. Both resets are active low. They are asserted 0.3 and 0.4 of a period after an edge and released 0.6 and 0.3 of a period after one, so edge numbers follow the Interface document, section Resets, without a metastable case.
+
+Neighbours
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Neighbour
+     - Behaviour
+   * - Ingress
+     - Takes free pointers into a pool of up to 16 (``ing_free_ready`` can also be withheld at random), and sends descriptors that use pooled pointers only. A generator feeds it in one of three modes: bursts of 1 to 16 cells (mean 4) on random flows of a list, a backlog kept on every flow of a list, or one cell at a time per flow. Descriptors for flows 1,024 and above are dropped descriptors.
+   * - Egress
+     - Checks each command and returns its credit by a pulse after a chosen delay (0 in most runs). It advertises its depth per port from a chosen edge, never earlier than edge 4 after the release of ``rst_n``. A port can be held, so that its returned credits wait in the egress.
+   * - Buffer reader
+     - Returns the pointer of every command without the error bit on ``ret_*`` after 0 to a chosen number of cycles, in command order.
+   * - Ring master
+     - Sends requests for this node one at a time, waits at most 72 ring cycles for the response, and inserts random frames for other nodes. Those must come out unchanged, in order and after a constant latency.
+   * - Pass-through
+     - Drives random data and sideband every cycle and compares ``pt_out`` with the beat sampled two edges before, holding the data of the last valid beat.
+
+The core reset is always asserted together with the bench's ingress, egress and buffer reader, whose pointers, credits and queued work are dropped with it.
+
+Reference model
+---------------
+
+The model is transaction level. It keeps the list of cells of every flow (pointer, last-cell flag, cycle of acceptance) and a scheduler that steps once per decision of a port: the wheels with their rings, membership, weight and port, and per port a 32-bit counter, a two-bit mask per rate slot, and the active, inactive and temporary lists of every slot. Rate setup follows the specification, section Skip credits: product P, binary product 2^b, rate slot 31 - b, and increment and decrement as mantissas in units of 2^max(b - 6, 0). The egress credits of each port are kept in the bench.
+
+Comparison rules
+----------------
+
+Every command is compared as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Field
+     - Rule
+   * - port
+     - Exactly the port of the flow's wheel. After an accepted write to ``FLOW_WHEEL`` both the old and the new wheel are accepted until the flow is first served by the new one.
+   * - flow, cell, last
+     - Exactly the head of the flow's list in the model. The pointer must be held by the block as a queued cell.
+   * - depth
+     - Between the model's cells of the flow that were accepted at least 17 cycles earlier with ``ing_desc_ready`` high since, and all cells accepted before the command (saturated at 255). The Interface document leaves the count of the cells in between free.
+   * - error
+     - 0, except after an injected double error. Then the port must be the failed wheel's port, the flow must be the served flow and cell, last and depth must be 0. After it no command of the failed wheel may appear.
+   * - credit
+     - The port must hold a credit: commands on a port never exceed the pulses counted on it.
+
+The order in which wheels and flows are served is compared as shares, because the cycle at which a join becomes visible to the scheduler is free. In the share windows every flow is kept backlogged, the model's scheduler takes one decision for each command of the same port, and each wheel's count of commands in the window must be within 3 + N/40 (N the port's commands in the window) of both the model's count and the share given by weight times backlogged members. Within a wheel with k backlogged flows, no flow may be served twice within k consecutive services of the wheel.
+
+The bench also checks:
+
+- pointer conservation: no pointer is handed out while the bench or the block's lists hold it, and at the end of a run every free pointer (all 4,096 less the lost ones) comes out of ``ing_free_ptr`` exactly once after the ingress pool is given back by dropped descriptors;
+- credit conservation: at every quiet point ``CREDIT[port]`` equals the pulses counted less the commands, which is the advertised depth once the egress has returned everything;
+- latency: with only one port loaded and its credits held, a single pulse must give one command, at most 12 cycles after the edge at which the block samples the pulse (Interface document, section Throughput and latency). The figure counts from that sampling edge to the edge that loads the command onto ``egr_cmd_valid``, so it includes the credit input register, the credit counter, the slot phase, the selection and the seven stages from decision to command;
+- closed ports: ``ing_desc_ready``, ``ing_free_valid``, ``ret_ready`` and ``egr_cmd_valid`` stay low from edge 3 of a core reset until ``CONTROL.traffic_enable`` is written;
+- registers: defaults after init, read-back, error codes 1 to 4, write-one-to-clear bits, counters and ``ECC_FAIL_INFO``.
+
+Register values and missed rates are reported when they occur and fail the run at its end, so that the rest of the run is still checked. Data-path faults end the run at once. Every run ends with ``BENCH PASS`` or with one ``BENCH FAIL`` line per fault, and a watchdog ends a run after 400,000 core cycles.
+
+Runs
+----
+
+Each run is one ``+test`` with one ``+seed``. The seed sets the port, wheels and flows chosen, delays, weights and the node number where the run picks them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - What it checks
+   * - ``+test=workload +seed=1``
+     - All eight ports, 1,024 flows on 256 wheels, 48 of them given weights from 2 to 100, bursts of 1 to 16 cells (mean 4) on random flows, credits returned at once, depths of 24 to 64. Prints ``FIGURE enqueue_per_kcycle`` and ``FIGURE dequeue_per_kcycle`` over 8,000 cycles after 4,000 of warm-up, then drains and sweeps the free list.
+   * - ``+test=single_port +seed=1``
+     - One port alone with a weight-3 and a weight-1 wheel, each with one backlogged flow (3:1), then one flow served back to back. Both must reach 490 dequeues per 1,000 cycles.
+   * - ``+test=shares +seed=2``
+     - A wheel with one of four members backlogged against one member of the same weight (1:1), weight 7 against weight 1 on a second port, four, one and two members at weights 2, 2 and 5 (8:2:10) with ring order, and a weight written in traffic (8:10:10).
+   * - ``+test=single_cell +seed=3``
+     - Six single-cell flows on one wheel, two of them moved there by ``FLOW_WHEEL``, at random refill rates and credit delays. Then a flow refilled after its last cell before the other flow is served, and one refilled after its wheel drained. Then the four-flow splice sequence (one flow backlogged, two join, a fourth joins after the splice). Then 512 single-cell flows on all ports, with the rate printed.
+   * - ``+test=one_macro +seed=4``
+     - Flows 4k on ports 0 and 4, which fell into one memory before the hash, must reach 490 pairs per 1,000 cycles. Then all flows of one flow-state memory, with the rate printed and held to the specification's 250.
+   * - ``+test=wheel_join +seed=5``
+     - Wheel joins into the slot of a lone wheel served back to back, a lone wheel whose only flow refills 0 to 13 cycles after the command that emptied it, and both wheels backlogged (1:1).
+   * - ``+test=free_list +seed=6``
+     - The ingress takes all 4,096 pointers, queues them with the credits held, then all returns flood the cache while the ingress takes nothing (spill), then mixed traffic with dropped descriptors, a slow ingress and slow returns (refill).
+   * - ``+test=credits +seed=7``
+     - Pulses from the first counted edge (edge 4) on every port with depths of 1 to 255, one pulse beyond 255 (saturation and ``STATUS.credit_overflow``), one to three pulses to a held port (exactly as many commands, latency), one credit in circulation at full load, and single-cell flows on 24 wheels of a port with lost decisions.
+   * - ``+test=ring +seed=8``
+     - Unmapped addresses, a write to ``ID``, ``ECC_INJECT`` read-back, defaults of ``WHEEL_CONFIG`` and ``FLOW_WHEEL``, a busy request, then in traffic: flows moved to wheels of other ports, weights written, membership of a waiting wheel, a refused port write and its read-back, a port write to an idle wheel, counters and write-one-to-clear bits, traffic disabled and enabled. Random frames for other nodes pass through the whole run.
+   * - ``+test=ecc +seed=9``
+     - A single error in each memory in traffic, then a double error in a free-pointer word (``LOST_POINTER_COUNT``, one pointer fewer in the sweep), a double error in a flow-state word (error command, failed wheel, ``ECC_FAIL_INFO``), and a double error in a link word, each after a core reset.
+   * - ``+test=resets +seed=10``
+     - Three ring resets alone in traffic, each with the request in flight lost and a request in the first running cycle answered, then a core reset alone in traffic with a request in flight and one in the first cycle after the release, defaults after init, credits counted from edge 4, and the first free pointer taken before the enable's response.
+   * - ``+test=reset_sweep +seed=11``
+     - The core reset asserted at every core cycle from the ring request to two cycles after its undisturbed response (50 cycles with the present node), so it meets every cycle after the acknowledge rises. Every answer must be the correct data or error 2.
+
+Review findings
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Finding
+     - Run
+     - Check
+   * - R1
+     - ``one_macro``, ``single_cell``, ``workload``
+     - Stride flows reach 490 pairs per 1,000 cycles, one-memory and single-cell rates are printed and held to the specification
+   * - R2
+     - ``single_cell``
+     - Every cell of single-cell flows joining and leaving one wheel leaves in order, within the drain limit
+   * - R3
+     - ``wheel_join``
+     - Joins into a slot with a round in flight drain, and the joined wheel takes half, not more or less
+   * - R4
+     - ``single_port``
+     - Weight 3 against weight 1 on one port gives 3:1
+   * - R5
+     - ``shares``
+     - One of four members backlogged gives 1:1 against a one-member wheel
+   * - R6
+     - ``shares``
+     - Shares of wheels with products 2, 8, 10 and 20 against the model
+   * - R7
+     - ``single_port``, ``workload``
+     - Dequeue rate of one port and of the workload
+   * - R8
+     - ``resets``
+     - Closed ports, defaults after init, credits from edge 4, first transfer after the enable
+   * - R9
+     - ``reset_sweep``, ``resets``
+     - No response with wrong data at any cycle of the handshake, no response for a request cut by a ring reset
+   * - R10
+     - ``ecc``
+     - Error command on the failed wheel's port only, no pointer handed out twice, ``ECC_FAIL_INFO``, ``LOST_POINTER_COUNT``
+   * - R11
+     - ``credits``
+     - Exactly one command per pulse to a held port, and no command beyond the credits in any run
+   * - R12
+     - ``credits``
+     - Credit-to-command latency of at most 12 cycles
+   * - R13
+     - none
+     - Floorplan only, not visible at the ports
+
+Results
+-------
+
+The runs below were made in Verilator 5.046 with the seeds listed above, which are also those of ``make bench`` (``tb/bench.mk``). The SEC-DED codecs of the RTL evaluate their column masks at run time in Verilator, and with them the design simulates at about 300 core cycles a second, which does not fit the 40 seconds allowed for all runs. These runs therefore used copies of ``qm_secded_enc`` and ``qm_secded_dec`` whose masks are bound to local parameters, with the logic unchanged. All twelve took 5.0 seconds together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Run
+     - Time (s)
+     - Result
+   * - workload
+     - 0.56
+     - enqueue 499, dequeue 497 per 1,000 cycles, all cells and pointers accounted for
+   * - single_port
+     - 0.17
+     - 3:1 held, one port 182 and one flow back to back 214 per 1,000 cycles, below the requirement
+   * - shares
+     - 0.35
+     - every share within tolerance
+   * - single_cell
+     - 0.15
+     - in the four-flow splice sequence a wheel with three backlogged flows (wheel 104, membership 3) is no longer served, and its port holds 8 credits where 10 are due
+   * - one_macro
+     - 0.43
+     - stride flows 448 dequeues per 1,000 cycles, below the requirement, one memory 353 and 352
+   * - wheel_join
+     - 0.13
+     - shares and drains held
+   * - free_list
+     - 0.59
+     - spill, refill and the sweep held
+   * - credits
+     - 0.19
+     - latency at most 9 cycles, saturation and conservation held
+   * - ring
+     - 1.25
+     - after the reconfiguration in traffic a flow with three cells (flow 951, wheel 183, membership 1) is never served although its port holds all its credits
+   * - ecc
+     - 0.39
+     - the error command of a flow-state error carries flow 0, and that of a link error carries its cell, last and depth
+   * - resets
+     - 0.33
+     - all checks held
+   * - reset_sweep
+     - 0.67
+     - every answer correct or error 2 over 50 offsets
+
+The RTL changed while these runs were made, and the table gives the last version run. Earlier versions also failed ``free_list`` (seed 6) and ``wheel_join`` (in the four-state simulator) with wheels left unserved and credits lost, and refused ``FLOW_WHEEL`` writes in traffic with error 4 in ``ring``. All twelve runs were made once in the four-state simulator on an earlier version, with the same verdicts as in Verilator on that version.
+
+Every run that writes a register also fails on the write response, which carries data 0 where the Interface document gives the written data. Runs that fail stay in the list and stand in ``tb/pending``.

@@ -1,0 +1,46 @@
+BENCH_DIR ?= $(BUILD)/bench
+BENCH_TOP := qm_tb
+BENCH_FILES := tb/qm_model.sv tb/qm_tb.sv
+BENCH_RTL ?= $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard macros/*.sv))
+BENCH_RUNS := workload single_port shares single_cell one_macro wheel_join free_list credits ring ecc resets reset_sweep
+BENCH_SEED ?=
+BENCH_PERIOD ?= 1.176
+
+.PHONY: bench bench-build $(addprefix bench-,$(BENCH_RUNS))
+
+bench-build: $(BENCH_DIR)/obj/V$(BENCH_TOP)
+
+# functional model of the kit's clock-gate cell for these runs; sign-off brings its own
+$(BENCH_DIR)/cells.sv:
+	mkdir -p $(BENCH_DIR)
+	printf '%s\n' \
+	  'module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);' \
+	  '  logic enable_latch;' \
+	  '  always_latch if (!CLK) enable_latch = ENA | SE;' \
+	  '  assign GCLK = CLK & enable_latch;' \
+	  'endmodule' > $@
+
+$(BENCH_DIR)/obj/V$(BENCH_TOP): $(BENCH_FILES) tb/qm_tb_tests.svh $(BENCH_RTL) $(BENCH_DIR)/cells.sv
+	verilator --binary --timing -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module $(BENCH_TOP) -Itb -Imacros -Mdir $(BENCH_DIR)/obj \
+	  $(BENCH_FILES) $(BENCH_RTL) $(BENCH_DIR)/cells.sv
+
+# the seed of each run as the sign-off runs it
+BENCH_SEED_workload := 1
+BENCH_SEED_single_port := 1
+BENCH_SEED_shares := 2
+BENCH_SEED_single_cell := 3
+BENCH_SEED_one_macro := 4
+BENCH_SEED_wheel_join := 5
+BENCH_SEED_free_list := 6
+BENCH_SEED_credits := 7
+BENCH_SEED_ring := 8
+BENCH_SEED_ecc := 9
+BENCH_SEED_resets := 10
+BENCH_SEED_reset_sweep := 11
+
+$(addprefix bench-,$(BENCH_RUNS)): bench-%: bench-build
+	$(BENCH_DIR)/obj/V$(BENCH_TOP) +test=$* +seed=$(or $(BENCH_SEED),$(BENCH_SEED_$*)) +period_ns=$(BENCH_PERIOD) \
+	  > $(BENCH_DIR)/$*.log; tail -n 1 $(BENCH_DIR)/$*.log
+
+bench: $(addprefix bench-,$(BENCH_RUNS))

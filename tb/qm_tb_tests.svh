@@ -1,0 +1,942 @@
+  // register state of a wheel and its port, printed before a failure
+  task automatic diagnose(input int wheel);
+    logic [31:0] data;
+    logic [31:0] credit;
+    read_reg(REG_WHEEL_CONFIG + wheel, data);
+    read_reg(REG_CREDIT + model.port[wheel], credit);
+    $display("wheel %0d: WHEEL_CONFIG %h, CREDIT[%0d] %0d, bench credits %0d given %0d commands",
+             wheel, data, model.port[wheel], credit, credits_given[model.port[wheel]], commands[model.port[wheel]]);
+  endtask
+
+  // fills flows to the generator's target with the credits held, because the ingress can only
+  // keep up with the dequeues and never gets ahead of them
+  task automatic prefill(input int flows[$]);
+    bit short;
+    for (int p = 0; p < PORTS; p++)
+      credit_hold[p] = 1'b1;
+    gen_flows = flows;
+    gen_mode = GEN_BACKLOG;
+    for (int n = 0; n < 4000; n++) begin
+      short = 1'b0;
+      foreach (flows[i])
+        if (model.backlog(flows[i]) < gen_target)
+          short = 1'b1;
+      if (!short)
+        break;
+      @(posedge clk);
+    end
+    for (int p = 0; p < PORTS; p++)
+      credit_hold[p] = 1'b0;
+  endtask
+
+  // workload: all ports, all flows, bursts, credits back at once
+  task automatic test_workload();
+    int weights[$] = '{2, 3, 4, 5, 7, 8, 12, 16, 33, 100};
+    int enqueue_rate;
+    int dequeue_rate;
+    for (int p = 0; p < PORTS; p++)
+      depth[p] = $urandom_range(64, 24);
+    boot(1'b1, CREDIT_EDGE + $urandom_range(20, 0));
+    for (int n = 0; n < 48; n++)
+      set_weight($urandom_range(WHEELS - 1, 0), weights[$urandom_range(weights.size() - 1, 0)]);
+    enable_traffic();
+    ring_foreign_percent = 10;
+    for (int f = 0; f < FLOWS; f++)
+      gen_flows.push_back(f);
+    return_delay_max = 6;
+    gen_mode = GEN_BURSTS;
+    wait_cycles(4000);
+    measure(8000, enqueue_rate, dequeue_rate);
+    $display("window: 8000 cycles after 4000 of warm-up, %0d cells queued at its end", backlog_total());
+    $display("FIGURE enqueue_per_kcycle %0d", enqueue_rate);
+    $display("FIGURE dequeue_per_kcycle %0d", dequeue_rate);
+    for (int p = 0; p < PORTS; p++)
+      if (port_commands[p] == 0)
+        fail($sformatf("port %0d never served", p));
+    final_checks(1'b1);
+  endtask
+
+  // one port at the full slice rate, 3:1 between a weight-3 and a weight-1 wheel, one flow back to back
+  task automatic test_single_port();
+    int port;
+    int heavy;
+    int light;
+    int enqueue_rate;
+    int dequeue_rate;
+    int wheels[$];
+    int shares[$];
+    port = seed % PORTS;
+    heavy = port;
+    light = port + 8 * $urandom_range(31, 1);
+    for (int p = 0; p < PORTS; p++)
+      depth[p] = (p == port) ? 40 : 8;
+    boot(1'b0, CREDIT_EDGE);
+    set_weight(heavy, 3);
+    enable_traffic();
+    lockstep = 1'b1;
+    gen_target = 32;
+    prefill('{heavy, light});
+    wait_cycles(500);
+    start_window();
+    measure(4000, enqueue_rate, dequeue_rate);
+    $display("FIGURE single_port_dequeue_per_kcycle %0d", dequeue_rate);
+    if (dequeue_rate < 490)
+      miss($sformatf("one port reached %0d dequeues per 1,000 cycles", dequeue_rate));
+    wheels = '{heavy, light};
+    shares = '{3, 1};
+    compare_shares("weight 3 against weight 1", wheels, shares);
+
+    // the light flow drains and the heavy one is served back to back
+    gen_mode = GEN_OFF;
+    wait_empty('{heavy, light}, 2000, "two wheels");
+    prefill('{heavy + 256 * $urandom_range(3, 0)});
+    wait_cycles(200);
+    start_window();
+    measure(3000, enqueue_rate, dequeue_rate);
+    $display("FIGURE back_to_back_dequeue_per_kcycle %0d", dequeue_rate);
+    if (dequeue_rate < 490)
+      miss($sformatf("one flow back to back reached %0d dequeues per 1,000 cycles", dequeue_rate));
+    if (actual_served[light] != 0)
+      fail("the drained wheel was served in the window");
+    lockstep = 1'b0;
+    final_checks(1'b0);
+  endtask
+
+  // weighted shares with idle members and a weight change in traffic
+  task automatic test_shares();
+    int port;
+    int other;
+    int a;
+    int b;
+    int c;
+    int d;
+    int e;
+    int wheels[$];
+    int shares[$];
+    port = (seed + 3) % PORTS;
+    other = port ^ 4;
+    a = port;
+    b = port + 8;
+    c = port + 16;
+    d = other;
+    e = other + 8;
+    for (int p = 0; p < PORTS; p++)
+      depth[p] = 32;
+    boot(1'b0, CREDIT_EDGE + 3);
+    set_weight(a, 2);
+    set_weight(b, 2);
+    set_weight(c, 5);
+    set_weight(d, 7);
+    enable_traffic();
+    lockstep = 1'b1;
+    gen_target = 16;
+
+    // three of the four members of a are idle
+    prefill('{a, b, d, e});
+    wait_cycles(800);
+    start_window();
+    wait_cycles(3000);
+    wheels = '{a, b};
+    shares = '{1, 1};
+    compare_shares("one of four members backlogged", wheels, shares);
+    wheels = '{d, e};
+    shares = '{7, 1};
+    compare_shares("weight 7 against weight 1", wheels, shares);
+
+    // every member of a backlogged
+    prefill('{a, a + 256, a + 512, a + 768, b, c, c + 256, d, e});
+    wait_cycles(1000);
+    ring_order(a, 4);
+    ring_order(c, 2);
+    start_window();
+    wait_cycles(4000);
+    wheels = '{a, b, c};
+    shares = '{8, 2, 10};
+    compare_shares("four, one and two members", wheels, shares);
+
+    // a weight written in traffic applies from the next visit
+    set_weight(b, 10);
+    wait_cycles(1000);
+    start_window();
+    wait_cycles(4000);
+    shares = '{8, 10, 10};
+    compare_shares("weight written in traffic", wheels, shares);
+    rr_members[a] = 0;
+    rr_members[c] = 0;
+    lockstep = 1'b0;
+    final_checks(1'b0);
+  endtask
+
+  // sends count cells on a flow through the generator queue
+  task automatic send(input int flow, input int count);
+    for (int n = 0; n < count; n++) begin
+      desc_flow.push_back(flow);
+      desc_last.push_back(n == count - 1);
+      desc_pending[flow]++;
+    end
+  endtask
+
+  task automatic wait_empty(input int flows[$], input int limit, input string what);
+    int waited;
+    bit busy;
+    waited = 0;
+    do begin
+      busy = 1'b0;
+      foreach (flows[i])
+        if (model.backlog(flows[i]) != 0 || desc_pending[flows[i]] != 0)
+          busy = 1'b1;
+      if (busy) begin
+        @(posedge clk);
+        waited++;
+        if (waited > limit) begin
+          foreach (flows[i])
+            if (model.backlog(flows[i]) != 0)
+              $display("%s: flow %0d holds %0d cells, wheel %0d port %0d, last command at cycle %0d", what, flows[i],
+                       model.backlog(flows[i]), allowed_wheels[flows[i]][0], model.port[allowed_wheels[flows[i]][0]], last_command_cycle);
+          diagnose(allowed_wheels[flows[0]][0]);
+          fail($sformatf("%s: cells left after %0d cycles", what, limit));
+        end
+      end
+    end while (busy);
+  endtask
+
+  // waits until a flow has had a command since the given count
+  task automatic wait_served(input int flow, input int limit);
+    int start;
+    start = model.backlog(flow);
+    for (int n = 0; n < limit && model.backlog(flow) >= start && start != 0; n++)
+      @(posedge clk);
+  endtask
+
+  // single-cell flows joining and leaving one wheel, and the two review sequences
+  task automatic test_single_cell();
+    int port;
+    int wheel;
+    int flows[$];
+    int enqueue_rate;
+    int dequeue_rate;
+    port = (seed + 5) % PORTS;
+    wheel = port + 8 * $urandom_range(31, 0);
+    for (int p = 0; p < PORTS; p++)
+      depth[p] = $urandom_range(12, 2);
+    boot(1'b0, CREDIT_EDGE + 1);
+
+    // six flows on one wheel, two of them moved there
+    flows = '{wheel, wheel + 256, wheel + 512, wheel + 768};
+    for (int n = 0; n < 2; n++) begin
+      int f;
+      f = (wheel + 1 + n) % WHEELS + 256 * $urandom_range(3, 0);
+      set_flow_wheel(f, wheel);
+      flows.push_back(f);
+    end
+    enable_traffic();
+    gen_flows = flows;
+    gen_mode = GEN_SINGLE;
+    for (int round = 0; round < 8; round++) begin
+      gen_refill_percent = $urandom_range(100, 5);
+      credit_return_delay = $urandom_range(6, 0);
+      wait_cycles(500);
+    end
+    gen_mode = GEN_OFF;
+    credit_return_delay = 0;
+    wait_empty(flows, 3000, "six single-cell flows");
+
+    // a refills after its last cell, before b is served
+    for (int round = 0; round < 24; round++) begin
+      int a;
+      int b;
+      a = flows[$urandom_range(1, 0)];
+      b = flows[$urandom_range(3, 2)];
+      send(a, 1);
+      send(b, $urandom_range(2, 1));
+      wait_served(a, 200);
+      wait_cycles($urandom_range(10, 0));
+      send(a, 1);
+      wait_empty('{a, b}, 2000, "flow refilled after its leave");
+      send(a, 1);
+      wait_empty('{a, b}, 2000, "flow of a drained wheel refilled");
+    end
+
+    // s alone, f1 and f2 join, the visit to s splices them, then g joins
+    for (int round = 0; round < 24; round++) begin
+      int s;
+      send(flows[0], $urandom_range(6, 2));
+      wait_cycles($urandom_range(8, 0));
+      send(flows[1], $urandom_range(2, 1));
+      wait_cycles($urandom_range(3, 0));
+      send(flows[2], $urandom_range(2, 1));
+      wait_cycles($urandom_range(16, 0));
+      send(flows[3], $urandom_range(2, 1));
+      wait_empty(flows, 2000, "second splice");
+    end
+
+    // every flow holds one cell, over all ports
+    flows.delete();
+    for (int n = 0; n < 512; n++)
+      flows.push_back(2 * n + (seed & 1));
+    gen_flows = flows;
+    gen_refill_percent = 100;
+    for (int p = 0; p < PORTS; p++) begin
+      credit_backlog[p] += 40 - depth[p];
+      depth[p] = 40;
+    end
+    gen_mode = GEN_SINGLE;
+    wait_cycles(1500);
+    measure(3000, enqueue_rate, dequeue_rate);
+    $display("FIGURE single_cell_enqueue_per_kcycle %0d", enqueue_rate);
+    $display("FIGURE single_cell_dequeue_per_kcycle %0d", dequeue_rate);
+    final_checks(1'b0);
+  endtask
+
+  // flows whose flow state shares one macro
+  task automatic test_one_macro();
+    int macro_index;
+    int enqueue_rate;
+    int dequeue_rate;
+    macro_index = seed % (FLOWS / 256);
+    for (int p = 0; p < PORTS; p++)
+      depth[p] = 48;
+    boot(1'b0, CREDIT_EDGE);
+    enable_traffic();
+
+    // flows numbered 8k and 8k + 4 spread over every macro
+    for (int f = 0; f < FLOWS; f += 4)
+      gen_flows.push_back(f);
+    gen_mode = GEN_BURSTS;
+    wait_cycles(3000);
+    measure(4000, enqueue_rate, dequeue_rate);
+    $display("FIGURE stride_flows_enqueue_per_kcycle %0d", enqueue_rate);
+    $display("FIGURE stride_flows_dequeue_per_kcycle %0d", dequeue_rate);
+    if (dequeue_rate < 490 || enqueue_rate < 490)
+      miss($sformatf("flows 4k reached %0d enqueues and %0d dequeues per 1,000 cycles", enqueue_rate, dequeue_rate));
+
+    // every flow in one macro
+    gen_flows.delete();
+    for (int f = 0; f < FLOWS; f++)
+      if (flow_macro(f) == macro_index)
+        gen_flows.push_back(f);
+    wait_cycles(3000);
+    measure(4000, enqueue_rate, dequeue_rate);
+    $display("FIGURE one_macro_enqueue_per_kcycle %0d", enqueue_rate);
+    $display("FIGURE one_macro_dequeue_per_kcycle %0d", dequeue_rate);
+    if (dequeue_rate < 245 || enqueue_rate < 245)
+      miss($sformatf("flows of one macro reached %0d enqueues and %0d dequeues per 1,000 cycles, the specification gives 250",
+                     enqueue_rate, dequeue_rate));
+    final_checks(1'b1);
+  endtask
+
+  // wheel joins into a slot whose round is in flight
+  task automatic test_wheel_join();
+    int port;
+    int lone;
+    int joiner;
+    int wheels[$];
+    int shares[$];
+    port = (seed + 1) % PORTS;
+    lone = port + 8 * $urandom_range(31, 0);
+    joiner = (lone + 8 * $urandom_range(30, 1)) % WHEELS;
+    for (int p = 0; p < PORTS; p++)
+      depth[p] = 24;
+    boot(1'b0, CREDIT_EDGE);
+    enable_traffic();
+
+    // the lone wheel is served back to back while the other joins
+    gen_flows = '{lone};
+    gen_target = 16;
+    gen_mode = GEN_BACKLOG;
+    wait_cycles(300);
+    for (int round = 0; round < 30; round++) begin
+      send(joiner + 256 * $urandom_range(3, 0), $urandom_range(4, 1));
+      wait_cycles($urandom_range(60, 2));
+    end
+    wait_empty('{joiner, joiner + 256, joiner + 512, joiner + 768}, 3000, "joining wheel");
+
+    // the lone wheel's only flow refills a few cycles after it empties
+    gen_mode = GEN_OFF;
+    wait_empty('{lone}, 2000, "lone wheel");
+    gen_flows = '{joiner};
+    gen_mode = GEN_BACKLOG;
+    for (int round = 0; round < 40; round++) begin
+      send(lone, 1);
+      wait_served(lone, 400);
+      wait_cycles(round % 14);
+    end
+    gen_mode = GEN_OFF;
+    wait_empty('{lone, joiner}, 2000, "refilled lone wheel");
+
+    // both backlogged: one visit each per round
+    lockstep = 1'b1;
+    prefill('{lone, joiner});
+    wait_cycles(800);
+    start_window();
+    wait_cycles(3000);
+    wheels = '{lone, joiner};
+    shares = '{1, 1};
+    compare_shares("joined wheel against lone wheel", wheels, shares);
+    lockstep = 1'b0;
+    final_checks(1'b0);
+  endtask
+
+  // free-list spill and refill, returns into a full cache, drops
+  task automatic test_free_list();
+    int held;
+    for (int p = 0; p < PORTS; p++)
+      depth[p] = 32;
+    boot(1'b0, CREDIT_EDGE + 2);
+    enable_traffic();
+
+    // the ingress takes every pointer
+    ingress_pool_limit = POINTERS + 1;
+    wait_cycles(9000);
+    if (ingress_pool.size() != POINTERS)
+      fail($sformatf("the ingress got %0d pointers of %0d", ingress_pool.size(), POINTERS));
+    if (ing_free_valid === 1'b1)
+      fail("free pointer offered with none left");
+
+    // queue them all with the credits held
+    for (int p = 0; p < PORTS; p++)
+      credit_hold[p] = 1'b1;
+    for (int f = 0; f < FLOWS; f++)
+      gen_flows.push_back(f);
+    return_delay_max = 0;
+    gen_mode = GEN_BURSTS;
+    while (ingress_pool.size() > 0)
+      @(posedge clk);
+    gen_mode = GEN_OFF;
+    desc_flow.delete();
+    desc_last.delete();
+    for (int f = 0; f < FLOWS; f++)
+      desc_pending[f] = 0;
+    wait_cycles(200);
+
+    // returns flood the cache while the ingress takes nothing
+    free_ready_percent = 0;
+    for (int p = 0; p < PORTS; p++)
+      credit_hold[p] = 1'b0;
+    wait_cycles(12000);
+    held = backlog_total();
+    $display("cells still queued with the ingress stopped: %0d", held);
+
+    // mixed traffic with drops and a slow ingress
+    ingress_pool_limit = 16;
+    gen_drop_percent = 10;
+    gen_mode = GEN_BURSTS;
+    for (int round = 0; round < 10; round++) begin
+      free_ready_percent = $urandom_range(100, 10);
+      return_delay_max = $urandom_range(40, 0);
+      wait_cycles(500);
+    end
+    gen_drop_percent = 0;
+    free_ready_percent = 100;
+    final_checks(1'b1);
+  endtask
+
+  // credit rules: pulses from the first counted edge, saturation, one credit, lost decisions
+  task automatic test_credits();
+    logic [31:0] data;
+    int port;
+    int spare;
+    int flows[$];
+    int count;
+    port = (seed + 2) % PORTS;
+    for (int p = 0; p < PORTS; p++)
+      depth[p] = $urandom_range(40, 1);
+    depth[port] = 16;
+    spare = port ^ 7;
+    depth[spare] = 255;
+    boot(1'b0, CREDIT_EDGE);
+    check_credits("after init");
+
+    // one pulse beyond 255 saturates
+    advertise(spare, 1);
+    wait_cycles(10);
+    expect_reg(REG_CREDIT + spare, 32'hff, 32'd255, "saturated credit");
+    expect_reg(REG_STATUS, 32'h08, 32'h08, "credit_overflow after the extra pulse");
+    write_reg(REG_STATUS, 32'h08);
+    expect_reg(REG_STATUS, 32'h08, 32'h00, "credit_overflow after its clear");
+    overflow_expected = 1'b0;
+    enable_traffic();
+
+    // latency from a pulse to a port waiting only for credit
+    for (int n = 0; n < 4; n++)
+      flows.push_back(port + 8 * $urandom_range(31, 0) + 256 * n);
+    flows = flows.unique();
+    gen_flows = flows;
+    gen_target = 6;
+    gen_mode = GEN_BACKLOG;
+    credit_hold[port] = 1'b1;
+    wait_cycles(300);
+    for (int round = 0; round < 24; round++) begin
+      longint unsigned commands_start;
+      int pulses;
+      while (last_command_cycle + 30 > cycle)
+        @(posedge clk);
+      pulses = (round % 3 == 0) ? $urandom_range(3, 2) : 1;
+      commands_start = port_commands[port];
+      latency_seen = -1;
+      latency_start = 0;
+      latency_port = port;
+      latency_probe = 1'b1;
+      for (int n = 0; n < pulses; n++)
+        void'(credit_due[port].pop_front());
+      advertise(port, pulses);
+      wait_cycles(60);
+      latency_probe = 1'b0;
+      if (port_commands[port] - commands_start != pulses)
+        fail($sformatf("%0d pulses gave %0d commands", pulses, port_commands[port] - commands_start));
+      if (latency_seen < 0 || latency_seen > CREDIT_LATENCY_LIMIT)
+        fail($sformatf("command %0d cycles after its credit, limit %0d", latency_seen, CREDIT_LATENCY_LIMIT));
+      if (latency_seen > latency_max)
+        latency_max = latency_seen;
+    end
+    $display("FIGURE credit_to_command_cycles %0d", latency_max);
+
+    // one credit left at the full rate
+    count = 0;
+    while (credit_due[port].size() > 1) begin
+      void'(credit_due[port].pop_back());
+      count++;
+    end
+    credit_hold[port] = 1'b0;
+    wait_cycles(2000);
+    read_reg(REG_CREDIT + port, data);
+    if (data[7:0] > 1)
+      fail($sformatf("port with one credit in circulation holds %0d", data[7:0]));
+    credit_hold[port] = 1'b1;
+    wait_cycles(60);
+    advertise(port, count);
+    credit_hold[port] = 1'b0;
+    gen_mode = GEN_OFF;
+    wait_empty(flows, 3000, "one-credit port");
+
+    // lost decisions must not leak credits
+    flows.delete();
+    for (int n = 0; n < 24; n++)
+      flows.push_back(port + 8 * n);
+    gen_flows = flows;
+    gen_mode = GEN_SINGLE;
+    for (int round = 0; round < 6; round++) begin
+      gen_refill_percent = $urandom_range(60, 3);
+      credit_return_delay = $urandom_range(3, 0);
+      wait_cycles(600);
+    end
+    credit_return_delay = 0;
+    final_checks(1'b0);
+  endtask
+
+  // register access, refused writes and reconfiguration in traffic
+  task automatic test_ring();
+    logic [31:0] data;
+    logic [1:0] op;
+    bit answered;
+    int wheel;
+    int idle_wheel;
+    int flow;
+    int new_wheel;
+    int port;
+    int members;
+    for (int p = 0; p < PORTS; p++)
+      depth[p] = 24;
+    ring_node_id = 6'(seed * 7 + 3);
+    boot(1'b1, CREDIT_EDGE + 5);
+    ring_foreign_percent = 30;
+
+    // register map
+    expect_error(1'b0, 16'h0009, 32'd0, 32'd3, "unmapped 0x0009");
+    expect_error(1'b0, 16'h0018, 32'd0, 32'd3, "unmapped 0x0018");
+    expect_error(1'b1, 16'h0020, 32'd5, 32'd3, "unmapped write 0x0020");
+    expect_error(1'b0, REG_FLOW_WHEEL + FLOWS, 32'd0, 32'd3, "FLOW_WHEEL beyond FLOWS");
+    expect_error(1'b0, 16'h2100, 32'd0, 32'd3, "WHEEL_CONFIG beyond the wheels");
+    expect_error(1'b0, 16'h3000, 32'd0, 32'd3, "unmapped 0x3000");
+    write_reg(REG_ID, 32'h12345678);
+    expect_reg(REG_ID, 32'hffffffff, ID_VALUE, "ID after a write");
+    write_reg(REG_ECC_INJECT, 32'h0001_2345);
+    expect_reg(REG_ECC_INJECT, 32'hffffffff, 32'h0001_2345, "ECC_INJECT read back");
+    write_reg(REG_ECC_INJECT, 32'd0);
+    for (int p = 0; p < PORTS; p++)
+      expect_reg(REG_CREDIT + p, 32'hffffffff, depth[p], "CREDIT before traffic");
+    for (int n = 0; n < 6; n++) begin
+      wheel = $urandom_range(WHEELS - 1, 0);
+      expect_reg(REG_WHEEL_CONFIG + wheel, 32'hffffffff, {13'd0, 3'(wheel), 16'd1}, "WHEEL_CONFIG default");
+      flow = $urandom_range(FLOWS - 1, 0);
+      expect_reg(REG_FLOW_WHEEL + flow, 32'hffffffff, flow % WHEELS, "FLOW_WHEEL default");
+    end
+
+    // a second request while one is in progress is busy
+    ring_request(1'b0, REG_WHEEL_CONFIG + 17, 32'd0);
+    ring_request(1'b0, REG_ID, 32'd0);
+    ring_wait(REG_ID, op, data, answered);
+    if (!answered || op != 2'b11 || data != 32'd1)
+      fail($sformatf("request during another answered op %b data %0d", op, data));
+    ring_wait(REG_WHEEL_CONFIG + 17, op, data, answered);
+    if (!answered || op != 2'b10 || data != {13'd0, 3'd1, 16'd1})
+      fail($sformatf("first of two requests answered op %b data %h", op, data));
+
+    enable_traffic();
+    for (int f = 0; f < FLOWS; f += 3)
+      gen_flows.push_back(f);
+    gen_mode = GEN_BURSTS;
+    wait_cycles(1000);
+
+    // a flow moves to a wheel on another port in traffic
+    for (int n = 0; n < 6; n++) begin
+      flow = gen_flows[$urandom_range(gen_flows.size() - 1, 0)];
+      // the first move is of a flow that holds cells
+      if (n == 0)
+        for (int i = 0; i < gen_flows.size(); i++)
+          if (model.backlog(gen_flows[i]) > 1)
+            flow = gen_flows[i];
+      new_wheel = (flow + 1 + 8 * $urandom_range(30, 0)) % WHEELS;
+      set_flow_wheel(flow, new_wheel);
+      expect_reg(REG_FLOW_WHEEL + flow, 32'hff, model.flow_wheel[flow], "FLOW_WHEEL read back");
+      send(flow, $urandom_range(6, 1));
+      wait_cycles($urandom_range(200, 20));
+    end
+
+    // weights in traffic
+    for (int n = 0; n < 6; n++) begin
+      wheel = $urandom_range(WHEELS - 1, 0);
+      set_weight(wheel, $urandom_range(2047, 0));
+      expect_reg(REG_WHEEL_CONFIG + wheel, 32'h0007_07ff, {13'd0, 3'(model.port[wheel]), 5'd0, 11'(model.weight[wheel])},
+                 "weight read back");
+    end
+
+    // membership and a refused port write on a backlogged wheel
+    port = $urandom_range(PORTS - 1, 0);
+    wheel = port + 8 * $urandom_range(31, 0);
+    gen_mode = GEN_OFF;
+    drain(20000);
+    credit_hold[port] = 1'b1;
+    members = $urandom_range(4, 1);
+    for (int n = 0; n < depth[port]; n++)
+      send((wheel + 8) % WHEELS, 1);
+    wait_cycles(400);
+    for (int n = 0; n < members; n++)
+      send(wheel + 256 * n, 2);
+    for (int n = 0; n < members; n++)
+      allowed_wheels[wheel + 256 * n] = '{wheel};
+    wait_cycles(200);
+    expect_reg(REG_WHEEL_CONFIG + wheel, 32'hfff0_0000, members << 20, "membership of a waiting wheel");
+    expect_error(1'b1, REG_WHEEL_CONFIG + wheel, {13'd0, 3'(port + 1), 16'd1}, 32'd4, "port write on a backlogged wheel");
+    expect_reg(REG_WHEEL_CONFIG + wheel, 32'h0007_0000, port << 16, "port after a refused write");
+    write_reg(REG_WHEEL_CONFIG + wheel, {13'd0, 3'(port), 5'd0, 11'd3});
+    model.set_weight(wheel, 3);
+    credit_hold[port] = 1'b0;
+    drain(20000);
+
+    // a port write on an idle wheel takes effect
+    idle_wheel = (wheel + 1) % WHEELS;
+    port = (model.port[idle_wheel] + 3) % PORTS;
+    for (int n = 0; n < 4; n++)
+      allowed_wheels[idle_wheel + 256 * n] = '{idle_wheel};
+    wait_cycles(100);
+    set_port(idle_wheel, port);
+    expect_reg(REG_WHEEL_CONFIG + idle_wheel, 32'hffff_ffff, {13'd0, 3'(port), 5'd0, 11'(model.weight[idle_wheel])},
+               "WHEEL_CONFIG after a port write");
+    send(idle_wheel, 5);
+    send(idle_wheel + 512, 3);
+    wait_empty('{idle_wheel, idle_wheel + 512}, 2000, "wheel moved to another port");
+
+    // counters, sticky bits and credits in traffic
+    gen_mode = GEN_BURSTS;
+    gen_drop_percent = 5;
+    wait_cycles(1500);
+    gen_drop_percent = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      read_reg(REG_CREDIT + p, data);
+      if (data > depth[p])
+        fail($sformatf("CREDIT[%0d] reads %0d above the depth %0d", p, data, depth[p]));
+    end
+    final_checks(1'b1);
+    $display("ring frames for other nodes forwarded after %0d ring cycles", forward_latency);
+    write_reg(REG_DESC_DROP, 32'd0);
+    expect_reg(REG_DESC_DROP, 32'hffffffff, 32'd0, "DESC_DROP_COUNT after its clear");
+    write_reg(REG_STATUS, 32'h10);
+    expect_reg(REG_STATUS, 32'h1f, 32'h03, "STATUS after clearing descriptor_dropped");
+    write_reg(REG_STATUS, 32'h02);
+    expect_reg(REG_STATUS, 32'h1f, 32'h01, "STATUS after clearing core_reset_seen");
+    write_reg(REG_CONTROL, 32'd0);
+    expect_reg(REG_CONTROL, 32'hffffffff, 32'd0, "CONTROL after traffic off");
+    ports_closed_expected = 1'b1;
+    enable_requested = 1'b0;
+    wait_cycles(40);
+    enable_traffic();
+  endtask
+
+  // polls ECC_INJECT until the armed bit has cleared
+  task automatic wait_injection(input string what);
+    logic [31:0] data;
+    for (int n = 0; n < 60; n++) begin
+      read_reg(REG_ECC_INJECT, data);
+      if (!data[31])
+        return;
+    end
+    fail($sformatf("%s: injection never used", what));
+  endtask
+
+  task automatic inject(input int memory, input int bit_a, input int bit_b, input bit double_error);
+    write_reg(REG_ECC_INJECT, {1'b1, 14'd0, double_error, 6'(bit_b), 6'(bit_a), 4'(memory)});
+  endtask
+
+  // takes the credits of a port away by serving another flow of it
+  task automatic starve_port(input int port, input int flow);
+    credit_hold[port] = 1'b1;
+    send(flow, credits_given[port] - commands[port]);
+    wait_empty('{flow}, 2000, "starving a port");
+    wait_cycles(100);
+  endtask
+
+  task automatic test_ecc();
+    logic [31:0] data;
+    int memories[$] = '{0, 1, 2, 3, 8, 9, 10, 11, 12, 13};
+    int widths[$] = '{64, 64, 64, 64, 39, 39, 64, 32, 64, 28};
+    int port;
+    int wheel;
+    int flow;
+    int other;
+    int macro_index;
+    int first_cell;
+    for (int p = 0; p < PORTS; p++)
+      depth[p] = 16;
+    boot(1'b0, CREDIT_EDGE);
+    enable_traffic();
+    for (int f = 0; f < FLOWS; f++)
+      gen_flows.push_back(f);
+    gen_mode = GEN_BURSTS;
+
+    // single errors are corrected wherever they land
+    wait_cycles(1000);
+    foreach (memories[i]) begin
+      inject(memories[i], $urandom_range(widths[i] - 1, 0), 0, 1'b0);
+      // the weights memory is written by register writes
+      if (memories[i] == 11)
+        set_weight($urandom_range(WHEELS - 1, 0), $urandom_range(9, 1));
+      wait_injection($sformatf("single error in memory %0d", memories[i]));
+      wait_cycles(100);
+    end
+    drain(20000);
+    read_reg(REG_ECC_SINGLE, data);
+    $display("corrected single errors: %0d", data);
+    if (data == 0)
+      fail("no single error counted after ten injections");
+    expect_reg(REG_ECC_DOUBLE, 32'hffffffff, 32'd0, "ECC_DOUBLE_COUNT after single errors");
+    expect_reg(REG_STATUS, 32'h04, 32'h00, "ecc_double_seen after single errors");
+    write_reg(REG_ECC_SINGLE, 32'd0);
+    expect_reg(REG_ECC_SINGLE, 32'hffffffff, 32'd0, "ECC_SINGLE_COUNT after its clear");
+
+    // a double error in a free-pointer word loses that pointer only
+    error_allowed = 1'b1;
+    inject(13, 3, 17, 1'b1);
+    desc_flow.push_back(FLOWS + 5);
+    desc_last.push_back(1'b1);
+    wait_injection("double error in a free-pointer word");
+    lost_expected = 1;
+    sweep_pointers();
+    expect_reg(REG_LOST_POINTER, 32'hffffffff, 32'd1, "LOST_POINTER_COUNT");
+    expect_reg(REG_STATUS, 32'h04, 32'h04, "ecc_double_seen after a free-pointer error");
+    expect_reg(REG_ECC_FAIL, 32'hffffffff, {1'b1, 8'd0, 4'd13, 19'd0}, "ECC_FAIL_INFO after a free-pointer error");
+    ingress_pool_limit = 16;
+
+    // ECC_FAIL_INFO keeps the first double error until a core reset
+    boot(1'b0, CREDIT_EDGE);
+    enable_traffic();
+    error_allowed = 1'b1;
+
+    // a double error in a flow-state word takes its wheel out of service
+    port = seed % PORTS;
+    wheel = port + 8 * $urandom_range(31, 1);
+    flow = wheel + 256 * $urandom_range(3, 0);
+    other = (wheel + 8) % WHEELS;
+    macro_index = flow_macro(flow);
+    starve_port(port, other);
+    inject(macro_index, 10, 50, 1'b1);
+    send(flow, 1);
+    wait_injection("double error in a flow-state word");
+    error_port = port;
+    error_wheel = wheel;
+    error_flow = flow;
+    wait_cycles(200);
+    credit_hold[port] = 1'b0;
+    wait_cycles(300);
+    if (error_commands == 0)
+      fail("no command with the error bit after a flow-state double error");
+    expect_reg(REG_ECC_FAIL, 32'h807f_ffff, {1'b1, 8'd0, 4'(macro_index), 8'(wheel), 11'(flow)}, "ECC_FAIL_INFO after a flow-state error");
+    send(wheel + 256 * ((flow / 256 + 1) % 4), 3);
+    send(other, 3);
+    wait_empty('{other}, 2000, "other wheel of the port after the failure");
+    wait_cycles(300);
+    if (model.backlog(wheel + 256 * ((flow / 256 + 1) % 4)) != 3)
+      fail("the failed wheel was served again");
+
+    // recovery is a core reset
+    gen_mode = GEN_OFF;
+    boot(1'b0, CREDIT_EDGE);
+    enable_traffic();
+
+    // a double error in a link word
+    error_commands = 0;
+    error_allowed = 1'b1;
+    error_port = port;
+    error_wheel = wheel;
+    error_flow = flow;
+    starve_port(port, other);
+    send(flow, 1);
+    wait_cycles(100);
+    first_cell = -1;
+    for (int i = 0; i < model.cells[flow].size(); i++)
+      first_cell = int'(model.cells[flow][i] & 64'hfff);
+    if (first_cell < 0)
+      fail("the flow holds no cell before the link injection");
+    inject(8 + (first_cell & 1), 5, 30, 1'b1);
+    send(flow, 1);
+    wait_injection("double error in a link word");
+    wait_cycles(100);
+    credit_hold[port] = 1'b0;
+    wait_cycles(300);
+    if (error_commands == 0)
+      fail("no command with the error bit after a link double error");
+    read_reg(REG_ECC_FAIL, data);
+    if (!data[31] || data[22:19] != 4'(8 + (first_cell & 1)) || data[18:11] != 8'(wheel))
+      miss($sformatf("ECC_FAIL_INFO %h after a link error in memory %0d, wheel %0d", data, 8 + (first_cell & 1), wheel));
+    boot(1'b0, CREDIT_EDGE);
+    enable_traffic();
+    gen_mode = GEN_BURSTS;
+    wait_cycles(1000);
+    final_checks(1'b1);
+  endtask
+
+  // each reset alone in mid-traffic
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [1:0] op;
+    bit answered;
+    longint unsigned commands_before;
+    int wheel;
+    for (int p = 0; p < PORTS; p++)
+      depth[p] = $urandom_range(40, 8);
+    boot(1'b1, CREDIT_EDGE + 1);
+    enable_traffic();
+    for (int f = 0; f < FLOWS; f++)
+      gen_flows.push_back(f);
+    gen_mode = GEN_BURSTS;
+    ring_foreign_percent = 20;
+    wait_cycles(1500);
+
+    // ring reset alone: traffic goes on, the request in flight is lost
+    for (int round = 0; round < 3; round++) begin
+      ring_foreign_percent = 0;
+      wait_cycles(20);
+      ring_request(1'b0, REG_ECC_SINGLE, 32'd0);
+      repeat ($urandom_range(8, 1)) @(posedge ring_clk);
+      commands_before = dequeues;
+      ring_reset_pulse($urandom_range(7, 5), 1'b1, REG_ID);
+      ring_wait(REG_ID, op, data, answered);
+      if (!answered || op != 2'b10 || data != ID_VALUE)
+        fail($sformatf("request in the first cycle after a ring reset answered %0d op %b data %h", answered, op, data));
+      wait_cycles(200);
+      foreach (response_address[i])
+        if (response_address[i] == REG_ECC_SINGLE)
+          fail($sformatf("request cut by a ring reset answered at cycle %0d, op %b data %h", response_core_cycle[i], response_op[i], response_data[i]));
+      if (dequeues - commands_before < 20)
+        fail("traffic stopped during a ring reset");
+      expect_reg(REG_CONTROL, 32'hffffffff, 32'd1, "CONTROL after a ring reset");
+      expect_reg(REG_STATUS, 32'h1f, 32'h03, "STATUS after a ring reset");
+      ring_foreign_percent = 20;
+    end
+
+    // core reset alone: ports close, the ring keeps working
+    wheel = $urandom_range(WHEELS - 1, 0);
+    set_weight(wheel, 77);
+    set_flow_wheel(wheel, (wheel + 8) % WHEELS);
+    wait_cycles(500);
+    ring_request(1'b0, REG_WHEEL_CONFIG + wheel, 32'd0);
+    repeat ($urandom_range(6, 0)) @(posedge ring_clk);
+    core_reset_pulse($urandom_range(8, 4));
+    ring_request(1'b0, REG_CONTROL, 32'd0);
+    ring_wait(REG_WHEEL_CONFIG + wheel, op, data, answered);
+    if (!answered)
+      fail("request in progress at the core reset not answered");
+    if (!((op == 2'b10 && data[10:0] == 11'd77) || (op == 2'b11 && data == 32'd2)))
+      fail($sformatf("request cut by a core reset answered op %b data %h", op, data));
+    ring_wait(REG_CONTROL, op, data, answered);
+    if (answered && op == 2'b11 && data == 32'd1) begin
+      ring_request(1'b0, REG_CONTROL, 32'd0);
+      ring_wait(REG_CONTROL, op, data, answered);
+    end
+    if (!answered || op != 2'b11 || data != 32'd2)
+      fail($sformatf("request in the first cycles after the core reset answered op %b data %0d", op, data));
+    advertise_edge = CREDIT_EDGE;
+    for (int p = 0; p < PORTS; p++)
+      advertise(p, depth[p]);
+    ingress_pool_limit = 16;
+    wait_init();
+    expect_reg(REG_CONTROL, 32'hffffffff, 32'd0, "CONTROL after the core reset");
+    expect_reg(REG_STATUS, 32'h1f, 32'h03, "STATUS after the core reset");
+    expect_reg(REG_DESC_DROP, 32'hffffffff, 32'd0, "DESC_DROP_COUNT after the core reset");
+    expect_reg(REG_WHEEL_CONFIG + wheel, 32'hffffffff, {13'd0, 3'(wheel), 16'd1}, "WHEEL_CONFIG after the core reset");
+    expect_reg(REG_FLOW_WHEEL + wheel, 32'hffffffff, wheel, "FLOW_WHEEL after the core reset");
+    check_credits("after the core reset");
+
+    // the ports open in the cycle after the enable
+    enable_traffic();
+    if (first_open_cycle == 0)
+      fail("no free pointer taken by the time the enable was answered");
+    $display("first free pointer %0d cycles after the enable request", first_open_cycle - enable_sent_cycle);
+    gen_mode = GEN_BURSTS;
+    wait_cycles(2000);
+    final_checks(1'b1);
+  endtask
+
+  // the core reset at every cycle of a ring access
+  task automatic test_reset_sweep();
+    logic [31:0] data;
+    logic [1:0] op;
+    bit answered;
+    int latency;
+    int wheel;
+    int trials;
+    longint unsigned request_start;
+    for (int p = 0; p < PORTS; p++)
+      depth[p] = 8;
+    boot(1'b1, CREDIT_EDGE);
+
+    // latency of an undisturbed access
+    ring_request(1'b0, REG_WHEEL_CONFIG + 5, 32'd0);
+    ring_wait(REG_WHEEL_CONFIG + 5, op, data, answered);
+    latency = 0;
+    latency = int'(cycle - request_core_cycle);
+    $display("ring access: %0d core cycles from request to response", latency);
+    trials = 0;
+    for (int offset = 0; offset <= latency + 2; offset++) begin
+      wheel = $urandom_range(WHEELS - 1, 0);
+      request_start = request_core_cycle;
+      ring_request(1'b0, REG_WHEEL_CONFIG + wheel, 32'd0);
+      fork
+        begin
+          while (request_core_cycle == request_start)
+            @(posedge clk);
+          repeat (offset) @(posedge clk);
+          core_reset_pulse(4);
+        end
+        ring_wait(REG_WHEEL_CONFIG + wheel, op, data, answered);
+      join
+      if (!answered)
+        fail($sformatf("no answer with the core reset %0d cycles into the access", offset));
+      if (!((op == 2'b10 && data == {13'd0, 3'(wheel), 16'd1}) || (op == 2'b11 && data == 32'd2)))
+        fail($sformatf("core reset %0d cycles into the access: answered op %b data %h", offset, op, data));
+      advertise_edge = CREDIT_EDGE;
+      for (int p = 0; p < PORTS; p++)
+        advertise(p, depth[p]);
+      wait_init();
+      trials++;
+    end
+    $display("core reset swept over %0d cycles of a ring access", trials);
+    expect_reg(REG_STATUS, 32'h1f, 32'h03, "STATUS after the sweep");
+    check_credits("after the sweep");
+    enable_traffic();
+    for (int f = 0; f < FLOWS; f += 7)
+      gen_flows.push_back(f);
+    gen_mode = GEN_BURSTS;
+    wait_cycles(1500);
+    final_checks(1'b0);
+  endtask
