@@ -1,7 +1,8 @@
 BUILD ?= build
 FLOWS ?= 1024
+CI_DIR = $(BUILD)/ci
 
-.PHONY: all ci
+.PHONY: all ci ci-function ci-layout ci-equiv ci-early
 
 all: ci
 
@@ -9,3 +10,19 @@ all: ci
 -include tools/pnr.mk
 -include tb/bench.mk
 -include murphi/model.mk
+
+# every landing: the bench on the RTL, the layout through placement, equivalence of the placed netlist,
+# the early sign-off of the placed design and the floorplan and scan checks
+ci: ci-function ci-layout ci-equiv ci-early layout-checks
+	@echo "ci: every step passed"
+
+ci-function:
+	signoff run signoff/qm.toml --only lock,design,bench --out $(CI_DIR)/function
+
+ci-layout: place
+
+ci-equiv: place
+	$(MAKE) equiv NETLIST=$(PNR_DIR)/placed.v
+
+ci-early: place
+	signoff run signoff/qm.toml --early $(PNR_DIR)/placed.def --out $(CI_DIR)/early

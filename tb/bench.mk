@@ -10,7 +10,7 @@ BENCH_PERIOD ?= 1.176
 
 bench-build: $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
-# functional model of the kit's clock-gate cell for these runs; sign-off brings its own
+# functional models of the kit cells that the RTL instantiates, for these runs; sign-off brings its own
 $(BENCH_DIR)/cells.sv:
 	mkdir -p $(BENCH_DIR)
 	printf '%s\n' \
@@ -18,6 +18,12 @@ $(BENCH_DIR)/cells.sv:
 	  '  logic enable_latch;' \
 	  '  always_latch if (!CLK) enable_latch = ENA | SE;' \
 	  '  assign GCLK = CLK & enable_latch;' \
+	  'endmodule' \
+	  'module INVx2_ASAP7_75t_L (output logic Y, input logic A);' \
+	  '  assign Y = ~A;' \
+	  'endmodule' \
+	  'module AO22x2_ASAP7_75t_L (output logic Y, input logic A1, input logic A2, input logic B1, input logic B2);' \
+	  '  assign Y = (A1 & A2) | (B1 & B2);' \
 	  'endmodule' > $@
 
 $(BENCH_DIR)/obj/V$(BENCH_TOP): $(BENCH_FILES) tb/qm_tb_tests.svh $(BENCH_RTL) $(BENCH_DIR)/cells.sv

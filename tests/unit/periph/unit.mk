@@ -10,7 +10,10 @@ PERIPH_SEEDS ?= 1 2 3
 secded_files := $(PERIPH_UNIT)/secded_tb.sv rtl/qm_secded_enc.sv rtl/qm_secded_dec.sv
 reset_sync_files := $(PERIPH_UNIT)/reset_sync_tb.sv rtl/qm_reset_sync.sv
 # the clock gate cell simulates from the kit's own cell models
-KIT_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+KIT_CELL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_CELLS ?= $(KIT_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# functional models of the two low-threshold cells of the test clock mux, which the kit ships no model of
+KIT_LOGIC_MODELS ?= $(PERIPH_UNIT)/kit_cells.sv
 pass_files := $(PERIPH_UNIT)/pass_tb.sv rtl/qm_pass.sv rtl/qm_clock_gate.sv
 ring_files := $(PERIPH_UNIT)/ring_tb.sv rtl/qm_clock_mux.sv rtl/qm_reset_sync.sv rtl/qm_ring_node.sv \
               rtl/qm_csr.sv rtl/qm_init.sv rtl/qm_sync.sv
@@ -25,7 +28,7 @@ periph_benches := secded reset_sync pass ring free ingress
 periph-unit: $(addprefix periph-,$(periph_benches))
 
 $(PERIPH_BUILD)/%/tb: $(PERIPH_UNIT)/%_tb.sv
-	$(PERIPH_VERILATOR) --top-module $*_tb -Mdir $(PERIPH_BUILD)/$* -o tb $($*_files) -v $(KIT_CELLS) > $(PERIPH_BUILD)/$*.build.log
+	$(PERIPH_VERILATOR) --top-module $*_tb -Mdir $(PERIPH_BUILD)/$* -o tb $($*_files) -v $(KIT_CELLS) $(KIT_LOGIC_MODELS) > $(PERIPH_BUILD)/$*.build.log
 
 $(foreach bench,$(periph_benches),$(eval $(PERIPH_BUILD)/$(bench)/tb: $($(bench)_files)))
 
