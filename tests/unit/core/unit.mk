@@ -8,7 +8,7 @@ CORE_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -W
 # Kit cells instantiated in the RTL simulate from the kit's own cell models;
 # CELL_MODELS can add models of cells that the kit ships none for.
 KIT_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-CELL_MODELS ?=
+CELL_MODELS ?= tests/unit/periph/kit_cells.sv
 
 CORE_SEEDS ?= 1 2 3
 CORE_MODES := workload oneflow oneport share single samemacro ringstress config ecc credit reset
