@@ -1,0 +1,66 @@
+# platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set site_name asap7sc7p5t
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {L R SL} { file join $platform_dir lef asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set macro_cells {fakeram_256x64 fakeram7_2048x39 fakeram7_256x32 fakeram7_64x28}
+set macro_lefs [lmap cell $macro_cells { file join $platform_dir lef $cell.lef }]
+
+# slow corner libraries
+set liberty_files {}
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    lappend liberty_files {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+  }
+}
+lappend liberty_files {*}[lmap cell $macro_cells { file join $platform_dir lib NLDM $cell.lib }]
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* DHL* DLL* ICGx*DC*}
+
+# inputs and outputs
+set build_dir [expr {[info exists ::env(PNR_BUILD)] ? $::env(PNR_BUILD) : "build/pnr"}]
+set netlist [expr {[info exists ::env(PNR_NETLIST)] ? $::env(PNR_NETLIST) : "build/syn/qm_top.v"}]
+set sdc_file [expr {[info exists ::env(PNR_SDC)] ? $::env(PNR_SDC) : "constraints/func.sdc"}]
+set top_module qm_top
+
+# floorplan
+set target_utilization 0.52
+set utilization_tolerance 0.01
+set core_aspect 1.6
+set macro_halo 2.0
+
+# Macros stand on a 2.16 um grid in y, the least common step of the rows (0.27 um) and the M4 tracks (0.048 um),
+# so that the SRAM pins lie on tracks.
+set macro_y_grid 2.16
+set end_row_band 10
+set die_margin_x 1.35
+set die_margin_y 2.16
+set signal_layers M2-M7
+set top_signal_layer M7
+
+# macros
+set link_cell fakeram7_2048x39
+set flow_state_pattern {*flow*}
+set flow_state_column_limit 4
+set channel_mouth_depth 4.0
+set pass_column_density 0.45
+set side_column_order {*free* *list* *status* *weight*}
+
+# pins: the west and east edges alternate M4 and M6, the layers on which the pass-through bus runs east
+set side_pin_layers {M4 M6}
+set end_pin_layer M5
+
+# power grid and taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set supply_pin_layer M9
+
+# scan
+set scan_chain_count 16
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_first_stage_pattern {*sync?meta*}
+# The reset synchronizers' first two flops have an asynchronous clear and no scan twin, so they stay out by cell.
+set scan_exclude_patterns {}
+set scan_tie_cell TIELOx1_ASAP7_75t_R
+
+# placement
+set place_density 0.65

@@ -1,0 +1,1 @@
+/ports_egress\.sdc/d

@@ -1,0 +1,1 @@
+s/^set macro_y_grid .*/set macro_y_grid 0.1/

@@ -1,0 +1,1 @@
+s/-pin_pattern {^VSS\$}/-pin_pattern {^VSSX$}/
