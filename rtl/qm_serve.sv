@@ -114,6 +114,15 @@ module qm_serve #(
   logic [2:0]        wheel_port [WHEELS];
   logic [11:0]       membership [WHEELS];
   logic [WHEELS-1:0] members_nonzero;
+
+  // One read port of membership and port serves joins in phase A and table
+  // accesses in phase B, the other the modify stage in phase A and the
+  // status decode in phase B. Both indexes are registered a cycle ahead.
+  logic [7:0]        table_read_wheel;
+  logic [7:0]        visit_read_wheel;
+  logic [11:0]       members_table;
+  logic [11:0]       members_visit;
+  logic [2:0]        port_table;
   logic [WHEELS-1:0] pend_flow_valid;
   logic [10:0]       pend_flow [WHEELS];
 
@@ -218,7 +227,7 @@ module qm_serve #(
   logic [4:0]        write_slot [PORTS];
   logic [50:0]       write_entry [PORTS];
   logic [50:0]       close_entry [PORTS];
-  logic [50:0]       load_entry [PORTS];
+  logic [50:0]       load_entry;
   logic [50:0]       start_entry [PORTS];
   logic [7:0]        start_push [PORTS];
   logic [3:0]        cache_valid [PORTS];
@@ -252,6 +261,7 @@ module qm_serve #(
   logic              v3_new_ring;
   logic              v3_void;
   logic              v3_restart;
+  logic [10:0]       v3_first;
   logic [7:0]        v3_wheel;
   logic [2:0]        v3_port;
   logic              v3_temp;
@@ -294,6 +304,7 @@ module qm_serve #(
 
   logic [PORTS-1:0]  cur_drop;
   logic [PORTS-1:0]  cur_move;
+  logic [PORTS-1:0]  cur_skip;
   logic [PORTS-1:0]  cur_free;
   logic [7:0]        cur_next [PORTS];
   logic [1:0]        cur_next_part [PORTS];
@@ -306,6 +317,7 @@ module qm_serve #(
       cur_free[p] = (round_state[p] == ROUND_WALK) & cur_valid[p] & ~cur_in_flight[p] & ~init_active;
       cur_drop[p] = ~members_nonzero[cur[p]] | failed[cur[p]] | (late_valid & late_zeroing & (late_wheel == cur[p]));
       cur_move[p] = reslot[cur[p]];
+      cur_skip[p] = skip[cur[p]];
       want_visit[p] = (round_state[p] == ROUND_WALK) & cur_valid[p] & ~init_active & ~cur_drop[p] & ~cur_move[p]
                     & (credit[p] != '0) & traffic_enable & fs_room;
       want_move[p] = cur_free[p] & ~cur_drop[p] & cur_move[p];
@@ -383,7 +395,7 @@ module qm_serve #(
       do_close[p] = (round_state[p] == ROUND_WALK) & ~write_valid[p]
                   & (((grant_now[p] | do_drop[p] | do_move[p]) & ~cur_next_valid[p]) | ~cur_valid[p]);
       do_load[p] = (round_state[p] == ROUND_LOAD) | (sel_take[p] & take_buffered[p]);
-      start_entry[p] = load_entry[p];
+      start_entry[p] = load_entry;
       start_push[p] = {3'(p), round_slot[p]};
       if (round_state[p] != ROUND_LOAD) begin
         start_push[p] = {3'(p), sel_slot[p]};
@@ -405,8 +417,8 @@ module qm_serve #(
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      append_kept[p] = grant_now[p] & ~skip[cur[p]];
-      append_temp[p] = grant_now[p] & skip[cur[p]];
+      append_kept[p] = grant_now[p] & ~cur_skip[p];
+      append_temp[p] = grant_now[p] & cur_skip[p];
       close_kept_valid[p] = kept_valid[p] | append_kept[p];
       close_kept_head[p] = kept_valid[p] ? kept_head[p] : cur[p];
       close_kept_tail[p] = append_kept[p] ? cur[p] : kept_tail[p];
@@ -527,7 +539,7 @@ module qm_serve #(
           end
           ROUND_LOAD: begin
             round_state[p] <= ROUND_WALK;
-            cur_valid[p] <= load_push_valid[p] | load_entry[p][16] | load_entry[p][33];
+            cur_valid[p] <= load_push_valid[p] | load_entry[16] | load_entry[33];
           end
           default: begin
             if (do_close[p]) begin
@@ -619,14 +631,30 @@ module qm_serve #(
         round_slot[p] <= sel_slot[p];
         round_swap[p] <= sel_slot_swap[p];
       end
-      if (list_read_pending && (round_state[p] == ROUND_WAIT)) begin
-        if (list_double) begin
-          load_entry[p] <= '0;
-        end else if (round_swap[p]) begin
-          load_entry[p] <= {34'd0, list_fixed[50:34]};
-        end else begin
-          load_entry[p] <= list_fixed[50:0];
-        end
+    end
+  end
+
+  // The macro grants one read a cycle, so at most one port waits for its
+  // entry and one loads it, and the ports share one load register.
+  logic              load_swap;
+
+  always_comb begin
+    load_swap = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (round_state[p] == ROUND_WAIT) begin
+        load_swap = round_swap[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (list_read_pending) begin
+      if (list_double) begin
+        load_entry <= '0;
+      end else if (load_swap) begin
+        load_entry <= {34'd0, list_fixed[50:34]};
+      end else begin
+        load_entry <= list_fixed[50:0];
       end
     end
   end
@@ -690,8 +718,8 @@ module qm_serve #(
       sel_done_visit[p] = grant_now[p];
       sel_done_active[p] = inact_valid[p] | kept_valid[p] | push_valid[{3'(p), round_slot[p]}];
       sel_done_inactive[p] = temp_valid[p];
-      sel_visit_active[p] = sel_done_active[p] | ~skip[cur[p]];
-      sel_visit_inactive[p] = temp_valid[p] | skip[cur[p]];
+      sel_visit_active[p] = sel_done_active[p] | ~cur_skip[p];
+      sel_visit_inactive[p] = temp_valid[p] | cur_skip[p];
     end
   end
 
@@ -737,7 +765,7 @@ module qm_serve #(
       push_any <= push_ask;
     end
     push_ask_wheel <= join_push ? join_wheel_q : cur[move_port];
-    push_ask_port <= join_push ? wheel_port[join_wheel_q] : move_port;
+    push_ask_port <= join_push ? port_table : move_port;
     push_wheel <= push_ask_wheel;
     push_entry <= {push_ask_port, wheel_slot[push_ask_wheel]};
   end
@@ -834,7 +862,7 @@ module qm_serve #(
     end
     v1_wheel <= cur[vp];
     v1_port <= vp;
-    v1_temp <= skip[cur[vp]];
+    v1_temp <= cur_skip[vp];
     v1_slot <= round_slot[vp];
     v2_wheel <= v1_wheel;
     v2_port <= v1_port;
@@ -848,6 +876,7 @@ module qm_serve #(
     v3_new_ring <= v2_new_ring;
     v3_void <= v2_void;
     v3_restart <= v2_restart;
+    v3_first <= v2_first;
     v3_port <= v2_port;
     v3_temp <= v2_temp;
     v3_slot <= v2_slot;
@@ -990,7 +1019,7 @@ module qm_serve #(
     v3_credit <= status_fixed[34:23];
     v3_error <= status_double;
     v3_weight <= weight_double ? 11'd1 : weight_fixed[10:0];
-    v3_members <= membership[v2_wheel];
+    v3_members <= members_visit;
   end
 
   assign dq_wheel_early = v2_wheel;
@@ -1129,6 +1158,23 @@ module qm_serve #(
     status_write_word <= {22'd0, credit_after, dm_resume, dm_resume_valid, dm_next};
   end
 
+  // Service results land in phase B and table writes in phase A, so
+  // wheel_slot needs one write port only.
+  logic              slot_write;
+  logic [7:0]        slot_write_wheel;
+  logic [4:0]        slot_write_value;
+
+  always_comb begin
+    slot_write = late_valid & late_moved;
+    slot_write_wheel = late_wheel;
+    slot_write_value = late_slot;
+    if (!slot_write && cfg_slot_write && !(late_valid && (late_wheel == cfg_write_wheel))) begin
+      slot_write = 1'b1;
+      slot_write_wheel = cfg_write_wheel;
+      slot_write_value = cfg_slot;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       skip <= '0;
@@ -1141,9 +1187,6 @@ module qm_serve #(
       if (late_valid) begin
         skip[late_wheel] <= late_skip;
         reslot[late_wheel] <= late_moved;
-        if (late_moved) begin
-          wheel_slot[late_wheel] <= late_slot;
-        end
         if (late_failed) begin
           failed[late_wheel] <= 1'b1;
         end
@@ -1151,8 +1194,8 @@ module qm_serve #(
       if (push_any) begin
         reslot[push_wheel] <= 1'b0;
       end
-      if (cfg_slot_write && !(late_valid && (late_wheel == cfg_write_wheel))) begin
-        wheel_slot[cfg_write_wheel] <= cfg_slot;
+      if (slot_write) begin
+        wheel_slot[slot_write_wheel] <= slot_write_value;
       end
     end
   end
@@ -1162,9 +1205,32 @@ module qm_serve #(
   logic [11:0]       members_join;
   logic [11:0]       members_late;
 
-  assign members_dm = membership[mw];
-  assign members_join = membership[join_wheel_q];
-  assign members_late = membership[late_wheel];
+  always_ff @(posedge clk) begin
+    table_read_wheel <= phase_b ? em_wheel : cfg_wheel;
+    visit_read_wheel <= phase_b ? vq_wheel[2] : v1_wheel;
+  end
+
+  assign members_table = membership[table_read_wheel];
+  assign members_visit = membership[visit_read_wheel];
+  assign port_table = wheel_port[table_read_wheel];
+  assign members_dm = members_visit;
+  assign members_join = members_table;
+
+  // joins (phase A) and services (phase B) share one write port
+  logic              members_write;
+  logic [7:0]        members_write_wheel;
+  logic [11:0]       members_write_value;
+
+  always_comb begin
+    members_write = join_valid;
+    members_write_wheel = join_wheel_q;
+    members_write_value = members_join + 12'd1;
+    if (!join_valid) begin
+      members_write = late_valid & late_emptied & (members_late != '0);
+      members_write_wheel = late_wheel;
+      members_write_value = members_late - 12'd1;
+    end
+  end
 
   // A wheel that drops out with a ring of one empty flow gives the ring up,
   // so its next join starts a new ring instead of passing over empty flows.
@@ -1185,6 +1251,7 @@ module qm_serve #(
     late_flow <= dm_flow;
     late_emptied <= dm_emptied;
     late_zeroing <= dm_emptied & (members_dm == 12'd1) & ~(join_valid & (join_wheel_q == mw));
+    members_late <= members_dm + {11'd0, join_valid & (join_wheel_q == mw)};
     late_leave <= dm_leave;
     late_leave_flow <= dm_leave_flow;
     late_dissolve <= dissolve;
@@ -1199,10 +1266,13 @@ module qm_serve #(
   // the ring before that visit.
   assign restart_join = join_valid & join_linked & (members_join == '0) & ~pend_flow_valid[join_wheel_q] & ~join_in_flight;
 
-  // pending chain as the dequeue issue and a new ring see it
+  // Pending chain as the dequeue issue sees it. The chain head read at the
+  // status read is carried along, because only a join changes it and the
+  // joins in between are bypassed (a restart is held off while the wheel is
+  // in flight).
   always_comb begin
     dq_pend_valid = pend_flow_valid[dq_pend_wheel];
-    dq_pend_head = pend_flow[dq_pend_wheel];
+    dq_pend_head = v3_first;
     if (join_new && (join_wheel_q == dq_pend_wheel)) begin
       dq_pend_valid = 1'b1;
       dq_pend_head = join_flow;
@@ -1222,9 +1292,11 @@ module qm_serve #(
         membership[w] <= '0;
       end
     end else begin
+      if (members_write) begin
+        membership[members_write_wheel] <= members_write_value;
+      end
       if (join_valid) begin
         backlogged[join_flow[FW-1:0]] <= 1'b1;
-        membership[join_wheel_q] <= members_join + 12'd1;
         members_nonzero[join_wheel_q] <= 1'b1;
         if (join_new) begin
           linked[join_flow[FW-1:0]] <= 1'b1;
@@ -1237,7 +1309,6 @@ module qm_serve #(
       if (late_valid && late_emptied) begin
         backlogged[late_flow[FW-1:0]] <= 1'b0;
         if (members_late != '0) begin
-          membership[late_wheel] <= members_late - 12'd1;
           members_nonzero[late_wheel] <= (members_late != 12'd1);
         end
       end
@@ -1305,6 +1376,7 @@ module qm_serve #(
     CFG_FLOW_WAIT,
     CFG_WHEEL,
     CFG_WHEEL_READ,
+    CFG_WHEEL_MEMBERS,
     CFG_DONE
   } cfg_state_t;
 
@@ -1318,7 +1390,7 @@ module qm_serve #(
   assign cfg_wheel = cfg_req_addr[7:0];
   assign cfg_new_weight = cfg_req_wdata[10:0];
   assign cfg_new_port = cfg_req_wdata[18:16];
-  assign cfg_port_refused = (cfg_new_port != wheel_port[cfg_wheel]) & (members_nonzero[cfg_wheel] | listed[cfg_wheel]);
+  assign cfg_port_refused = (cfg_new_port != port_table) & (members_nonzero[cfg_wheel] | listed[cfg_wheel]);
   assign cfg_weight_access = (cfg_state == CFG_WHEEL) & phase_b & ~v1_valid & ~(cfg_req_write & cfg_port_refused);
   assign cfg_weight_write = cfg_req_write;
   assign cfg_weight_word = {12'd0, cfg_new_port, cfg_new_weight};
@@ -1389,7 +1461,7 @@ module qm_serve #(
           end
         end
         CFG_WHEEL: begin
-          if (cfg_req_write && cfg_port_refused) begin
+          if (phase_b && cfg_req_write && cfg_port_refused) begin
             cfg_rsp_valid <= 1'b1;
             cfg_rsp_error <= 1'b1;
             cfg_rsp_data <= 32'd4;
@@ -1406,9 +1478,14 @@ module qm_serve #(
           end
         end
         CFG_WHEEL_READ: begin
+          cfg_rsp_data[10:0] <= weight_fixed[10:0];
+          cfg_state <= CFG_WHEEL_MEMBERS;
+        end
+        // membership and port are read in phase B, a cycle after the weight
+        CFG_WHEEL_MEMBERS: begin
           cfg_rsp_valid <= 1'b1;
           cfg_rsp_error <= 1'b0;
-          cfg_rsp_data <= {membership[cfg_wheel], 1'b0, wheel_port[cfg_wheel], 5'd0, weight_fixed[10:0]};
+          cfg_rsp_data[31:11] <= {members_table, 1'b0, port_table, 5'd0};
           cfg_state <= CFG_DONE;
         end
         default: begin
