@@ -1,0 +1,525 @@
+Interface
+=========
+
+The queue manager is the module ``qm_top`` with one parameter, ``FLOWS`` (the number of flows, 1,024 as delivered, 768 to 2,048 in steps of 256). Everything outside the ring node runs on ``clk`` at 850 MHz. The ring node runs on ``ring_clk`` at 200 MHz, which is asynchronous to ``clk``. Every input port is captured by a register directly behind the pin, and every output port is driven straight from a register. There are two exceptions. ``ing_free_ready`` drives the load select of the free-pointer output register through one multiplexer level, because a registered ready would offer a taken pointer a second time. ``pt_in_side[0]`` drives the enables of the stage-1 clock gates of the pass-through.
+
+Cycles are counted in rising edges of the clock named for the port. A transfer on a valid/ready link takes place at a rising edge at which both valid and ready are high. A source that has raised valid holds valid and its data unchanged until the transfer. The block keeps this rule on its own outputs and expects it on its inputs. Ready may rise and fall without a transfer.
+
+Ports
+-----
+
+Budgets are external delays measured from the mean clock arrival at the block's registers. The minimum external delay is 0 for every port. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output is loaded with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 10 9 51
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     -
+     - Core clock, 1.176 ns in function mode, 10 ns in shift mode
+   * - ``rst_n``
+     - in
+     - 1
+     - none
+     -
+     - Core reset, active low, asserted asynchronously
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     -
+     - Ring clock, 5.0 ns, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - none
+     -
+     - Ring reset, active low, asserted asynchronously
+   * - ``ing_desc_valid``
+     - in
+     - 1
+     - ``clk``
+     - 530 ps
+     - A descriptor is offered
+   * - ``ing_desc_ready``
+     - out
+     - 1
+     - ``clk``
+     - 530 ps
+     - The block takes a descriptor at this edge if one is offered
+   * - ``ing_desc_data``
+     - in
+     - 24
+     - ``clk``
+     - 530 ps
+     - Descriptor (see Descriptors)
+   * - ``ing_free_valid``
+     - out
+     - 1
+     - ``clk``
+     - 530 ps
+     - A free pointer is offered
+   * - ``ing_free_ready``
+     - in
+     - 1
+     - ``clk``
+     - 530 ps
+     - The ingress takes the offered pointer
+   * - ``ing_free_ptr``
+     - out
+     - 12
+     - ``clk``
+     - 530 ps
+     - Free cell pointer
+   * - ``egr_cmd_valid``
+     - out
+     - 1
+     - ``clk``
+     - 470 ps
+     - A dequeue command is issued in this cycle (no ready)
+   * - ``egr_cmd_data``
+     - out
+     - 36
+     - ``clk``
+     - 470 ps
+     - Dequeue command (see Dequeue commands)
+   * - ``egr_credit``
+     - in
+     - 8
+     - ``clk``
+     - 470 ps
+     - Bit p high for one cycle gives port p one command credit
+   * - ``ret_valid``
+     - in
+     - 1
+     - ``clk``
+     - 640 ps
+     - A pointer is returned by the buffer reader
+   * - ``ret_ready``
+     - out
+     - 1
+     - ``clk``
+     - 640 ps
+     - The block takes a returned pointer at this edge
+   * - ``ret_ptr``
+     - in
+     - 12
+     - ``clk``
+     - 640 ps
+     - Returned cell pointer
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - 2.5 ns
+     - A frame arrives on the register ring
+   * - ``ring_in_data``
+     - in
+     - 56
+     - ``ring_clk``
+     - 2.5 ns
+     - Ring frame (see Register ring)
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - 2.5 ns
+     - A frame leaves on the register ring
+   * - ``ring_out_data``
+     - out
+     - 56
+     - ``ring_clk``
+     - 2.5 ns
+     - Ring frame
+   * - ``ring_node_id``
+     - in
+     - 6
+     - static
+     - 2.5 ns
+     - Node number of this block on the ring, tied at the top level
+   * - ``pt_in_data``
+     - in
+     - 1024
+     - ``clk``
+     - 590 ps
+     - Buffer read data into the pass-through
+   * - ``pt_in_side``
+     - in
+     - 64
+     - ``clk``
+     - 590 ps
+     - Sideband into the pass-through, bit 0 is the valid bit
+   * - ``pt_out_data``
+     - out
+     - 1024
+     - ``clk``
+     - 590 ps
+     - Buffer read data out of the pass-through
+   * - ``pt_out_side``
+     - out
+     - 64
+     - ``clk``
+     - 590 ps
+     - Sideband out of the pass-through
+   * - ``scan_in``
+     - in
+     - 16
+     - ``clk``
+     - 30%
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - ``clk``
+     - 30%
+     - Scan chain outputs, low in function mode
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - 30%
+     - Scan shift enable, held low in function mode
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - 30%
+     - Test mode, held low in function mode
+
+In shift mode every port has an external delay of 30% of the 10 ns period.
+
+Resets
+------
+
+Both resets are asserted asynchronously at the pins and released through a reset synchronizer in their own domain. Assertion also reaches the registers of the domain synchronously, two edges after the pin falls. The edges below are numbered per domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - Edge
+   * - Reset pin falls between edges
+     - The next edge is edge 1
+   * - Last edge at which the domain works normally
+     - Edge 2
+   * - First edge at which every register of the domain is reset
+     - Edge 3
+   * - Reset pin rises between edges
+     - The next edge is edge 1
+   * - Last edge at which the domain is held in reset
+     - Edge 4, or edge 5 when the pin rises inside the setup and hold window of edge 1
+   * - First edge at which the domain runs
+     - Edge 5, or edge 6 in that case
+
+A reset pin must stay low for at least four edges of its clock, and ``ring_rst_n`` also for at least four edges of ``clk``, because the core's half of the ring handshake is reset through ``clk``. All ports of the domain are closed (every ready and valid output low) after edge 3 of the assertion, and a transfer that a neighbour sees at edge 3 is void. While the ports are closed, valid inputs and pulses are ignored, with the exception of ``egr_credit`` below.
+
+Core reset
+~~~~~~~~~~
+
+The core reset (``rst_n``) is asserted together with the resets of the ingress, the egress and the buffer reader, because every pointer and credit held outside the block is void after it. It clears every table through the init sequencer, clears ``CONTROL.traffic_enable`` and all counters, status bits and ``ECC_FAIL_INFO``, and sets ``STATUS.core_reset_seen``. Commands and free pointers in flight inside the block are discarded and never appear at the ports.
+
+Init starts when the core leaves reset. It writes every word of every memory with a valid code in 2,048 cycles, which also builds the free list of all 4,096 pointers, and then fills the free-pointer cache to 32 pointers. ``STATUS.init_done`` then reads 1, about 2,125 cycles after the release in the unit test of the free-pointer cache. The fill time depends on the link-memory phases, so the host polls ``init_done`` rather than counting cycles. Until then the core answers every ring request with an error (data 2), so ``CONTROL`` can only be written after init. The ports open one cycle after ``CONTROL.traffic_enable`` is set.
+
+Every ``egr_credit`` pulse that is sampled at edge 6 after the release of ``rst_n`` or later is counted, also during init and while traffic is disabled. The egress must send no pulse earlier than that edge. It advertises its depth by one pulse per credit after its own reset.
+
+The pass-through has no reset and keeps passing data through a core reset.
+
+Ring reset
+~~~~~~~~~~
+
+The ring reset (``ring_rst_n``) clears the ring node and the core's half of the ring handshake. The core's traffic, its tables and the register state (``CONTROL``, status bits, counters) are not disturbed. Frames that reach ``ring_in`` from edge 3 of the assertion to edge 4 of the release are dropped and not forwarded, and ``ring_out_valid`` is low over the same edges. A request in progress when the ring reset asserts gets no response. A write in that request may or may not take effect, so the ring master must read the register back. After the release the node takes a request for itself no earlier than its first running edge and holds it until the core's acknowledge from before the reset has returned to 0. The request is then answered in the normal way.
+
+Descriptors
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Field
+     - Bits
+     - Meaning
+   * - flow
+     - [23:13]
+     - Flow number
+   * - cell
+     - [12:1]
+     - Cell pointer, taken earlier from ``ing_free_ptr``
+   * - last
+     - [0]
+     - Last cell of its packet, passed to the command
+
+A descriptor appends its cell to the tail of its flow's list. Cells of one flow leave in the order of their descriptors. A descriptor whose flow is ``FLOWS`` or higher is dropped. Its cell pointer goes back to the free-pointer cache, ``DESC_DROP_COUNT`` counts it and ``STATUS.descriptor_dropped`` is set. The ingress must only send pointers that it has taken from ``ing_free_ptr`` and not yet used.
+
+``ing_desc_ready`` and ``ing_free_valid`` are low while the core is in reset or init and while ``CONTROL.traffic_enable`` is 0. Clearing ``CONTROL.traffic_enable`` is the one case in which the block lowers ``ing_free_valid`` without a transfer. The pointer stays in the output register and is offered again when traffic is enabled. The order in which free pointers are handed out is not specified. A pointer is handed out again only after it has come back on ``ret_ptr`` or through the descriptor check.
+
+Dequeue commands
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Field
+     - Bits
+     - Meaning
+   * - port
+     - [35:33]
+     - Egress port
+   * - flow
+     - [32:22]
+     - Flow served
+   * - cell
+     - [21:10]
+     - Cell pointer to read from the buffer
+   * - last
+     - [9]
+     - Last cell of its packet, as given by the descriptor
+   * - error
+     - [8]
+     - The command was made from a word with a double ECC error
+   * - depth
+     - [7:0]
+     - Cells of the flow still queued after this one, saturating at 255
+
+``egr_cmd_valid`` is high for one cycle per command and carries at most one command a cycle. Each command uses one credit of its port. The egress gives the credit back by a pulse on ``egr_credit`` when it has room again, and the buffer reader returns the cell pointer on ``ret_ptr`` after the read.
+
+The block holds an 8-bit credit counter per port, readable as ``CREDIT[port]``. Every cycle in which bit p of ``egr_credit`` is high adds one credit to port p. A pulse that finds the counter at 255 leaves it at 255 and sets ``STATUS.credit_overflow``. The egress must therefore advertise no more than 255 credits per port. A port is scheduled only while its counter is above 0. The credit is taken from the counter when the port is selected for a decision. A decision that ends without a command gives its credit back, so credits held, commands outstanding and credits in return always add up to the depth the egress advertised.
+
+A command with the error bit set ends the service of a wheel that has just failed (section Registers). It uses a credit like any other command. Its port is the wheel's port, and its flow is the served flow, or 0 when the wheel's status or the flow's state had the double error. Its cell, last and depth fields are undefined. The egress must not read the buffer for it, and the buffer reader returns no pointer for it, so the pointer of a cell that the failed wheel still held stays lost until the next core reset.
+
+The depth counts the flow's cells after this one as the flow state holds them when the decision reads it. A descriptor of the flow accepted at an edge at least 16 edges before the edge at which the command is sampled is always counted. A descriptor accepted at or after that edge is never counted. Between the two the order is free.
+
+No decision is made while ``CONTROL.traffic_enable`` is 0, but commands of decisions made before it was cleared still appear, up to nine cycles later.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block accepts up to one descriptor and issues up to one command every two cycles, sustained (500 of each per 1,000 cycles). A decision's command leaves at most nine cycles after the decision. With no other port contending, a port that waits only for credit issues its command at most 12 cycles after the edge that samples its credit pulse. The rates of the cases that run slower are given in the specification, section Rates.
+
+Pointer return
+--------------
+
+``ret_ptr`` returns a pointer after the buffer reader has read the cell. Returned pointers enter a four-entry return FIFO. From there they go into the free-pointer cache while it holds fewer than 48 pointers, and otherwise to the tail of the free list in the link memory, by one link write in a phase that the flows do not use. The cache refills from the head of the free list while it holds fewer than 32. ``ret_ready`` falls when the return FIFO has no room for one more transfer, and is low while the core is in reset or init and while ``CONTROL.traffic_enable`` is 0. A returned pointer is never lost or duplicated, except by a double error (section Registers). The buffer reader must return each pointer named by a command without the error bit once, and no other pointer.
+
+Pass-through
+------------
+
+``pt_in_data`` and ``pt_in_side`` pass through two register stages to ``pt_out_data`` and ``pt_out_side``. A beat sampled at edge k is sampled by the east neighbour at edge k + 2. The sideband is passed on every cycle. The data of a beat is passed only when its valid bit (``pt_in_side[0]``) is 1. While valid is 0, ``pt_out_data`` keeps the data of the last valid beat. The pass-through has no reset and works whenever ``clk`` runs, so ``pt_out`` is unknown until two cycles after ``pt_in`` is first driven.
+
+Register ring
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Field
+     - Bits
+     - Meaning
+   * - op
+     - [55:54]
+     - 00 read request, 01 write request, 10 response OK, 11 response error
+   * - node
+     - [53:48]
+     - Node addressed by a request, or node answering in a response
+   * - address
+     - [47:32]
+     - Register address (32-bit words)
+   * - data
+     - [31:0]
+     - Write data, read data or error code
+
+A frame is on the ring in every ``ring_clk`` cycle in which its valid bit is high. The ring passes through an input register and an output register, so a frame sampled at ``ring_in`` at edge k leaves in the output slot that the next node samples at edge k + 2. A request (op 00 or 01) whose node field equals ``ring_node_id`` is taken by this block, and its output slot is left empty. Every other valid frame, responses included, is forwarded unchanged.
+
+When the access completes, the response ``{op, ring_node_id, address, data}`` goes into the first empty output slot. A read returns the register's value with op 10. A write that is performed, or ignored because the register is read-only, returns op 10 with the written data. Errors return op 11 with one of the codes below in the data field. The block handles one request at a time. A request for this node that arrives while another is in progress, or while its response still waits for an empty slot, is answered at once in its own output slot with error 1 and is not performed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Code
+     - Meaning
+   * - 1
+     - Busy, a request of this node is still in progress
+   * - 2
+     - The core is in reset or init
+   * - 3
+     - Unmapped address
+   * - 4
+     - Refused write (``WHEEL_CONFIG``)
+
+A request crosses into ``clk`` and its response back into ``ring_clk`` by a four-phase handshake whose data is held stable while the synchronized request and acknowledge toggle. A register outside the tables answers 7 ring cycles after its request was on ``ring_in`` when the output slot is free, and later when frames of other nodes fill the slots. Table registers (``FLOW_WHEEL``, ``WHEEL_CONFIG``) add the core's access time. The ring master should allow 64 ring cycles for a response before it assumes the request was lost by a ring reset.
+
+Registers
+---------
+
+Addresses are 16-bit word addresses. Bits not listed read 0 and ignore writes. A write to a read-only register is answered OK with the written data and changes nothing. Addresses not listed, and ``FLOW_WHEEL`` addresses of flows ``FLOWS`` and higher, are unmapped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 12 56
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x514D0001
+   * - 0x0001
+     - ``CONTROL``
+     - RW
+     - [0] traffic_enable
+   * - 0x0002
+     - ``STATUS``
+     - RO, W1C
+     - [0] init_done (RO), [1] core_reset_seen, [2] ecc_double_seen, [3] credit_overflow, [4] descriptor_dropped. Bits 1 to 4 are sticky and cleared by writing 1
+   * - 0x0003
+     - ``ECC_SINGLE_COUNT``
+     - RO, write clears
+     - [15:0] single errors corrected, saturating
+   * - 0x0004
+     - ``ECC_DOUBLE_COUNT``
+     - RO, write clears
+     - [15:0] double errors found in any memory, saturating
+   * - 0x0005
+     - ``LOST_POINTER_COUNT``
+     - RO, write clears
+     - [15:0] free pointers lost to a double error, saturating
+   * - 0x0006
+     - ``ECC_FAIL_INFO``
+     - RO
+     - [10:0] flow, [18:11] wheel, [22:19] memory id, [31] valid. Latched at the first double error after reset
+   * - 0x0007
+     - ``ECC_INJECT``
+     - RW
+     - [3:0] memory id, [9:4] bit a, [15:10] bit b, [16] flip bit b too, [31] armed
+   * - 0x0008
+     - ``DESC_DROP_COUNT``
+     - RO, write clears
+     - [15:0] descriptors dropped by the ingress check, saturating
+   * - 0x0010 to 0x0017
+     - ``CREDIT[port]``
+     - RO
+     - [7:0] credits held by the port
+   * - 0x1000 + flow
+     - ``FLOW_WHEEL``
+     - RW
+     - [7:0] wheel of the flow
+   * - 0x2000 + wheel
+     - ``WHEEL_CONFIG``
+     - RW
+     - [10:0] weight, [18:16] port, [31:20] membership (RO)
+
+A write to a counter clears it, whatever the data. The counters stop at 0xFFFF. ``ECC_FAIL_INFO`` keeps the first double error until the next core reset. A lost free pointer counts in ``ECC_DOUBLE_COUNT`` as well as in ``LOST_POINTER_COUNT`` and sets ``STATUS.ecc_double_seen``, and if it is the first double error it is latched with memory id 13 and flow and wheel 0. A descriptor whose flow-state word reads back with a double error is dropped, and its cell pointer is lost with it. A double error in a free-pointer word loses that pointer. A double error in a free-list link word, which is read when the cache refills, loses the rest of the free list and counts as one lost pointer. Recovery from either is a core reset.
+
+``ECC_INJECT`` flips bit a, and bit b when [16] is set, of the next word written to the chosen memory while [31] is set, and [31] then clears by itself. The bits index the stored word including its check bits (0 to 63 in a 256x64 memory, 0 to 38 in the link memories, 0 to 31 in the weights memory and 0 to 27 in the free-pointer memory). Flipping one bit gives a single error that is corrected, counted and written back on the next read. Flipping two gives a double error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Memory id
+     - Memory
+   * - 0 to 7
+     - Flow state, macro 0 to 7 (``FLOWS``/256 of them exist)
+   * - 8
+     - Cell links, bank 0 (even pointers)
+   * - 9
+     - Cell links, bank 1 (odd pointers)
+   * - 10
+     - Wheel status
+   * - 11
+     - Weights and membership
+   * - 12
+     - Slot-list heads
+   * - 13
+     - Free pointers
+
+``FLOW_WHEEL`` sets the wheel that the flow joins. A write is refused with error 4, and changes nothing, while the flow is linked into a ring, which lasts from its join until its lazy leave after it has emptied. The host therefore moves a flow while it is idle, and repeats a refused write after the flow has drained. A read or write whose flow-state word has a double error is also answered with error 4.
+
+``WHEEL_CONFIG`` holds the wheel's weight (0 acts as 1) and port. A new weight applies from the wheel's next visit. A write whose port field differs from the wheel's port is refused with error 4, and changes nothing, while the wheel's membership is above 0 or the wheel is on one of its slot lists. A write with the same port changes only the weight. Membership is the wheel's live number of backlogged flows and is read only.
+
+Defaults after init
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Flow f
+     - Empty, on wheel f[7:0]
+   * - Wheel w
+     - Weight 1, port w[2:0], membership 0, on no list
+   * - Credits
+     - Pulses counted since edge 6 after the release, nothing else
+   * - ``CONTROL``
+     - 0
+   * - ``STATUS``
+     - init_done 1, core_reset_seen 1, other bits 0
+   * - Counters and ``ECC_FAIL_INFO``
+     - 0
+   * - ``ECC_INJECT``
+     - 0
+   * - Free pointers
+     - All 4,096 free
+
+A testbench therefore needs to configure only what differs from these values.
+
+Service order
+-------------
+
+Cells of one flow leave in the order of their descriptors. A port is served only while it holds a credit, and each decision serves one wheel of the port. The wheels of a port are selected by the binary scheduling wheels method (specification, section Scheduling), so over a window a wheel's share of its port is in proportion to its weight, with membership the number of its backlogged flows. Within a wheel, backlogged flows are served one cell each in ring order. When more than one port holds a credit and has work, the serve engine takes them in round-robin order.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Enqueue and dequeue of one flow in one slot
+     - The dequeue is ordered first. The enqueue sees the new head and count, and the command's depth does not count the new cell. A flow that empties at that dequeue and gets the new cell stays linked and remains served.
+   * - A join and a leave on one wheel
+     - Both are applied. Membership counts every backlogged flow, and the wheel stays on its lists while any flow of it holds a cell. Which of the two is applied first is free.
+   * - A flow that empties and refills while still linked
+     - The refill counts the flow in membership again and puts the wheel back on its list if it had dropped out, so the flow is served again.
+   * - A wheel join into a slot whose round is in flight
+     - The wheel is added once and is served no later than the next selection of that slot after the round in flight. Whether it is served in the round in flight is free.
+   * - A write to ``FLOW_WHEEL`` in traffic
+     - Refused with error 4 while the flow is linked. Otherwise the flow joins its new wheel at its next enqueue.
+   * - A write to a wheel's weight in traffic
+     - Answered OK. The new weight applies from the wheel's next visit, and decisions before that visit follow the old weight.
+   * - A write to a wheel's port in traffic
+     - Refused with error 4 while the wheel has members or is on a list.
+   * - A pointer return while the free-pointer cache is full
+     - The pointer is taken into the return FIFO if ``ret_ready`` is high and goes to the tail of the free list, since the cache is above 48. ``ret_ready`` falls only when the FIFO is full.
+   * - A ring request during core reset or init
+     - Answered with error 2. An access that the core had already answered when the core reset asserted keeps its answer, and one not yet answered, or waiting for a table, is answered with error 2.
+   * - A core reset in mid-traffic
+     - All ports close from edge 3, nothing in flight comes out, and the block reinitializes as in Core reset. The first descriptor after the release is taken in the cycle after ``CONTROL.traffic_enable`` is set.
+   * - A ring reset in mid-traffic
+     - Traffic continues undisturbed. The access in progress is lost as in Ring reset. A request in the first running cycle after the release is answered.
+   * - A credit pulse in reset or init
+     - Counted from edge 6 after the release of ``rst_n``, as in Core reset.
+
+Scan
+----
+
+``scan_mode`` and ``scan_en`` must be low in function mode. In shift mode both are high, ``clk`` runs at 100 MHz and the ring node is clocked from ``clk``. The 16 chains run from ``scan_in[k]`` to ``scan_out[k]`` and differ in length by at most one flop. The reset synchronizers are not in the chains.
