@@ -38,3 +38,11 @@ reason = "scan chains are stitched by the layout flow after global placement; th
 
 [power]
 workload = "test=workload"
+
+# the locked limits name no functional-mode port entry for the clock and reset of the core, which the
+# specification drives like every other port
+[[timing.port]]
+name = ["clk", "rst_n"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
