@@ -1,0 +1,72 @@
+Runs
+====
+
+One row for each layout run that decided something. Timing is at the slow corner with 5% derates and 35 ps setup
+uncertainty, on placement estimates with ideal clocks. Hold, overflow and DRC need the clock tree and the router and
+are not read before them. Area is the synthesized standard-cell area without the macros. The records behind the rows
+are ``placement_trial.rst`` (runs 1 to 11), ``power_grid_pitch.rst`` and ``synthesis.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist (cells)
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - 1
+     - 162,598
+     - detailed placement
+     - -1,455.1
+     - -10,922
+     - not read
+     - not read
+     - not read
+     - 33,065
+   * - 5
+     - 152,553
+     - detailed placement
+     - -1,400.8
+     - -5,357
+     - not read
+     - not read
+     - not read
+     - 32,098
+   * - 9
+     - 170,375, test clock mux as kit cells
+     - detailed placement
+     - -214.1
+     - -109
+     - not read
+     - not read
+     - not read
+     - 34,535
+   * - 11
+     - 170,629 (commit 53aaeb9)
+     - detailed placement
+     - -155.5
+     - -33
+     - not read
+     - 568 edges over the reduced capacity in a trial global route, all with free tracks
+     - not read
+     - 34,548
+   * - 12
+     - 155,435 (commit 3199b0b, clean checkout, ``make ci``)
+     - detailed placement
+     - -174.9
+     - -62.9
+     - not read
+     - not read
+     - not read
+     - 32,705
+
+Run 12 is the continuous-integration flow on a clean checkout. Its core is 190.35 x 304.56 um at 51.6% utilization
+over the core less macros and halos, and 1,793 endpoints miss. The worst lie on the serve engine's selection
+(``u_serve.cur``, -175 ps) and on the write-back buffer's data (``u_flow_store.entry_data``, fed from
+``u_dequeue.z_flow``, -175 ps). Both are RTL work: the selection reads per-wheel flags and list links of the current
+wheel through wide multiplexers before the port arbitration, and the buffer's write data merges the dequeue's modify
+result in the same cycle. The placement target is -59 ps.
