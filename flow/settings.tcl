@@ -64,3 +64,27 @@ set scan_tie_cell TIELOx1_ASAP7_75t_R
 
 # placement
 set place_density 0.65
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_layers M4-M7
+set clock_max_skew 30
+set clock_max_slew 60
+
+# timing repair
+set hold_margin 5
+set slvt_share_limit 0.28
+
+# routing
+# Global routing keeps no tracks back. With 0.2 held back (and still with 0.05), up to a hundred gcell edges at the
+# pin edge of the weight SRAM stayed over capacity by one track, although every one of them had free tracks.
+set routing_adjustment 0.0
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# layout stream
+set cell_gds [lmap vt {L R SL} { file join $platform_dir gds asap7sc7p5t_28_${vt}_220121a.gds }]
+set stream_tech $platform_dir/KLayout/asap7.lyt
+# The kit ships no layouts of the SRAMs, so they stay empty cells in the stream.
+set stream_allow_empty {fakeram.*}

@@ -1,0 +1,1 @@
+s/^set routing_adjustment .*/set routing_adjustment 0.3/
