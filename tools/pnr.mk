@@ -121,3 +121,61 @@ layout-checks: check-floorplan check-floorplan-cases check-flow-cases
 
 pnr-clean:
 	rm -rf $(PNR_DIR)/*.odb $(PNR_DIR)/*.def $(PNR_DIR)/placed.* $(PNR_DIR)/placed_full.png $(PNR_DIR)/logs $(PNR_DIR)/reports $(PNR_DIR)/cases
+
+.PHONY: clock-tree repair global-route detailed-route gds check-late-cases
+
+export PNR_HOOKS ?= tools/pnr_hooks.tcl
+
+$(PNR_DIR)/9_clock_tree.odb: $(PNR_DIR)/8_detail_place.odb flow/corners.tcl flow/clock_tree.tcl $(PNR_HOOKS)
+	$(call pnr_stage,9_clock_tree,flow/clock_tree.tcl)
+
+clock-tree: $(PNR_DIR)/9_clock_tree.odb
+
+$(PNR_DIR)/10_timing_repair.odb: $(PNR_DIR)/9_clock_tree.odb flow/timing_repair.tcl
+	$(call pnr_stage,10_timing_repair,flow/timing_repair.tcl)
+
+repair: $(PNR_DIR)/10_timing_repair.odb
+
+$(PNR_DIR)/11_global_route.odb: $(PNR_DIR)/10_timing_repair.odb flow/global_route.tcl
+	$(call pnr_stage,11_global_route,flow/global_route.tcl)
+
+global-route: $(PNR_DIR)/11_global_route.odb
+
+$(PNR_DIR)/12_detailed_route.odb: $(PNR_DIR)/11_global_route.odb flow/detailed_route.tcl
+	$(call pnr_stage,12_detailed_route,flow/detailed_route.tcl)
+
+detailed-route: $(PNR_DIR)/12_detailed_route.odb
+
+# The layout tool's own stream writer is not used: the open tool merges the kit's cell layouts into the routed DEF.
+GDS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+
+$(PNR_DIR)/qm_top.gds: $(PNR_DIR)/12_detailed_route.odb flow/gds_merge.py
+	@start=$$(date +%s.%N); \
+	$(GDS_PYTHON) flow/gds_merge.py @$(PNR_DIR)/stream.args --output $@ > $(PNR_DIR)/logs/13_gds.log 2>&1; \
+	status=$$?; end=$$(date +%s.%N); \
+	printf '%-16s %7.1f s  exit %s\n' 13_gds $$(echo "$$end - $$start" | bc) $$status > $(PNR_DIR)/logs/13_gds.time; \
+	grep 'gds merge' $(PNR_DIR)/logs/13_gds.log; \
+	if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
+
+gds: $(PNR_DIR)/qm_top.gds
+
+# Stages behind the tree must stop on too many SLVT cells and on global routing overflow, and the stream must stop
+# on a placed cell that has no layout (here the SRAMs, once they are not allowed to be empty).
+check-late-cases: $(PNR_DIR)/10_timing_repair.odb $(PNR_DIR)/12_detailed_route.odb
+	@rm -rf $(pnr_cases)/late && mkdir -p $(pnr_cases)/late
+	@for case in slvt_over_limit:clock_tree:8_detail_place routing_overflow:global_route:10_timing_repair; do \
+	  name=$${case%%:*}; rest=$${case#*:}; stage=$${rest%%:*}; input=$${rest#*:}; \
+	  mkdir -p $(pnr_cases)/late/$$name/flow; \
+	  cp flow/*.tcl $(pnr_cases)/late/$$name/flow/; \
+	  cp $(PNR_DIR)/$$input.odb $(pnr_cases)/late/$$name/; \
+	  sed -i -f tests/cases/flow/$$name.sed $(pnr_cases)/late/$$name/flow/settings.tcl; \
+	  if PNR_BUILD=$(pnr_cases)/late/$$name PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) \
+	      $(PNR_EXE) -threads $(PNR_THREADS) -no_splash -exit $(pnr_cases)/late/$$name/flow/$$stage.tcl > $(pnr_cases)/late/$$name.log 2>&1; then \
+	    echo "check-late-cases: the $$stage stage passed $$name"; exit 1; fi; \
+	  grep -m1 'ERROR' $(pnr_cases)/late/$$name.log; \
+	done
+	@if $(GDS_PYTHON) flow/gds_merge.py @$(PNR_DIR)/stream.args --allow-empty '' --output $(pnr_cases)/late/no_sram_layouts.gds \
+	    > $(pnr_cases)/late/no_sram_layouts.log 2>&1; then \
+	  echo "check-late-cases: the stream passed cells without layouts"; exit 1; fi
+	@tail -1 $(pnr_cases)/late/no_sram_layouts.log
+	@echo "check-late-cases: every spoiled input stopped the flow"
