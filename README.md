@@ -7,16 +7,18 @@ wheels (256 wheels), hands out and takes back the 12-bit pointers of the 4,096 c
 passes the buffer's 1,088-bit read data through from west to east. It is one flat sign-off level, `qm` (top
 module `qm_top`), in ASAP7 at 850 MHz at the slow corner, with ten SRAM macros.
 
-<img src="doc/images/placed.png" width="280" alt="placed layout">
+<img src="doc/images/routed.png" width="280" alt="routed layout">
 
-The picture is the placed design (detailed placement, before the clock tree) of the netlist of commit 53aaeb9.
+The picture is the routed trial layout of the netlist of commit 53aaeb9 (`runs/post_placement_trial.rst`), drawn by `make routed-image`.
 The sign-off command and its open items are described in `signoff/`, and the tools in `tools/README.rst`.
 
 Status
 ------
 
-The design is **not signed off**. The RTL is complete and simulates; the layout reaches detailed placement. Every
-open item stands in `signoff/pending` with its figure.
+The design is **not signed off**, and the sign-off command has not yet been run on a routed layout. The RTL is complete
+and simulates; the continuous-integration flow reaches detailed placement, and a trial of the later stages took the
+placed netlist of commit 53aaeb9 through clock tree, repair, routing and the GDS merge. Every open item stands in
+`signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
@@ -32,7 +34,9 @@ open item stands in `signoff/pending` with its figure.
 | Equivalence of the placed netlist with the RTL | proved | proved (two steps, through the synthesized netlist) | the same |
 | Static IR drop, placement estimate at default activity | at most 3% per rail | 2.9% VDD, 3.1% VSS (estimate, not the sign-off figure) | the same |
 | Murphi models of the list protocols and the flow-state pipeline | run, no error | see `doc/model_checking.rst` | `make model` |
-| Clock tree, routing, GDS, full sign-off | | not run yet | |
+| Routed trial: setup at SS, hold at FF, after extraction | 0 or better | +40.3 ps, +7.7 ps (router's own timer; sign-off not run) | `runs/post_placement_trial.rst` (53aaeb9 netlist) |
+| Routed trial: clock transition, overflow, router violations | 80 ps, none, none | 65.1 ps, none, none | the same |
+| Full sign-off | SIGNOFF PASS | not run yet | |
 
 `FLOWS` stays at 1,024. The counts in `runs/synthesis.rst` lie between 151,512 (768 flows) and 164,579 (1,536
 flows), so no allowed value comes near the planned 50,000 cells; 768 would be nearest by 2.5%, but the workload and the
