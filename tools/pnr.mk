@@ -119,6 +119,14 @@ check-flow-cases: $(PNR_DIR)/3_pins.odb
 
 layout-checks: check-floorplan check-floorplan-cases check-flow-cases
 
+# the routed design, drawn the same way from the final DEF
+routed-image: flow/image.tcl
+	IMAGE_STAGE=final PNR_BUILD=$(PNR_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -no_splash -exit flow/image.tcl > $(PNR_DIR)/logs/routed_image.log 2>&1
+	magick $(PNR_DIR)/final_full.png -resize 560x -colors 48 PNG8:$(PNR_DIR)/routed.png
+	mkdir -p doc/images
+	cp $(PNR_DIR)/routed.png doc/images/routed.png
+	@ls -l doc/images/routed.png
+
 pnr-clean:
 	rm -rf $(PNR_DIR)/*.odb $(PNR_DIR)/*.def $(PNR_DIR)/placed.* $(PNR_DIR)/placed_full.png $(PNR_DIR)/logs $(PNR_DIR)/reports $(PNR_DIR)/cases
 
