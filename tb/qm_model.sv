@@ -183,8 +183,24 @@ package qm_model_pkg;
 
     // enqueue side
 
+    // a taken write proves the flow was unlinked, so cells queued since then join the new wheel
     function void set_flow_wheel(int f, int w);
       flow_wheel[f] = w;
+      leave(f);
+      if (cells[f].size() != 0)
+        link_flow(f);
+    endfunction
+
+    function bit flow_linked(int f);
+      return linked_wheel[f] >= 0;
+    endfunction
+
+    // whether a cell enqueued at or before the cycle is still queued
+    function bit holds_cell_from(int f, longint unsigned cycle);
+      foreach (cells[f][i])
+        if ((cells[f][i] >> 13) <= cycle)
+          return 1;
+      return 0;
     endfunction
 
     function void set_weight(int w, int value);
@@ -201,10 +217,13 @@ package qm_model_pkg;
     endfunction
 
     function void enqueue(int f, int pointer, bit last, longint unsigned cycle);
-      int w;
       cells[f].push_back((cycle << 13) | (longint'(last) << 12) | longint'(pointer));
-      if (linked_wheel[f] >= 0)
-        return;
+      if (linked_wheel[f] < 0)
+        link_flow(f);
+    endfunction
+
+    function void link_flow(int f);
+      int w;
       w = flow_wheel[f];
       linked_wheel[f] = w;
       ring[w].push_back(f);

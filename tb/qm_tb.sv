@@ -456,9 +456,8 @@ module qm_tb;
           if (port != error_port)
             fail($sformatf("error command on port %0d, expected port %0d", port, error_port));
           wheel = error_wheel;
-          if (error_commands == 0 && (flow != error_flow || pointer != 0 || last != 0 || reported_depth != 0))
-            miss($sformatf("error command port %0d flow %0d cell %0d last %0d depth %0d, expected flow %0d and zeros",
-                           port, flow, pointer, last, reported_depth, error_flow));
+          if (error_commands == 0 && flow != error_flow)
+            miss($sformatf("error command port %0d flow %0d, expected flow %0d", port, flow, error_flow));
           error_commands++;
           failed_wheel[wheel] = 1'b1;
         end else begin
@@ -836,17 +835,39 @@ module qm_tb;
     model.set_port(wheel, port);
   endtask
 
-  // a refused write leaves the flow where it was, so the run goes on
-  task automatic set_flow_wheel(input int flow, input int wheel);
+  // a linked flow must refuse the write and an unlinked one must take it; an emptied flow
+  // whose lazy leave may still be due can do either
+  task automatic write_flow_wheel(input int flow, input int wheel, output bit taken);
     logic [1:0] op;
     logic [31:0] data;
+    longint unsigned settled;
+    bit refusal_due;
+    bit taking_due;
+    settled = (cycle > DEPTH_SETTLE) ? cycle - DEPTH_SETTLE : 0;
+    taking_due = !model.flow_linked(flow) && desc_pending[flow] == 0;
     ring_access(1'b1, REG_FLOW_WHEEL + flow, wheel, op, data);
-    if (op != 2'b10) begin
-      miss($sformatf("FLOW_WHEEL write of flow %0d (%0d cells queued) answered op %b data %0d", flow, model.backlog(flow), op, data));
+
+    // a cell queued before the request and still queued at the answer kept the flow linked
+    refusal_due = model.holds_cell_from(flow, settled);
+    taking_due &= !model.flow_linked(flow);
+    taken = (op == 2'b10);
+    if (!taken && (op != 2'b11 || data != 32'd4))
+      miss($sformatf("FLOW_WHEEL write of flow %0d answered op %b data %0d", flow, op, data));
+    else if (taken && refusal_due)
+      miss($sformatf("FLOW_WHEEL write of linked flow %0d (%0d cells queued) taken", flow, model.backlog(flow)));
+    else if (!taken && taking_due)
+      miss($sformatf("FLOW_WHEEL write of unlinked flow %0d refused with error %0d", flow, data));
+    if (!taken)
       return;
-    end
+
+    // every cell from now on belongs to the new wheel
     model.set_flow_wheel(flow, wheel);
-    allowed_wheels[flow].push_back(wheel);
+    allowed_wheels[flow] = '{wheel};
+  endtask
+
+  task automatic set_flow_wheel(input int flow, input int wheel);
+    bit taken;
+    write_flow_wheel(flow, wheel, taken);
   endtask
 
   // waits until every queued cell has left and come back

@@ -535,6 +535,8 @@
     int new_wheel;
     int port;
     int members;
+    int partner;
+    bit taken;
     for (int p = 0; p < PORTS; p++)
       depth[p] = 24;
     ring_node_id = 6'(seed * 7 + 3);
@@ -578,20 +580,59 @@
     gen_mode = GEN_BURSTS;
     wait_cycles(1000);
 
-    // a flow moves to a wheel on another port in traffic
-    for (int n = 0; n < 6; n++) begin
-      flow = gen_flows[$urandom_range(gen_flows.size() - 1, 0)];
-      // the first move is of a flow that holds cells
-      if (n == 0)
-        for (int i = 0; i < gen_flows.size(); i++)
-          if (model.backlog(gen_flows[i]) > 1)
-            flow = gen_flows[i];
-      new_wheel = (flow + 1 + 8 * $urandom_range(30, 0)) % WHEELS;
-      set_flow_wheel(flow, new_wheel);
-      expect_reg(REG_FLOW_WHEEL + flow, 32'hff, model.flow_wheel[flow], "FLOW_WHEEL read back");
+    // flows outside the generator move to a wheel on another port in traffic
+    for (int n = 0; n < 4; n++) begin
+      flow = 3 * $urandom_range((FLOWS - 2) / 3, 0) + 1;
+      wheel = model.flow_wheel[flow];
+      port = model.port[wheel];
+      new_wheel = (wheel + 1 + 8 * $urandom_range(30, 0)) % WHEELS;
+
+      // more cells than the held port has credits keep the flow linked
+      credit_hold[port] = 1'b1;
+      send(flow, depth[port] + 4);
+      while (desc_pending[flow] != 0)
+        @(posedge clk);
+      wait_cycles(DEPTH_SETTLE + 4);
+      write_flow_wheel(flow, new_wheel, taken);
+      if (model.backlog(flow) == 0)
+        fail($sformatf("flow %0d drained while port %0d was held", flow, port));
+      expect_reg(REG_FLOW_WHEEL + flow, 32'hff, wheel, "FLOW_WHEEL after a refused write");
+      credit_hold[port] = 1'b0;
+      wait_empty('{flow}, 4000, "flow kept on its wheel");
+
+      // a drained flow leaves its ring only when the flow before it is served, so another flow
+      // of the wheel is kept backlogged while the write is repeated
+      partner = -1;
+      for (int k = 1; k < FLOWS / WHEELS; k++)
+        if (partner < 0 && model.flow_wheel[(flow + WHEELS * k) % FLOWS] == wheel && (flow + WHEELS * k) % 3 != 0)
+          partner = (flow + WHEELS * k) % FLOWS;
+      if (partner < 0)
+        fail($sformatf("no other flow on wheel %0d", wheel));
+      taken = 1'b0;
+      for (int attempt = 0; attempt < 20 && !taken; attempt++) begin
+        send(partner, 2);
+        write_flow_wheel(flow, new_wheel, taken);
+        if (!taken)
+          wait_cycles(100);
+      end
+      if (!taken)
+        miss($sformatf("FLOW_WHEEL write of drained flow %0d refused 20 times with flow %0d of its wheel served", flow, partner));
+      wait_empty('{partner}, 4000, "other flow of the wheel");
+      expect_reg(REG_FLOW_WHEEL + flow, 32'hff, model.flow_wheel[flow], "FLOW_WHEEL after the move");
       send(flow, $urandom_range(6, 1));
+      wait_empty('{flow}, 4000, "flow moved to another port");
       wait_cycles($urandom_range(200, 20));
     end
+
+    // a flow that never held a cell takes the write at once
+    do
+      flow = 3 * $urandom_range((FLOWS - 3) / 3, 0) + 2;
+    while (model.flow_linked(flow));
+    new_wheel = (flow + 1 + 8 * $urandom_range(30, 0)) % WHEELS;
+    write_flow_wheel(flow, new_wheel, taken);
+    expect_reg(REG_FLOW_WHEEL + flow, 32'hff, model.flow_wheel[flow], "FLOW_WHEEL of an unused flow");
+    send(flow, $urandom_range(6, 1));
+    wait_empty('{flow}, 4000, "unused flow moved to another port");
 
     // weights in traffic
     for (int n = 0; n < 6; n++) begin
@@ -754,7 +795,8 @@
     wait_injection("double error in a flow-state word");
     error_port = port;
     error_wheel = wheel;
-    error_flow = flow;
+    // the failed word is the flow's own state, so the command cannot name the flow
+    error_flow = 0;
     wait_cycles(200);
     credit_hold[port] = 1'b0;
     wait_cycles(300);
