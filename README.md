@@ -25,7 +25,7 @@ placed netlist of commit 53aaeb9 through clock tree, repair, routing and the GDS
 | Enqueues per 1,000 cycles, workload | at least 500 | 500 | bench `test=workload`, sign-off bench check, run 12 (3199b0b) |
 | Dequeues per 1,000 cycles, workload | at least 500 | 498 (open) | the same |
 | Decision to command | at most 9 cycles | 8 by design; 9 from credit pulse to command | bench `test=credits`, run 12 (3199b0b) |
-| Bench runs passing on the RTL | 12 of 12 | 8 of 12 (open) | sign-off bench check, run 12 (3199b0b) |
+| Bench runs passing on the RTL | 12 of 12 | 10 of 12 (open: single_port 400, one_macro 481 dequeues per 1,000 cycles) | sign-off bench check (a0bc6fa) |
 | Cells at FLOWS = 1,024 | about 50,000 | 155,435 (open) | synthesis, `runs/synthesis.rst` (1b7d2c8) |
 | Placed worst setup slack, SS, OCV and uncertainty in | no worse than about -59 ps | -174.9 ps (open) | `runs/runs.rst`, run 12 (3199b0b) |
 | Utilization over the core less macros and halos | 52% | 51.6% | the same |
