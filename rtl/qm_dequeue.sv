@@ -60,6 +60,7 @@ module qm_dequeue (
   output logic [10:0] dm_flow,
   output logic        dm_served,
   output logic        dm_emptied,
+  output logic        dm_idle,
   output logic        dm_failed,
   output logic [10:0] dm_next,
   output logic        dm_resume_valid,
@@ -89,6 +90,7 @@ module qm_dequeue (
   logic        d_splice;
   logic [10:0] d_splice_head;
   logic        d_hist;
+  logic [1:0]  d_age;
   logic        d_void;
 
   // Ring state of visits still in flight. A visit of the same wheel that
@@ -107,6 +109,7 @@ module qm_dequeue (
   logic        hit_resume_valid;
   logic [10:0] hit_resume;
   logic        hit_leave;
+  logic [1:0]  hit_age;
 
   // The wheel compares are made a cycle early, against the entries that
   // will sit at 0, 2 and 4 when the visit issues.
@@ -126,6 +129,7 @@ module qm_dequeue (
     hit_resume_valid = 1'b0;
     hit_resume = '0;
     hit_leave = 1'b0;
+    hit_age = '0;
     for (int e = 4; e >= 0; e -= 2) begin
       if (hist_valid[e] && hist_same[e]) begin
         hit = 1'b1;
@@ -133,6 +137,7 @@ module qm_dequeue (
         hit_resume_valid = hist_resume_valid[e];
         hit_resume = hist_resume[e];
         hit_leave = hist_leave[e];
+        hit_age = 2'(e / 2);
       end
     end
   end
@@ -181,6 +186,7 @@ module qm_dequeue (
     d_resume <= i_resume;
     d_splice <= di_splice;
     d_hist <= i_hist;
+    d_age <= hit_age;
     d_void <= dq_void;
     d_splice_head <= pend_head;
   end
@@ -219,6 +225,7 @@ module qm_dequeue (
   logic [3:0]  l_macro;
   logic        l_splice;
   logic        l_hist;
+  logic [1:0]  l_age;
   logic        l_void;
   logic [10:0] l_successor;
   logic        l_resume_valid;
@@ -235,6 +242,7 @@ module qm_dequeue (
   logic [3:0]  a_macro;
   logic        a_splice;
   logic        a_hist;
+  logic [1:0]  a_age;
   logic        a_void;
   logic [10:0] a_successor;
   logic        a_resume_valid;
@@ -252,6 +260,7 @@ module qm_dequeue (
   logic [3:0]  z_macro;
   logic        z_splice;
   logic        z_hist;
+  logic [1:0]  z_age;
   logic        z_void;
   logic [10:0] z_successor;
   logic        z_resume_valid;
@@ -281,6 +290,7 @@ module qm_dequeue (
     l_macro <= rd_macro;
     l_splice <= d_splice;
     l_hist <= d_hist;
+    l_age <= d_age;
     l_void <= d_void;
     l_successor <= d_successor;
     l_resume_valid <= d_next_resume_valid;
@@ -312,6 +322,7 @@ module qm_dequeue (
     a_macro <= l_macro;
     a_splice <= l_splice;
     a_hist <= l_hist;
+    a_age <= l_age;
     a_void <= l_void;
     a_successor <= l_successor;
     a_resume_valid <= l_resume_valid;
@@ -337,6 +348,7 @@ module qm_dequeue (
     z_macro <= a_macro;
     z_splice <= a_splice;
     z_hist <= a_hist;
+    z_age <= a_age;
     z_void <= a_void;
     z_successor <= a_successor;
     z_resume_valid <= a_resume_valid;
@@ -366,7 +378,10 @@ module qm_dequeue (
   // Flows taken out of a ring in the last eight cycles, by a leave or by
   // giving up a ring of one. A visit that took its flow from the history of
   // an earlier visit, which has since taken that flow out, serves nothing
-  // and writes nothing, even if the flow has joined again meanwhile.
+  // and writes nothing, even if the flow has joined again meanwhile. Only
+  // removals made after that history entry count (within 4 + 2 x age
+  // cycles), because an older one may be followed by a splice that put the
+  // flow back before the entry was made.
   logic [7:0]  gone_leave;
   logic [10:0] gone_leave_flow [8];
   logic [7:0]  gone_ring;
@@ -404,7 +419,8 @@ module qm_dequeue (
   always_comb begin
     gone = 1'b0;
     for (int e = 0; e < 8; e++) begin
-      if ((gone_leave[e] && (gone_leave_flow[e] == z_flow)) || (gone_ring[e] && (gone_ring_flow[e] == z_flow))) begin
+      if (((gone_leave[e] && (gone_leave_flow[e] == z_flow)) || (gone_ring[e] && (gone_ring_flow[e] == z_flow)))
+          && (e <= 3 + 2 * int'(z_age))) begin
         gone = 1'b1;
       end
     end
@@ -495,6 +511,7 @@ module qm_dequeue (
   assign dm_flow = z_flow;
   assign dm_served = served | failed;
   assign dm_emptied = emptied & ~failed;
+  assign dm_idle = z_valid & ~failed & ~orphan & (count == '0);
   assign dm_failed = failed;
   assign dm_next = successor;
   assign dm_resume_valid = z_resume_valid;

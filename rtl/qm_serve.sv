@@ -56,6 +56,7 @@ module qm_serve #(
   input  logic [10:0]     dm_flow,
   input  logic            dm_served,
   input  logic            dm_emptied,
+  input  logic            dm_idle,
   input  logic            dm_failed,
   input  logic [10:0]     dm_next,
   input  logic            dm_resume_valid,
@@ -257,11 +258,12 @@ module qm_serve #(
   logic              v2_void;
   logic              v2_restart;
   logic [10:0]       v2_first;
+  logic [10:0]       v2_head;
   logic              v3_valid;
   logic              v3_new_ring;
   logic              v3_void;
   logic              v3_restart;
-  logic [10:0]       v3_first;
+  logic [10:0]       v3_head;
   logic [7:0]        v3_wheel;
   logic [2:0]        v3_port;
   logic              v3_temp;
@@ -871,12 +873,15 @@ module qm_serve #(
     v2_new_ring <= ring_empty[v1_wheel];
     v2_void <= ring_empty[v1_wheel] & ~pend_flow_valid[v1_wheel] & ~(join_new & (join_wheel_q == v1_wheel));
     v2_restart <= restart[v1_wheel];
-    v2_first <= (join_new && (join_wheel_q == v1_wheel)) ? join_flow : pend_flow[v1_wheel];
+    v2_head <= (join_new && (join_wheel_q == v1_wheel)) ? join_flow : pend_flow[v1_wheel];
+    // A join in this cycle is a restarted visit's flow only for a new ring,
+    // because a restart serves the refilled flow still held in pend_flow.
+    v2_first <= (join_new && (join_wheel_q == v1_wheel) && ring_empty[v1_wheel]) ? join_flow : pend_flow[v1_wheel];
     v3_wheel <= v2_wheel;
     v3_new_ring <= v2_new_ring;
     v3_void <= v2_void;
     v3_restart <= v2_restart;
-    v3_first <= v2_first;
+    v3_head <= v2_head;
     v3_port <= v2_port;
     v3_temp <= v2_temp;
     v3_slot <= v2_slot;
@@ -1237,8 +1242,24 @@ module qm_serve #(
   logic dissolve;
   logic restart_join;
 
-  assign dissolve = dm_valid & dm_emptied & (members_dm == 12'd1) & (dm_next == dm_flow) & ~dm_resume_valid & ~dm_splice
-                  & ~(join_valid & (join_wheel_q == mw));
+  // Not while a later visit of the wheel is in flight, because that visit
+  // may splice a pending chain into the flow given up here.
+  logic later_visit;
+
+  always_comb begin
+    later_visit = 1'b0;
+    for (int s = 0; s < 6; s++) begin
+      if (flight_valid[s] && (flight_wheel[s] == mw)) begin
+        later_visit = 1'b1;
+      end
+    end
+  end
+
+  // A ring kept for a later visit is given up by the last of them, which
+  // finds its flow still empty and the wheel without members.
+  assign dissolve = dm_valid & ((dm_emptied & (members_dm == 12'd1)) | (dm_idle & (members_dm == '0)))
+                  & (dm_next == dm_flow) & ~dm_resume_valid & ~dm_splice
+                  & ~(join_valid & (join_wheel_q == mw)) & ~later_visit;
   assign dm_dissolve = dissolve;
 
   always_ff @(posedge clk) begin
@@ -1272,7 +1293,7 @@ module qm_serve #(
   // in flight).
   always_comb begin
     dq_pend_valid = pend_flow_valid[dq_pend_wheel];
-    dq_pend_head = v3_first;
+    dq_pend_head = v3_head;
     if (join_new && (join_wheel_q == dq_pend_wheel)) begin
       dq_pend_valid = 1'b1;
       dq_pend_head = join_flow;

@@ -456,6 +456,7 @@ module qm_top #(
   logic [10:0] dm_flow;
   logic        dm_served;
   logic        dm_emptied;
+  logic        dm_idle;
   logic        dm_failed;
   logic [10:0] dm_next;
   logic        dm_resume_valid;
@@ -540,6 +541,7 @@ module qm_top #(
     .dm_flow               (dm_flow),
     .dm_served             (dm_served),
     .dm_emptied            (dm_emptied),
+    .dm_idle               (dm_idle),
     .dm_failed             (dm_failed),
     .dm_next               (dm_next),
     .dm_resume_valid       (dm_resume_valid),
@@ -623,6 +625,7 @@ module qm_top #(
     .dm_flow             (dm_flow),
     .dm_served           (dm_served),
     .dm_emptied          (dm_emptied),
+    .dm_idle             (dm_idle),
     .dm_failed           (dm_failed),
     .dm_next             (dm_next),
     .dm_resume_valid     (dm_resume_valid),

@@ -284,6 +284,29 @@ module qm_traffic_tb;
     $display("STAT walk blocked: in flight %0d housekeeping %0d no credit %0d", stat_flight, stat_house, stat_nocredit);
   end
 
+  // hazards of back-to-back visits met on the way
+  int hazard_dissolve = 0;
+  int hazard_restart_join = 0;
+  int hazard_orphan = 0;
+
+  always @(posedge clk) begin
+    if (dut.u_serve.dissolve) begin
+      for (int s = 0; s < 6; s++) begin
+        if (dut.u_serve.flight_valid[s] && dut.u_serve.flight_wheel[s] == dut.u_serve.mw) begin
+          hazard_dissolve++;
+          break;
+        end
+      end
+    end
+    if (dut.u_serve.v1_valid && dut.u_serve.restart[dut.u_serve.v1_wheel] && dut.u_serve.join_new
+        && dut.u_serve.join_wheel_q == dut.u_serve.v1_wheel) begin
+      hazard_restart_join++;
+    end
+    if (dut.u_dequeue.z_valid && dut.u_dequeue.orphan) begin
+      hazard_orphan++;
+    end
+  end
+
   // cycle trace of one port, for debugging
   int trace_port = -1;
   int trace_from = 0;
@@ -512,6 +535,27 @@ module qm_traffic_tb;
       end
       @(posedge clk);
     end
+  endtask
+
+  // one short episode on wheel 0 alone: a flow of one or two cells, then
+  // two more arrivals after gaps first and second, each episode drained
+  task automatic episode(input int unsigned flows [3], input int unsigned first, input int unsigned second);
+    int waited;
+    add_burst(flows[0], 1 + (first % 2));
+    repeat (first) @(posedge clk);
+    add_burst(flows[1], 1);
+    repeat (second) @(posedge clk);
+    add_burst(flows[2], 1);
+    waited = 0;
+    while ((commands < enqueues || pending_flow.size() > 0) && waited < 600) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited == 600) begin
+      $display("ERROR: episode %0d %0d %0d gaps %0d %0d left cells behind", flows[0], flows[1], flows[2], first, second);
+      errors++;
+    end
+    repeat (24) @(posedge clk);
   endtask
 
   task automatic keep_backlogged(input int unsigned flow_list [], input int unsigned level, input int unsigned cycles);
@@ -767,6 +811,22 @@ module qm_traffic_tb;
           measure(1000, 2500);
         join
         drain_check(40000);
+      end
+      "backtoback": begin
+        // flows 0, 256 and 512 share wheel 0: rings of one emptied while
+        // later visits are in flight, refilled, and joined at every offset
+        int unsigned orders [4][3] = '{'{256, 0, 256}, '{256, 256, 0}, '{256, 0, 512}, '{0, 256, 0}};
+        enable();
+        foreach (orders[o]) begin
+          for (int first = 0; first < 24 && errors == 0; first++) begin
+            for (int second = 0; second < 16 && errors == 0; second++) begin
+              episode(orders[o], first, second);
+            end
+          end
+        end
+        $display("FIGURE hazards dissolve_in_flight %0d restart_join %0d orphan %0d",
+                 hazard_dissolve, hazard_restart_join, hazard_orphan);
+        drain_check(2000);
       end
       "samemacro": begin
         // eight flows that all live in flow-state macro 0

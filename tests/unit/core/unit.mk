@@ -11,7 +11,7 @@ KIT_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT
 CELL_MODELS ?= tests/unit/periph/kit_cells.sv
 
 CORE_SEEDS ?= 1 2 3
-CORE_MODES := workload oneflow oneport share single samemacro ringstress config ecc credit reset
+CORE_MODES := workload oneflow oneport share single samemacro ringstress backtoback config ecc credit reset
 
 top_files := $(wildcard rtl/*.sv) $(wildcard macros/*.sv)
 
