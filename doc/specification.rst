@@ -440,7 +440,7 @@ A leave is lazy. A flow that empties at its service stays linked, and membership
 
 A visit whose flow is empty is a pass. It makes no command, its credit is refunded, and the ring still advances. A visit whose flow an earlier visit of the same wheel has just taken out of the ring (by a leave or by giving the ring up, remembered for eight cycles) also serves nothing, writes nothing and counts as a pass.
 
-Two rules keep passes rare. A visit that empties the only flow of a ring of one gives the ring up: the flow is unlinked and the wheel marked as having no ring, so the next join starts a new ring. This is done only when no other visit of the wheel is in flight and no join of the wheel lands in that cycle, and a visit issued within eight cycles after it does not splice. A count-only join into a wheel whose membership is 0, with no pending chain and no visit in flight, marks the refilled flow to be served first at the wheel's next visit. A visit to a wheel with no ring and nothing pending is void: it makes no access and no command, and its credit is refunded.
+Two rules keep passes rare. A visit that empties the only flow of a ring of one gives the ring up: the flow is unlinked and the wheel marked as having no ring, so the next join starts a new ring. This is done only when no other visit of the wheel is in flight and no join of the wheel lands in that cycle, and a visit issued within eight cycles after it does not splice. A ring of one whose only flow is still empty is also given up by the last visit of the wheel in flight, when no resume flow is held, no splice is made and membership is 0, so that a later join does not cost a visit to the empty flow. A count-only join into a wheel whose membership is 0, with no pending chain and no visit in flight, marks the refilled flow to be served first at the wheel's next visit. A visit to a wheel with no ring and nothing pending is void: it makes no access and no command, and its credit is refunded.
 
 Refills
 ~~~~~~~

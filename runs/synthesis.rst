@@ -37,9 +37,9 @@ SRAM macros         10
 SLVT share          5.4%
 ==================  ========
 
-The size is more than three times the plan, and the serve engine holds most of
-it. It keeps per-wheel arrays in flops that the plan keeps in SRAM: membership
-(256 x 12 bits), which the plan holds in the weights and membership macro, and
+The size is more than three times the specification's estimate, and the serve engine holds most of
+it. It keeps per-wheel arrays in flops that could stand in the SRAM words: membership
+(256 x 12 bits), which has room in the weights and membership word, and
 the rate slot (256 x 5) and port (256 x 3), which belong to the wheel-status and
 weights words. Each array has several read and write ports, so its multiplexers,
 not its flops, make most of the logic.
@@ -91,8 +91,8 @@ three times the planned size at every value in the accepted range: at the
 measured rate of about 4,400 cells a step, the whole range from 768 to 2,048
 moves the count by about 22,000 cells (2,048 was not synthesized). The size is
 set by the serve engine's per-wheel arrays, which do not depend on ``FLOWS``.
-Moving membership, rate slot and port into the SRAM words that the plan gives
-them is the change that brings the count towards the plan, and the count is to
+Moving membership, rate slot and port into the SRAM words that have room for
+them is the change that brings the count towards the estimate, and the count is to
 be taken again after it. The locked limits allow 150,000 cells without buffers
 and ties, which the rows from 1,024 up exceed.
 
