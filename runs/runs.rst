@@ -64,9 +64,24 @@ are ``placement_trial.rst`` (runs 1 to 11), ``power_grid_pitch.rst`` and ``synth
      - not read
      - 32,705
 
+   * - 13
+     - 155,568 (commit 357c289, clean checkout, ``.ci/run``)
+     - detailed placement
+     - -205.6
+     - -249.3
+     - not read
+     - not read
+     - not read
+     - 32,669
+
 Run 12 is the continuous-integration flow on a clean checkout. Its core is 190.35 x 304.56 um at 51.6% utilization
 over the core less macros and halos, and 1,793 endpoints miss. The worst lie on the serve engine's selection
 (``u_serve.cur``, -175 ps) and on the write-back buffer's data (``u_flow_store.entry_data``, fed from
 ``u_dequeue.z_flow``, -175 ps). Both are RTL work: the selection reads per-wheel flags and list links of the current
 wheel through wide multiplexers before the port arbitration, and the buffer's write data merges the dequeue's modify
 result in the same cycle. The placement target is -59 ps.
+
+Run 13 is the same flow after the back-to-back visits took the pipeline model's rules 13 to 15. Its core is the same
+size at 51.5% utilization, and 3,765 endpoints miss. The worst now lie on the ring-link bits of the write-back buffer's
+data (``u_flow_store.entry_data[*][53]``, -206 ps), whose merge at the dequeue's modify stage gained the orphan test by
+entry age. The static drop estimate at default activity read 2.7% on VDD and 2.3% on VSS.

@@ -22,17 +22,17 @@ placed netlist of commit 53aaeb9 through clock tree, repair, routing and the GDS
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Enqueues per 1,000 cycles, workload | at least 500 | 500 | bench `test=workload`, sign-off bench check, run 12 (3199b0b) |
+| Enqueues per 1,000 cycles, workload | at least 500 | 500 | bench `test=workload`, sign-off bench check, run 13 (357c289) |
 | Dequeues per 1,000 cycles, workload | at least 500 | 498 (open) | the same |
-| Decision to command | at most 9 cycles | 8 by design; 9 from credit pulse to command | bench `test=credits`, run 12 (3199b0b) |
-| Bench runs passing on the RTL | 12 of 12 | 10 of 12 (open: single_port 400, one_macro 481 dequeues per 1,000 cycles) | sign-off bench check (a0bc6fa) |
-| Cells at FLOWS = 1,024 | about 50,000 | 155,435 (open) | synthesis, `runs/synthesis.rst` (1b7d2c8) |
-| Placed worst setup slack, SS, OCV and uncertainty in | no worse than about -59 ps | -174.9 ps (open) | `runs/runs.rst`, run 12 (3199b0b) |
-| Utilization over the core less macros and halos | 52% | 51.6% | the same |
+| Decision to command | at most 9 cycles | 8 by design; 9 from credit pulse to command | bench `test=credits`, run 13 (357c289) |
+| Bench runs passing on the RTL | 12 of 12 | 10 of 12 (open: single_port 400, one_macro 481 dequeues per 1,000 cycles) | sign-off bench check, run 13 (357c289) |
+| Cells at FLOWS = 1,024 | about 50,000 | 155,568 (open) | synthesis, `runs/runs.rst` run 13 (357c289) |
+| Placed worst setup slack, SS, OCV and uncertainty in | no worse than about -59 ps | -205.6 ps (open) | `runs/runs.rst`, run 13 (357c289) |
+| Utilization over the core less macros and halos | 52% | 51.5% | the same |
 | Outline aspect, long edges east and west | 1.6 | 1.6 (190.35 x 304.56 um die) | the same |
-| Scan chains | 16, lengths within one flop | 16 of 1,764 to 1,765 flops | the same |
+| Scan chains | 16, lengths within one flop | 16 of 1,765 to 1,766 flops | the same |
 | Equivalence of the placed netlist with the RTL | proved | proved (two steps, through the synthesized netlist) | the same |
-| Static IR drop, placement estimate at default activity | at most 3% per rail | 2.9% VDD, 3.1% VSS (estimate, not the sign-off figure) | the same |
+| Static IR drop, placement estimate at default activity | at most 3% per rail | 2.7% VDD, 2.3% VSS (estimate, not the sign-off figure) | the same |
 | Murphi models of the list protocols and the flow-state pipeline | run, no error | see `doc/model_checking.rst` | `make model` |
 | Routed trial: setup at SS, hold at FF, after extraction | 0 or better | +40.3 ps, +7.7 ps (router's own timer; sign-off not run) | `runs/post_placement_trial.rst` (53aaeb9 netlist) |
 | Routed trial: clock transition, overflow, router violations | 80 ps, none, none | 65.1 ps, none, none | the same |
@@ -52,7 +52,8 @@ The test command is
 
 which runs the sign-off command's `lock`, `design` and `bench` checks, synthesis, the layout through detailed
 placement, an equivalence proof of the placed netlist against the RTL, the early sign-off of the placed design, and
-the floorplan and scan checks with their failing cases. It needs the installed tools that `tools/README.rst` names
+the floorplan and scan checks with their failing cases. On a clean checkout of commit 357c289 it took 17 minutes
+(`.ci/run`, run 13 in `runs/runs.rst`). It needs the installed tools that `tools/README.rst` names
 (synthesis, place and route, simulation and equivalence tools, OpenROAD, Verilator) and the sign-off command
 `signoff`, which is the project's sign-off: only SIGNOFF PASS is signed off. `.ci/run` installs the Debian packages
 the scripts use and calls `make ci`.
