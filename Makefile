@@ -10,6 +10,8 @@ all: ci
 -include tools/pnr.mk
 -include tb/bench.mk
 -include murphi/model.mk
+-include tools/checks.mk
+-include scripts/checks.mk
 
 # every landing: the bench on the RTL, the layout through placement, equivalence of the placed netlist,
 # the early sign-off of the placed design and the floorplan and scan checks
@@ -26,3 +28,17 @@ ci-equiv: place
 
 ci-early: place
 	signoff run signoff/qm.toml --early $(PNR_DIR)/placed.def --out $(CI_DIR)/early
+
+# everything from the sources to GDS, the sign-off command and the project's own checks; a failing step does not
+# hide the others
+SIGNOFF_JOBS ?= 2
+
+.PHONY: signoff
+signoff:
+	$(MAKE) synth
+	$(MAKE) gds
+	@status=0; \
+	signoff run signoff/qm.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks-cases || status=1; \
+	exit $$status

@@ -1,0 +1,1 @@
+s/^ assign scan_out\[15\] = .*;/ assign scan_out[15] = scan_in[15];/

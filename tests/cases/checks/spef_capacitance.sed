@@ -1,0 +1,1 @@
+s/^\*C_UNIT 1 PF$/*C_UNIT 10 PF/
