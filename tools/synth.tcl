@@ -30,6 +30,9 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 create_clock -name ring_clk -period 5000 [get_nets u_clock_mux.clk_out]
 set_clock_uncertainty -setup 35 [get_clocks ring_clk]
 
+# enables become clock gates, since each kit flop would otherwise need a hold multiplexer
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4
+
 synthesize -stages $out/stages
 
 write_netlist $out/qm_top.v
