@@ -4,7 +4,7 @@ design = "design.json"
 [files]
 synth = "build/syn/qm_top.v"
 def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+gds = "build/pnr/qm_top.gds"
 
 [[mode]]
 name = "func"
