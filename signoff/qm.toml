@@ -46,3 +46,29 @@ name = ["clk", "rst_n"]
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# crossings, as the specification's section on clocking and resets describes them
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "asynchronous resets of the core and the ring node; each reaches only the clear pins of its reset synchronizers, which release it on an edge of their own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.csr_req"]
+reason = "request of the ring handshake into the core, held until the core acknowledges it; two flops in u_csr.u_req_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.csr_ack"]
+reason = "acknowledge of the ring handshake into the ring node, held until the request falls; two flops in u_ring_node.u_ack_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.csr_write", "u_ring_node.csr_addr", "u_ring_node.csr_wdata"]
+reason = "held by the ring node while its request is high; the core loads them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.csr_rdata", "u_csr.csr_error"]
+reason = "held by the core while its acknowledge is high; the ring node loads them only after the synchronized acknowledge"
