@@ -13,6 +13,11 @@ proc read_constraints {} {
   if {[llength $misses]} {
     utl::error FLW 1 "[llength $misses] constraints match nothing in $::sdc_file, first: [lindex $misses 0]"
   }
+
+  # The layout leaves the scan enable free, so that repair buffers its net and mends hold on the shift paths. The
+  # sign-off modes hold it by case analysis.
+  unset_case_analysis [get_ports scan_en]
+
   source $::platform_dir/setRC.tcl
 
   # The platform gives the supply layers no resistance, which stops the grid analysis, so the extraction rules' values are set.
