@@ -37,7 +37,7 @@ stage = "layout"
 reason = "scan chains are stitched by the layout flow after global placement; the RTL ties the scan outputs low"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 
 # the locked limits name no functional-mode port entry for the clock and reset of the core, which the
 # specification drives like every other port
