@@ -34,10 +34,9 @@ module qm_dequeue (
   output logic [56:0] wr_data,
 
   input  logic        other_valid,
-  input  logic [10:0] other_flow,
+  input  logic [10:0] other_flow_ahead,
   input  logic [56:0] other_data,
   output logic        m_valid,
-  output logic [10:0] m_flow,
   output logic [56:0] m_data,
 
   output logic        lk_rd_valid,
@@ -260,7 +259,6 @@ module qm_dequeue (
   logic [3:0]  z_macro;
   logic        z_splice;
   logic        z_hist;
-  logic [1:0]  z_age;
   logic        z_void;
   logic [10:0] z_successor;
   logic        z_resume_valid;
@@ -274,6 +272,16 @@ module qm_dequeue (
   logic        z_leave_double;
   logic [10:0] z_leave_link;
   logic [3:0]  z_leave_macro;
+
+  // The modify stage's compares and count tests are made a stage ahead, on
+  // the word from the late lookup and on the other side's flow then in its
+  // modify stage.
+  logic [56:0] a_merged;
+  logic        z_other_same;
+  logic        z_own_nonzero;
+  logic        z_own_several;
+  logic        z_own_head_same;
+  logic [12:0] z_own_count_less;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -332,6 +340,7 @@ module qm_dequeue (
   end
 
   assign ld_flow = a_flow;
+  assign a_merged = ld_hit ? ld_data : a_word;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -343,12 +352,11 @@ module qm_dequeue (
     z_flow <= a_flow;
     z_wheel <= a_wheel;
     z_port <= a_port;
-    z_word <= ld_hit ? ld_data : a_word;
+    z_word <= a_merged;
     z_double <= a_double & ~ld_hit;
     z_macro <= a_macro;
     z_splice <= a_splice;
     z_hist <= a_hist;
-    z_age <= a_age;
     z_void <= a_void;
     z_successor <= a_successor;
     z_resume_valid <= a_resume_valid;
@@ -362,6 +370,11 @@ module qm_dequeue (
     z_leave_double <= a_leave_read & lv_double;
     z_leave_link <= lv_data[56:46];
     z_leave_macro <= lv_macro;
+    z_other_same <= (other_flow_ahead == a_flow);
+    z_own_nonzero <= (a_merged[37:25] != '0);
+    z_own_several <= (a_merged[37:25] > 13'd1);
+    z_own_head_same <= (a_head == a_merged[11:0]);
+    z_own_count_less <= a_merged[37:25] - 13'd1;
   end
 
   // merge with the enqueue result of the previous cycle
@@ -369,11 +382,19 @@ module qm_dequeue (
   logic [56:0] word;
   logic [12:0] count;
   logic [11:0] head;
+  logic        count_nonzero;
+  logic        count_several;
+  logic        head_same;
+  logic [12:0] count_less;
 
-  assign z_other = other_valid & (other_flow == z_flow);
+  assign z_other = other_valid & z_other_same;
   assign word = z_other ? other_data : z_word;
   assign count = word[37:25];
   assign head = word[11:0];
+  assign count_nonzero = z_other ? (other_data[37:25] != '0) : z_own_nonzero;
+  assign count_several = z_other ? (other_data[37:25] > 13'd1) : z_own_several;
+  assign head_same = z_other ? (z_head == other_data[11:0]) : z_own_head_same;
+  assign count_less = z_other ? (other_data[37:25] - 13'd1) : z_own_count_less;
 
   // Flows taken out of a ring in the last eight cycles, by a leave or by
   // giving up a ring of one. A visit that took its flow from the history of
@@ -388,6 +409,9 @@ module qm_dequeue (
   logic [10:0] gone_ring_flow [8];
   logic [7:0]  gone_ring_wheel [8];
   logic        gone;
+  logic        gone_older;
+  logic        gone_leave_same;
+  logic        gone_ring_same;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -416,15 +440,25 @@ module qm_dequeue (
     end
   end
 
-  always_comb begin
-    gone = 1'b0;
-    for (int e = 0; e < 8; e++) begin
-      if (((gone_leave[e] && (gone_leave_flow[e] == z_flow)) || (gone_ring[e] && (gone_ring_flow[e] == z_flow)))
-          && (e <= 3 + 2 * int'(z_age))) begin
-        gone = 1'b1;
+  // The removals that sit at 1 to 7 in the modify stage are matched a cycle
+  // earlier, one place down; the newest one only needs its flow compared.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gone_older <= 1'b0;
+    end else begin
+      gone_older <= 1'b0;
+      for (int e = 1; e < 8; e++) begin
+        if (((gone_leave[e-1] && (gone_leave_flow[e-1] == a_flow)) || (gone_ring[e-1] && (gone_ring_flow[e-1] == a_flow)))
+            && (e <= 3 + 2 * int'(a_age))) begin
+          gone_older <= 1'b1;
+        end
       end
     end
+    gone_leave_same <= (z_successor == a_flow);
+    gone_ring_same <= (z_flow == a_flow);
   end
+
+  assign gone = gone_older | (gone_leave[0] & gone_leave_same) | (gone_ring[0] & gone_ring_same);
 
   // A cell is served when the link read was for the current head, or when
   // no cell stays behind it.
@@ -436,11 +470,12 @@ module qm_dequeue (
   logic        emptied;
   logic        failed;
 
-  assign check_flow = z_successor;
+  // the refill check of the successor is looked up a cycle ahead
+  assign check_flow = a_successor;
   assign orphan = z_hist & (gone | z_void);
   assign word_bad = z_double & ~z_other;
-  assign link_needed = count > 13'd1;
-  assign served = z_valid & ~z_error & ~word_bad & ~orphan & (count != '0) & (~link_needed | (z_head == head));
+  assign link_needed = count_several;
+  assign served = z_valid & ~z_error & ~word_bad & ~orphan & count_nonzero & (~link_needed | head_same);
   assign link_bad = served & link_needed & (z_link_double | z_link_owner_bad);
   assign emptied = served & ~link_needed;
   assign failed = z_valid & (z_error | word_bad | link_bad | z_leave_double);
@@ -459,7 +494,7 @@ module qm_dequeue (
     new_word = word;
     new_word[56:46] = successor;
     if (served) begin
-      new_word[37:25] = count - 13'd1;
+      new_word[37:25] = count_less;
       if (link_needed) begin
         new_word[11:0] = z_next;
         new_word[12] = z_next_last;
@@ -477,7 +512,6 @@ module qm_dequeue (
     end else begin
       m_valid <= wr_valid;
     end
-    m_flow <= wr_flow;
     m_data <= wr_data;
   end
 
@@ -511,7 +545,7 @@ module qm_dequeue (
   assign dm_flow = z_flow;
   assign dm_served = served | failed;
   assign dm_emptied = emptied & ~failed;
-  assign dm_idle = z_valid & ~failed & ~orphan & (count == '0);
+  assign dm_idle = z_valid & ~failed & ~orphan & ~count_nonzero;
   assign dm_failed = failed;
   assign dm_next = successor;
   assign dm_resume_valid = z_resume_valid;
@@ -524,7 +558,7 @@ module qm_dequeue (
   logic [7:0] depth;
   logic       blind;
 
-  assign depth = (count > 13'd256) ? 8'd255 : 8'(count - 13'd1);
+  assign depth = (count > 13'd256) ? 8'd255 : 8'(count_less);
   assign blind = z_error | word_bad;
 
   always_ff @(posedge clk) begin

@@ -32,10 +32,9 @@ module qm_enqueue (
   output logic [56:0] wr_data,
 
   input  logic        other_valid,
-  input  logic [10:0] other_flow,
+  input  logic [10:0] other_flow_ahead,
   input  logic [56:0] other_data,
   output logic        m_valid,
-  output logic [10:0] m_flow,
   output logic [56:0] m_data,
 
   output logic        lk_wr_valid,
@@ -116,6 +115,7 @@ module qm_enqueue (
   logic [56:0] z_word;
   logic        z_double;
   logic [3:0]  z_macro;
+  logic        z_other_same;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -195,6 +195,7 @@ module qm_enqueue (
     z_word <= ld_hit ? ld_data : a_word;
     z_double <= a_double & ~ld_hit;
     z_macro <= a_macro;
+    z_other_same <= (other_flow_ahead == a_flow);
   end
 
   // merge with the dequeue result of the previous cycle
@@ -204,13 +205,14 @@ module qm_enqueue (
   logic [12:0] count;
   logic [7:0]  wheel;
 
-  assign z_other = other_valid & (other_flow == z_flow);
+  assign z_other = other_valid & z_other_same;
   assign word = z_other ? other_data : z_word;
   assign word_bad = z_double & ~z_other;
   assign count = word[37:25];
   assign wheel = word[45:38];
 
-  assign linked_flow = z_flow;
+  // the linked bit is looked up a cycle ahead
+  assign linked_flow = a_flow;
   assign pend_wheel = wheel;
 
   // modify
@@ -248,7 +250,6 @@ module qm_enqueue (
     end else begin
       m_valid <= wr_valid;
     end
-    m_flow <= wr_flow;
     m_data <= wr_data;
   end
 

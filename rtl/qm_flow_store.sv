@@ -69,13 +69,14 @@ module qm_flow_store #(
   logic [DEPTH-1:0]       lv_hits_d;
   logic [DEPTH-1:0]       dq_ld_hits;
   logic [DEPTH-1:0]       eq_ld_hits;
+  logic [DEPTH-1:0]       dq_wr_hits;
+  logic [DEPTH-1:0]       eq_wr_hits;
   logic [DEPTH-1:0]       wr_hits;
   logic [56:0]            rd_pick;
   logic [56:0]            lv_pick;
   logic [10:0]            rd_flow_at_issue;
   logic [10:0]            rd_flow_at_decode;
   logic [10:0]            lv_flow_at_decode;
-  logic [10:0]            wr_flow_at_write;
 
   always_comb begin
     rd_pick = '0;
@@ -88,7 +89,8 @@ module qm_flow_store #(
       lv_hits_d[e] = entry_valid[e] & (entry_flow[e] == lv_flow_at_decode);
       dq_ld_hits[e] = entry_valid[e] & (entry_flow[e] == dq_ld_flow);
       eq_ld_hits[e] = entry_valid[e] & (entry_flow[e] == eq_ld_flow);
-      wr_hits[e] = entry_valid[e] & (entry_flow[e] == wr_flow_at_write);
+      dq_wr_hits[e] = entry_valid[e] & (entry_flow[e] == dq_wr_flow);
+      eq_wr_hits[e] = entry_valid[e] & (entry_flow[e] == eq_wr_flow);
       if (rd_hits_d[e]) begin
         rd_pick = rd_pick | entry_data[e];
       end
@@ -251,14 +253,19 @@ module qm_flow_store #(
   // result write, merged into an entry of the same flow
   logic                   wr_valid;
   logic [10:0]            wr_flow;
+  logic [MW-1:0]          wr_macro;
   logic [56:0]            wr_data;
   logic [DEPTH-1:0]       wr_free;
   logic [DEPTH-1:0]       wr_select;
 
+  // The two modify stages are in opposite phases and never write in one
+  // cycle. The side is chosen by the enqueue's valid, which settles well
+  // before the dequeue's, and both sides' matches are ready from registers.
   assign wr_valid = dq_wr_valid | eq_wr_valid;
-  assign wr_flow = dq_wr_valid ? dq_wr_flow : eq_wr_flow;
-  assign wr_data = dq_wr_valid ? dq_wr_data : eq_wr_data;
-  assign wr_flow_at_write = wr_flow;
+  assign wr_flow = eq_wr_valid ? eq_wr_flow : dq_wr_flow;
+  assign wr_macro = eq_wr_valid ? macro_of(eq_wr_flow) : macro_of(dq_wr_flow);
+  assign wr_data = eq_wr_valid ? eq_wr_data : dq_wr_data;
+  assign wr_hits = eq_wr_valid ? eq_wr_hits : dq_wr_hits;
 
   always_comb begin
     wr_free = '0;
@@ -391,7 +398,7 @@ module qm_flow_store #(
     for (int e = 0; e < DEPTH; e++) begin
       if (wr_valid && wr_select[e]) begin
         entry_flow[e] <= wr_flow;
-        entry_macro[e] <= macro_of(wr_flow);
+        entry_macro[e] <= wr_macro;
         entry_data[e] <= wr_data;
       end
     end

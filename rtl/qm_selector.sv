@@ -26,24 +26,30 @@ module qm_selector (
   logic [31:0] eligible;
   logic        busy;
 
-  // lowest eligible slot
+  // Lowest eligible slot, as a one-hot mark from parallel tests of the
+  // slots below each one, then encoded.
   logic        first_valid;
   logic [4:0]  first;
+  logic [31:0] first_mark;
 
   always_comb begin
-    first_valid = 1'b0;
-    first = '0;
-    for (int j = 31; j >= 0; j--) begin
-      if (eligible[j]) begin
-        first_valid = 1'b1;
-        first = 5'(j);
+    for (int j = 0; j < 32; j++) begin
+      first_mark[j] = eligible[j] & ~|(eligible & ((32'd1 << j) - 32'd1));
+    end
+    first_valid = |eligible;
+    for (int k = 0; k < 5; k++) begin
+      first[k] = 1'b0;
+      for (int j = 0; j < 32; j++) begin
+        if (((j >> k) & 1) != 0) begin
+          first[k] = first[k] | first_mark[j];
+        end
       end
     end
   end
 
-  assign slot_valid = ~busy & first_valid & active[first];
+  assign slot_valid = ~busy & first_valid & |(first_mark & active);
   assign slot = first;
-  assign slot_swap = swap[first];
+  assign slot_swap = |(first_mark & swap);
 
   // fast-forward step with the carry at the lowest occupied slot
   logic [31:0] occupied;
@@ -71,32 +77,28 @@ module qm_selector (
   logic [31:0] ahead_changed;
   logic [31:0] ahead_carry;
   logic        last_taken;
-  logic [31:0] occupied_plain;
-  logic [31:0] occupied_visit;
+  logic [31:0] done_mark;
+  logic        carry_at_done;
+  logic        carry_elsewhere;
   logic [31:0] occupied_done;
-  logic        usable_plain;
-  logic        usable_visit;
   logic        ahead_usable;
   logic        final_active;
   logic        final_inactive;
+  logic        final_occupied;
 
-  assign last_taken = ~busy & first_valid & active[first] & take & ((eligible & ~(32'd1 << first)) == '0);
+  assign last_taken = ~busy & first_valid & |(first_mark & active) & take & ((eligible & ~first_mark) == '0);
 
-  // The round end is known late, so both of its outcomes are prepared and
-  // the visit flag only chooses between them.
-  always_comb begin
-    occupied_plain = occupied;
-    occupied_plain[done_slot] = done_active | done_inactive;
-    occupied_visit = occupied;
-    occupied_visit[done_slot] = done_visit_active | done_visit_inactive;
-  end
-
-  assign usable_plain = ahead_valid & ~((ahead_carry & ~occupied_plain) != '0);
-  assign usable_visit = ahead_valid & ~((ahead_carry & ~occupied_visit) != '0);
-  assign occupied_done = done_visit ? occupied_visit : occupied_plain;
-  assign ahead_usable = done_visit ? usable_visit : usable_plain;
+  // The round end and its slot's new occupancy are known late, so the step
+  // made ahead is checked on the other slots from registers, and the closing
+  // slot's occupancy enters only at the last gates.
+  assign done_mark = 32'd1 << done_slot;
+  assign carry_at_done = |(ahead_carry & done_mark);
+  assign carry_elsewhere = |(ahead_carry & ~occupied & ~done_mark);
   assign final_active = done_visit ? done_visit_active : done_active;
   assign final_inactive = done_visit ? done_visit_inactive : done_inactive;
+  assign final_occupied = final_active | final_inactive;
+  assign occupied_done = (occupied & ~done_mark) | (done_mark & {32{final_occupied}});
+  assign ahead_usable = ahead_valid & ~carry_elsewhere & (~carry_at_done | final_occupied);
 
   always_ff @(posedge clk) begin
     if (last_taken) begin
@@ -128,21 +130,21 @@ module qm_selector (
           end
         end
       end else if (first_valid) begin
-        if (active[first]) begin
+        if (|(first_mark & active)) begin
           if (take) begin
-            eligible[first] <= 1'b0;
-            swap[first] <= 1'b0;
+            eligible <= eligible & ~first_mark;
+            swap <= swap & ~first_mark;
             busy <= 1'b1;
             ahead_valid <= last_taken;
           end
-        end else if (inactive[first]) begin
+        end else if (|(first_mark & inactive)) begin
           // only wheels to skip: the inactive list becomes the active one
-          active[first] <= 1'b1;
-          inactive[first] <= 1'b0;
-          swap[first] <= ~swap[first];
-          eligible[first] <= 1'b0;
+          active <= active | first_mark;
+          inactive <= inactive & ~first_mark;
+          swap <= swap ^ first_mark;
+          eligible <= eligible & ~first_mark;
         end else begin
-          eligible[first] <= 1'b0;
+          eligible <= eligible & ~first_mark;
         end
       end else if (|occupied) begin
         counter <= stepped;

@@ -99,33 +99,47 @@ module qm_serve #(
     ROUND_WALK
   } round_state_t;
 
+  // Reads of per-wheel registers at a wheel held in a register select with
+  // one-hot copies of its two nibbles, kept beside it, so that no index
+  // decode lies between that register and the logic behind the read.
+  function automatic logic pick_bit(input logic [WHEELS-1:0] bits, input logic [15:0] low, input logic [15:0] high);
+    logic [15:0] group;
+    for (int h = 0; h < 16; h++) begin
+      group[h] = |(bits[16*h +: 16] & low);
+    end
+    return |(group & high);
+  endfunction
+
   // flow bits
   logic [FLOWS-1:0]  backlogged;
   logic [FLOWS-1:0]  linked;
 
-  // per-wheel registers
-  logic [7:0]        list_link [WHEELS];
+  // per-wheel registers, multi-bit fields as bit planes
+  logic [WHEELS-1:0] list_link [8];
   logic [WHEELS-1:0] listed;
   logic [WHEELS-1:0] skip;
   logic [WHEELS-1:0] reslot;
   logic [WHEELS-1:0] failed;
   logic [WHEELS-1:0] ring_empty;
   logic [WHEELS-1:0] restart;
-  logic [4:0]        wheel_slot [WHEELS];
-  logic [2:0]        wheel_port [WHEELS];
-  logic [11:0]       membership [WHEELS];
+  logic [WHEELS-1:0] wheel_slot [5];
+  logic [WHEELS-1:0] wheel_port [3];
+  logic [WHEELS-1:0] membership [12];
   logic [WHEELS-1:0] members_nonzero;
 
   // One read port of membership and port serves joins in phase A and table
   // accesses in phase B, the other the modify stage in phase A and the
-  // status decode in phase B. Both indexes are registered a cycle ahead.
-  logic [7:0]        table_read_wheel;
-  logic [7:0]        visit_read_wheel;
+  // status decode in phase B. Both indexes are registered a cycle ahead, as
+  // one-hot nibbles.
+  logic [15:0]       table_read_low;
+  logic [15:0]       table_read_high;
+  logic [15:0]       visit_read_low;
+  logic [15:0]       visit_read_high;
   logic [11:0]       members_table;
   logic [11:0]       members_visit;
   logic [2:0]        port_table;
   logic [WHEELS-1:0] pend_flow_valid;
-  logic [10:0]       pend_flow [WHEELS];
+  logic [WHEELS-1:0] pend_flow [11];
 
   // slot for a wheel's next join, set by a weight write
   logic              cfg_slot_write;
@@ -158,14 +172,56 @@ module qm_serve #(
   logic [10:0]       join_flow;
   logic [7:0]        join_wheel_q;
   logic              join_linked;
+  logic              join_new;
 
   // queries from the flow-state pipelines
   assign dq_query_backlogged = backlogged[dq_query_flow[FW-1:0]];
-  assign eq_linked = linked[eq_linked_flow[FW-1:0]]
-                   & ~(late_valid & late_leave & (late_leave_flow == eq_linked_flow))
-                   & ~(late_valid & late_dissolve & (late_flow == eq_linked_flow));
   assign eq_pend_valid = pend_flow_valid[eq_pend_wheel];
-  assign eq_pend_head = pend_flow[eq_pend_wheel];
+
+  always_comb begin
+    for (int b = 0; b < 11; b++) begin
+      eq_pend_head[b] = pend_flow[b][eq_pend_wheel];
+    end
+  end
+
+  // The linked and backlogged checks of the modify stages are read a cycle
+  // ahead, with that cycle's updates, and the updates of their own cycle are
+  // bypassed.
+  logic              linked_held;
+  logic [10:0]       linked_flow_q;
+  logic              check_held;
+  logic [10:0]       check_flow_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      linked_held <= 1'b0;
+      check_held <= 1'b0;
+    end else begin
+      linked_held <= linked[eq_linked_flow[FW-1:0]];
+      if (join_new && (join_flow[FW-1:0] == eq_linked_flow[FW-1:0])) begin
+        linked_held <= 1'b1;
+      end
+      if (late_valid && late_leave && (late_leave_flow[FW-1:0] == eq_linked_flow[FW-1:0])) begin
+        linked_held <= 1'b0;
+      end
+      if (late_valid && late_dissolve && (late_flow[FW-1:0] == eq_linked_flow[FW-1:0])) begin
+        linked_held <= 1'b0;
+      end
+      check_held <= backlogged[dq_check_flow[FW-1:0]];
+      if (join_valid && (join_flow[FW-1:0] == dq_check_flow[FW-1:0])) begin
+        check_held <= 1'b1;
+      end
+      if (late_valid && late_emptied && (late_flow[FW-1:0] == dq_check_flow[FW-1:0])) begin
+        check_held <= 1'b0;
+      end
+    end
+    linked_flow_q <= eq_linked_flow;
+    check_flow_q <= dq_check_flow;
+  end
+
+  assign eq_linked = linked_held
+                   & ~(late_valid & late_leave & (late_leave_flow == linked_flow_q))
+                   & ~(late_valid & late_dissolve & (late_flow == linked_flow_q));
 
   // selectors
   logic [PORTS-1:0]  sel_set_valid;
@@ -209,6 +265,10 @@ module qm_serve #(
   logic [PORTS-1:0]  cur_valid;
   logic [1:0]        cur_part [PORTS];
   logic [7:0]        cur [PORTS];
+  logic [15:0]       cur_low [PORTS];
+  logic [15:0]       cur_high [PORTS];
+  logic [15:0]       link_low [PORTS];
+  logic [15:0]       link_high [PORTS];
   logic [PORTS-1:0]  first_valid;
   logic [7:0]        first_head [PORTS];
   logic [7:0]        first_tail [PORTS];
@@ -246,6 +306,9 @@ module qm_serve #(
   // visit pipeline registers
   logic              v1_valid;
   logic [7:0]        v1_wheel;
+  logic [15:0]       v1_low;
+  logic [15:0]       v1_high;
+  logic [15:0]       v1_mark_low;
   logic [2:0]        v1_port;
   logic              v1_temp;
   logic [4:0]        v1_slot;
@@ -304,11 +367,44 @@ module qm_serve #(
   localparam logic [1:0] PART_FIRST = 2'd1;
   localparam logic [1:0] PART_SECOND = 2'd2;
 
+  logic [WHEELS-1:0] link_self;
+  logic [7:0]        cur_link [PORTS];
+  logic [PORTS-1:0]  cur_self;
+
+  // bit b of every wheel's own number
+  function automatic logic [WHEELS-1:0] number_plane(input int b);
+    for (int w = 0; w < WHEELS; w++) begin
+      number_plane[w] = ((w >> b) & 1) != 0;
+    end
+  endfunction
+
+  // the end of a pushed chain links to itself
+  logic [WHEELS-1:0] link_same [8];
+
+  for (genvar b = 0; b < 8; b++) begin : g_link_same
+    localparam logic [WHEELS-1:0] NUMBER = number_plane(b);
+    assign link_same[b] = ~(list_link[b] ^ NUMBER);
+  end
+
+  assign link_self = link_same[0] & link_same[1] & link_same[2] & link_same[3]
+                   & link_same[4] & link_same[5] & link_same[6] & link_same[7];
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int b = 0; b < 8; b++) begin
+        cur_link[p][b] = pick_bit(list_link[b], link_low[p], link_high[p]);
+      end
+      cur_self[p] = pick_bit(link_self, link_low[p], link_high[p]);
+    end
+  end
+
   logic [PORTS-1:0]  cur_drop;
   logic [PORTS-1:0]  cur_move;
   logic [PORTS-1:0]  cur_skip;
   logic [PORTS-1:0]  cur_free;
   logic [7:0]        cur_next [PORTS];
+  logic [15:0]       cur_next_low [PORTS];
+  logic [15:0]       cur_next_high [PORTS];
   logic [1:0]        cur_next_part [PORTS];
   logic [PORTS-1:0]  cur_next_valid;
   logic [PORTS-1:0]  want_visit;
@@ -317,22 +413,30 @@ module qm_serve #(
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       cur_free[p] = (round_state[p] == ROUND_WALK) & cur_valid[p] & ~cur_in_flight[p] & ~init_active;
-      cur_drop[p] = ~members_nonzero[cur[p]] | failed[cur[p]] | (late_valid & late_zeroing & (late_wheel == cur[p]));
-      cur_move[p] = reslot[cur[p]];
-      cur_skip[p] = skip[cur[p]];
+      cur_drop[p] = ~pick_bit(members_nonzero, cur_low[p], cur_high[p]) | pick_bit(failed, cur_low[p], cur_high[p])
+                  | (late_valid & late_zeroing & (late_wheel == cur[p]));
+      cur_move[p] = pick_bit(reslot, cur_low[p], cur_high[p]);
+      cur_skip[p] = pick_bit(skip, cur_low[p], cur_high[p]);
       want_visit[p] = (round_state[p] == ROUND_WALK) & cur_valid[p] & ~init_active & ~cur_drop[p] & ~cur_move[p]
                     & (credit[p] != '0) & traffic_enable & fs_room;
       want_move[p] = cur_free[p] & ~cur_drop[p] & cur_move[p];
 
-      cur_next[p] = list_link[cur[p]];
+      // the next wheel's one-hot copies are decoded ahead of the choice
+      cur_next[p] = cur_link[p];
+      cur_next_low[p] = 16'd1 << cur_link[p][3:0];
+      cur_next_high[p] = 16'd1 << cur_link[p][7:4];
       cur_next_part[p] = cur_part[p];
       cur_next_valid[p] = 1'b1;
-      if ((cur_part[p] == PART_PUSHED) && (list_link[cur[p]] == cur[p])) begin
+      if ((cur_part[p] == PART_PUSHED) && cur_self[p]) begin
         cur_next[p] = first_valid[p] ? first_head[p] : second_head[p];
+        cur_next_low[p] = first_valid[p] ? (16'd1 << first_head[p][3:0]) : (16'd1 << second_head[p][3:0]);
+        cur_next_high[p] = first_valid[p] ? (16'd1 << first_head[p][7:4]) : (16'd1 << second_head[p][7:4]);
         cur_next_part[p] = first_valid[p] ? PART_FIRST : PART_SECOND;
         cur_next_valid[p] = first_valid[p] | second_valid[p];
       end else if ((cur_part[p] == PART_FIRST) && (cur[p] == first_tail[p])) begin
         cur_next[p] = second_head[p];
+        cur_next_low[p] = 16'd1 << second_head[p][3:0];
+        cur_next_high[p] = 16'd1 << second_head[p][7:4];
         cur_next_part[p] = PART_SECOND;
         cur_next_valid[p] = second_valid[p];
       end else if ((cur_part[p] == PART_SECOND) && (cur[p] == second_tail[p])) begin
@@ -341,30 +445,48 @@ module qm_serve #(
     end
   end
 
-  // one visit per slot in phase B, one rate-slot move per slot in phase B
+  // One visit per slot in phase B, round robin from visit_pointer, and one
+  // rate-slot move per slot in phase B. The visit goes to the wanting port
+  // that no wanting port precedes, all ports compared at once.
   logic [2:0]        visit_pointer;
   logic              visit_grant;
   logic [2:0]        visit_port;
   logic              move_grant;
   logic [2:0]        move_port;
+  logic [PORTS-1:0]  precedes [PORTS];
+  logic [PORTS-1:0]  visit_pick;
+  logic [PORTS-1:0]  visit_select;
+  logic [PORTS-1:0]  move_pick;
+  logic [PORTS-1:0]  move_select;
 
   always_comb begin
-    visit_grant = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int q = 0; q < PORTS; q++) begin
+        precedes[p][q] = (3'(3'(q) - visit_pointer) < 3'(3'(p) - visit_pointer));
+      end
+      visit_pick[p] = want_visit[p] & ~|(want_visit & precedes[p]);
+    end
+    visit_grant = phase_b & (|want_visit);
     visit_port = '0;
-    for (int i = PORTS - 1; i >= 0; i--) begin
-      if (want_visit[3'(visit_pointer + 3'(i))]) begin
-        visit_grant = phase_b;
-        visit_port = 3'(visit_pointer + 3'(i));
+    for (int p = 0; p < PORTS; p++) begin
+      if (visit_pick[p]) begin
+        visit_port = visit_port | 3'(p);
       end
     end
-    move_grant = 1'b0;
+    // with no port wanting, port 0 stands in, as the first of the ring
+    visit_select = visit_pick;
+    visit_select[0] = visit_pick[0] | ~(|want_visit);
+    // moves go to the lowest wanting port
+    move_grant = phase_b & (|want_move);
     move_port = '0;
-    for (int p = PORTS - 1; p >= 0; p--) begin
-      if (want_move[p]) begin
-        move_grant = phase_b;
-        move_port = 3'(p);
+    for (int p = 0; p < PORTS; p++) begin
+      move_pick[p] = want_move[p] & ~|(want_move & PORTS'((1 << p) - 1));
+      if (move_pick[p]) begin
+        move_port = move_port | 3'(p);
       end
     end
+    move_select = move_pick;
+    move_select[0] = move_pick[0] | ~(|want_move);
   end
 
   always_ff @(posedge clk) begin
@@ -391,9 +513,9 @@ module qm_serve #(
       // A join of this wheel applied in the same cycle keeps it listed; the
       // join would not push it, because it still sees the wheel on a list.
       do_drop[p] = cur_free[p] & cur_drop[p] & ~do_visit[p] & ~(join_valid & (join_wheel_q == cur[p]));
-      do_move[p] = move_grant & (move_port == 3'(p));
+      do_move[p] = phase_b & move_pick[p];
       advance[p] = do_visit[p] | do_drop[p] | do_move[p];
-      grant_now[p] = visit_grant & (visit_port == 3'(p));
+      grant_now[p] = phase_b & visit_pick[p];
       do_close[p] = (round_state[p] == ROUND_WALK) & ~write_valid[p]
                   & (((grant_now[p] | do_drop[p] | do_move[p]) & ~cur_next_valid[p]) | ~cur_valid[p]);
       do_load[p] = (round_state[p] == ROUND_LOAD) | (sel_take[p] & take_buffered[p]);
@@ -449,36 +571,62 @@ module qm_serve #(
   logic              list_inject;
   logic              list_read_pending;
 
+  // The lowest wanting port is served, chosen as a one-hot select. Each
+  // port's waiting entry is coded from its own register, so that only the
+  // select lies between the port registers and the macro.
+  logic [PORTS-1:0]  list_pick;
+  logic [PORTS-1:0]  list_select;
+  logic [6:0]        write_check [PORTS];
+  logic [4:0]        list_slot;
+  logic [50:0]       list_entry;
+  logic [6:0]        list_entry_check;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_write_code
+    qm_secded_enc #(
+      .DATA_WIDTH (57)
+    ) u_write_enc (
+      .data  ({6'd0, write_entry[p]}),
+      .check (write_check[p])
+    );
+  end
+
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       list_want[p] = (round_state[p] == ROUND_READ) | write_valid[p];
     end
-    list_grant = 1'b0;
     list_port = '0;
-    for (int p = PORTS - 1; p >= 0; p--) begin
-      if (list_want[p]) begin
-        list_grant = ~init_active;
-        list_port = 3'(p);
+    for (int p = 0; p < PORTS; p++) begin
+      list_pick[p] = list_want[p] & ~|(list_want & PORTS'((1 << p) - 1));
+      if (list_pick[p]) begin
+        list_port = list_port | 3'(p);
       end
     end
+    // with no port wanting, port 0 stands in
+    list_select = list_pick;
+    list_select[0] = list_pick[0] | ~(|list_want);
+    list_grant = ~init_active & (|list_want);
+    list_we = 1'b0;
+    list_slot = '0;
+    list_entry = '0;
+    list_entry_check = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      list_we = list_we | (list_select[p] & write_valid[p]);
+      list_slot = list_slot | ({5{list_select[p]}} & (write_valid[p] ? write_slot[p] : round_slot[p]));
+      list_entry = list_entry | ({51{list_select[p]}} & write_entry[p]);
+      list_entry_check = list_entry_check | ({7{list_select[p]}} & write_check[p]);
+    end
     list_ce = list_grant;
-    list_we = write_valid[list_port];
-    list_addr = {list_port, write_valid[list_port] ? write_slot[list_port] : round_slot[list_port]};
-    list_wdata = {6'd0, write_entry[list_port]};
+    list_addr = {list_port, list_slot};
+    list_wdata = {6'd0, list_entry};
+    list_wcheck = list_entry_check;
     if (init_active) begin
       list_ce = (init_index[10:8] == 3'd0);
       list_we = 1'b1;
       list_addr = init_index[7:0];
       list_wdata = '0;
+      list_wcheck = '0;
     end
   end
-
-  qm_secded_enc #(
-    .DATA_WIDTH (57)
-  ) u_list_enc (
-    .data  (list_wdata),
-    .check (list_wcheck)
-  );
 
   qm_sram_256x64 #(
     .MACRO_ID (12)
@@ -662,6 +810,38 @@ module qm_serve #(
   end
 
   // walk registers
+  logic [7:0]        cur_start [PORTS];
+  logic [7:0]        cur_d [PORTS];
+  logic [15:0]       cur_d_low [PORTS];
+  logic [15:0]       cur_d_high [PORTS];
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (load_push_valid[p]) begin
+        cur_start[p] = load_push_head[p];
+      end else if (start_entry[p][16]) begin
+        cur_start[p] = start_entry[p][7:0];
+      end else begin
+        cur_start[p] = start_entry[p][24:17];
+      end
+      cur_d[p] = do_load[p] ? cur_start[p] : cur_next[p];
+      cur_d_low[p] = do_load[p] ? (16'd1 << cur_start[p][3:0]) : cur_next_low[p];
+      cur_d_high[p] = do_load[p] ? (16'd1 << cur_start[p][7:4]) : cur_next_high[p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (do_load[p] || advance[p]) begin
+        cur[p] <= cur_d[p];
+        cur_low[p] <= cur_d_low[p];
+        cur_high[p] <= cur_d_high[p];
+        link_low[p] <= cur_d_low[p];
+        link_high[p] <= cur_d_high[p];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
       if (do_load[p]) begin
@@ -677,18 +857,14 @@ module qm_serve #(
         kept_valid[p] <= 1'b0;
         temp_valid[p] <= 1'b0;
         if (load_push_valid[p]) begin
-          cur[p] <= load_push_head[p];
           cur_part[p] <= PART_PUSHED;
         end else if (start_entry[p][16]) begin
-          cur[p] <= start_entry[p][7:0];
           cur_part[p] <= PART_FIRST;
         end else begin
-          cur[p] <= start_entry[p][24:17];
           cur_part[p] <= PART_SECOND;
         end
       end else begin
         if (advance[p]) begin
-          cur[p] <= cur_next[p];
           cur_part[p] <= cur_next_part[p];
         end
         if (do_visit[p]) begin
@@ -739,8 +915,6 @@ module qm_serve #(
     join_linked <= em_join_linked;
   end
 
-  logic join_new;
-
   assign join_new = join_valid & ~join_linked;
 
   // Wheel pushes: joins found in phase A, rate-slot moves granted in phase
@@ -749,10 +923,31 @@ module qm_serve #(
   logic              join_push;
   logic              push_ask;
   logic [7:0]        push_ask_wheel;
+  logic [15:0]       push_ask_low;
+  logic [15:0]       push_ask_high;
+  logic [4:0]        push_ask_slot;
   logic [2:0]        push_ask_port;
   logic              push_any;
   logic [7:0]        push_wheel;
   logic [7:0]        push_entry;
+
+  logic [7:0]        move_wheel;
+  logic [15:0]       move_low;
+  logic [15:0]       move_high;
+
+  always_comb begin
+    move_wheel = '0;
+    move_low = '0;
+    move_high = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      move_wheel = move_wheel | (cur[p] & {8{move_select[p]}});
+      move_low = move_low | (cur_low[p] & {16{move_select[p]}});
+      move_high = move_high | (cur_high[p] & {16{move_select[p]}});
+    end
+    for (int b = 0; b < 5; b++) begin
+      push_ask_slot[b] = pick_bit(wheel_slot[b], push_ask_low, push_ask_high);
+    end
+  end
 
   // a wheel on its way to a chain counts as listed
   assign join_push = join_valid & ~listed[join_wheel_q] & ~failed[join_wheel_q]
@@ -766,10 +961,12 @@ module qm_serve #(
       push_ask <= join_push | move_grant;
       push_any <= push_ask;
     end
-    push_ask_wheel <= join_push ? join_wheel_q : cur[move_port];
+    push_ask_wheel <= join_push ? join_wheel_q : move_wheel;
+    push_ask_low <= join_push ? (16'd1 << join_wheel_q[3:0]) : move_low;
+    push_ask_high <= join_push ? (16'd1 << join_wheel_q[7:4]) : move_high;
     push_ask_port <= join_push ? port_table : move_port;
     push_wheel <= push_ask_wheel;
-    push_entry <= {push_ask_port, wheel_slot[push_ask_wheel]};
+    push_entry <= {push_ask_port, push_ask_slot};
   end
 
   // A push that lands in the cycle its chain is loaded is taken by the load
@@ -815,43 +1012,98 @@ module qm_serve #(
   end
 
   // wheel list links and list membership
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      listed <= '0;
-    end else begin
-      if (push_any) begin
-        listed[push_wheel] <= 1'b1;
-      end
-      for (int p = 0; p < PORTS; p++) begin
-        if (do_drop[p]) begin
-          listed[cur[p]] <= 1'b0;
-        end
+  logic [15:0]       drop_low [PORTS];
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      drop_low[p] = cur_low[p] & {16{do_drop[p]}};
+    end
+  end
+
+  logic [WHEELS-1:0] listed_next;
+
+  always_comb begin
+    listed_next = listed;
+    if (push_any) begin
+      listed_next[push_wheel] = 1'b1;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int h = 0; h < 16; h++) begin
+        listed_next[16*h +: 16] = listed_next[16*h +: 16] & ~(drop_low[p] & {16{cur_high[p][h]}});
       end
     end
   end
 
-  logic [2:0] vp;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      listed <= '0;
+    end else begin
+      listed <= listed_next;
+    end
+  end
 
-  assign vp = visit_port;
+  logic [7:0]        push_link;
+
+  assign push_link = push_valid[push_entry] ? push_head[push_entry] : push_wheel;
 
   always_ff @(posedge clk) begin
-    if (push_any) begin
-      list_link[push_wheel] <= push_valid[push_entry] ? push_head[push_entry] : push_wheel;
-    end
-    if (v1_valid) begin
-      if (v1_temp) begin
-        if (temp_valid[v1_port]) begin
-          list_link[temp_tail[v1_port]] <= v1_wheel;
-        end
-      end else begin
-        if (kept_valid[v1_port]) begin
-          list_link[kept_tail[v1_port]] <= v1_wheel;
+    for (int b = 0; b < 8; b++) begin
+      if (push_any) begin
+        list_link[b][push_wheel] <= push_link[b];
+      end
+      if (v1_valid) begin
+        if (v1_temp) begin
+          if (temp_valid[v1_port]) begin
+            list_link[b][temp_tail[v1_port]] <= v1_wheel[b];
+          end
+        end else begin
+          if (kept_valid[v1_port]) begin
+            list_link[b][kept_tail[v1_port]] <= v1_wheel[b];
+          end
         end
       end
     end
   end
 
   // visit pipeline: select, status read, decode, flow-state ops
+  logic [7:0]        visit_wheel;
+  logic [15:0]       visit_low;
+  logic [15:0]       visit_high;
+  logic              visit_temp;
+  logic [4:0]        visit_slot;
+
+  always_comb begin
+    visit_wheel = '0;
+    visit_low = '0;
+    visit_high = '0;
+    visit_temp = 1'b0;
+    visit_slot = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      visit_wheel = visit_wheel | (cur[p] & {8{visit_select[p]}});
+      visit_low = visit_low | (cur_low[p] & {16{visit_select[p]}});
+      visit_high = visit_high | (cur_high[p] & {16{visit_select[p]}});
+      visit_temp = visit_temp | (cur_skip[p] & visit_select[p]);
+      visit_slot = visit_slot | (round_slot[p] & {5{visit_select[p]}});
+    end
+  end
+
+  // the selected wheel's ring state
+  logic              v1_ring_empty;
+  logic              v1_pend_valid;
+  logic              v1_restart;
+  logic [10:0]       v1_pend_flow;
+  logic              v1_join;
+
+  always_comb begin
+    v1_ring_empty = pick_bit(ring_empty, v1_low, v1_high);
+    v1_pend_valid = pick_bit(pend_flow_valid, v1_low, v1_high);
+    v1_restart = pick_bit(restart, v1_low, v1_high);
+    for (int b = 0; b < 11; b++) begin
+      v1_pend_flow[b] = pick_bit(pend_flow[b], v1_low, v1_high);
+    end
+    v1_join = join_new & (join_wheel_q == v1_wheel);
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       v1_valid <= 1'b0;
@@ -862,21 +1114,30 @@ module qm_serve #(
       v2_valid <= v1_valid;
       v3_valid <= v2_valid;
     end
-    v1_wheel <= cur[vp];
-    v1_port <= vp;
-    v1_temp <= cur_skip[vp];
-    v1_slot <= round_slot[vp];
+    // the selected wheel's low one-hot, cleared without a visit, marks the
+    // status bits that the visit writes
+    if (rst || !visit_grant) begin
+      v1_mark_low <= '0;
+    end else begin
+      v1_mark_low <= visit_low;
+    end
+    v1_wheel <= visit_wheel;
+    v1_low <= visit_low;
+    v1_high <= visit_high;
+    v1_port <= visit_port;
+    v1_temp <= visit_temp;
+    v1_slot <= visit_slot;
     v2_wheel <= v1_wheel;
     v2_port <= v1_port;
     v2_temp <= v1_temp;
     v2_slot <= v1_slot;
-    v2_new_ring <= ring_empty[v1_wheel];
-    v2_void <= ring_empty[v1_wheel] & ~pend_flow_valid[v1_wheel] & ~(join_new & (join_wheel_q == v1_wheel));
-    v2_restart <= restart[v1_wheel];
-    v2_head <= (join_new && (join_wheel_q == v1_wheel)) ? join_flow : pend_flow[v1_wheel];
+    v2_new_ring <= v1_ring_empty;
+    v2_void <= v1_ring_empty & ~v1_pend_valid & ~v1_join;
+    v2_restart <= v1_restart;
+    v2_head <= v1_join ? join_flow : v1_pend_flow;
     // A join in this cycle is a restarted visit's flow only for a new ring,
     // because a restart serves the refilled flow still held in pend_flow.
-    v2_first <= (join_new && (join_wheel_q == v1_wheel) && ring_empty[v1_wheel]) ? join_flow : pend_flow[v1_wheel];
+    v2_first <= (v1_join && v1_ring_empty) ? join_flow : v1_pend_flow;
     v3_wheel <= v2_wheel;
     v3_new_ring <= v2_new_ring;
     v3_void <= v2_void;
@@ -1185,8 +1446,8 @@ module qm_serve #(
       skip <= '0;
       reslot <= '0;
       failed <= '0;
-      for (int w = 0; w < WHEELS; w++) begin
-        wheel_slot[w] <= 5'd31;
+      for (int b = 0; b < 5; b++) begin
+        wheel_slot[b] <= '1;
       end
     end else begin
       if (late_valid) begin
@@ -1200,7 +1461,9 @@ module qm_serve #(
         reslot[push_wheel] <= 1'b0;
       end
       if (slot_write) begin
-        wheel_slot[slot_write_wheel] <= slot_write_value;
+        for (int b = 0; b < 5; b++) begin
+          wheel_slot[b][slot_write_wheel] <= slot_write_value[b];
+        end
       end
     end
   end
@@ -1211,13 +1474,21 @@ module qm_serve #(
   logic [11:0]       members_late;
 
   always_ff @(posedge clk) begin
-    table_read_wheel <= phase_b ? em_wheel : cfg_wheel;
-    visit_read_wheel <= phase_b ? vq_wheel[2] : v1_wheel;
+    table_read_low <= 16'd1 << (phase_b ? em_wheel[3:0] : cfg_wheel[3:0]);
+    table_read_high <= 16'd1 << (phase_b ? em_wheel[7:4] : cfg_wheel[7:4]);
+    visit_read_low <= 16'd1 << (phase_b ? vq_wheel[2][3:0] : v1_wheel[3:0]);
+    visit_read_high <= 16'd1 << (phase_b ? vq_wheel[2][7:4] : v1_wheel[7:4]);
   end
 
-  assign members_table = membership[table_read_wheel];
-  assign members_visit = membership[visit_read_wheel];
-  assign port_table = wheel_port[table_read_wheel];
+  always_comb begin
+    for (int b = 0; b < 3; b++) begin
+      port_table[b] = pick_bit(wheel_port[b], table_read_low, table_read_high);
+    end
+    for (int b = 0; b < 12; b++) begin
+      members_table[b] = pick_bit(membership[b], table_read_low, table_read_high);
+      members_visit[b] = pick_bit(membership[b], visit_read_low, visit_read_high);
+    end
+  end
   assign members_dm = members_visit;
   assign members_join = members_table;
 
@@ -1298,7 +1569,7 @@ module qm_serve #(
       dq_pend_valid = 1'b1;
       dq_pend_head = join_flow;
     end
-    dq_check_backlogged = backlogged[dq_check_flow[FW-1:0]] | (join_valid & (join_flow == dq_check_flow));
+    dq_check_backlogged = check_held | (join_valid & (join_flow == check_flow_q));
   end
 
   always_ff @(posedge clk) begin
@@ -1309,22 +1580,20 @@ module qm_serve #(
       ring_empty <= '1;
       restart <= '0;
       members_nonzero <= '0;
-      for (int w = 0; w < WHEELS; w++) begin
-        membership[w] <= '0;
+      for (int b = 0; b < 12; b++) begin
+        membership[b] <= '0;
       end
     end else begin
       if (members_write) begin
-        membership[members_write_wheel] <= members_write_value;
+        for (int b = 0; b < 12; b++) begin
+          membership[b][members_write_wheel] <= members_write_value[b];
+        end
       end
       if (join_valid) begin
         backlogged[join_flow[FW-1:0]] <= 1'b1;
         members_nonzero[join_wheel_q] <= 1'b1;
         if (join_new) begin
           linked[join_flow[FW-1:0]] <= 1'b1;
-          pend_flow_valid[join_wheel_q] <= 1'b1;
-          restart[join_wheel_q] <= 1'b0;
-        end else if (restart_join) begin
-          restart[join_wheel_q] <= 1'b1;
         end
       end
       if (late_valid && late_emptied) begin
@@ -1333,26 +1602,55 @@ module qm_serve #(
           members_nonzero[late_wheel] <= (members_late != 12'd1);
         end
       end
-      if (di_splice) begin
-        pend_flow_valid[v3_wheel] <= 1'b0;
-      end
       if (late_valid && late_leave) begin
         linked[late_leave_flow[FW-1:0]] <= 1'b0;
       end
       if (late_valid && late_dissolve) begin
         linked[late_flow[FW-1:0]] <= 1'b0;
-        ring_empty[late_wheel] <= 1'b1;
       end
-      if (v1_valid) begin
-        restart[v1_wheel] <= 1'b0;
-        if (ring_empty[v1_wheel] && (pend_flow_valid[v1_wheel] || (join_new && (join_wheel_q == v1_wheel)))) begin
-          ring_empty[v1_wheel] <= 1'b0;
-          pend_flow_valid[v1_wheel] <= 1'b0;
-        end
-      end
+      pend_flow_valid <= pend_valid_next;
+      ring_empty <= ring_empty_next;
+      restart <= restart_next;
     end
     if (join_new || restart_join) begin
-      pend_flow[join_wheel_q] <= join_flow;
+      for (int b = 0; b < 11; b++) begin
+        pend_flow[b][join_wheel_q] <= join_flow[b];
+      end
+    end
+  end
+
+  // Ring flags after the joins, the splice, a dissolve and the visit's own
+  // start of a ring. The visited wheel is marked by its one-hot copies.
+  logic [WHEELS-1:0] v1_mark;
+  logic [WHEELS-1:0] pend_valid_next;
+  logic [WHEELS-1:0] ring_empty_next;
+  logic [WHEELS-1:0] restart_next;
+
+  always_comb begin
+    for (int h = 0; h < 16; h++) begin
+      v1_mark[16*h +: 16] = v1_mark_low & {16{v1_high[h]}};
+    end
+    pend_valid_next = pend_flow_valid;
+    ring_empty_next = ring_empty;
+    restart_next = restart;
+    if (join_valid) begin
+      if (join_new) begin
+        pend_valid_next[join_wheel_q] = 1'b1;
+        restart_next[join_wheel_q] = 1'b0;
+      end else if (restart_join) begin
+        restart_next[join_wheel_q] = 1'b1;
+      end
+    end
+    if (di_splice) begin
+      pend_valid_next[v3_wheel] = 1'b0;
+    end
+    if (late_valid && late_dissolve) begin
+      ring_empty_next[late_wheel] = 1'b1;
+    end
+    restart_next = restart_next & ~v1_mark;
+    if (v1_ring_empty && (v1_pend_valid || v1_join)) begin
+      ring_empty_next = ring_empty_next & ~v1_mark;
+      pend_valid_next = pend_valid_next & ~v1_mark;
     end
   end
 
@@ -1411,7 +1709,21 @@ module qm_serve #(
   assign cfg_wheel = cfg_req_addr[7:0];
   assign cfg_new_weight = cfg_req_wdata[10:0];
   assign cfg_new_port = cfg_req_wdata[18:16];
-  assign cfg_port_refused = (cfg_new_port != port_table) & (members_nonzero[cfg_wheel] | listed[cfg_wheel]);
+  // The table address is held from a cycle before the request, so its
+  // one-hot copies, registered every cycle, are valid throughout it.
+  logic [15:0]       cfg_low;
+  logic [15:0]       cfg_high;
+  logic              cfg_members_nonzero;
+  logic              cfg_listed;
+
+  always_ff @(posedge clk) begin
+    cfg_low <= 16'd1 << cfg_req_addr[3:0];
+    cfg_high <= 16'd1 << cfg_req_addr[7:4];
+  end
+
+  assign cfg_members_nonzero = pick_bit(members_nonzero, cfg_low, cfg_high);
+  assign cfg_listed = pick_bit(listed, cfg_low, cfg_high);
+  assign cfg_port_refused = (cfg_new_port != port_table) & (cfg_members_nonzero | cfg_listed);
   assign cfg_weight_access = (cfg_state == CFG_WHEEL) & phase_b & ~v1_valid & ~(cfg_req_write & cfg_port_refused);
   assign cfg_weight_write = cfg_req_write;
   assign cfg_weight_word = {12'd0, cfg_new_port, cfg_new_weight};
@@ -1434,7 +1746,7 @@ module qm_serve #(
       cfg_slot_write <= 1'b0;
       cfg_port_write <= 1'b0;
     end else begin
-      cfg_slot_write <= cfg_weight_access & cfg_req_write & ~members_nonzero[cfg_wheel];
+      cfg_slot_write <= cfg_weight_access & cfg_req_write & ~cfg_members_nonzero;
       cfg_port_write <= cfg_weight_access & cfg_req_write;
     end
     cfg_slot <= 5'd31 - cfg_weight_power;
@@ -1519,10 +1831,14 @@ module qm_serve #(
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int w = 0; w < WHEELS; w++) begin
-        wheel_port[w] <= 3'(w);
+        for (int b = 0; b < 3; b++) begin
+          wheel_port[b][w] <= 1'((w >> b) & 1);
+        end
       end
     end else if (cfg_port_write) begin
-      wheel_port[cfg_write_wheel] <= cfg_write_port;
+      for (int b = 0; b < 3; b++) begin
+        wheel_port[b][cfg_write_wheel] <= cfg_write_port[b];
+      end
     end
   end
 

@@ -465,10 +465,8 @@ module qm_top #(
   logic        dm_leave;
   logic [10:0] dm_leave_flow;
   logic        dm_m_valid;
-  logic [10:0] dm_m_flow;
   logic [56:0] dm_m_data;
   logic        em_m_valid;
-  logic [10:0] em_m_flow;
   logic [56:0] em_m_data;
   logic        fw_req_valid;
   logic        fw_req_write;
@@ -602,10 +600,9 @@ module qm_top #(
     .wr_flow             (dq_wr_flow),
     .wr_data             (dq_wr_data),
     .other_valid         (em_m_valid),
-    .other_flow          (em_m_flow),
+    .other_flow_ahead    (eq_wr_flow),
     .other_data          (em_m_data),
     .m_valid             (dm_m_valid),
-    .m_flow              (dm_m_flow),
     .m_data              (dm_m_data),
     .lk_rd_valid         (lk_rd_valid),
     .lk_rd_ptr           (lk_rd_ptr),
@@ -671,10 +668,9 @@ module qm_top #(
     .wr_flow          (eq_wr_flow),
     .wr_data          (eq_wr_data),
     .other_valid      (dm_m_valid),
-    .other_flow       (dm_m_flow),
+    .other_flow_ahead (dq_wr_flow),
     .other_data       (dm_m_data),
     .m_valid          (em_m_valid),
-    .m_flow           (em_m_flow),
     .m_data           (em_m_data),
     .lk_wr_valid      (lk_wr_valid),
     .lk_wr_ptr        (lk_wr_ptr),
