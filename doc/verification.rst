@@ -65,7 +65,8 @@ The bench also checks:
 - credit conservation: at every quiet point ``CREDIT[port]`` equals the pulses counted less the commands, which is the advertised depth once the egress has returned everything;
 - latency: with only one port loaded and its credits held, a single pulse must give one command, at most 12 cycles after the edge at which the block samples the pulse (Interface document, section Throughput and latency). The figure counts from that sampling edge to the edge that loads the command onto ``egr_cmd_valid``, so it includes the credit input register, the credit counter, the slot phase, the selection and the seven stages from decision to command;
 - closed ports: ``ing_desc_ready``, ``ing_free_valid``, ``ret_ready`` and ``egr_cmd_valid`` stay low from edge 3 of a core reset until ``CONTROL.traffic_enable`` is written;
-- registers: defaults after init, read-back, error codes 1 to 4, write-one-to-clear bits, counters and ``ECC_FAIL_INFO``.
+- registers: defaults after init, read-back, error codes 1 to 4, write-one-to-clear bits, counters and ``ECC_FAIL_INFO``;
+- no corrected error: ``ECC_SINGLE_COUNT`` reads 0 at the end of every run, or part of a run after a core reset, in which nothing was injected.
 
 Register values and missed rates are reported when they occur and fail the run at its end, so that the rest of the run is still checked. Data-path faults end the run at once. Every run ends with ``BENCH PASS`` or with one ``BENCH FAIL`` line per fault, and a watchdog ends a run after 400,000 core cycles.
 
@@ -85,7 +86,7 @@ Each run is one ``+test`` with one ``+seed``. The seed sets the port, wheels and
    * - ``+test=single_port +seed=1``
      - One port alone with a weight-3 and a weight-1 wheel, each with one backlogged flow (3:1), then one flow served back to back. Both must reach 490 dequeues per 1,000 cycles.
    * - ``+test=shares +seed=2``
-     - A wheel with one of four members backlogged against one member of the same weight (1:1), weight 7 against weight 1 on a second port, four, one and two members at weights 2, 2 and 5 (8:2:10) with ring order, and a weight written in traffic (8:10:10).
+     - A wheel with one of four members backlogged against one member of the same weight (1:1), weight 7 against weight 1 on a second port, four, one and two members at weights 2, 2 and 5 (8:2:10) with ring order, and a weight written in traffic (8:10:10). Then all eight ports at once, each with wheels of weights 1 (0 on the even ports), 3 and 8 on three rate slots (1:3:8), then weight 3 against weight 1 on every port (3:1) while a weight-8 wheel on the next faster slot joins and leaves with one cell at a time, whose last cell must leave once the other wheels have drained.
    * - ``+test=single_cell +seed=3``
      - Six single-cell flows on one wheel, two of them moved there by ``FLOW_WHEEL``, at random refill rates and credit delays. Then a flow refilled after its last cell before the other flow is served, and one refilled after its wheel drained. Then the four-flow splice sequence (one flow backlogged, two join, a fourth joins after the splice). Then 512 single-cell flows on all ports, with the rate printed.
    * - ``+test=one_macro +seed=4``
@@ -93,17 +94,17 @@ Each run is one ``+test`` with one ``+seed``. The seed sets the port, wheels and
    * - ``+test=wheel_join +seed=5``
      - Wheel joins into the slot of a lone wheel served back to back, a lone wheel whose only flow refills 0 to 13 cycles after the command that emptied it, and both wheels backlogged (1:1).
    * - ``+test=free_list +seed=6``
-     - The ingress takes all 4,096 pointers, queues them with the credits held, then all returns flood the cache while the ingress takes nothing (spill), then mixed traffic with dropped descriptors, a slow ingress and slow returns (refill).
+     - The ingress takes all 4,096 pointers, queues them with the credits held (300 on one flow, whose depth field saturates at 255), then all returns flood the cache while the ingress takes nothing (spill), then mixed traffic with dropped descriptors, a slow ingress and slow returns (refill).
    * - ``+test=credits +seed=7``
      - Pulses from the first counted edge (edge 4) on every port with depths of 1 to 255, one pulse beyond 255 (saturation and ``STATUS.credit_overflow``), one to three pulses to a held port (exactly as many commands, latency), one credit in circulation at full load, and single-cell flows on 24 wheels of a port with lost decisions.
    * - ``+test=ring +seed=8``
      - Unmapped addresses, a write to ``ID``, ``ECC_INJECT`` read-back, defaults of ``WHEEL_CONFIG`` and ``FLOW_WHEEL``, a busy request, then in traffic: flows moved to wheels of other ports, weights written, membership of a waiting wheel, a refused port write and its read-back, a port write to an idle wheel, counters and write-one-to-clear bits, traffic disabled and enabled. Random frames for other nodes pass through the whole run.
    * - ``+test=ecc +seed=9``
-     - A single error in each memory in traffic, then a double error in a free-pointer word (``LOST_POINTER_COUNT``, one pointer fewer in the sweep), a double error in a flow-state word (error command, failed wheel, ``ECC_FAIL_INFO``), and a double error in a link word, each after a core reset.
+     - A single error in each memory in traffic, then a double error in a free-pointer word (``LOST_POINTER_COUNT``, one pointer fewer in the sweep, counters cleared by writes), a double error in a flow-state word (error command, failed wheel, ``ECC_FAIL_INFO``), and a double error in a link word. Then, each after a core reset, double errors in a wheel status word (error command with flow 0, failed wheel), in a flow-state word read by the next enqueue (descriptor and cell dropped), in the word of an emptied flow read by the leave at its predecessor's service (error command with the served flow), in a weight word (every visit counts it and uses weight 1, checked as 1:1 against a weight-1 wheel) and in a slot-list entry (its wheels stay out of service).
    * - ``+test=resets +seed=10``
      - Three ring resets alone in traffic, each with the request in flight lost and a request in the first running cycle answered, then a core reset alone in traffic with a request in flight and one in the first cycle after the release, defaults after init, credits counted from edge 4, and the first free pointer taken before the enable's response.
    * - ``+test=reset_sweep +seed=11``
-     - The core reset asserted at every core cycle from the ring request to two cycles after its undisturbed response (50 cycles with the present node), so it meets every cycle after the acknowledge rises. Every answer must be the correct data or error 2.
+     - The core reset asserted at every core cycle from the ring request to two cycles after its undisturbed response (50 cycles with the present node), so it meets every cycle after the acknowledge rises. Every answer must be the correct data or error 2. A wheel given another port and weight before the sweep must have its defaults after it, and every other wheel is then moved to another port and must serve one cell there.
 
 Review findings
 ---------------
@@ -158,7 +159,7 @@ Review findings
 Results
 -------
 
-The runs below were made by the sign-off command's bench check (Verilator 5.046) on the RTL of commit f8cfaf0, with the seeds listed above, which are also those of ``make bench`` (``tb/bench.mk``). All twelve took under a minute together.
+The runs below were made by the sign-off command's bench check (Verilator 5.046) on the RTL of commit f8cfaf0, with the seeds listed above, which are also those of ``make bench`` (``tb/bench.mk``). All twelve took under a minute together. With the runs extended as described in Runs, the same check (``signoff run signoff/qm.toml --only lock,design,bench``) on the RTL of commit 2c1c632 gives the same figures, and the twelve runs take 5.4 s together. The shares run now fails in its last sequence, as the table shows.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +172,7 @@ The runs below were made by the sign-off command's bench check (Verilator 5.046)
    * - single_port
      - fails: 3:1 held, but one port alone reaches 400 dequeues per 1,000 cycles, below the 490 the run holds it to
    * - shares
-     - pass; every share within tolerance
+     - fails: every share within tolerance, 3:1 held beside the joining wheels, but the last cell of each joining wheel is still queued 4,000 cycles after the other wheels have drained, with the port holding all 32 credits and ``WHEEL_CONFIG`` showing membership 1
    * - single_cell
      - pass; 500 and 500 per 1,000 cycles, the four-flow second-splice sequence drains
    * - one_macro
@@ -185,10 +186,85 @@ The runs below were made by the sign-off command's bench check (Verilator 5.046)
    * - ring
      - pass; writes to linked flows refused with error 4 and read back unchanged, idle flows moved and served on the new port
    * - ecc
-     - pass; error commands carry flow 0 after a flow-state double error and the served flow after a link double error
+     - pass; error commands carry flow 0 after a flow-state or wheel status double error and the served flow after a link or leave-read double error, a weight word with a double error gives 1:1 against weight 1
    * - resets
      - pass; all checks held
    * - reset_sweep
      - pass; every answer correct or error 2 over 50 offsets
 
-The two failing runs stay in the bench, and their items stand in ``signoff/pending`` with these figures. A drained flow that is not alone on its ring stays linked until the flow before it is served, so on a quiet wheel a ``FLOW_WHEEL`` write can be refused for as long as the wheel is not visited; the ring run keeps another flow of the wheel backlogged while it repeats the write. The check that a moved flow's cells leave on the new port has not yet been seen to fail on a spoiled input.
+The failing runs stay in the bench. The items of single_port and one_macro stand in ``signoff/pending`` with these figures. A drained flow that is not alone on its ring stays linked until the flow before it is served, so on a quiet wheel a ``FLOW_WHEEL`` write can be refused for as long as the wheel is not visited; the ring run keeps another flow of the wheel backlogged while it repeats the write. The port check was seen to fail on a spoiled design (a mutant in which one wheel keeps its port after a port write), in the reset_sweep run. The check that a flow moved by ``FLOW_WHEEL`` leaves on the new port has not yet been seen to fail on a spoiled input.
+
+Coverage and mutants
+--------------------
+
+The sign-off command's coverage check (``signoff run signoff/qm.toml --only coverage``) requires 90% of the RTL's lines and of its branches over all runs. Its mutants check (``--only mutants``) requires 26 of 30 drawn mutants and 14 of 20 in control logic to be caught. Both need every run to pass with no mutant, so with the single_port and one_macro runs failing they stop before they measure, with "run test=single_port,seed=1 of qm_tb does not pass".
+
+The figures below come from the same two checks on a scratch copy of the project whose bench list leaves out those two runs, so they count the other ten runs only. Before is the bench of commit fc0a5a4, after is the bench with the additions described in Runs except the joining wheels of the shares run, which were added later and make that run fail. Mutant numbers are those of the command's ``mutants.csv`` at its default seed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - Before
+     - After
+   * - Lines
+     - 97.8% (1,589 of 1,624)
+     - 99.2% (1,611 of 1,624)
+   * - Branches
+     - 96.8% (663 of 685)
+     - 98.2% (673 of 685)
+   * - Mutants, all
+     - 22 of 30
+     - 25 of 30, below the 26 required
+   * - Mutants, control logic
+     - 10 of 20
+     - 12 of 20, below the 14 required
+
+The additions caught mutants 4 (enqueue read of a bad word), 10 (injection taken by the wrong memory), 20 (link words corrupted without an injection), 97 (a port write that does not take effect) and 108 (a selector that never takes its slot).
+
+.. list-table:: Points not reached
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Place
+     - Reason
+   * - ``qm_csr``, request high in DRAIN
+     - The node clears its request at edge 3 of its own ring reset, long before the core's half leaves its ring reset, so DRAIN never sees the request.
+   * - ``qm_ring_node``, acknowledge high in LAUNCH
+     - With ``clk`` at 850 MHz the core lowers its acknowledge within one ring cycle, before the node can launch its next request.
+   * - ``qm_selector``, eligible slot not taken
+     - The serve engine's round state leaves IDLE at the take that sets ``busy`` and returns at the close that clears it, so a free selector is always taken.
+   * - ``qm_selector``, eligible slot on no list
+     - Eligibility is set only for occupied slots, and only the slot of a closing round loses occupancy, after its take cleared its eligibility.
+   * - ``qm_serve``, unmapped table request
+     - The register block forwards only ``FLOW_WHEEL`` and ``WHEEL_CONFIG`` addresses to the core.
+   * - ``qm_serve``, membership 0 when a flow empties
+     - A flow that empties was counted in its wheel's membership.
+   * - ``qm_csr``, ``ECC_DOUBLE_COUNT`` saturation
+     - Reachable, but 65,535 double errors take over 130,000 cycles of visits to a bad weight word.
+   * - ``qm_free``, double error in a free-list link at a refill
+     - Reachable by injection. The bench does not model the order of the free list, so it cannot tell how many pointers the sweep must miss.
+   * - ``qm_free``, two refilled pointers waiting; ``qm_dequeue``, write-back hit at a restarted visit; ``qm_serve``, slot-list read of a swapped entry
+     - Reachable, not reached by the present stimulus.
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Mutant
+     - Reason
+   * - 7, 92, 93, 94
+     - Fast paths of the selectors and of a port's copies of closed slot-list entries. They cost decision slots only while one port is loaded alone (mutant 92 takes port 0 alone from 400 to 250 dequeues per 1,000 cycles), which only the single_port rate check sees, and that run fails today.
+   * - 24, 28, 100
+     - The slot at which a wheel joins. The first visit sets it again, so only the first service after a join moves, and the documents give no bound for it.
+   * - 22
+     - The ring node's clock in shift mode. Function mode holds ``scan_mode`` low.
+   * - 95
+     - A slot-list grant during init, when no wheel can be on a list.
+   * - 103
+     - The phase flop is not cleared by the core reset. Every unit takes the same flop, so only the phase of the first cycle changes, which no port shows.
+   * - 107
+     - The register block captures the request data in every cycle. The node holds that data from capture to acknowledge, so only the time of capture changes.
+   * - 2, 105
+     - A write-back drain that meets a new operation of its flow in the next macro, and a visit to an empty ring that is not voided. Neither shows in any run.

@@ -190,6 +190,8 @@ module qm_tb;
   // pointer ownership
   int pointer_owner[POINTERS];
   int lost_expected = 0;
+  int dropped_flow = -1;
+  bit injected = 1'b0;
 
   // ingress
   int ingress_pool[$];
@@ -320,6 +322,8 @@ module qm_tb;
       allowed_wheels[f].push_back(f % WHEELS);
     end
     lost_expected = 0;
+    dropped_flow = -1;
+    injected = 1'b0;
     drops_expected = 0;
     overflow_expected = 1'b0;
     error_allowed = 1'b0;
@@ -356,6 +360,11 @@ module qm_tb;
         if (desc_flow_now >= FLOWS) begin
           pointer_owner[desc_cell_now] = AT_BLOCK;
           drops_expected++;
+        end else if (desc_flow_now == dropped_flow) begin
+          // the flow's word has a double error, so the descriptor and its cell are dropped
+          pointer_owner[desc_cell_now] = LOST;
+          desc_pending[desc_flow_now]--;
+          dropped_flow = -1;
         end else begin
           pointer_owner[desc_cell_now] = QUEUED;
           desc_pending[desc_flow_now]--;
@@ -479,7 +488,7 @@ module qm_tb;
           return_ptr_queue.push_back(pointer);
           return_due.push_back(cycle + $urandom_range(return_delay_max, 0));
           // served by a newer wheel, so the older ones are done with
-          while (allowed_wheels[flow][0] != wheel)
+          while (allowed_wheels[flow].size() > 1 && allowed_wheels[flow][0] != wheel)
             void'(allowed_wheels[flow].pop_front());
         end
 
@@ -956,6 +965,8 @@ module qm_tb;
         fail("STATUS.ecc_double_seen set without an injection");
       expect_reg(REG_ECC_DOUBLE, 32'hffffffff, 32'd0, "ECC_DOUBLE_COUNT");
     end
+    if (!injected)
+      expect_reg(REG_ECC_SINGLE, 32'hffffffff, 32'd0, "ECC_SINGLE_COUNT without an injection");
   endtask
 
   // share comparison over a window of one port
@@ -966,7 +977,9 @@ module qm_tb;
     end
   endtask
 
-  task automatic compare_shares(input string what, input int wheels[$], input int expected_share[$]);
+  // the model is left out where wheels outside the window join and leave, because it cannot place their joins
+  task automatic compare_shares(input string what, input int wheels[$], input int expected_share[$],
+                                input bit against_model = 1'b1);
     int total;
     int share_total;
     int expected;
@@ -986,7 +999,8 @@ module qm_tb;
                model_served[wheels[i]], expected);
       if (actual_served[wheels[i]] > expected + tolerance || actual_served[wheels[i]] + tolerance < expected)
         fail($sformatf("%s: wheel %0d served %0d of %0d, expected %0d", what, wheels[i], actual_served[wheels[i]], total, expected));
-      if (actual_served[wheels[i]] > model_served[wheels[i]] + tolerance || actual_served[wheels[i]] + tolerance < model_served[wheels[i]])
+      if (against_model && (actual_served[wheels[i]] > model_served[wheels[i]] + tolerance
+                            || actual_served[wheels[i]] + tolerance < model_served[wheels[i]]))
         fail($sformatf("%s: wheel %0d served %0d, model %0d", what, wheels[i], actual_served[wheels[i]], model_served[wheels[i]]));
     end
   endtask

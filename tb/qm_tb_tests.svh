@@ -113,6 +113,8 @@
     int e;
     int wheels[$];
     int shares[$];
+    int flows[$];
+    bit joining;
     port = (seed + 3) % PORTS;
     other = port ^ 4;
     a = port;
@@ -163,7 +165,70 @@
     compare_shares("weight written in traffic", wheels, shares);
     rr_members[a] = 0;
     rr_members[c] = 0;
+    gen_mode = GEN_OFF;
+    wait_empty(gen_flows, 4000, "wheels of the earlier windows");
+
+    // every port at once, with wheels of weights 1, 3 and 8 on three rate slots, and weight 0 acting as 1
+    flows.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      if (p % 2 == 0)
+        set_weight(p + 8 * 24, 0);
+      set_weight(p + 8 * 25, 3);
+      set_weight(p + 8 * 26, 8);
+      flows.push_back(p + 8 * 24);
+      flows.push_back(p + 8 * 25);
+      flows.push_back(p + 8 * 26);
+    end
+    prefill(flows);
+    wait_cycles(800);
+    start_window();
+    wait_cycles(4000);
+    shares = '{1, 3, 8};
+    for (int p = 0; p < PORTS; p++) begin
+      wheels = '{p + 8 * 24, p + 8 * 25, p + 8 * 26};
+      compare_shares($sformatf("port %0d of eight", p), wheels, shares);
+    end
+
+    // weight 3 against weight 1 on every port, while a weight-8 wheel on the next faster slot
+    // joins and leaves with one cell at a time, so its slot empties at many round ends
+    gen_mode = GEN_OFF;
+    wait_empty(flows, 4000, "wheels of the eight-port window");
+    flows.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      set_weight(p + 8 * 27, 8);
+      set_weight(p + 8 * 28, 3);
+      flows.push_back(p + 8 * 28);
+      flows.push_back(p + 8 * 29);
+    end
+    prefill(flows);
+    joining = 1'b1;
+    fork
+      while (joining) begin
+        for (int p = 0; p < PORTS; p++)
+          if (model.backlog(p + 8 * 27) == 0 && desc_pending[p + 8 * 27] == 0)
+            send(p + 8 * 27, 1);
+        @(posedge clk);
+      end
+    join_none
+    wait_cycles(500);
+    start_window();
+    wait_cycles(4000);
+    joining = 1'b0;
+    shares = '{3, 1};
+    for (int p = 0; p < PORTS; p++) begin
+      wheels = '{p + 8 * 28, p + 8 * 29};
+      $display("port %0d: single-cell wheel %0d served %0d", p, p + 8 * 27, actual_served[p + 8 * 27]);
+      compare_shares($sformatf("port %0d beside a joining wheel", p), wheels, shares, 1'b0);
+    end
     lockstep = 1'b0;
+
+    // the last cell of each joining wheel must leave once the other wheels have drained
+    gen_mode = GEN_OFF;
+    wait_empty(flows, 4000, "weight 3 and weight 1 wheels after the joining window");
+    flows.delete();
+    for (int p = 0; p < PORTS; p++)
+      flows.push_back(p + 8 * 27);
+    wait_empty(flows, 4000, "last cells of the joining wheels");
     final_checks(1'b0);
   endtask
 
@@ -393,9 +458,10 @@
     if (ing_free_valid === 1'b1)
       fail("free pointer offered with none left");
 
-    // queue them all with the credits held
+    // queue them all with the credits held, 300 of them on one flow so that its depth saturates
     for (int p = 0; p < PORTS; p++)
       credit_hold[p] = 1'b1;
+    send($urandom_range(FLOWS - 1, 0), 300);
     for (int f = 0; f < FLOWS; f++)
       gen_flows.push_back(f);
     return_delay_max = 0;
@@ -717,6 +783,7 @@
 
   task automatic inject(input int memory, input int bit_a, input int bit_b, input bit double_error);
     write_reg(REG_ECC_INJECT, {1'b1, 14'd0, double_error, 6'(bit_b), 6'(bit_a), 4'(memory)});
+    injected = 1'b1;
   endtask
 
   // takes the credits of a port away by serving another flow of it
@@ -737,6 +804,11 @@
     int other;
     int macro_index;
     int first_cell;
+    int leaver;
+    int flows[$];
+    int wheels[$];
+    int shares[$];
+    int stuck;
     for (int p = 0; p < PORTS; p++)
       depth[p] = 16;
     boot(1'b0, CREDIT_EDGE);
@@ -776,6 +848,16 @@
     expect_reg(REG_LOST_POINTER, 32'hffffffff, 32'd1, "LOST_POINTER_COUNT");
     expect_reg(REG_STATUS, 32'h04, 32'h04, "ecc_double_seen after a free-pointer error");
     expect_reg(REG_ECC_FAIL, 32'hffffffff, {1'b1, 8'd0, 4'd13, 19'd0}, "ECC_FAIL_INFO after a free-pointer error");
+    expect_reg(REG_ECC_DOUBLE, 32'hffffffff, 32'd1, "ECC_DOUBLE_COUNT after a free-pointer error");
+
+    // counters clear on a write, the first failure stays latched
+    write_reg(REG_LOST_POINTER, 32'hffff_ffff);
+    write_reg(REG_ECC_DOUBLE, 32'd7);
+    expect_reg(REG_LOST_POINTER, 32'hffffffff, 32'd0, "LOST_POINTER_COUNT after its clear");
+    expect_reg(REG_ECC_DOUBLE, 32'hffffffff, 32'd0, "ECC_DOUBLE_COUNT after its clear");
+    expect_reg(REG_ECC_FAIL, 32'hffffffff, {1'b1, 8'd0, 4'd13, 19'd0}, "ECC_FAIL_INFO after the counters are cleared");
+    write_reg(REG_STATUS, 32'h04);
+    expect_reg(REG_STATUS, 32'h1f, {27'd0, drops_expected != 0, 4'h3}, "STATUS after clearing ecc_double_seen");
     ingress_pool_limit = 16;
 
     // ECC_FAIL_INFO keeps the first double error until a core reset
@@ -840,6 +922,160 @@
     read_reg(REG_ECC_FAIL, data);
     if (!data[31] || data[22:19] != 4'(8 + (first_cell & 1)) || data[18:11] != 8'(wheel))
       miss($sformatf("ECC_FAIL_INFO %h after a link error in memory %0d, wheel %0d", data, 8 + (first_cell & 1), wheel));
+
+    // a double error in a wheel's status word takes the wheel out of service
+    boot(1'b0, CREDIT_EDGE);
+    enable_traffic();
+    error_commands = 0;
+    error_allowed = 1'b1;
+    wheel = port + 8 * $urandom_range(31, 1);
+    flow = wheel + 256 * $urandom_range(3, 0);
+    other = (wheel + 8) % WHEELS;
+    starve_port(port, other);
+    inject(10, 7, 41, 1'b1);
+    send(flow, 4);
+    wait_cycles(100);
+    error_port = port;
+    error_wheel = wheel;
+    error_flow = 0;
+    credit_hold[port] = 1'b0;
+    wait_injection("double error in a wheel status word");
+    wait_cycles(300);
+    if (error_commands == 0)
+      fail("no command with the error bit after a wheel status double error");
+    expect_reg(REG_ECC_FAIL, 32'h807f_f800, {1'b1, 8'd0, 4'd10, 8'(wheel), 11'd0}, "ECC_FAIL_INFO after a wheel status error");
+    expect_reg(REG_STATUS, 32'h04, 32'h04, "ecc_double_seen after a wheel status error");
+    read_reg(REG_ECC_DOUBLE, data);
+    if (data == 0)
+      miss("ECC_DOUBLE_COUNT 0 after a wheel status error");
+    send(wheel + 256 * ((flow / 256 + 1) % 4), 3);
+    send(other, 3);
+    wait_empty('{other}, 2000, "other wheel of the port after the status failure");
+    wait_cycles(300);
+    if (model.backlog(wheel + 256 * ((flow / 256 + 1) % 4)) != 3)
+      fail("the wheel with the failed status word was served again");
+
+    // a descriptor whose flow's word reads back with a double error is dropped with its cell
+    boot(1'b0, CREDIT_EDGE);
+    enable_traffic();
+    error_commands = 0;
+    error_allowed = 1'b1;
+    wheel = port + 8 * $urandom_range(31, 1);
+    other = (wheel + 8) % WHEELS;
+    flow = wheel + 256 * $urandom_range(3, 0);
+    starve_port(port, other);
+    inject(flow_macro(flow), 20, 44, 1'b1);
+    send(flow, 1);
+    wait_injection("double error in a flow-state word before an enqueue");
+    wait_cycles(60);
+    dropped_flow = flow;
+    send(flow, 1);
+    while (desc_pending[flow] != 0)
+      @(posedge clk);
+    wait_cycles(40);
+    if (dropped_flow >= 0)
+      fail("the descriptor to drop was not taken");
+    expect_reg(REG_ECC_FAIL, 32'h8078_07ff, {1'b1, 8'd0, 4'(flow_macro(flow)), 8'd0, 11'(flow)},
+               "ECC_FAIL_INFO after an enqueue read with a double error");
+    error_port = port;
+    error_wheel = wheel;
+    error_flow = 0;
+    credit_hold[port] = 1'b0;
+    wait_cycles(300);
+    if (error_commands == 0)
+      fail("no command with the error bit for a flow whose word has a double error");
+
+    // a double error in the word of an emptied flow, found by the leave read at its predecessor's service
+    boot(1'b0, CREDIT_EDGE);
+    enable_traffic();
+    error_commands = 0;
+    error_allowed = 1'b1;
+    wheel = port + 8 * $urandom_range(31, 1);
+    other = (wheel + 8) % WHEELS;
+    flow = wheel + 256 * $urandom_range(3, 0);
+    leaver = wheel + 256 * ((flow / 256 + $urandom_range(3, 1)) % 4);
+    while (flow_macro(leaver) == flow_macro(flow) || flow_macro(leaver) == flow_macro(other))
+      leaver = wheel + 256 * ((leaver / 256 + 1) % 4);
+    starve_port(port, other);
+    send(leaver, 1);
+    wait_cycles(30);
+    send(flow, 3);
+    wait_cycles(60);
+    inject(flow_macro(leaver), 12, 33, 1'b1);
+    error_port = port;
+    error_wheel = wheel;
+    error_flow = flow;
+
+    // single credits until the leaver has been served, so its word is written back before the leave read
+    for (int n = 0; n < 2 && model.backlog(leaver) != 0; n++) begin
+      void'(credit_due[port].pop_front());
+      advertise(port, 1);
+      wait_cycles(60);
+    end
+    if (model.backlog(leaver) != 0)
+      fail("the flow with the failed word was not served by two credits");
+    wait_injection("double error in an emptied flow's word");
+    wait_cycles(100);
+    credit_hold[port] = 1'b0;
+    wait_cycles(300);
+    if (error_commands == 0)
+      fail("no command with the error bit after a double error in a leave read");
+    expect_reg(REG_ECC_FAIL, 32'h807f_ffff, {1'b1, 8'd0, 4'(flow_macro(leaver)), 8'(wheel), 11'(leaver)},
+               "ECC_FAIL_INFO after a double error in a leave read");
+
+    // a double error in a weight word: every visit counts it and uses weight 1
+    boot(1'b0, CREDIT_EDGE);
+    enable_traffic();
+    wheel = port + 8 * $urandom_range(15, 1);
+    other = wheel + 8 * $urandom_range(15, 1);
+    inject(11, 1, 8, 1'b1);
+    set_weight(wheel, 6);
+    wait_injection("double error in a weight word");
+    model.set_weight(wheel, 1);
+    lockstep = 1'b1;
+    gen_target = 16;
+    prefill('{wheel, other});
+    wait_cycles(800);
+    start_window();
+    wait_cycles(3000);
+    wheels = '{wheel, other};
+    shares = '{1, 1};
+    compare_shares("weight word with a double error against weight 1", wheels, shares);
+    lockstep = 1'b0;
+    gen_mode = GEN_OFF;
+    wait_empty('{wheel, other}, 3000, "wheels after a weight error");
+    expect_reg(REG_ECC_FAIL, 32'h807f_f800, {1'b1, 8'd0, 4'd11, 8'(wheel), 11'd0}, "ECC_FAIL_INFO after a weight error");
+    read_reg(REG_ECC_DOUBLE, data);
+    $display("double errors counted at the visits of a wheel with a bad weight word: %0d", data);
+    if (data < 100)
+      miss($sformatf("ECC_DOUBLE_COUNT %0d after 3,000 cycles of visits to a bad weight word", data));
+
+    // a double error in a slot-list entry leaves the wheels of that entry out of service
+    boot(1'b0, CREDIT_EDGE);
+    enable_traffic();
+    flows.delete();
+    for (int n = 0; n < 6; n++) begin
+      set_weight(port + 8 * (n + 1), 1 << n);
+      flows.push_back(port + 8 * (n + 1));
+    end
+    gen_target = 8;
+    gen_flows = flows;
+    gen_mode = GEN_BACKLOG;
+    wait_cycles(1000);
+    inject(12, 9, 30, 1'b1);
+    wait_injection("double error in a slot-list entry");
+    wait_cycles(2000);
+    gen_mode = GEN_OFF;
+    wait_cycles(2000);
+    expect_reg(REG_ECC_FAIL, 32'h8078_0000, {1'b1, 8'd0, 4'd12, 19'd0}, "ECC_FAIL_INFO after a slot-list error");
+    expect_reg(REG_STATUS, 32'h04, 32'h04, "ecc_double_seen after a slot-list error");
+    stuck = 0;
+    foreach (flows[i])
+      if (model.backlog(flows[i]) != 0)
+        stuck++;
+    $display("flows left with cells after a slot-list error: %0d of %0d", stuck, flows.size());
+    if (stuck == 0)
+      miss("every wheel served after a slot-list double error");
     boot(1'b0, CREDIT_EDGE);
     enable_traffic();
     gen_mode = GEN_BURSTS;
@@ -937,6 +1173,7 @@
     int latency;
     int wheel;
     int trials;
+    int moved_wheel;
     longint unsigned request_start;
     for (int p = 0; p < PORTS; p++)
       depth[p] = 8;
@@ -948,9 +1185,16 @@
     latency = 0;
     latency = int'(cycle - request_core_cycle);
     $display("ring access: %0d core cycles from request to response", latency);
+
+    // a wheel given another port and weight must get its defaults back from the core reset
+    moved_wheel = $urandom_range(WHEELS - 1, 0);
+    set_port(moved_wheel, (moved_wheel + 3) % PORTS);
+    set_weight(moved_wheel, 9);
     trials = 0;
     for (int offset = 0; offset <= latency + 2; offset++) begin
-      wheel = $urandom_range(WHEELS - 1, 0);
+      do
+        wheel = $urandom_range(WHEELS - 1, 0);
+      while (wheel == moved_wheel);
       request_start = request_core_cycle;
       ring_request(1'b0, REG_WHEEL_CONFIG + wheel, 32'd0);
       fork
@@ -975,7 +1219,18 @@
     $display("core reset swept over %0d cycles of a ring access", trials);
     expect_reg(REG_STATUS, 32'h1f, 32'h03, "STATUS after the sweep");
     check_credits("after the sweep");
+    expect_reg(REG_WHEEL_CONFIG + moved_wheel, 32'hffffffff, {13'd0, 3'(moved_wheel), 16'd1}, "WHEEL_CONFIG after core resets");
+
+    // every other wheel moves to another port, and one cell of each must leave there
+    for (int w = 0; w < WHEELS; w++)
+      if (w != moved_wheel)
+        set_port(w, (w + 5) % PORTS);
     enable_traffic();
+    for (int w = 0; w < WHEELS; w++)
+      send(w + 256 * $urandom_range(3, 0), (w == moved_wheel) ? 4 : 1);
+    wait_cycles(200);
+    gen_mode = GEN_OFF;
+    drain(4000);
     for (int f = 0; f < FLOWS; f += 7)
       gen_flows.push_back(f);
     gen_mode = GEN_BURSTS;
