@@ -13,13 +13,13 @@ all: ci
 -include tools/checks.mk
 -include scripts/checks.mk
 
-# every landing: the bench on the RTL, the layout through placement, equivalence of the placed netlist,
+# every landing: the bench and its coverage on the RTL, the layout through placement, equivalence of the placed netlist,
 # the early sign-off of the placed design and the floorplan and scan checks
 ci: ci-function ci-layout ci-equiv ci-early layout-checks
 	@echo "ci: every step passed"
 
 ci-function:
-	signoff run signoff/qm.toml --only lock,design,bench --out $(CI_DIR)/function
+	signoff run signoff/qm.toml --only lock,design,bench,coverage --out $(CI_DIR)/function
 
 ci-layout: place
 
