@@ -2,10 +2,8 @@ source [file join [file dirname [info script]] common.tcl]
 
 open_stage 7_scan_stitch
 
-# Slew, load and fanout limits. Repair leaves the nets of ports held by case analysis alone, so the hold on
-# scan_en is lifted while it runs, or every scan flop would stay on one unbuffered net.
+# slew, load and fanout limits, the scan enable's tree among them
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
 repair_design
 
 detailed_placement
@@ -15,9 +13,11 @@ optimize_mirroring
 # Legalization moves cells far enough in the crowded channels to break slew limits again, so repair once more.
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
+
+# the placed reports time function mode
+set_case_analysis 0 [get_ports scan_en]
 
 global_connect
 check_supply_pins

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] corners.tcl]
 
-open_stage_corners 10_timing_repair
+open_stage_corners 10_shift_hold
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set reports [file join $build_dir reports]

@@ -6,10 +6,8 @@ check_constraints
 estimate_parasitics -placement
 report_corners before
 
-# Slew and load limits first, with scan_en free so that its net gets a buffer tree.
-unset_case_analysis [get_ports scan_en]
+# slew and load limits first, the scan enable's tree among them
 repair_design
-set_case_analysis 0 [get_ports scan_en]
 
 repair_timing -setup -hold -hold_margin $hold_margin
 
