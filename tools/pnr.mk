@@ -144,7 +144,10 @@ $(PNR_DIR)/10_timing_repair.odb: $(PNR_DIR)/9_clock_tree.odb flow/timing_repair.
 
 repair: $(PNR_DIR)/10_timing_repair.odb
 
-$(PNR_DIR)/11_global_route.odb: $(PNR_DIR)/10_timing_repair.odb flow/global_route.tcl
+$(PNR_DIR)/10_shift_hold.odb: $(PNR_DIR)/10_timing_repair.odb flow/shift_hold.tcl constraints/shift.sdc
+	$(call pnr_stage,10_shift_hold,flow/shift_hold.tcl)
+
+$(PNR_DIR)/11_global_route.odb: $(PNR_DIR)/10_shift_hold.odb flow/global_route.tcl
 	$(call pnr_stage,11_global_route,flow/global_route.tcl)
 
 global-route: $(PNR_DIR)/11_global_route.odb
@@ -169,9 +172,9 @@ gds: $(PNR_DIR)/qm_top.gds
 
 # Stages behind the tree must stop on too many SLVT cells and on global routing overflow, and the stream must stop
 # on a placed cell that has no layout (here the SRAMs, once they are not allowed to be empty).
-check-late-cases: $(PNR_DIR)/10_timing_repair.odb $(PNR_DIR)/12_detailed_route.odb
+check-late-cases: $(PNR_DIR)/10_shift_hold.odb $(PNR_DIR)/12_detailed_route.odb
 	@rm -rf $(pnr_cases)/late && mkdir -p $(pnr_cases)/late
-	@for case in slvt_over_limit:clock_tree:8_detail_place routing_overflow:global_route:10_timing_repair; do \
+	@for case in slvt_over_limit:clock_tree:8_detail_place routing_overflow:global_route:10_shift_hold; do \
 	  name=$${case%%:*}; rest=$${case#*:}; stage=$${rest%%:*}; input=$${rest#*:}; \
 	  mkdir -p $(pnr_cases)/late/$$name/flow; \
 	  cp flow/*.tcl $(pnr_cases)/late/$$name/flow/; \
