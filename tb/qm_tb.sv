@@ -601,7 +601,8 @@ module qm_tb;
   int ring_foreign_percent = 0;
   int ring_release_edges = 0;
   int ring_assert_edges = 0;
-  bit ring_drop_window = 1'b0;
+  // the node's output is unknown until its first reset has acted
+  bit ring_drop_window = 1'b1;
   longint unsigned request_core_cycle = 0;
   longint unsigned request_ring_cycle = 0;
 
