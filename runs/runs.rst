@@ -3,8 +3,10 @@ Runs
 
 One row for each layout run that decided something. Timing is at the slow corner with 5% derates and 35 ps setup
 uncertainty, on placement estimates with ideal clocks. Hold, overflow and DRC need the clock tree and the router and
-are not read before them. Area is the synthesized standard-cell area without the macros. The records behind the rows
-are ``placement_trial.rst`` (runs 1 to 11), ``power_grid_pitch.rst`` and ``synthesis.rst``.
+are not read before them. Area is the area that synthesis reports, which includes the ten macros (11,255 um2). From
+run 14 on, hold is the worst at either corner and the timing of routed runs is the router's own after extraction. The
+records behind the rows are ``placement_trial.rst`` (runs 1 to 11), ``power_grid_pitch.rst``, ``synthesis.rst`` and
+``first_full_pass.rst`` (runs 14 to 17).
 
 .. list-table::
    :header-rows: 1
@@ -73,6 +75,43 @@ are ``placement_trial.rst`` (runs 1 to 11), ``power_grid_pitch.rst`` and ``synth
      - not read
      - not read
      - 32,669
+
+   * - 14
+     - 155,568 (commit fc0a5a4)
+     - GDS; sign-off run stopped after the grid check
+     - -205.6 placed; +21.3 routed
+     - -249.3 placed; 0 routed
+     - +9.1 ps (FF)
+     - none
+     - 0
+     - 32,669
+   * - 15
+     - 133,032, clock gates inferred (RTL of fc0a5a4)
+     - GDS
+     - -143.9 placed; +19.4 routed
+     - -4.8 placed; 0 routed
+     - +9.5 ps (FF)
+     - none
+     - 0
+     - 31,456
+   * - 16
+     - 133,032 (commit 57dd991, clean worktree)
+     - GDS; full sign-off run stopped with DRC at 41 of 114 windows
+     - -82.2 placed; +30.9 routed
+     - -4.8 placed; 0 routed
+     - +7.9 ps (FF)
+     - none
+     - 0
+     - 31,456
+   * - 17
+     - 131,362 (commit 01c8897, clean worktree)
+     - GDS; sign-off without DRC
+     - -78.0 placed; +16.8 routed
+     - -6.5 placed; 0 routed
+     - +7.6 ps (FF)
+     - none
+     - 0
+     - 31,412
 
 Run 12 is the continuous-integration flow on a clean checkout. Its core is 190.35 x 304.56 um at 51.6% utilization
 over the core less macros and halos, and 1,793 endpoints miss. The worst lie on the serve engine's selection
