@@ -785,7 +785,7 @@ Sizes and margins
      - Section Decision pipeline
      - 8 cycles, limit 9
 
-The flop estimate at 1,024 flows is the per-wheel registers (256 x 47 = 12,032), the pushed chains (2,304), the flow bits (2,048), the pass-through (2,176), the selectors (8 x 161 = 1,288), the round state and copies of the eight ports (about 2,400), the write-back buffer (16 x 71 = 1,136) and about 2,500 for the pipelines with their history, the port registers, the credit counters and the register block, about 25,900 in all. At 0.36 um2 per scan flop the flops alone take about 9,300 um2, so the cell area is well above the planning estimate of 6,000 um2 and the outline grows with it. The synthesis record gives 24,386 flops and 166,582 cells at 1,024 flows for an earlier netlist, more than three times the planned 50,000 cells, because the per-wheel arrays with several read and write ports need wide multiplexers (synthesis record, sections First full synthesis and Flow count).
+The flop estimate at 1,024 flows is the per-wheel registers (256 x 47 = 12,032), the pushed chains (2,304), the flow bits (2,048), the pass-through (2,176), the selectors (8 x 161 = 1,288), the round state and copies of the eight ports (about 2,400), the write-back buffer (16 x 71 = 1,136) and about 2,500 for the pipelines with their history, the port registers, the credit counters and the register block, about 25,900 in all. At 0.36 um2 per scan flop the flops alone take about 9,300 um2, so the cell area is well above the planning estimate of 6,000 um2 and the outline grows with it. The synthesis record gives 24,386 flops and 166,582 cells at 1,024 flows for an earlier netlist, more than three times the planned 50,000 cells, because the per-wheel arrays with several read and write ports need wide multiplexers (synthesis record, sections First full synthesis and Flow count). Every kit flop also needs a multiplexer to hold its value under an enable, so synthesis turns register enables into clock gates, whose test enables the scan swap connects to ``scan_en``. That took the netlist to 133,032 cells (run record First full pass to GDS and sign-off, run 15).
 
 Rules from model checking
 -------------------------

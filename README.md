@@ -9,39 +9,49 @@ module `qm_top`), in ASAP7 at 850 MHz at the slow corner, with ten SRAM macros.
 
 <img src="doc/images/routed.png" width="280" alt="routed layout">
 
-The picture is the routed trial layout of the netlist of commit 53aaeb9 (`runs/post_placement_trial.rst`), drawn by `make routed-image`.
+The picture is the routed layout of run 17 (commit 01c8897, `runs/first_full_pass.rst`), drawn by `make routed-image`.
 The sign-off command and its open items are described in `signoff/`, and the tools in `tools/README.rst`.
 
 Status
 ------
 
-The design is **not signed off**, and the sign-off command has not yet been run on a routed layout. The RTL is complete
-and simulates; the continuous-integration flow reaches detailed placement, and a trial of the later stages took the
-placed netlist of commit 53aaeb9 through clock tree, repair, routing and the GDS merge. Every open item stands in
-`signoff/pending` with its figure.
+The design is **not signed off**. The full-size design reaches a merged GDS with clean routing, and the sign-off
+command has run on it: the whole command on run 16 (commit 57dd991), stopped when its DRC check had read 41 of 114
+windows, and every check but DRC on run 17 (commit 01c8897). Every open item stands in `signoff/pending` with its
+figure. The RTL is not frozen, because the bench shows a starved wheel and two rate misses in it.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Enqueues per 1,000 cycles, workload | at least 500 | 500 | bench `test=workload`, sign-off bench check, run 13 (357c289) |
+| Enqueues per 1,000 cycles, workload | at least 500 | 500 | bench `test=workload`, sign-off bench check (01c8897) |
 | Dequeues per 1,000 cycles, workload | at least 500 | 498 (open) | the same |
-| Decision to command | at most 9 cycles | 8 by design; 9 from credit pulse to command | bench `test=credits`, run 13 (357c289) |
-| Bench runs passing on the RTL | 12 of 12 | 10 of 12 (open: single_port 400, one_macro 481 dequeues per 1,000 cycles) | sign-off bench check, run 13 (357c289) |
-| Cells at FLOWS = 1,024 | about 50,000 | 155,568 (open) | synthesis, `runs/runs.rst` run 13 (357c289) |
-| Placed worst setup slack, SS, OCV and uncertainty in | no worse than about -59 ps | -205.6 ps (open) | `runs/runs.rst`, run 13 (357c289) |
-| Utilization over the core less macros and halos | 52% | 51.5% | the same |
-| Outline aspect, long edges east and west | 1.6 | 1.6 (190.35 x 304.56 um die) | the same |
-| Scan chains | 16, lengths within one flop | 16 of 1,765 to 1,766 flops | the same |
-| Equivalence of the placed netlist with the RTL | proved | proved (two steps, through the synthesized netlist) | the same |
-| Static IR drop, placement estimate at default activity | at most 3% per rail | 2.7% VDD, 2.3% VSS (estimate, not the sign-off figure) | the same |
+| Decision to command | at most 9 cycles | 8 by design; 9 from credit pulse to command | bench `test=credits`, `make own-checks`, run 16 |
+| Bench runs passing on the RTL | 12 of 12 | 9 of 12 (open: single_port 400 and one_macro 481 dequeues per 1,000 cycles; shares: a joining weight-8 wheel keeps its last cell queued) | sign-off bench check (01c8897) |
+| Coverage, lines and branches | 90% | not judged while runs fail; 99.2% and 98.2% on a copy of the bench without the two rate runs | `doc/verification.rst` |
+| Mutants caught | 26 of 30, 14 of 20 in control | not judged while runs fail; 25 and 12 on that copy (open) | the same |
+| Cells at FLOWS = 1,024 | about 50,000 (ceiling 150,000 logic cells) | 131,362 with inferred clock gates; the size check passes, 2.6 times the plan | synthesis, run 17 (01c8897) |
+| Placed worst setup slack, SS, OCV and uncertainty in | no worse than about -59 ps | -78.0 ps, TNS -6.5 ns (open) | `runs/runs.rst`, run 17 (01c8897) |
+| Routed setup at SS and hold at FF, extracted | 0 or better | +16.8 ps and +7.6 ps (router's timer); sign-off: see run 17 | run 17 (01c8897) |
+| Sign-off slack, both modes, SS and FF | 0 or better | setup +40.7 ps, hold +7.9 ps in function mode; one shift-mode hold miss of -1.2 ps, since repaired by a new stage | sign-off, run 16 (57dd991) |
+| Overflow, router and antenna violations | none | none | run 17 (01c8897) |
+| DRC | no class of error beyond a stock block's | not judged: 41 of 114 windows read, rule classes listed in the run record | sign-off, run 16 (57dd991) |
+| LVS, equivalence, RTL match, crossings, grid, electrical | pass | pass | sign-off, run 16 (57dd991) |
+| Utilization over the core less macros and halos | 52% at the start | 51.6% at the floorplan, 67.9% routed | run 16, `make own-checks` |
+| Outline aspect, long edges east and west | 1.6 | 1.6 (186.30 x 298.08 um die) | run 16 (57dd991) |
+| Scan chains | 16, lengths within one flop, shift through every chain | 16 of 1,765 to 1,766 flops, every chain shifts | `make own-checks`, run 16 |
+| No unknown control output after each reset, four states | none | none | the same |
+| Clock transition, every corner | at most 80 ps | 67.0 ps SS, 57.0 ps FF | the same |
+| SLVT share | at most 28% | 4.6% | the same |
+| Static IR drop | at most 3% per rail | not judged (the power check's workload was misnamed in run 16) | |
 | Murphi models of the list protocols and the flow-state pipeline | run, no error | see `doc/model_checking.rst` | `make model` |
-| Routed trial: setup at SS, hold at FF, after extraction | 0 or better | +40.3 ps, +7.7 ps (router's own timer; sign-off not run) | `runs/post_placement_trial.rst` (53aaeb9 netlist) |
-| Routed trial: clock transition, overflow, router violations | 80 ps, none, none | 65.1 ps, none, none | the same |
-| Full sign-off | SIGNOFF PASS | not run yet | |
+| Full sign-off | SIGNOFF PASS | not reached | |
 
-`FLOWS` stays at 1,024. The counts in `runs/synthesis.rst` lie between 151,512 (768 flows) and 164,579 (1,536
-flows), so no allowed value comes near the planned 50,000 cells; 768 would be nearest by 2.5%, but the workload and the
-floorplan are defined at 1,024 flows. The excess is the serve engine's per-wheel register arrays, which the
-specification's memories should hold. The pipeline model's rules 13 to 15 are not yet in the RTL (`signoff/pending`).
+Synthesis turns register enables into clock gates, which took the netlist from 155,568 to 133,032 cells and the
+placed miss from -205.6 to -82.2 ps (`runs/first_full_pass.rst`). `FLOWS` stays at 1,024: the counts in
+`runs/synthesis.rst` (without clock gates) vary by less than 10% over the allowed values, so none comes near the planned 50,000 cells, and
+the workload and the floorplan are defined at 1,024 flows. The rest of the excess is the serve engine's per-wheel
+register arrays, which the specification's memories should hold.
+
+The design has one level, so flat timing across a hierarchy does not apply.
 
 Using it
 --------
@@ -50,17 +60,19 @@ The test command is
 
     make ci
 
-which runs the sign-off command's `lock`, `design` and `bench` checks, synthesis, the layout through detailed
-placement, an equivalence proof of the placed netlist against the RTL, the early sign-off of the placed design, and
-the floorplan and scan checks with their failing cases. On a clean checkout of commit 357c289 it took 17 minutes
-(`.ci/run`, run 13 in `runs/runs.rst`). It needs the installed tools that `tools/README.rst` names
+which runs the sign-off command's `lock`, `design`, `bench` and `coverage` checks, synthesis, the layout through
+detailed placement, an equivalence proof of the placed netlist against the RTL, the early sign-off of the placed
+design, and the floorplan and scan checks with their failing cases. On a clean checkout of commit 357c289 it took 17
+minutes (`.ci/run`, run 13 in `runs/runs.rst`). It needs the installed tools that `tools/README.rst` names
 (synthesis, place and route, simulation and equivalence tools, OpenROAD, Verilator) and the sign-off command
 `signoff`, which is the project's sign-off: only SIGNOFF PASS is signed off. `.ci/run` installs the Debian packages
 the scripts use and calls `make ci`.
 
 Other targets: `make bench` (the twelve bench runs), `make synth`, `make cells` (counts at several FLOWS values),
-`make place`, `make layout-checks`, `make placed-image`, and `make model` (the Murphi models; needs the Debian
-package rumur).
+`make place`, `make gds` (the layout to a merged GDS), `make layout-checks`, `make own-checks` and
+`make own-checks-cases` (the project's checks of the routed design, and their failing inputs), `make placed-image`,
+`make routed-image`, `make model` (the Murphi models; needs the Debian package rumur), and `make signoff`, which
+rebuilds everything from the sources to GDS and runs the sign-off command and the own checks.
 
 Layout
 ------
@@ -72,6 +84,7 @@ Layout
 | `tb/` | the top-level testbench and the reference model |
 | `tests/unit/` | unit benches of the core and the periphery |
 | `tests/cases/` | inputs of the project's own checks and the model checkers' counterexamples |
+| `tests/gate/` | netlist testbenches of the own checks (scan shift, unknown outputs after reset) |
 | `murphi/` | the Murphi models of the list protocols and the flow-state pipeline |
 | `constraints/` | timing constraints by mode (`func`, `shift`), by clock and interface |
 | `flow/` | the layout stages |
@@ -80,5 +93,3 @@ Layout
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, integration notes, verification, model checking, design review |
 | `runs/` | run records |
-
-The design has one level, so flat timing across a hierarchy does not apply.
