@@ -62,8 +62,8 @@ The test command is
 
 which runs the sign-off command's `lock`, `design`, `bench` and `coverage` checks, synthesis, the layout through
 detailed placement, an equivalence proof of the placed netlist against the RTL, the early sign-off of the placed
-design, and the floorplan and scan checks with their failing cases. On a clean checkout of commit 357c289 it took 17
-minutes (`.ci/run`, run 13 in `runs/runs.rst`). It needs the installed tools that `tools/README.rst` names
+design, and the floorplan and scan checks with their failing cases. On a clean checkout of commit 139ca3a it took 19
+minutes (`.ci/run`, with an empty home folder). It needs the installed tools that `tools/README.rst` names
 (synthesis, place and route, simulation and equivalence tools, OpenROAD, Verilator) and the sign-off command
 `signoff`, which is the project's sign-off: only SIGNOFF PASS is signed off. `.ci/run` installs the Debian packages
 the scripts use and calls `make ci`.
