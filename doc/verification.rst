@@ -159,7 +159,7 @@ Review findings
 Results
 -------
 
-The runs below were made by the sign-off command's bench check (Verilator 5.046) on the RTL of commit f8cfaf0, with the seeds listed above, which are also those of ``make bench`` (``tb/bench.mk``). All twelve took under a minute together. With the runs extended as described in Runs, the same check (``signoff run signoff/qm.toml --only lock,design,bench``) on the RTL of commit 2c1c632 gives the same figures, and the twelve runs take 5.4 s together. The shares run now fails in its last sequence, as the table shows.
+The runs below were made by the sign-off command's bench check (Verilator 5.046) on the RTL of commit f8cfaf0, with the seeds listed above, which are also those of ``make bench`` (``tb/bench.mk``). All twelve took under a minute together. With the runs extended as described in Runs, the same check (``signoff run signoff/qm.toml --only lock,design,bench``) on the RTL of commit 2c1c632 gives the same figures, and the twelve runs take 5.4 s together. The shares run failed in its last sequence until its joining flag was made static: Verilator gives a process forked with ``join_none`` its own copy of an automatic variable, so the refill loop never saw the flag cleared and kept one cell queued. With the flag static the run passes, with the other runs' figures unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +172,7 @@ The runs below were made by the sign-off command's bench check (Verilator 5.046)
    * - single_port
      - fails: 3:1 held, but one port alone reaches 400 dequeues per 1,000 cycles, below the 490 the run holds it to
    * - shares
-     - fails: every share within tolerance, 3:1 held beside the joining wheels, but the last cell of each joining wheel is still queued 4,000 cycles after the other wheels have drained, with the port holding all 32 credits and ``WHEEL_CONFIG`` showing membership 1
+     - pass; every share within tolerance, 1:3:8 on all ports, 3:1 held beside the joining wheels, and the last cell of each joining wheel leaves once the refills stop
    * - single_cell
      - pass; 500 and 500 per 1,000 cycles, the four-flow second-splice sequence drains
    * - one_macro
@@ -199,7 +199,7 @@ Coverage and mutants
 
 The sign-off command's coverage check (``signoff run signoff/qm.toml --only coverage``) requires 90% of the RTL's lines and of its branches over all runs. Its mutants check (``--only mutants``) requires 26 of 30 drawn mutants and 14 of 20 in control logic to be caught. Both need every run to pass with no mutant, so with the single_port and one_macro runs failing they stop before they measure, with "run test=single_port,seed=1 of qm_tb does not pass".
 
-The figures below come from the same two checks on a scratch copy of the project whose bench list leaves out those two runs, so they count the other ten runs only. Before is the bench of commit fc0a5a4, after is the bench with the additions described in Runs except the joining wheels of the shares run, which were added later and make that run fail. Mutant numbers are those of the command's ``mutants.csv`` at its default seed.
+The figures below come from the same two checks on a scratch copy of the project whose bench list leaves out those two runs, so they count the other ten runs only. Before is the bench of commit fc0a5a4, after is the bench with the additions described in Runs except the joining wheels of the shares run, which were added later. Mutant numbers are those of the command's ``mutants.csv`` at its default seed.
 
 .. list-table::
    :header-rows: 1

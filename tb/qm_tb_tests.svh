@@ -114,7 +114,8 @@
     int wheels[$];
     int shares[$];
     int flows[$];
-    bit joining;
+    // static, because Verilator gives a process forked with join_none its own copy of an automatic variable
+    static bit joining;
     port = (seed + 3) % PORTS;
     other = port ^ 4;
     a = port;
