@@ -18,14 +18,16 @@ Status
 The design is **not signed off**. The full-size design reaches a merged GDS with clean routing, and the sign-off
 command has run on it: the whole command on run 16 (commit 57dd991), stopped when its DRC check had read 41 of 114
 windows, and every check but DRC on run 17 (commit 01c8897). Every open item stands in `signoff/pending` with its
-figure. The RTL is not frozen, because the bench shows a starved wheel and two rate misses in it.
+figure. The RTL is frozen at commit 36a885f (`FLOWS` = 1,024, 20,157 um2 of standard cells, die 186.30 x 298.08 um, 55,532
+um2; the specification, section Outline). Two bench runs still miss their rates, and an RTL change that mends them
+will name the failing run.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Enqueues per 1,000 cycles, workload | at least 500 | 500 | bench `test=workload`, sign-off bench check (01c8897) |
+| Enqueues per 1,000 cycles, workload | at least 500 | 500 | bench `test=workload`, sign-off bench check (0d6efcc) |
 | Dequeues per 1,000 cycles, workload | at least 500 | 498 (open) | the same |
 | Decision to command | at most 9 cycles | 8 by design; 9 from credit pulse to command | bench `test=credits`, `make own-checks`, run 16 |
-| Bench runs passing on the RTL | 12 of 12 | 9 of 12 (open: single_port 400 and one_macro 481 dequeues per 1,000 cycles; shares: a joining weight-8 wheel keeps its last cell queued) | sign-off bench check (01c8897) |
+| Bench runs passing on the RTL | 12 of 12 | 10 of 12 (open: single_port 400 and one_macro 481 dequeues per 1,000 cycles) | sign-off bench check (0d6efcc) |
 | Coverage, lines and branches | 90% | not judged while runs fail; 99.2% and 98.2% on a copy of the bench without the two rate runs | `doc/verification.rst` |
 | Mutants caught | 26 of 30, 14 of 20 in control | not judged while runs fail; 25 and 12 on that copy (open) | the same |
 | Cells at FLOWS = 1,024 | about 50,000 (ceiling 150,000 logic cells) | 131,362 with inferred clock gates; the size check passes, 2.6 times the plan | synthesis, run 17 (01c8897) |
