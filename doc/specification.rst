@@ -806,7 +806,7 @@ The Murphi models (Model checking document) found that the rules below are each 
 10. A visit issued before the wheel-status write of an earlier visit of its wheel takes its next flow and resume flow from the newest such visit past its decode.
 11. A cell is served only when it is the flow's last, or when the link read was made for the head that is present at the modify stage. A visit whose head has moved since its link read is a pass.
 12. A visit that took its flow from the history serves nothing and writes no flow word when that flow has been taken out of its ring since the history entry was made.
-13. A ring of one is given up only when no other visit of its wheel is in flight.
+13. A ring of one is given up only when no other visit of its wheel is in flight. This holds also for a ring kept for later visits, which the last of them gives up (section Leaves and passes).
 14. A visit counts as an orphan only for a removal made after its history entry, that is within 4 + e cycles before its modify stage, where e (0, 2 or 4) is the entry's age in cycles past decode when the visit issues. A fixed window of eight cycles also catches a flow that was taken out and spliced back before the entry was made.
 15. The join applied in the cycle of a visit's wheel-status read is passed on as the visit's flow only for a new ring. A restarted wheel serves its refilled flow.
 

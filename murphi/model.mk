@@ -15,6 +15,9 @@ THREE_ON_ONE := -e 's/^  CELLS: 2;/  CELLS: 3;/' $(THREE_FLOWS)
 # sed edit that sets one rule switch to false
 off = -e 's/^  $(1): true;/  $(1): false;/'
 
+# the dissolve guards that the RTL keeps beside the rule of no later visit in flight
+RTL_GUARD := -e 's/^  DISSOLVE_GUARD: false;/  DISSOLVE_GUARD: true;/'
+
 .PHONY: model model-faults model-tool
 
 model-tool:
@@ -54,6 +57,7 @@ model: model-tool
 	$(call model_pass,pipeline,pipeline,)
 	$(call model_pass,pipeline,pipeline_one_wheel,$(ONE_WHEEL))
 	$(call model_pass,pipeline,pipeline_three_flows,$(THREE_FLOWS))
+	$(call model_pass,pipeline,pipeline_rtl_guard,$(ONE_WHEEL) $(RTL_GUARD))
 
 model-faults: model-tool
 	$(call model_fault,messages,count_only_join,$(call off,COUNT_ONLY_JOIN),membership counts the backlogged flows)
@@ -73,5 +77,6 @@ model-faults: model-tool
 	$(call model_fault,pipeline,dissolve_alone,$(ONE_WHEEL) $(call off,DISSOLVE_ALONE),a linked flow is reachable)
 	$(call model_fault,pipeline,orphan_by_age,-e 's/^  CELLS: 2;/  CELLS: 3;/' $(call off,ORPHAN_BY_AGE),a linked flow is reachable,--bound 30)
 	$(call model_fault,pipeline,dissolve_guard,$(TWO_ON_ONE) $(call off,DISSOLVE_ALONE) -e 's/^  DISSOLVE_GUARD: false;/  DISSOLVE_GUARD: true;/',a linked flow is reachable)
+	$(call model_fault,pipeline,late_dissolve_last,$(call off,LATE_DISSOLVE_LAST),a linked flow is reachable)
 	$(call model_fault,pipeline,restart_keeps_flow,$(ONE_WHEEL) $(call off,RESTART_KEEPS_FLOW),a linked flow is reachable)
 	$(call model_fault,pipeline,wait_limit,$(ONE_WHEEL) -e 's/^  WAIT_LIMIT: 3;/  WAIT_LIMIT: 2;/',backlogged flow waits too long)

@@ -26,7 +26,11 @@ const
   ORPHAN_BY_AGE: true;
   RESTART_KEEPS_FLOW: true;
 
--- other dissolve rule: none in the cycle of a join, and no splice for eight cycles after one
+-- a ring of one kept for later visits is given up by the last of them, and only by the last
+  LATE_DISSOLVE: true;
+  LATE_DISSOLVE_LAST: true;
+
+-- dissolve guards that the RTL keeps as well: none in the cycle of a join, no splice for eight cycles after one
   DISSOLVE_GUARD: false;
 
 -- every flow on wheel 0, or the last flow alone on wheel 1
@@ -414,6 +418,7 @@ var
   chain_last: boolean;
   served: boolean;
   emptied: boolean;
+  idle: boolean;
   orphan: boolean;
   leave: boolean;
   dissolve: boolean;
@@ -658,6 +663,7 @@ begin
               & (word.count = 1 | !HEAD_CHECK
                  | (!isundefined(dequeue_m.head) & dequeue_m.head = word.head));
     emptied := served & word.count = 1;
+    idle := !orphan & word.count = 0;
     leave := dequeue_m.leave_ok & !orphan
              & !(LEAVE_CANCEL & (backlogged[dequeue_m.successor]
                                  | (join.valid & join.flow = dequeue_m.successor)));
@@ -690,9 +696,10 @@ begin
       post(n, word);
     end;
 
-    -- engine
-    dissolve := emptied & membership[w] = 1 & successor = n & !dequeue_m.resume_valid
-                & !dequeue_m.splice & !(DISSOLVE_ALONE & later_visit(w))
+    -- engine: a ring of one given up by the visit that empties it, or by the last visit behind that one
+    dissolve := successor = n & !dequeue_m.resume_valid & !dequeue_m.splice
+                & ((emptied & membership[w] = 1 & !(DISSOLVE_ALONE & later_visit(w)))
+                   | (LATE_DISSOLVE & idle & membership[w] = 0 & !(LATE_DISSOLVE_LAST & later_visit(w))))
                 & !(DISSOLVE_GUARD & join.valid & join.wheel = w);
     if emptied then
       dequeue_emptied_wheel := w;
