@@ -131,5 +131,47 @@ The RTL with shorter paths in the serve engine, the dequeue and the write-back b
 before) gave 131,362 cells and a placed miss of -78.0 ps (TNS -6.5 ns). Without clock gates the same RTL placed at
 -35.7 ps against -205.6 ps, so under clock gating the selection loop from the visited wheel into the selectors now
 limits both netlists alike. The shift-mode hold stage read -20.3 ps of hold at FF before its repair and +7.6 ps after
-it, with 207 hold buffers. Routed and extracted, setup at SS is +16.8 ps and hold at FF +7.6 ps, with no overflow and
-no router or antenna violation; SLVT cells are 3.3% of 181,401.
+it, with 207 hold buffers. Routed and extracted, the router's timer read +16.8 ps of setup at SS and +7.6 ps of hold
+at FF, with no overflow and no router or antenna violation; SLVT cells are 3.3% of 181,401.
+
+The sign-off command ran on this layout in three parts, so that each fitted in memory beside the others: every
+check but DRC, gate-level simulation, coverage and mutants (``-j 3``, 40 GB cap); DRC alone (``-j 10``); and the
+gate-level simulation alone, on the bench of the commit after (``-j 3``). A first attempt at every check but DRC with
+``-j 4`` ran out of its 36 GB cap while the gate-level netlists compiled. Results:
+
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed, 388 s
+   PASS  equiv        6 of 6 items passed, 1313 s
+   OPEN  bench        13 of 16 items passed, 1343 s
+   PASS  lvs          7 of 7 items passed, 1465 s
+   PASS  macros       19 of 19 items passed, 2913 s
+   PASS  power        4 of 4 items passed, 3194 s
+   PASS  electrical   13 of 13 items passed, 3246 s
+   PASS  parasitics   3 of 3 items passed, 3265 s
+   PASS  slack        42 of 42 items passed, 3278 s
+   PASS  corners      11 of 11 items passed, 3282 s
+   PASS  rtl          7 of 7 items passed, 3813 s
+   PASS  ir           2 of 2 items passed, 4150 s
+   PASS  routing      6 of 6 items passed, 5816 s
+   PASS  drc          3 of 3 items passed, 1650 s
+           note: the deck ran on 114 of the die's 570 windows; --seed draws others
+           note: 135383 markers lie in 15 rules that stock blocks break too, and are not judged
+
+The size, design, structure, placement and crossings checks passed on the same layout in the first attempt. The
+bench's third failing run is the shares run of 01c8897, whose failure was the bench's own and is mended in the commit
+after it.
+
+Worst slack of ``clk`` in the sign-off reports:
+
+=============  ===========  ==========
+Mode, corner   Setup (ps)   Hold (ps)
+=============  ===========  ==========
+func, SS       +25.0        +13.4
+func, FF       +323.7       +7.4
+shift, SS      +6,453       +11.0
+shift, FF      +6,718       +0.8
+=============  ===========  ==========
+
+The shift-mode hold at FF passes by 0.8 ps; the stage's hold margin of 5 ps at placement estimates left less after
+routing and extraction.

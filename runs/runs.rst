@@ -105,7 +105,7 @@ records behind the rows are ``placement_trial.rst`` (runs 1 to 11), ``power_grid
      - 31,456
    * - 17
      - 131,362 (commit 01c8897, clean worktree)
-     - GDS; sign-off without DRC
+     - GDS; sign-off in three parts
      - -78.0 placed; +16.8 routed
      - -6.5 placed; 0 routed
      - +7.6 ps (FF)

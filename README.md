@@ -15,10 +15,10 @@ The sign-off command and its open items are described in `signoff/`, and the too
 Status
 ------
 
-The design is **not signed off**. The full-size design reaches a merged GDS with clean routing, and the sign-off
-command has run on it: the whole command on run 16 (commit 57dd991), stopped when its DRC check had read 41 of 114
-windows, and every check but DRC on run 17 (commit 01c8897). Every open item stands in `signoff/pending` with its
-figure. The RTL is frozen at commit 36a885f (`FLOWS` = 1,024, 20,157 um2 of standard cells, die 186.30 x 298.08 um, 55,532
+The design is **not signed off**. The full-size design reaches a merged GDS, and the sign-off command has run on
+it: the whole command on run 16 (commit 57dd991), stopped when its DRC check had read 41 of 114 windows, and on run
+17 (commit 01c8897, the RTL frozen since) in three parts that together cover every check
+(`runs/first_full_pass.rst`). Every open item stands in `signoff/pending` with its figure. The RTL is frozen at commit 36a885f (`FLOWS` = 1,024, 20,157 um2 of standard cells, die 186.30 x 298.08 um, 55,532
 um2; the specification, section Outline). Two bench runs still miss their rates, and an RTL change that mends them
 will name the failing run.
 
@@ -32,18 +32,18 @@ will name the failing run.
 | Mutants caught | 26 of 30, 14 of 20 in control | not judged while runs fail; 25 and 12 on that copy (open) | the same |
 | Cells at FLOWS = 1,024 | about 50,000 (ceiling 150,000 logic cells) | 131,362 with inferred clock gates; the size check passes, 2.6 times the plan | synthesis, run 17 (01c8897) |
 | Placed worst setup slack, SS, OCV and uncertainty in | no worse than about -59 ps | -78.0 ps, TNS -6.5 ns (open) | `runs/runs.rst`, run 17 (01c8897) |
-| Routed setup at SS and hold at FF, extracted | 0 or better | +16.8 ps and +7.6 ps (router's timer); sign-off: see run 17 | run 17 (01c8897) |
-| Sign-off slack, both modes, SS and FF | 0 or better | setup +40.7 ps, hold +7.9 ps in function mode; one shift-mode hold miss of -1.2 ps, since repaired by a new stage | sign-off, run 16 (57dd991) |
-| Overflow, router and antenna violations | none | none | run 17 (01c8897) |
-| DRC | no class of error beyond a stock block's | not judged: 41 of 114 windows read, rule classes listed in the run record | sign-off, run 16 (57dd991) |
-| LVS, equivalence, RTL match, crossings, grid, electrical | pass | pass | sign-off, run 16 (57dd991) |
+| Routed setup at SS and hold at FF, extracted | 0 or better | +16.8 ps and +7.6 ps (router's timer) | run 17 (01c8897) |
+| Sign-off slack, both modes, SS and FF | 0 or better | setup +25.0 ps (func, SS), hold +7.4 ps (func, FF) and +0.8 ps (shift, FF) | sign-off, run 17 (01c8897) |
+| Overflow, router and antenna violations | none | none; the sign-off routing check passes | run 17 (01c8897) |
+| DRC | no class of error beyond a stock block's | pass on the 114 of 570 windows that the check draws | sign-off, run 17 (01c8897) |
+| LVS, equivalence, RTL match, crossings, grid, electrical, power | pass | pass | sign-off, run 17 (01c8897) |
 | Utilization over the core less macros and halos | 52% at the start | 51.6% at the floorplan, 67.9% routed | run 16, `make own-checks` |
 | Outline aspect, long edges east and west | 1.6 | 1.6 (186.30 x 298.08 um die) | run 16 (57dd991) |
 | Scan chains | 16, lengths within one flop, shift through every chain | 16 of 1,765 to 1,766 flops, every chain shifts | `make own-checks`, run 16 |
 | No unknown control output after each reset, four states | none | none | the same |
 | Clock transition, every corner | at most 80 ps | 67.0 ps SS, 57.0 ps FF | the same |
 | SLVT share | at most 28% | 4.6% | the same |
-| Static IR drop | at most 3% per rail | not judged (the power check's workload was misnamed in run 16) | |
+| Static IR drop | at most 3% per rail | pass | sign-off, run 17 (01c8897) |
 | Murphi models of the list protocols and the flow-state pipeline | run, no error | see `doc/model_checking.rst` | `make model` |
 | Full sign-off | SIGNOFF PASS | not reached | |
 
