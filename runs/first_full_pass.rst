@@ -157,10 +157,18 @@ gate-level simulation alone, on the bench of the commit after (``-j 3``). A firs
    PASS  drc          3 of 3 items passed, 1650 s
            note: the deck ran on 114 of the die's 570 windows; --seed draws others
            note: 135383 markers lie in 15 rules that stock blocks break too, and are not judged
+   OPEN  gatesim      20 of 24 items passed, 3403 s
+           fail synth/test=single_port,seed=1: fails from seed1, seed2, seed3, ones: BENCH FAIL single_port: one
+           port reached 400 dequeues per 1,000 cycles (and the same for one_macro, on both netlists)
 
 The size, design, structure, placement and crossings checks passed on the same layout in the first attempt. The
+``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``goals``, ``faults`` and ``record`` checks had not reported when the
+run was stopped for the end of the session: the timing audit behind the first four took an hour for function mode
+and was still running for shift mode. Coverage and mutants were left out, since they refuse to judge while bench runs
+fail (run 16 and CI). The
 bench's third failing run is the shares run of 01c8897, whose failure was the bench's own and is mended in the commit
-after it.
+after it. The gate-level runs used that later bench on the same netlists. Every run passes on both netlists, from
+three random starts and from all ones, but the two listed rate runs, which fail there as on the RTL.
 
 Worst slack of ``clk`` in the sign-off reports:
 

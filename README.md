@@ -17,8 +17,12 @@ Status
 
 The design is **not signed off**. The full-size design reaches a merged GDS, and the sign-off command has run on
 it: the whole command on run 16 (commit 57dd991), stopped when its DRC check had read 41 of 114 windows, and on run
-17 (commit 01c8897, the RTL frozen since) in three parts that together cover every check
-(`runs/first_full_pass.rst`). Every open item stands in `signoff/pending` with its figure. The RTL is frozen at commit 36a885f (`FLOWS` = 1,024, 20,157 um2 of standard cells, die 186.30 x 298.08 um, 55,532
+17 (commit 01c8897, the RTL frozen since) in three parts (`runs/first_full_pass.rst`). On run 17 every check that
+reported passes or is open on a listed item. The `clocks`, `sdc`, `constrained`, `exceptions`, `goals`, `faults` and
+`record` checks had not reported when the runs were stopped, because the timing audit behind the first four took an
+hour for function mode alone; `sdc`, `constrained` and `exceptions` pass in the early sign-off of the placed design in
+CI. Coverage and mutants are not judged while bench runs fail. Every open item stands in `signoff/pending` with its
+figure. The RTL is frozen at commit 36a885f (`FLOWS` = 1,024, 20,157 um2 of standard cells, die 186.30 x 298.08 um, 55,532
 um2; the specification, section Outline). Two bench runs still miss their rates, and an RTL change that mends them
 will name the failing run.
 
@@ -37,6 +41,7 @@ will name the failing run.
 | Overflow, router and antenna violations | none | none; the sign-off routing check passes | run 17 (01c8897) |
 | DRC | no class of error beyond a stock block's | pass on the 114 of 570 windows that the check draws | sign-off, run 17 (01c8897) |
 | LVS, equivalence, RTL match, crossings, grid, electrical, power | pass | pass | sign-off, run 17 (01c8897) |
+| Gate-level simulation, synthesized and routed netlists | every run passes | every run but the two listed rate runs, from three random starts and all ones | sign-off, run 17 netlists, bench of 0d6efcc |
 | Utilization over the core less macros and halos | 52% at the start | 51.6% at the floorplan, 67.9% routed | run 16, `make own-checks` |
 | Outline aspect, long edges east and west | 1.6 | 1.6 (186.30 x 298.08 um die) | run 16 (57dd991) |
 | Scan chains | 16, lengths within one flop, shift through every chain | 16 of 1,765 to 1,766 flops, every chain shifts | `make own-checks`, run 16 |
