@@ -30,7 +30,7 @@ will name the failing run.
 |---|---|---|---|
 | Enqueues per 1,000 cycles, workload | at least 500 | 500 | bench `test=workload`, sign-off bench check (0d6efcc) |
 | Dequeues per 1,000 cycles, workload | at least 500 | 498 (open) | the same |
-| Decision to command | at most 9 cycles | 8 by design; 9 from credit pulse to command | bench `test=credits`, `make own-checks`, run 16 |
+| Decision to command | at most 9 cycles | 8 by design; 9 from credit pulse to command | bench `test=credits`, `make own-checks`, run 17 |
 | Bench runs passing on the RTL | 12 of 12 | 10 of 12 (open: single_port 400 and one_macro 481 dequeues per 1,000 cycles) | sign-off bench check (0d6efcc) |
 | Coverage, lines and branches | 90% | not judged while runs fail; 99.2% and 98.2% on a copy of the bench without the two rate runs | `doc/verification.rst` |
 | Mutants caught | 26 of 30, 14 of 20 in control | not judged while runs fail; 25 and 12 on that copy (open) | the same |
@@ -42,12 +42,12 @@ will name the failing run.
 | DRC | no class of error beyond a stock block's | pass on the 114 of 570 windows that the check draws | sign-off, run 17 (01c8897) |
 | LVS, equivalence, RTL match, crossings, grid, electrical, power | pass | pass | sign-off, run 17 (01c8897) |
 | Gate-level simulation, synthesized and routed netlists | every run passes | every run but the two listed rate runs, from three random starts and all ones | sign-off, run 17 netlists, bench of 0d6efcc |
-| Utilization over the core less macros and halos | 52% at the start | 51.6% at the floorplan, 67.9% routed | run 16, `make own-checks` |
-| Outline aspect, long edges east and west | 1.6 | 1.6 (186.30 x 298.08 um die) | run 16 (57dd991) |
-| Scan chains | 16, lengths within one flop, shift through every chain | 16 of 1,765 to 1,766 flops, every chain shifts | `make own-checks`, run 16 |
+| Utilization over the core less macros and halos | 52% at the start | 51.5% at the floorplan, 68.0% routed | run 17, `make own-checks` |
+| Outline aspect, long edges east and west | 1.6 | 1.6 (186.30 x 298.08 um die) | run 17 (01c8897) |
+| Scan chains | 16, lengths within one flop, shift through every chain | 16 of 1,807 to 1,808 flops, every chain shifts | `make own-checks`, run 17 |
 | No unknown control output after each reset, four states | none | none | the same |
-| Clock transition, every corner | at most 80 ps | 67.0 ps SS, 57.0 ps FF | the same |
-| SLVT share | at most 28% | 4.6% | the same |
+| Clock transition, every corner | at most 80 ps | 68.4 ps SS, 54.3 ps FF | the same |
+| SLVT share | at most 28% | 3.3% | the same |
 | Static IR drop | at most 3% per rail | pass | sign-off, run 17 (01c8897) |
 | Murphi models of the list protocols and the flow-state pipeline | run, no error | see `doc/model_checking.rst` | `make model` |
 | Full sign-off | SIGNOFF PASS | not reached | |
