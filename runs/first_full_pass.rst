@@ -183,3 +183,8 @@ shift, FF      +6,718       +0.8
 
 The shift-mode hold at FF passes by 0.8 ps; the stage's hold margin of 5 ps at placement estimates left less after
 routing and extraction.
+
+The project's own checks (``make own-checks``) pass on this layout: 16 chains of 1,807 to 1,808 flops, each shifting
+a pattern through; no unknown one-bit output after either reset; 68.0% utilization over the core less macros and
+halos; 3.3% SLVT cells; clock transition 68.4 ps at SS and 54.3 ps at FF, data transition 108.9 and 76.7 ps; nine
+cycles from a credit pulse to its command.
