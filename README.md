@@ -69,7 +69,7 @@ The test command is
 
 which runs the sign-off command's `lock`, `design`, `bench` and `coverage` checks, synthesis, the layout through
 detailed placement, an equivalence proof of the placed netlist against the RTL, the early sign-off of the placed
-design, and the floorplan and scan checks with their failing cases. On a clean checkout of commit 4ad37b2 it took 20
+design, and the floorplan and scan checks with their failing cases. On a clean checkout of commit 4206407 it took 20
 minutes (`.ci/run`, with an empty home folder). It needs the installed tools that `tools/README.rst` names
 (synthesis, place and route, simulation and equivalence tools, OpenROAD, Verilator) and the sign-off command
 `signoff`, which is the project's sign-off: only SIGNOFF PASS is signed off. `.ci/run` installs the Debian packages
