@@ -10,6 +10,17 @@ detailed_placement
 improve_placement
 optimize_mirroring
 
+# placed timing before any timing repair
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+# Setup repair ahead of the clock tree, on ideal clocks. It times function mode, because the scan enable has no tree
+# yet and its budget into the clock gates' test enables would stop the repair at that end.
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup
+unset_case_analysis [get_ports scan_en]
+
 # Legalization moves cells far enough in the crowded channels to break slew limits again, so repair once more.
 estimate_parasitics -placement
 repair_design

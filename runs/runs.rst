@@ -6,7 +6,8 @@ uncertainty, on placement estimates with ideal clocks. Hold, overflow and DRC ne
 are not read before them. Area is the area that synthesis reports, which includes the ten macros (11,255 um2). From
 run 14 on, hold is the worst at either corner and the timing of routed runs is the router's own after extraction. The
 records behind the rows are ``placement_trial.rst`` (runs 1 to 11), ``power_grid_pitch.rst``, ``synthesis.rst`` and
-``first_full_pass.rst`` (runs 14 to 17).
+``first_full_pass.rst`` (runs 14 to 17) and ``placement_repair.rst`` (runs 18 and 19). From run 19 on, the placed
+figure is the one after the setup repair that placement now makes; the figure before it is in the record.
 
 .. list-table::
    :header-rows: 1
@@ -109,6 +110,24 @@ records behind the rows are ``placement_trial.rst`` (runs 1 to 11), ``power_grid
      - -78.0 placed; +16.8 routed
      - -6.5 placed; 0 routed
      - +7.6 ps (FF)
+     - none
+     - 0
+     - 31,412
+   * - 18
+     - 131,352 (commit 6608bd5, clean worktree)
+     - GDS; the whole sign-off command in one run
+     - -78.0 placed; +16.8 routed
+     - -6.5 placed; 0 routed
+     - +7.6 ps (FF)
+     - none
+     - 0
+     - 31,412
+   * - 19
+     - 131,352 (the netlist of run 18)
+     - GDS
+     - +30.3 placed (-76.2 before its repair); +24.3 routed
+     - 0 placed; 0 routed
+     - +9.3 ps (FF)
      - none
      - 0
      - 31,412
