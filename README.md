@@ -35,7 +35,7 @@ will name the failing run.
 | Coverage, lines and branches | 90% | not judged while runs fail; 99.2% and 98.2% on a copy of the bench without the two rate runs | `doc/verification.rst` |
 | Mutants caught | 26 of 30, 14 of 20 in control | not judged while runs fail; 25 and 12 on that copy (open) | the same |
 | Cells at FLOWS = 1,024 | about 50,000 (ceiling 150,000 logic cells) | 131,362 with inferred clock gates; the size check passes, 2.6 times the plan | synthesis, run 17 (01c8897) |
-| Placed worst setup slack, SS, OCV and uncertainty in | no worse than about -59 ps | -78.0 ps, TNS -6.5 ns (open) | `runs/runs.rst`, run 17 (01c8897) |
+| Placed worst setup slack, SS, OCV and uncertainty in | no worse than about -59 ps | +30.3 ps, TNS 0, after the placement stage's setup repair; -76.2 ps before it | `runs/placement_repair.rst`, run 19 (f2bf348) |
 | Routed setup at SS and hold at FF, extracted | 0 or better | +16.8 ps and +7.6 ps (router's timer) | run 17 (01c8897) |
 | Sign-off slack, both modes, SS and FF | 0 or better | setup +25.0 ps (func, SS), hold +7.4 ps (func, FF) and +0.8 ps (shift, FF) | sign-off, run 17 (01c8897) |
 | Overflow, router and antenna violations | none | none; the sign-off routing check passes | run 17 (01c8897) |
