@@ -43,3 +43,8 @@ the router's own timer; the sign-off command has not run on run 19.
 
 The requirement behind the placed figure is about path length in the RTL. The selection loop still holds the longest
 paths of the netlist as synthesized: no RTL was changed for this run.
+
+The project's own checks (``make own-checks``) pass on run 19: 16 chains of 1,807 to 1,808 flops, each shifting a
+pattern through; no unknown one-bit output after either reset; 68.25% utilization over the core less macros and
+halos; 4.57% SLVT cells of 182,803; clock transition 64.8 ps at SS and 57.2 ps at FF, data transition 108.4 and
+74.9 ps; nine cycles from a credit pulse to its command.
