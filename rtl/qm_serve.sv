@@ -886,14 +886,17 @@ module qm_serve #(
     end
   end
 
-  // round end: the inactive list and the kept wheels become the active
-  // segments, the temporary list the inactive one
+  // Round end: the inactive list and the kept wheels become the active
+  // segments, the temporary list the inactive one. A round that closes on a
+  // wheel that is neither dropped nor moved closes at its visit, so the
+  // selector learns the kind of close from registers and only the close
+  // itself arrives late.
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       sel_done_valid[p] = do_close[p];
       sel_done_slot[p] = round_slot[p];
-      sel_done_visit[p] = grant_now[p];
+      sel_done_visit[p] = cur_valid[p] & ~cur_drop[p] & ~cur_move[p];
       sel_done_active[p] = inact_valid[p] | kept_valid[p] | push_valid[{3'(p), round_slot[p]}];
       sel_done_inactive[p] = temp_valid[p];
       sel_visit_active[p] = sel_done_active[p] | ~cur_skip[p];
