@@ -454,7 +454,7 @@ A wheel that joins while off its lists, and a wheel whose rate slot has changed,
 
 When the selector presents a slot, the port loads the slot's entry and walks first the pushed chain, then the first segment and then the second segment of the active list. Every visited wheel goes to the kept list, or to the temporary list when its skip bit is set. The round closes in the cycle in which its last wheel is selected. The new entry then has the old inactive list as its first segment, the kept wheels as its second segment and the temporary list as its inactive list, so a round end writes no list link. A push into a slot whose round is in flight waits on the pushed chain for the next round of that slot, and no round-end write can overwrite it.
 
-Each port keeps copies of the entries of the last four rounds it closed, and writes every closed entry through to the slot-list memory in a free cycle. Only the port writes the entries of its own slots, so the copies stay exact. When the selector hands out the last eligible slot, it steps the counter at once, and the next slot is presented one cycle after the round closes. A round on a slot held in the copies starts in that cycle. A round on any other slot first reads its entry from the memory, which takes two cycles.
+Each port keeps copies of the entries of the last four rounds it closed, and writes every closed entry through to the slot-list memory in a free cycle. Only the port writes the entries of its own slots, so the copies stay exact. When the selector hands out the last slot of a step that has wheels to visit, it makes the next two steps at once. The next slot is presented one cycle after the round closes, from the first of these steps, or from the second where the first finds only wheels to be skipped. A round on a slot held in the copies starts in that cycle. A round on any other slot first reads its entry from the memory, which takes two cycles.
 
 A wheel whose membership is 0, or that has failed, is dropped from its lists when the walk reaches it, at no decision cost. A wheel whose rate slot changed at a visit is pushed to the new slot when the walk next reaches it. One such move is made per slot, in phase B.
 
@@ -519,12 +519,12 @@ The serve engine makes one decision a slot, and each decision depends on the pre
      - Bypass of the last three results of the wheel, with the skip bit allowed to lag
    * - Round change
      - End of a round, mask update, selector step, next slot, first wheel
-     - The selector steps when it hands out the last eligible slot, and a round on a slot held in the port's copies starts at once. A round on another slot waits two cycles for the slot-list read.
+     - The selector makes the next two steps when it hands out the last slot of a step, and rotates slots at the step itself. A round on a slot held in the port's copies starts at once. A round on another slot waits two cycles for the slot-list read.
    * - Read after write
      - Any flow-state word written and read again
      - The write-back buffer, a second lookup before the modify stage, and a bypass between the enqueue and dequeue modify stages
 
-The fast-forward step takes one cycle. A step whose eligible slots hold only wheels to be skipped (mask 01) is handled inside the selector. The slot's mask becomes 10, a per-slot swap flag tells the next load of that entry to take the inactive list as the first segment, and the selector goes on in the next cycle. Such a rotation costs no decision and no memory access.
+A step rotates each of its eligible slots that holds only wheels to be skipped (mask 01) inside the selector, in the cycle of the step. The slot's mask becomes 10, and a per-slot swap flag tells the next load of that entry to take the inactive list as the first segment. A rotation costs no decision, no cycle and no memory access. Where a step finds only such slots, the second step made ahead is used, and its carry slot, rotated by the first, has wheels to visit. A step made while no round is in flight takes two cycles. The selector makes one when a port starts, and when the steps made ahead are void because the closing round emptied the lowest occupied slot.
 
 Decision pipeline
 ~~~~~~~~~~~~~~~~~
@@ -589,14 +589,20 @@ The flow-state accesses per slot are at most five: two reads, two writes and one
    * - Passes
      - One decision is lost each time a visit finds its flow empty or has been voided. This follows two or more adjacent empty flows in a ring, a leave read whose macro was busy, a leave held back while a resume flow is held, a splice into a ring whose next flow is empty, or a visit behind an earlier visit that took its flow out of the ring.
      - 500 less one per pass. The credit is refunded.
-   * - Round change to a slot outside the port's copies, and rotations
-     - The slot-list read takes two cycles, so the port's next visit comes one slot later. A rotation takes one cycle. Another port's visit fills the slot.
-     - No loss with two or more ports loaded. One port alone loses one slot per such round change and up to one per rotation.
+   * - Round change to a slot outside the port's copies
+     - The slot-list read takes two cycles, so the port's next visit comes one slot later. Another port's visit fills the slot.
+     - No loss with two or more ports loaded. One port alone loses one slot per such round change.
+   * - Rotations
+     - A step rotates its slots of wheels to be skipped at once. The steps made ahead pass over a step that has only such slots.
+     - No loss
+   * - Round that empties the lowest occupied slot
+     - The steps made ahead are void, and the step made without a round in flight takes two cycles. Another port's visit fills the slot.
+     - No loss with two or more ports loaded. One port alone loses one slot, or two where that step finds only wheels to be skipped.
    * - Drops and moves
      - A drop costs nothing. One move is made per slot, beside the visit.
      - No loss
 
-The round-change case misses the requirement that one port alone runs at one decision a slot when its wheels stand on many slots or are skipped often.
+The round-change case misses the requirement that one port alone runs at one decision a slot when its wheels stand on more than four slots.
 
 Reset and init
 --------------
