@@ -436,7 +436,7 @@ A chain is spliced only while no resume flow is held, and not behind an earlier 
 Leaves and passes
 ~~~~~~~~~~~~~~~~~
 
-A leave is lazy. A flow that empties at its service stays linked, and membership falls by one at that service. When its predecessor is next served, the engine sees from the flow bits that the successor is empty. If no resume flow is held, it reads the successor's word once for its ring link, on the flow store's second read port, and writes the predecessor past it. The second port reads a macro that the other read leaves free in that cycle, or shares the other read when both are for the same flow. The successor's linked bit is then cleared. The leave is cancelled if the successor has refilled before the predecessor's modify stage, or if its macro was busy.
+A leave is lazy. A flow that empties at its service stays linked, and membership falls by one at that service. When its predecessor is next served, the engine sees from the flow bits that the successor is empty. If no resume flow is held, it reads the successor's word once for its ring link, on the flow store's second read port, writes the predecessor past it and clears the successor's linked bit. The second port reads a macro that the other read leaves free in that cycle, or shares the other read when both are for the same flow. A leave read whose macro is busy with the next visit's read is tried once more in the following cycle, in phase B beside the enqueue read, and its word goes straight into the modify stage. A double error in that word only cancels the leave, and the visit to the successor then finds and reports it. The leave is cancelled if the successor has refilled before the predecessor's modify stage, or if its macro was busy in both cycles.
 
 A visit whose flow is empty is a pass. It makes no command, its credit is refunded, and the ring still advances. A visit whose flow an earlier visit of the same wheel has just taken out of the ring (by a leave or by giving the ring up, remembered for eight cycles) also serves nothing, writes nothing and counts as a pass.
 
@@ -550,9 +550,9 @@ Cycle S is the selection, in phase B.
    * - S + 5
      - Head's link read, leave read
    * - S + 6
-     - Link decode, second buffer lookup
+     - Link decode, second buffer lookup, leave read tried again
    * - S + 7
-     - Modify, command decided, credit refund of a pass
+     - Modify with the retried leave read's word, command decided, credit refund of a pass
    * - S + 8
      - ``egr_cmd_valid`` high, wheel-status write
 
@@ -587,7 +587,7 @@ The flow-state accesses per slot are at most five: two reads, two writes and one
      - Pushes go to registers in phase A, beside the visit
      - No decision is lost
    * - Passes
-     - One decision is lost each time a visit finds its flow empty or has been voided. This follows two or more adjacent empty flows in a ring, a leave read whose macro was busy, a leave held back while a resume flow is held, a splice into a ring whose next flow is empty, or a visit behind an earlier visit that took its flow out of the ring.
+     - One decision is lost each time a visit finds its flow empty or has been voided. This follows two or more adjacent empty flows in a ring, a leave read whose macro was busy in both its cycles, a leave held back while a resume flow is held, a splice into a ring whose next flow is empty, or a visit behind an earlier visit that took its flow out of the ring.
      - 500 less one per pass. The credit is refunded.
    * - Round change to a slot outside the port's copies, and rotations
      - The slot-list read takes two cycles, so the port's next visit comes one slot later. A rotation takes one cycle. Another port's visit fills the slot.

@@ -19,6 +19,7 @@ const
   LINK_CHASE: true;
   ORPHAN_PASS: true;
   SPLICE_WAITS_FOR_LEAVE: true;
+  LEAVE_RETRY: true;
   HEAD_CHECK: true;
 
 -- rules for back-to-back visits that this model needs (false removes each)
@@ -90,9 +91,13 @@ type
     successor: flow_t;
     head: cell_t;
     next: cell_t;
+    leave_want: boolean;
     leave_read: boolean;
     leave_same: boolean;
     leave_word: word_t;
+    leave_late: boolean;
+    leave_late_same: boolean;
+    leave_late_word: word_t;
     leave_ok: boolean;
     leave_link: flow_t;
   end;
@@ -593,8 +598,11 @@ begin
       next_dequeue_l.resume := base;
     end;
     undefine next_dequeue_l.splice_head;
+    next_dequeue_l.leave_want := false;
     next_dequeue_l.leave_read := false;
     next_dequeue_l.leave_same := false;
+    next_dequeue_l.leave_late := false;
+    next_dequeue_l.leave_late_same := false;
     next_dequeue_l.leave_ok := false;
     new_history.valid := true;
     new_history.wheel := dequeue_d.wheel;
@@ -622,6 +630,7 @@ begin
     end;
     f := dequeue_l.successor;
     if !dequeue_l.splice & !dequeue_l.resume_valid & f != dequeue_l.flow & !backlogged[f] then
+      next_dequeue_ld.leave_want := true;
       if issue_dequeue.valid & issue_dequeue.flow = f then
         next_dequeue_ld.leave_read := true;
         next_dequeue_ld.leave_same := true;
@@ -652,7 +661,37 @@ begin
     end;
   end;
 
-  -- M: dequeue result
+  -- LD: a leave read refused at L tries again beside the enqueue read, its data reaching M
+  if LEAVE_RETRY & dequeue_ld.valid & dequeue_ld.leave_want & !dequeue_ld.leave_read then
+    f := dequeue_ld.successor;
+    if issue_enqueue.valid & issue_enqueue.flow = f then
+      dequeue_ld.leave_late := true;
+      dequeue_ld.leave_late_same := true;
+    elsif !macro_busy[macro_of(f)] then
+      dequeue_ld.leave_late := true;
+      macro_busy[macro_of(f)] := true;
+      if !entry_valid[f] then
+        dequeue_ld.leave_late_word := macro_word[f];
+      end;
+    end;
+  end;
+
+  -- M: dequeue result, with the data of a leave read tried again
+  if dequeue_m.valid & dequeue_m.leave_late then
+    f := dequeue_m.successor;
+    if entry_valid[f] then
+      word := entry_word[f];
+    elsif dequeue_m.leave_late_same then
+      word := enqueue_d.read;
+    else
+      word := dequeue_m.leave_late_word;
+    end;
+    undefine dequeue_m.leave_late_word;
+    if word.link != f then
+      dequeue_m.leave_ok := true;
+      dequeue_m.leave_link := word.link;
+    end;
+  end;
   if dequeue_m.valid then
     n := dequeue_m.flow;
     w := dequeue_m.wheel;
@@ -847,8 +886,11 @@ begin
     history[4 - e] := history[3 - e];
   end;
   history[0] := new_history;
-  if history[1].valid & !next_dequeue_ld.leave_read then
+  if history[1].valid & !next_dequeue_ld.leave_want then
     history[1].leave := false;
+  end;
+  if history[2].valid & !(dequeue_ld.leave_read | dequeue_ld.leave_late) then
+    history[2].leave := false;
   end;
   if dequeue_m.valid then
     history[3].next := successor;

@@ -247,7 +247,9 @@ module qm_dequeue (
   logic        a_resume_valid;
   logic [10:0] a_resume;
   logic [11:0] a_head;
+  logic        a_leave_want;
   logic        a_leave_read;
+  logic        a_retry;
 
   logic        z_valid;
   logic        z_error;
@@ -269,6 +271,7 @@ module qm_dequeue (
   logic        z_link_double;
   logic        z_link_owner_bad;
   logic        z_leave_ok;
+  logic        z_retry_read;
   logic        z_leave_double;
   logic [10:0] z_leave_link;
   logic [3:0]  z_leave_macro;
@@ -311,9 +314,16 @@ module qm_dequeue (
   assign lk_rd_valid = l_valid & ~l_error & ~l_void & ~l_double;
   assign lk_rd_ptr = l_head;
 
+  // A leave read refused in phase A is tried again in phase B, one stage
+  // later. Its word arrives in the modify stage, where a double error only
+  // cancels the leave, and the visit to the flow then reports it.
+  logic        leave_want;
+
   assign query_flow = l_successor;
-  assign lv_valid = l_valid & ~l_error & ~l_void & ~l_double & ~l_splice & ~l_resume_valid & (l_successor != l_flow) & ~query_backlogged;
-  assign lv_flow = l_successor;
+  assign leave_want = l_valid & ~l_error & ~l_void & ~l_double & ~l_splice & ~l_resume_valid & (l_successor != l_flow) & ~query_backlogged;
+  assign a_retry = a_valid & a_leave_want & ~a_leave_read;
+  assign lv_valid = leave_want | a_retry;
+  assign lv_flow = l_valid ? l_successor : a_successor;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -336,7 +346,8 @@ module qm_dequeue (
     a_resume_valid <= l_resume_valid;
     a_resume <= l_resume;
     a_head <= l_head;
-    a_leave_read <= lv_valid & lv_grant;
+    a_leave_want <= leave_want;
+    a_leave_read <= leave_want & lv_grant;
   end
 
   assign ld_flow = a_flow;
@@ -367,6 +378,7 @@ module qm_dequeue (
     z_link_double <= lk_rd_double;
     z_link_owner_bad <= lk_rd_owner != a_flow;
     z_leave_ok <= a_leave_read & ~lv_double & (lv_data[56:46] != a_successor);
+    z_retry_read <= a_retry & lv_grant;
     z_leave_double <= a_leave_read & lv_double;
     z_leave_link <= lv_data[56:46];
     z_leave_macro <= lv_macro;
@@ -481,11 +493,13 @@ module qm_dequeue (
   assign failed = z_valid & (z_error | word_bad | link_bad | z_leave_double);
 
   // the leave is dropped when the successor refilled meanwhile
+  logic        retry_ok;
   logic        leave;
   logic [10:0] successor;
 
-  assign leave = z_leave_ok & ~check_backlogged & ~orphan;
-  assign successor = leave ? z_leave_link : z_successor;
+  assign retry_ok = z_retry_read & ~lv_double & (lv_data[56:46] != z_successor);
+  assign leave = (z_leave_ok | retry_ok) & ~check_backlogged & ~orphan;
+  assign successor = ~leave ? z_successor : (z_retry_read ? lv_data[56:46] : z_leave_link);
 
   // new flow word
   logic [56:0] new_word;
@@ -534,7 +548,8 @@ module qm_dequeue (
       hist_resume[e] <= hist_resume[e-1];
       hist_leave[e] <= hist_leave[e-1];
     end
-    hist_leave[1] <= hist_leave[0] & lv_valid & lv_grant;
+    hist_leave[1] <= hist_leave[0] & leave_want;
+    hist_leave[2] <= hist_leave[1] & (a_leave_read | (a_retry & lv_grant));
     if (z_valid) begin
       hist_next[3] <= successor;
     end
