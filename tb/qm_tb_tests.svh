@@ -810,6 +810,7 @@
     int wheels[$];
     int shares[$];
     int stuck;
+    int slot_list_tries;
     for (int p = 0; p < PORTS; p++)
       depth[p] = 16;
     boot(1'b0, CREDIT_EDGE);
@@ -1063,9 +1064,18 @@
     gen_flows = flows;
     gen_mode = GEN_BACKLOG;
     wait_cycles(1000);
-    inject(12, 9, 30, 1'b1);
-    wait_injection("double error in a slot-list entry");
-    wait_cycles(2000);
+    // A closed round's entry is often written again from the port's copy before any read, which hides the
+    // corrupted word, so the injection is armed again until a read has found one.
+    slot_list_tries = 0;
+    do begin
+      inject(12, 9, 30, 1'b1);
+      wait_injection("double error in a slot-list entry");
+      wait_cycles(200);
+      read_reg(REG_STATUS, data);
+      slot_list_tries++;
+    end while (!data[2] && slot_list_tries < 20);
+    $display("slot-list injections until a read found one: %0d", slot_list_tries);
+    wait_cycles(1800);
     gen_mode = GEN_OFF;
     wait_cycles(2000);
     expect_reg(REG_ECC_FAIL, 32'h8078_0000, {1'b1, 8'd0, 4'd12, 19'd0}, "ECC_FAIL_INFO after a slot-list error");
