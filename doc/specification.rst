@@ -336,7 +336,7 @@ A single error is corrected on read and counted, and the corrected word goes bac
    * - Head's link, when a cell stays behind the head (also a wrong owner)
      - Error command with the served flow, the flow's state is not written, the wheel fails
    * - Leave read
-     - Error command with the served flow, no leave, the wheel fails
+     - Error command with the served flow, no leave, the wheel fails. A leave read tried again in the next cycle only cancels the leave, and the successor's own visit finds the error as its served flow's state.
    * - Arriving flow's state at an enqueue
      - The descriptor and its cell are dropped
    * - Slot-list heads
