@@ -10,14 +10,18 @@ detailed_placement
 improve_placement
 optimize_mirroring
 
-# placed timing before any timing repair
+# Placed timing before any timing repair, and setup repair ahead of the clock tree, on ideal clocks. Both time
+# function mode, because the scan enable has no tree yet and its budget into the clock gates' test enables would
+# stop the repair at that end.
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1
-
-# Setup repair ahead of the clock tree, on ideal clocks. It times function mode, because the scan enable has no tree
-# yet and its budget into the clock gates' test enables would stop the repair at that end.
-set_case_analysis 0 [get_ports scan_en]
+file mkdir [file join $build_dir reports]
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -digits 1 \
+  > [file join $build_dir reports placed_unrepaired_timing.rpt]
+report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -format end -sort_by_slack -digits 1 \
+  > [file join $build_dir reports placed_unrepaired_endpoints.rpt]
 repair_timing -setup
 unset_case_analysis [get_ports scan_en]
 
