@@ -92,7 +92,7 @@ The pipeline model steps one core cycle at a time, alternating phase A and phase
      - The serve engine applies the join: backlogged, membership, pending chain or restart, and a push of an unlisted wheel
      - 
 
-The model holds every table that these stages read or write: one flow-state word per flow (head, tail, count, ring link, wheel) split into the macro word and a write-back buffer entry, the link word of every cell, the free cells, the flow bits (backlogged, linked), the pending chains, the ring-empty and restart flags, membership, the listed flags, the history, the flows recently taken out of a ring, and each wheel's next flow and resume flow. A write at M goes into the flow's buffer entry, merging with the entry already there. A read at I that hits an entry does not read the macro, and D takes the entry when one is present, else the macro word read at I. In every cycle each macro that is not read drains one entry whose flow is not pinned, and a flow is pinned from its read at I through its M. In phase B the walk drops every listed wheel without members and without a visit in flight, judging by membership at the start of the cycle. A visit that empties the last backlogged flow of a ring of one gives the ring up (dissolve). While a later visit of the wheel is in flight the ring is kept, and the last of those visits gives it up when it finds the same flow still empty and not an orphan, the ring still of one, no resume flow, no splice and membership 0 (late dissolve). A count-only join into a wheel with no members, no pending chain and no visit in flight makes the refilled flow the first one served (restart). A visit that took its flow from the history, when that flow has been taken out of its ring by a leave or a dissolve since the history entry was made, serves nothing and writes no flow word (orphan pass). A served cell is free again in the cycle of its command, which is the shortest possible return.
+The model holds every table that these stages read or write: one flow-state word per flow (head, tail, count, ring link, wheel) split into the macro word and a write-back buffer entry, the link word of every cell, the free cells, the flow bits (backlogged, linked), the pending chains, the ring-empty and restart flags, membership, the listed flags, the history, the flows recently taken out of a ring, and each wheel's next flow and resume flow. A write at M goes into the flow's buffer entry, merging with the entry already there. A read at I that hits an entry does not read the macro, and D takes the entry when one is present, else the macro word read at I. In every cycle each macro that is not read drains one entry whose flow is not pinned, and a flow is pinned from its read at I through its M. In either phase the walk drops every listed wheel without members and without a visit in flight, judging by membership at the start of the cycle. It leaves a wheel listed in a phase A in which a join of that wheel is applied. A visit that empties the last backlogged flow of a ring of one gives the ring up (dissolve). While a later visit of the wheel is in flight the ring is kept, and the last of those visits gives it up when it finds the same flow still empty and not an orphan, the ring still of one, no resume flow, no splice and membership 0 (late dissolve). A count-only join into a wheel with no members, no pending chain and no visit in flight makes the refilled flow the first one served (restart). A visit that took its flow from the history, when that flow has been taken out of its ring by a leave or a dissolve since the history entry was made, serves nothing and writes no flow word (orphan pass). A served cell is free again in the cycle of its command, which is the shortest possible return.
 
 .. list-table::
    :header-rows: 1

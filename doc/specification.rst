@@ -456,7 +456,7 @@ When the selector presents a slot, the port loads the slot's entry and walks fir
 
 Each port keeps copies of the entries of the last four rounds it closed, and writes every closed entry through to the slot-list memory in a free cycle. Only the port writes the entries of its own slots, so the copies stay exact. When the selector hands out the last slot of a step that has wheels to visit, it makes the next two steps at once. The next slot is presented one cycle after the round closes, from the first of these steps, or from the second where the first finds only wheels to be skipped. A round on a slot held in the copies starts in that cycle. A round on any other slot first reads its entry from the memory, which takes two cycles.
 
-A wheel whose membership is 0, or that has failed, is dropped from its lists when the walk reaches it, at no decision cost. A wheel whose rate slot changed at a visit is pushed to the new slot when the walk next reaches it. One such move is made per slot, in phase B.
+The walk steps past a visited wheel in the cycle of its selection, so the next wheel is the port's current wheel in the phase A that follows. A wheel whose membership is 0, or that has failed, is dropped from its lists when the walk reaches it. The drop waits while a visit of the wheel is in flight. A wheel whose rate slot changed at a visit is pushed to the new slot when the walk next reaches it, also once no visit of it is in flight. One move is made per cycle, in phase B or in a phase A in which no join is applied, because a join may need the same push. A drop or move in phase A costs no decision. One in phase B takes the port's slot, which another port's visit fills.
 
 A weight write to a wheel with membership 0 also sets the wheel's rate slot to that of weight times one, where the wheel's next join pushes it.
 
@@ -507,7 +507,7 @@ The serve engine makes one decision a slot, and each decision depends on the pre
      - How it closes
    * - Wheel walk
      - Current wheel, list link, next wheel of the port
-     - List links and listed bits are registers, so the next wheel is known in the cycle of the visit
+     - List links and listed bits are registers, so the next wheel is known in the cycle of the visit and the walk steps to it at the selection
    * - Ring advance
      - Served flow's state, ring link or splice, the wheel's next flow
      - A visit issued before the wheel-status write of an earlier visit of the same wheel takes its next flow and resume flow from the dequeue pipeline's history, the decode results of the visits one, three and five cycles ahead, corrected by their modify stage
@@ -538,9 +538,9 @@ Cycle S is the selection, in phase B.
    * - Cycle
      - Work
    * - S
-     - Port selection (round robin over ports with a credit and a wheel ready), round close if this is the last wheel
+     - Port selection (round robin over ports with a credit and a wheel ready), the port's walk steps to its next wheel, round close if this is the last wheel
    * - S + 1
-     - Wheel-status and weights read (phase A), credit debit, list effects of the selection
+     - Wheel-status and weights read (phase A), credit debit, list effects of the selection, drop or move of the port's next wheel
    * - S + 2
      - Decode, served flow from the wheel status, the history, a new ring or a restart
    * - S + 3
@@ -599,8 +599,8 @@ The flow-state accesses per slot are at most five: two reads, two writes and one
      - The steps made ahead are void, and the step made without a round in flight takes two cycles. Another port's visit fills the slot.
      - No loss with two or more ports loaded. One port alone loses one slot, or two where that step finds only wheels to be skipped.
    * - Drops and moves
-     - A drop costs nothing. One move is made per slot, beside the visit.
-     - No loss
+     - A drop or move of the wheel after a visited one is made in the phase A beside that visit. A second drop or move in a row, one at the start of a round, one after a wait for a visit in flight and a move held back by a join take phase B.
+     - No loss where another port's visit fills that slot. One port alone loses one slot per drop or move in phase B.
 
 The round-change case misses the requirement that one port alone runs at one decision a slot when its wheels stand on more than four slots.
 

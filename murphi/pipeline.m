@@ -439,7 +439,7 @@ var
 begin
   for m: macro_t do macro_busy[m] := false; end;
   for v: wheel_t do
-    dropping[v] := phase_b & listed[v] & membership[v] = 0 & !visiting(v) & select != v;
+    dropping[v] := listed[v] & membership[v] = 0 & !visiting(v) & select != v & !(join.valid & join.wheel = v);
   end;
   undefine issue_enqueue;
   issue_enqueue.valid := false;

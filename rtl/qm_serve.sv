@@ -445,12 +445,14 @@ module qm_serve #(
     end
   end
 
-  // One visit per slot in phase B, round robin from visit_pointer, and one
-  // rate-slot move per slot in phase B. The visit goes to the wanting port
-  // that no wanting port precedes, all ports compared at once.
+  // One visit per slot in phase B, round robin from visit_pointer. The visit
+  // goes to the wanting port that no wanting port precedes, all ports
+  // compared at once. A rate-slot move may be made in any cycle without a
+  // join, whose push it would meet.
   logic [2:0]        visit_pointer;
   logic              visit_grant;
   logic [2:0]        visit_port;
+  logic              move_open;
   logic              move_grant;
   logic [2:0]        move_port;
   logic [PORTS-1:0]  precedes [PORTS];
@@ -477,7 +479,8 @@ module qm_serve #(
     visit_select = visit_pick;
     visit_select[0] = visit_pick[0] | ~(|want_visit);
     // moves go to the lowest wanting port
-    move_grant = phase_b & (|want_move);
+    move_open = phase_b | ~join_valid;
+    move_grant = move_open & (|want_move);
     move_port = '0;
     for (int p = 0; p < PORTS; p++) begin
       move_pick[p] = want_move[p] & ~|(want_move & PORTS'((1 << p) - 1));
@@ -498,7 +501,9 @@ module qm_serve #(
   end
 
   // Every port does its own housekeeping: drop a wheel without members,
-  // load a round at its start and close it at its end.
+  // load a round at its start and close it at its end. The walk steps past
+  // a visited wheel at its selection, so that a drop or move of the next
+  // wheel can take the phase A after it.
   logic [PORTS-1:0]  do_visit;
   logic [PORTS-1:0]  do_drop;
   logic [PORTS-1:0]  do_move;
@@ -512,10 +517,10 @@ module qm_serve #(
       do_visit[p] = v1_valid & (v1_port == 3'(p));
       // A join of this wheel applied in the same cycle keeps it listed; the
       // join would not push it, because it still sees the wheel on a list.
-      do_drop[p] = cur_free[p] & cur_drop[p] & ~do_visit[p] & ~(join_valid & (join_wheel_q == cur[p]));
-      do_move[p] = phase_b & move_pick[p];
-      advance[p] = do_visit[p] | do_drop[p] | do_move[p];
+      do_drop[p] = cur_free[p] & cur_drop[p] & ~(join_valid & (join_wheel_q == cur[p]));
+      do_move[p] = move_open & move_pick[p];
       grant_now[p] = phase_b & visit_pick[p];
+      advance[p] = grant_now[p] | do_drop[p] | do_move[p];
       do_close[p] = (round_state[p] == ROUND_WALK) & ~write_valid[p]
                   & (((grant_now[p] | do_drop[p] | do_move[p]) & ~cur_next_valid[p]) | ~cur_valid[p]);
       do_load[p] = (round_state[p] == ROUND_LOAD) | (sel_take[p] & take_buffered[p]);
@@ -529,7 +534,17 @@ module qm_serve #(
   end
 
   // The round closes together with the action on its last wheel, so the
-  // kept and temporary lists include that wheel already.
+  // kept and temporary lists include that wheel already. A close in the
+  // phase A after a visit of the port also takes that visit's wheel, which
+  // reaches the list registers only at the end of the cycle.
+  logic [PORTS-1:0]  visit_kept;
+  logic [PORTS-1:0]  visit_skipped;
+  logic [PORTS-1:0]  held_kept_valid;
+  logic [7:0]        held_kept_head [PORTS];
+  logic [7:0]        held_kept_tail [PORTS];
+  logic [PORTS-1:0]  held_temp_valid;
+  logic [7:0]        held_temp_head [PORTS];
+  logic [7:0]        held_temp_tail [PORTS];
   logic [PORTS-1:0]  append_kept;
   logic [PORTS-1:0]  append_temp;
   logic [PORTS-1:0]  close_kept_valid;
@@ -541,14 +556,23 @@ module qm_serve #(
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
+      visit_kept[p] = do_visit[p] & ~v1_temp;
+      visit_skipped[p] = do_visit[p] & v1_temp;
+      held_kept_valid[p] = kept_valid[p] | visit_kept[p];
+      held_kept_head[p] = kept_valid[p] ? kept_head[p] : v1_wheel;
+      held_kept_tail[p] = visit_kept[p] ? v1_wheel : kept_tail[p];
+      held_temp_valid[p] = temp_valid[p] | visit_skipped[p];
+      held_temp_head[p] = temp_valid[p] ? temp_head[p] : v1_wheel;
+      held_temp_tail[p] = visit_skipped[p] ? v1_wheel : temp_tail[p];
+
       append_kept[p] = grant_now[p] & ~cur_skip[p];
       append_temp[p] = grant_now[p] & cur_skip[p];
-      close_kept_valid[p] = kept_valid[p] | append_kept[p];
-      close_kept_head[p] = kept_valid[p] ? kept_head[p] : cur[p];
-      close_kept_tail[p] = append_kept[p] ? cur[p] : kept_tail[p];
-      close_temp_valid[p] = temp_valid[p] | append_temp[p];
-      close_temp_head[p] = temp_valid[p] ? temp_head[p] : cur[p];
-      close_temp_tail[p] = append_temp[p] ? cur[p] : temp_tail[p];
+      close_kept_valid[p] = held_kept_valid[p] | append_kept[p];
+      close_kept_head[p] = held_kept_valid[p] ? held_kept_head[p] : cur[p];
+      close_kept_tail[p] = append_kept[p] ? cur[p] : held_kept_tail[p];
+      close_temp_valid[p] = held_temp_valid[p] | append_temp[p];
+      close_temp_head[p] = held_temp_valid[p] ? held_temp_head[p] : cur[p];
+      close_temp_tail[p] = append_temp[p] ? cur[p] : held_temp_tail[p];
       close_entry[p] = {close_temp_valid[p], close_temp_tail[p], close_temp_head[p],
                         close_kept_valid[p], close_kept_tail[p], close_kept_head[p],
                         inact_valid[p], inact_tail[p], inact_head[p]};
@@ -869,16 +893,16 @@ module qm_serve #(
         end
         if (do_visit[p]) begin
           if (v1_temp) begin
-            temp_tail[p] <= cur[p];
+            temp_tail[p] <= v1_wheel;
             temp_valid[p] <= 1'b1;
             if (!temp_valid[p]) begin
-              temp_head[p] <= cur[p];
+              temp_head[p] <= v1_wheel;
             end
           end else begin
-            kept_tail[p] <= cur[p];
+            kept_tail[p] <= v1_wheel;
             kept_valid[p] <= 1'b1;
             if (!kept_valid[p]) begin
-              kept_head[p] <= cur[p];
+              kept_head[p] <= v1_wheel;
             end
           end
         end
@@ -897,10 +921,10 @@ module qm_serve #(
       sel_done_valid[p] = do_close[p];
       sel_done_slot[p] = round_slot[p];
       sel_done_visit[p] = cur_valid[p] & ~cur_drop[p] & ~cur_move[p];
-      sel_done_active[p] = inact_valid[p] | kept_valid[p] | push_valid[{3'(p), round_slot[p]}];
-      sel_done_inactive[p] = temp_valid[p];
+      sel_done_active[p] = inact_valid[p] | held_kept_valid[p] | push_valid[{3'(p), round_slot[p]}];
+      sel_done_inactive[p] = held_temp_valid[p];
       sel_visit_active[p] = sel_done_active[p] | ~cur_skip[p];
-      sel_visit_inactive[p] = temp_valid[p] | cur_skip[p];
+      sel_visit_inactive[p] = held_temp_valid[p] | cur_skip[p];
     end
   end
 
