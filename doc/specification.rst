@@ -456,7 +456,7 @@ When the selector presents a slot, the port loads the slot's entry and walks fir
 
 Each port keeps copies of the entries of the last four rounds it closed, and writes every closed entry through to the slot-list memory in a free cycle. Only the port writes the entries of its own slots, so the copies stay exact. When the selector hands out the last slot of a step that has wheels to visit, it makes the next two steps at once. The next slot is presented one cycle after the round closes, from the first of these steps, or from the second where the first finds only wheels to be skipped. A round on a slot held in the copies starts in that cycle. A round on any other slot first reads its entry from the memory, which takes two cycles.
 
-The walk steps past a visited wheel in the cycle of its selection, so the next wheel is the port's current wheel in the phase A that follows. A wheel whose membership is 0, or that has failed, is dropped from its lists when the walk reaches it. The drop waits while a visit of the wheel is in flight. A wheel whose rate slot changed at a visit is pushed to the new slot when the walk next reaches it, also once no visit of it is in flight. One move is made per cycle, in phase B or in a phase A in which no join is applied, because a join may need the same push. A drop or move in phase A costs no decision. One in phase B takes the port's slot, which another port's visit fills.
+The walk steps past a visited wheel in the cycle of its selection, so the next wheel is the port's current wheel in the phase A that follows. A wheel whose membership is 0, or that has failed, is dropped from its lists when the walk reaches it. The drop waits while a visit of the wheel is in flight, up to the cycle after that visit's modify stage, in which the membership is taken with that stage's result. A wheel whose rate slot changed at a visit is pushed to the new slot when the walk next reaches it, once no visit of it is in flight. One move is made per cycle, in phase B or in a phase A in which no join is applied, because a join may need the same push. A drop or move in phase A costs no decision. One in phase B takes the port's slot, which another port's visit fills.
 
 A weight write to a wheel with membership 0 also sets the wheel's rate slot to that of weight times one, where the wheel's next join pushes it.
 

@@ -343,21 +343,25 @@ module qm_serve #(
   logic [7:0]        flight_valid;
   logic [7:0]        flight_wheel [8];
 
+  logic [PORTS-1:0]  cur_visiting;
   logic [PORTS-1:0]  cur_in_flight;
   logic              join_in_flight;
 
   always_comb begin
-    cur_in_flight = '0;
+    cur_visiting = '0;
     join_in_flight = 1'b0;
     for (int s = 0; s < 8; s++) begin
       for (int p = 0; p < PORTS; p++) begin
-        if (flight_valid[s] && (flight_wheel[s] == cur[p])) begin
-          cur_in_flight[p] = 1'b1;
+        if (flight_valid[s] && (flight_wheel[s] == cur[p]) && (s < 7)) begin
+          cur_visiting[p] = 1'b1;
         end
       end
       if (flight_valid[s] && (flight_wheel[s] == join_wheel_q)) begin
         join_in_flight = 1'b1;
       end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      cur_in_flight[p] = cur_visiting[p] | (late_valid & (late_wheel == cur[p]));
     end
   end
 
@@ -399,6 +403,7 @@ module qm_serve #(
   end
 
   logic [PORTS-1:0]  cur_drop;
+  logic [PORTS-1:0]  cur_droppable;
   logic [PORTS-1:0]  cur_move;
   logic [PORTS-1:0]  cur_skip;
   logic [PORTS-1:0]  cur_free;
@@ -413,6 +418,9 @@ module qm_serve #(
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       cur_free[p] = (round_state[p] == ROUND_WALK) & cur_valid[p] & ~cur_in_flight[p] & ~init_active;
+      // A drop need not wait for the step that applies the modify stage,
+      // because late_zeroing already shows the membership after it.
+      cur_droppable[p] = (round_state[p] == ROUND_WALK) & cur_valid[p] & ~cur_visiting[p] & ~init_active;
       cur_drop[p] = ~pick_bit(members_nonzero, cur_low[p], cur_high[p]) | pick_bit(failed, cur_low[p], cur_high[p])
                   | (late_valid & late_zeroing & (late_wheel == cur[p]));
       cur_move[p] = pick_bit(reslot, cur_low[p], cur_high[p]);
@@ -517,7 +525,7 @@ module qm_serve #(
       do_visit[p] = v1_valid & (v1_port == 3'(p));
       // A join of this wheel applied in the same cycle keeps it listed; the
       // join would not push it, because it still sees the wheel on a list.
-      do_drop[p] = cur_free[p] & cur_drop[p] & ~(join_valid & (join_wheel_q == cur[p]));
+      do_drop[p] = cur_droppable[p] & cur_drop[p] & ~(join_valid & (join_wheel_q == cur[p]));
       do_move[p] = move_open & move_pick[p];
       grant_now[p] = phase_b & visit_pick[p];
       advance[p] = grant_now[p] | do_drop[p] | do_move[p];
