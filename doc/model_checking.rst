@@ -235,7 +235,7 @@ Every rule that a counterexample below depends on is a constant in its model, tr
      - A linked flow is reachable between visits
      - A ring of one is dissolved while a later visit of the wheel, taken from the history, splices the pending chain into the dissolved flow
    * - ``orphan_by_age``
-     - ``ORPHAN_BY_AGE`` (pipeline, three cells, depth bounded to 30 cycles)
+     - ``ORPHAN_BY_AGE`` (pipeline, three cells, drops in phase B only, depth bounded to 30 cycles)
      - A linked flow is reachable between visits
      - A flow taken out and spliced back within eight cycles makes the next visit an orphan, whose wheel-status write drops the resume flow
    * - ``dissolve_guard``
@@ -259,7 +259,7 @@ Three constants of the pipeline model produce no counterexample at these sizes w
 
 In the ``late_dissolve_last`` counterexample flow 0 is alone on wheel 0 with two cells, and wheel 0 is selected in cycles 7, 11, 13, 15 and 17. The second visit empties flow 0 at 18 and keeps the ring for the three visits behind it. The third finds flow 0 still empty at 20 and gives the ring up while two visits are in flight, in the cycle in which the join of flow 1 lands. In the same cycle the fifth visit issues with flow 0 from the history, sees the chain of flow 1 through the join bypass and splices it. At its modify stage (24) it is an orphan and writes nothing, so flow 1 is linked and unreachable. The rule is needed only without ``DISSOLVE_GUARD``. With ``DISSOLVE_GUARD`` set to true, as in the RTL, the run without the rule passed at the sizes of ``pipeline`` (1,321,510 states) and of ``pipeline_one_wheel`` without counting waits (1,331,840 states), because no visit splices within eight cycles after a dissolve.
 
-The ``orphan_by_age`` run is bounded to a depth of 30 cycles. Its counterexample is 29 cycles long and needs three cells, and without the bound the search order of two threads found it in one run (after 5.2 million states, 184 seconds) and missed it within five minutes in another.
+The ``orphan_by_age`` run is bounded to a depth of 30 cycles. Its counterexample is 29 cycles long and needs three cells, and without the bound the search order of two threads found it in one run (after 5.2 million states, 184 seconds) and missed it within five minutes in another. The run keeps the walk's drops to phase B (``DROP_IN_PHASE_A`` set to false), as the walk made them when the rule was found. With drops in both phases the bounded search had not found the counterexample after 438 seconds and 11 million states, past the run's time limit.
 
 The earlier join rule (``pending_joins``) fails whenever the join's write to the next flow's word lands between that flow's read and write at a service, whether or not the served flow empties. The second splice (``second_splice``) already fails with three flows when the ring is new, because the first visit of a wheel holds the chain head as its resume flow. The sequence with four flows of the second review is also written into the bench case.
 

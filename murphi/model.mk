@@ -75,7 +75,7 @@ model-faults: model-tool
 	$(call model_fault,pipeline,orphan_pass,$(ONE_WHEEL) $(call off,ORPHAN_PASS),a linked flow is reachable)
 	$(call model_fault,pipeline,head_check,$(call off,HEAD_CHECK),next head not read)
 	$(call model_fault,pipeline,dissolve_alone,$(ONE_WHEEL) $(call off,DISSOLVE_ALONE),a linked flow is reachable)
-	$(call model_fault,pipeline,orphan_by_age,-e 's/^  CELLS: 2;/  CELLS: 3;/' $(call off,ORPHAN_BY_AGE),a linked flow is reachable,--bound 30)
+	$(call model_fault,pipeline,orphan_by_age,-e 's/^  CELLS: 2;/  CELLS: 3;/' $(call off,DROP_IN_PHASE_A) $(call off,ORPHAN_BY_AGE),a linked flow is reachable,--bound 30)
 	$(call model_fault,pipeline,dissolve_guard,$(TWO_ON_ONE) $(call off,DISSOLVE_ALONE) -e 's/^  DISSOLVE_GUARD: false;/  DISSOLVE_GUARD: true;/',a linked flow is reachable)
 	$(call model_fault,pipeline,late_dissolve_last,$(call off,LATE_DISSOLVE_LAST),a linked flow is reachable)
 	$(call model_fault,pipeline,restart_keeps_flow,$(ONE_WHEEL) $(call off,RESTART_KEEPS_FLOW),a linked flow is reachable)

@@ -22,6 +22,9 @@ const
   LEAVE_RETRY: true;
   HEAD_CHECK: true;
 
+-- the walk drops in phase A as well as in phase B (false keeps drops to phase B)
+  DROP_IN_PHASE_A: true;
+
 -- rules for back-to-back visits that this model needs (false removes each)
   DISSOLVE_ALONE: true;
   ORPHAN_BY_AGE: true;
@@ -439,7 +442,8 @@ var
 begin
   for m: macro_t do macro_busy[m] := false; end;
   for v: wheel_t do
-    dropping[v] := listed[v] & membership[v] = 0 & !visiting(v) & select != v & !(join.valid & join.wheel = v);
+    dropping[v] := (phase_b | DROP_IN_PHASE_A) & listed[v] & membership[v] = 0 & !visiting(v) & select != v
+                   & !(join.valid & join.wheel = v);
   end;
   undefine issue_enqueue;
   issue_enqueue.valid := false;
