@@ -92,7 +92,7 @@ The pipeline model steps one core cycle at a time, alternating phase A and phase
      - The serve engine applies the join: backlogged, membership, pending chain or restart, and a push of an unlisted wheel
      - 
 
-The model holds every table that these stages read or write: one flow-state word per flow (head, tail, count, ring link, wheel) split into the macro word and a write-back buffer entry, the link word of every cell, the free cells, the flow bits (backlogged, linked), the pending chains, the ring-empty and restart flags, membership, the listed flags, the history, the flows recently taken out of a ring, and each wheel's next flow and resume flow. A write at M goes into the flow's buffer entry, merging with the entry already there. A read at I that hits an entry does not read the macro, and D takes the entry when one is present, else the macro word read at I. In every cycle each macro that is not read drains one entry whose flow is not pinned, and a flow is pinned from its read at I through its M. In phase B the walk drops every listed wheel without members and without a visit in flight, judging by membership at the start of the cycle. A visit that empties the last backlogged flow of a ring of one gives the ring up (dissolve). While a later visit of the wheel is in flight the ring is kept, and the last of those visits gives it up when it finds the same flow still empty and not an orphan, the ring still of one, no resume flow, no splice and membership 0 (late dissolve). A count-only join into a wheel with no members, no pending chain and no visit in flight makes the refilled flow the first one served (restart). A visit that took its flow from the history, when that flow has been taken out of its ring by a leave or a dissolve since the history entry was made, serves nothing and writes no flow word (orphan pass). A served cell is free again in the cycle of its command, which is the shortest possible return.
+The model holds every table that these stages read or write: one flow-state word per flow (head, tail, count, ring link, wheel) split into the macro word and a write-back buffer entry, the link word of every cell, the free cells, the flow bits (backlogged, linked), the pending chains, the ring-empty and restart flags, membership, the listed flags, the history, the flows recently taken out of a ring, and each wheel's next flow and resume flow. A write at M goes into the flow's buffer entry, merging with the entry already there. A read at I that hits an entry does not read the macro, and D takes the entry when one is present, else the macro word read at I. In every cycle each macro that is not read drains one entry whose flow is not pinned, and a flow is pinned from its read at I through its M. In either phase the walk drops every listed wheel without members and without a visit in flight, judging by membership at the start of the cycle. It leaves a wheel listed in a phase A in which a join of that wheel is applied. A visit that empties the last backlogged flow of a ring of one gives the ring up (dissolve). While a later visit of the wheel is in flight the ring is kept, and the last of those visits gives it up when it finds the same flow still empty and not an orphan, the ring still of one, no resume flow, no splice and membership 0 (late dissolve). A count-only join into a wheel with no members, no pending chain and no visit in flight makes the refilled flow the first one served (restart). A visit that took its flow from the history, when that flow has been taken out of its ring by a leave or a dissolve since the history entry was made, serves nothing and writes no flow word (orphan pass). A served cell is free again in the cycle of its command, which is the shortest possible return.
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +235,7 @@ Every rule that a counterexample below depends on is a constant in its model, tr
      - A linked flow is reachable between visits
      - A ring of one is dissolved while a later visit of the wheel, taken from the history, splices the pending chain into the dissolved flow
    * - ``orphan_by_age``
-     - ``ORPHAN_BY_AGE`` (pipeline, three cells, depth bounded to 30 cycles)
+     - ``ORPHAN_BY_AGE`` (pipeline, three cells, drops in phase B only, depth bounded to 30 cycles)
      - A linked flow is reachable between visits
      - A flow taken out and spliced back within eight cycles makes the next visit an orphan, whose wheel-status write drops the resume flow
    * - ``dissolve_guard``
@@ -259,7 +259,7 @@ Three constants of the pipeline model produce no counterexample at these sizes w
 
 In the ``late_dissolve_last`` counterexample flow 0 is alone on wheel 0 with two cells, and wheel 0 is selected in cycles 7, 11, 13, 15 and 17. The second visit empties flow 0 at 18 and keeps the ring for the three visits behind it. The third finds flow 0 still empty at 20 and gives the ring up while two visits are in flight, in the cycle in which the join of flow 1 lands. In the same cycle the fifth visit issues with flow 0 from the history, sees the chain of flow 1 through the join bypass and splices it. At its modify stage (24) it is an orphan and writes nothing, so flow 1 is linked and unreachable. The rule is needed only without ``DISSOLVE_GUARD``. With ``DISSOLVE_GUARD`` set to true, as in the RTL, the run without the rule passed at the sizes of ``pipeline`` (1,321,510 states) and of ``pipeline_one_wheel`` without counting waits (1,331,840 states), because no visit splices within eight cycles after a dissolve.
 
-The ``orphan_by_age`` run is bounded to a depth of 30 cycles. Its counterexample is 29 cycles long and needs three cells, and without the bound the search order of two threads found it in one run (after 5.2 million states, 184 seconds) and missed it within five minutes in another.
+The ``orphan_by_age`` run is bounded to a depth of 30 cycles. Its counterexample is 29 cycles long and needs three cells, and without the bound the search order of two threads found it in one run (after 5.2 million states, 184 seconds) and missed it within five minutes in another. The run keeps the walk's drops to phase B (``DROP_IN_PHASE_A`` set to false), as the walk made them when the rule was found. With drops in both phases the bounded search had not found the counterexample after 438 seconds and 11 million states, past the run's time limit.
 
 The earlier join rule (``pending_joins``) fails whenever the join's write to the next flow's word lands between that flow's read and write at a service, whether or not the served flow empties. The second splice (``second_splice``) already fails with three flows when the ring is new, because the first visit of a wheel holds the chain head as its resume flow. The sequence with four flows of the second review is also written into the bench case.
 
