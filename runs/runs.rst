@@ -5,8 +5,8 @@ One row for each layout run that decided something. Timing is at the slow corner
 uncertainty, on placement estimates with ideal clocks. Hold, overflow and DRC need the clock tree and the router and
 are not read before them. Area is the area that synthesis reports, which includes the ten macros (11,255 um2). From
 run 14 on, hold is the worst at either corner and the timing of routed runs is the router's own after extraction. The
-records behind the rows are ``placement_trial.rst`` (runs 1 to 11), ``power_grid_pitch.rst``, ``synthesis.rst`` and
-``first_full_pass.rst`` (runs 14 to 17) and ``placement_repair.rst`` (runs 18 and 19). From run 19 on, the placed
+records behind the rows are ``placement_trial.rst`` (runs 1 to 11), ``power_grid_pitch.rst``, ``synthesis.rst``,
+``first_full_pass.rst`` (runs 14 to 17), ``placement_repair.rst`` (runs 18 and 19) and ``rate_changes.rst`` (runs 20 and 21). From run 19 on, the placed
 figure is the one after the setup repair that placement now makes; the figure before it is in the record.
 
 .. list-table::
@@ -131,6 +131,24 @@ figure is the one after the setup repair that placement now makes; the figure be
      - none
      - 0
      - 31,412
+   * - 20
+     - 135,607 (commit a28f832, first two rate changes)
+     - GDS
+     - +31.9 placed (-112.8 before its repair); +39.7 routed
+     - 0 placed; 0 routed
+     - +9.1 ps (FF)
+     - none
+     - 0
+     - 31,931
+   * - 21
+     - 136,808 (commit a255ed4, all three rate changes)
+     - GDS
+     - +35.2 placed (-73.8 before its repair); +34.3 routed
+     - 0 placed; 0 routed
+     - +6.9 ps (FF)
+     - none
+     - 0
+     - 31,989
 
 Run 12 is the continuous-integration flow on a clean checkout. Its core is 190.35 x 304.56 um at 51.6% utilization
 over the core less macros and halos, and 1,793 endpoints miss. The worst lie on the serve engine's selection
