@@ -159,7 +159,7 @@ Review findings
 Results
 -------
 
-The runs below were made by the sign-off command's bench check (Verilator 5.046) on the RTL of commit f8cfaf0, with the seeds listed above, which are also those of ``make bench`` (``tb/bench.mk``). All twelve took under a minute together. With the runs extended as described in Runs, the same check (``signoff run signoff/qm.toml --only lock,design,bench``) on the RTL of commit 2c1c632 gives the same figures, and the twelve runs take 5.4 s together. The shares run failed in its last sequence until its joining flag was made static: Verilator gives a process forked with ``join_none`` its own copy of an automatic variable, so the refill loop never saw the flag cleared and kept one cell queued. With the flag static the run passes, with the other runs' figures unchanged.
+The runs below were made by the sign-off command's bench check (Verilator 5.046, ``signoff run signoff/qm.toml --only bench,coverage,mutants``) on the RTL of commit a255ed4, with the seeds listed above, which are also those of ``make bench`` (``tb/bench.mk``). The twelve runs take a few seconds together once built. The shares run failed in its last sequence until its joining flag was made static: Verilator gives a process forked with ``join_none`` its own copy of an automatic variable, so the refill loop never saw the flag cleared and kept one cell queued.
 
 .. list-table::
    :header-rows: 1
@@ -168,15 +168,15 @@ The runs below were made by the sign-off command's bench check (Verilator 5.046)
    * - Run
      - Result
    * - workload
-     - pass; enqueue 500, dequeue 498 per 1,000 cycles, all cells and pointers accounted for
+     - pass; enqueue 500, dequeue 498 per 1,000 cycles, all cells and pointers accounted for; the dequeue goal of 500 is open
    * - single_port
-     - fails: 3:1 held, but one port alone reaches 400 dequeues per 1,000 cycles, below the 490 the run holds it to
+     - pass; 3:1 held, one port alone at 500 dequeues per 1,000 cycles, one flow back to back at 500
    * - shares
      - pass; every share within tolerance, 1:3:8 on all ports, 3:1 held beside the joining wheels, and the last cell of each joining wheel leaves once the refills stop
    * - single_cell
      - pass; 500 and 500 per 1,000 cycles, the four-flow second-splice sequence drains
    * - one_macro
-     - fails: stride flows on two ports reach 481 dequeues per 1,000 cycles, below the 490 the run holds them to
+     - pass; stride flows on two ports at 500 enqueues and 493 dequeues per 1,000 cycles, one macro at 400 and 400
    * - wheel_join
      - pass; shares and drains held
    * - free_list
@@ -186,13 +186,17 @@ The runs below were made by the sign-off command's bench check (Verilator 5.046)
    * - ring
      - pass; writes to linked flows refused with error 4 and read back unchanged, idle flows moved and served on the new port
    * - ecc
-     - pass; error commands carry flow 0 after a flow-state or wheel status double error and the served flow after a link or leave-read double error, a weight word with a double error gives 1:1 against weight 1
+     - pass; error commands carry flow 0 after a flow-state or wheel status double error and the served flow after a link or leave-read double error, a weight word with a double error gives 1:1 against weight 1, the slot-list double error found by a read after four injections
    * - resets
      - pass; all checks held
    * - reset_sweep
      - pass; every answer correct or error 2 over 50 offsets
 
-The failing runs stay in the bench. The items of single_port and one_macro stand in ``signoff/pending`` with these figures. A drained flow that is not alone on its ring stays linked until the flow before it is served, so on a quiet wheel a ``FLOW_WHEEL`` write can be refused for as long as the wheel is not visited; the ring run keeps another flow of the wheel backlogged while it repeats the write. The port check was seen to fail on a spoiled design (a mutant in which one wheel keeps its port after a port write), in the reset_sweep run. The check that a flow moved by ``FLOW_WHEEL`` leaves on the new port has not yet been seen to fail on a spoiled input.
+On the frozen RTL (commit 36a885f) single_port reached 400 dequeues per 1,000 cycles and one_macro 481, both below the 490 that the runs require. The changes that answered them are in the run record of the rate changes. A closed round's slot-list entry is often written again from the port's copy before any read, and after those changes the ecc run's injected double error fell on such a write, so the run now arms the injection again until a read has found one (at most 20 tries).
+
+The one_macro stride figure has little margin: at seeds 12 to 17, outside the bench list, it read 486 to 493, three of the six below 490. The ring run at seed 12 fails in the bench itself: an earlier step moves the flow that the credit-draining step then uses to another port, so that port keeps its credits. Neither seed is in the list that the sign-off command runs.
+
+A drained flow that is not alone on its ring stays linked until the flow before it is served, so on a quiet wheel a ``FLOW_WHEEL`` write can be refused for as long as the wheel is not visited; the ring run keeps another flow of the wheel backlogged while it repeats the write. The port check was seen to fail on a spoiled design (a mutant in which one wheel keeps its port after a port write), in the reset_sweep run. The check that a flow moved by ``FLOW_WHEEL`` leaves on the new port has not yet been seen to fail on a spoiled input.
 
 Coverage and mutants
 --------------------
