@@ -201,31 +201,29 @@ A drained flow that is not alone on its ring stays linked until the flow before 
 Coverage and mutants
 --------------------
 
-The sign-off command's coverage check (``signoff run signoff/qm.toml --only coverage``) requires 90% of the RTL's lines and of its branches over all runs. Its mutants check (``--only mutants``) requires 26 of 30 drawn mutants and 14 of 20 in control logic to be caught. Both need every run to pass with no mutant, so with the single_port and one_macro runs failing they stop before they measure, with "run test=single_port,seed=1 of qm_tb does not pass".
-
-The figures below come from the same two checks on a scratch copy of the project whose bench list leaves out those two runs, so they count the other ten runs only. Before is the bench of commit fc0a5a4, after is the bench with the additions described in Runs except the joining wheels of the shares run, which were added later. Mutant numbers are those of the command's ``mutants.csv`` at its default seed.
+The sign-off command's coverage check requires 90% of the RTL's lines and of its branches over all runs, and its mutants check requires 85% of 30 drawn mutants and 70% of 20 in control logic to be caught. Both judge only a bench whose runs all pass with no mutant. On the RTL and bench of commit a255ed4 (``signoff run signoff/qm.toml --only bench,coverage,mutants``, 39 minutes with ``-j 2``) both pass. Mutant numbers are those of the command's ``mutants.csv`` at its default seed.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 36 36
 
    * - Figure
-     - Before
-     - After
+     - Frozen RTL, ten runs only
+     - Commit a255ed4, all twelve runs
    * - Lines
-     - 97.8% (1,589 of 1,624)
      - 99.2% (1,611 of 1,624)
+     - 99.3% (1,791 of 1,804)
    * - Branches
-     - 96.8% (663 of 685)
      - 98.2% (673 of 685)
+     - 98.2% (724 of 737)
    * - Mutants, all
-     - 22 of 30
-     - 25 of 30, below the 26 required
+     - 25 of 30
+     - 28 of 30
    * - Mutants, control logic
-     - 10 of 20
-     - 12 of 20, below the 14 required
+     - 12 of 20
+     - 16 of 20
 
-The additions caught mutants 4 (enqueue read of a bad word), 10 (injection taken by the wrong memory), 20 (link words corrupted without an injection), 97 (a port write that does not take effect) and 108 (a selector that never takes its slot).
+The left column comes from a scratch copy of the frozen project whose bench list left out the two runs that failed then, so it counts ten runs only. Before that, the bench of commit fc0a5a4 read 97.8% of lines, 96.8% of branches and 22 and 10 mutants caught. The additions caught mutants 4 (enqueue read of a bad word), 10 (injection taken by the wrong memory), 20 (link words corrupted without an injection), 97 (a port write that does not take effect) and 108 (a selector that never takes its slot).
 
 .. list-table:: Points not reached
    :header-rows: 1
@@ -252,23 +250,24 @@ The additions caught mutants 4 (enqueue read of a bad word), 10 (injection taken
    * - ``qm_free``, two refilled pointers waiting; ``qm_dequeue``, write-back hit at a restarted visit; ``qm_serve``, slot-list read of a swapped entry
      - Reachable, not reached by the present stimulus.
 
-.. list-table:: Surviving mutants
+.. list-table:: Surviving mutants at commit a255ed4
    :header-rows: 1
    :widths: 20 80
 
    * - Mutant
-     - Reason
-   * - 7, 92, 93, 94
-     - Fast paths of the selectors and of a port's copies of closed slot-list entries. They cost decision slots only while one port is loaded alone (mutant 92 takes port 0 alone from 400 to 250 dequeues per 1,000 cycles), which only the single_port rate check sees, and that run fails today.
-   * - 24, 28, 100
-     - The slot at which a wheel joins. The first visit sets it again, so only the first service after a join moves, and the documents give no bound for it.
+     - Reason, and the test it still needs
+   * - 2
+     - A constant bit of the write-back buffer's lookup of the chosen flow inverted. The lookup then misses and the read goes to the macro, which holds the same word except in a narrow window, so only a read-after-write check with the buffer full of one flow's writes would see it.
    * - 22
-     - The ring node's clock in shift mode. Function mode holds ``scan_mode`` low.
+     - The core clock stuck at 1 at the test clock mux's input, which only shift mode selects for the ring node. No bench run drives the scan mode. The scan shift simulation of the routed netlist does, but it is not a mutant run.
+   * - 93
+     - A port's copy of closed slot-list entry 20 always taken as the closing slot. It costs decision slots only on a port whose rounds leave and return to that copy, which no rate run measures alone.
    * - 95
-     - A slot-list grant during init, when no wheel can be on a list.
-   * - 103
-     - The phase flop is not cleared by the core reset. Every unit takes the same flop, so only the phase of the first cycle changes, which no port shows.
-   * - 107
-     - The register block captures the request data in every cycle. The node holds that data from capture to acknowledge, so only the time of capture changes.
-   * - 2, 105
-     - A write-back drain that meets a new operation of its flow in the next macro, and a visit to an empty ring that is not voided. Neither shows in any run.
+     - ``traffic_enable`` stuck at one in the visit request. Before the enable, no port holds a credit, so no visit can be requested, and the closed-port check cannot tell.
+   * - 100
+     - The slot phase's reset stuck at one in the reset synchronizer's hold. The phase then toggles from a different first edge, which the bench does not compare cycle by cycle.
+   * - 104
+     - The register block loads the ring node's write data in every idle cycle of a request. The data are held stable while the request is high, so only a bench that changes the data under a high request (against the crossing's protocol) would see it.
+
+Mutant numbers follow the RTL, so they differ from those of the frozen RTL's draw. None of these six survivors has yet been answered by a better test. They are open work of the bench, although the check passes.
+
