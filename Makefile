@@ -2,7 +2,7 @@ BUILD ?= build
 FLOWS ?= 1024
 CI_DIR = $(BUILD)/ci
 
-.PHONY: all ci ci-function ci-layout ci-equiv ci-early
+.PHONY: all ci ci-steps ci-function ci-layout ci-equiv ci-early
 
 all: ci
 
@@ -13,13 +13,19 @@ all: ci
 -include tools/checks.mk
 -include scripts/checks.mk
 
-# every landing: the bench and its coverage on the RTL, the layout through placement, equivalence of the placed netlist,
-# the early sign-off of the placed design and the floorplan and scan checks
-ci: ci-function ci-layout ci-equiv ci-early layout-checks
+# Every landing runs the bench, its coverage and mutants on the RTL, the layout through placement, equivalence of the
+# placed netlist, the early sign-off of the placed design and the floorplan and scan checks. The function checks and
+# the layout run side by side, since the mutants take longest.
+CI_JOBS ?= 6
+
+ci:
+	$(MAKE) -j2 ci-steps
 	@echo "ci: every step passed"
 
+ci-steps: ci-function ci-layout ci-equiv ci-early layout-checks
+
 ci-function:
-	signoff run signoff/qm.toml --only lock,design,bench,coverage --out $(CI_DIR)/function
+	signoff run signoff/qm.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/function
 
 ci-layout: place
 
