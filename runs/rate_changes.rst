@@ -66,3 +66,8 @@ selectors' lists and masks, 657 endpoints in run 21 against 315 in run 19. The s
 clock tree. Run 21's core is 184.95 x 295.92 um and its die 187.65 x 300.24 um, at 51.9% utilization over the core
 less macros and halos at the floorplan; 187,127 cells after repair, 6.4% of them SLVT, at global route. The figures
 are the router's own timer; the sign-off results on run 21 are in the README.
+
+The project's own checks (``make own-checks``) pass on run 21: 16 chains of 1,808 to 1,809 flops, each shifting a
+pattern through; no unknown one-bit output after either reset; 68.18% utilization over the core less macros and
+halos; 6.44% SLVT cells of 187,127; clock transition 65.2 ps at SS and 55.5 ps at FF, data transition 99.8 and
+58.3 ps; nine cycles from a credit pulse to its command.
