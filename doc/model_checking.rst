@@ -81,7 +81,7 @@ The pipeline model steps one core cycle at a time, alternating phase A and phase
      - Decode. The successor is the spliced chain, the resume flow after the chain's last, or the ring link. The result enters the history
    * - L
      - Link write of the old tail
-     - Link read of the head, which is the link data of a dequeue of the same flow at M in this cycle if there is one. Leave read of an empty successor, when there is no splice and no resume flow, on a free macro or on the flow read in this cycle
+     - Link read of the head, which is the link data of a dequeue of the same flow at M in this cycle if there is one. Leave read of an empty successor, when there is no splice and no resume flow, on a free macro or on the flow read in this cycle. A leave read refused here is tried once more in the next cycle, and the visit's history entry keeps its leave flag until both are refused (``LEAVE_RETRY``)
    * - LD
      - Second buffer lookup
      - Leave data from the read of the same flow, the buffer, or the macro

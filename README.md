@@ -9,47 +9,52 @@ module `qm_top`), in ASAP7 at 850 MHz at the slow corner, with ten SRAM macros.
 
 <img src="doc/images/routed.png" width="280" alt="routed layout">
 
-The picture is the routed layout of run 17 (commit 01c8897, `runs/first_full_pass.rst`), drawn by `make routed-image`.
+The picture is the routed layout of run 21 (commit a255ed4, `runs/rate_changes.rst`), drawn by `make routed-image`.
 The sign-off command and its open items are described in `signoff/`, and the tools in `tools/README.rst`.
 
 Status
 ------
 
-The design is **not signed off**. The full-size design reaches a merged GDS, and the sign-off command has run on
-it: the whole command on run 16 (commit 57dd991), stopped when its DRC check had read 41 of 114 windows, and on run
-17 (commit 01c8897, the RTL frozen since) in three parts (`runs/first_full_pass.rst`). On run 17 every check that
-reported passes or is open on a listed item. The `clocks`, `sdc`, `constrained`, `exceptions`, `goals`, `faults` and
-`record` checks had not reported when the runs were stopped, because the timing audit behind the first four took an
-hour for function mode alone; `sdc`, `constrained` and `exceptions` pass in the early sign-off of the placed design in
-CI. Coverage and mutants are not judged while bench runs fail. Every open item stands in `signoff/pending` with its
-figure. The RTL is frozen at commit 36a885f (`FLOWS` = 1,024, 20,157 um2 of standard cells, die 186.30 x 298.08 um, 55,532
-um2; the specification, section Outline). Two bench runs still miss their rates, and an RTL change that mends them
-will name the failing run.
+The design is **not signed off**. Figures below come from two layouts:
+
+- Run 21 is the present design (RTL of commit a255ed4, documents up to this commit): every bench run passes, with
+  coverage and mutants, and the layout reaches a merged GDS with no overflow and no router or antenna violation. The
+  sign-off command's `design`, `size`, `structure`, `equiv`, `bench`, `coverage` and `mutants` checks pass on it.
+  Its other checks have not run on this layout: a run of the timing checks ran out of its memory cap beside the
+  whole run below and was stopped (`runs/rate_changes.rst`).
+- Run 18 is the layout of the frozen RTL (commit 6608bd5, RTL of 36a885f), on which the whole sign-off command ran
+  in one run (`runs/first_full_pass.rst`, `runs/placement_repair.rst`). Every check passes there but the bench,
+  coverage, mutants and gate-level items of the two rate runs, which the RTL of run 21 mends.
+
+The RTL was frozen at commit 36a885f. Three changes followed for the bench runs single_port and one_macro, which
+missed their rates (`runs/rate_changes.rst`); the specification's section Outline gives the outline of the changed
+netlist (`FLOWS` = 1,024, 20,734 um2 of standard cells, die 187.65 x 300.24 um, 56,340 um2). The one open target is
+the workload's dequeue rate, 498 against 500, which stands in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Enqueues per 1,000 cycles, workload | at least 500 | 500 | bench `test=workload`, sign-off bench check (0d6efcc) |
+| Enqueues per 1,000 cycles, workload | at least 500 | 500 | sign-off bench check (a255ed4) |
 | Dequeues per 1,000 cycles, workload | at least 500 | 498 (open) | the same |
-| Decision to command | at most 9 cycles | 8 by design; 9 from credit pulse to command | bench `test=credits`, `make own-checks`, run 17 |
-| Bench runs passing on the RTL | 12 of 12 | 10 of 12 (open: single_port 400 and one_macro 481 dequeues per 1,000 cycles) | sign-off bench check (0d6efcc) |
-| Coverage, lines and branches | 90% | not judged while runs fail; 99.2% and 98.2% on a copy of the bench without the two rate runs | `doc/verification.rst` |
-| Mutants caught | 26 of 30, 14 of 20 in control | not judged while runs fail; 25 and 12 on that copy (open) | the same |
-| Cells at FLOWS = 1,024 | about 50,000 (ceiling 150,000 logic cells) | 131,362 with inferred clock gates; the size check passes, 2.6 times the plan | synthesis, run 17 (01c8897) |
-| Placed worst setup slack, SS, OCV and uncertainty in | no worse than about -59 ps | +30.3 ps, TNS 0, after the placement stage's setup repair; -76.2 ps before it | `runs/placement_repair.rst`, run 19 (f2bf348) |
-| Routed setup at SS and hold at FF, extracted | 0 or better | +16.8 ps and +7.6 ps (router's timer) | run 17 (01c8897) |
-| Sign-off slack, both modes, SS and FF | 0 or better | setup +25.0 ps (func, SS), hold +7.4 ps (func, FF) and +0.8 ps (shift, FF) | sign-off, run 17 (01c8897) |
-| Overflow, router and antenna violations | none | none; the sign-off routing check passes | run 17 (01c8897) |
-| DRC | no class of error beyond a stock block's | pass on the 114 of 570 windows that the check draws | sign-off, run 17 (01c8897) |
-| LVS, equivalence, RTL match, crossings, grid, electrical, power | pass | pass | sign-off, run 17 (01c8897) |
-| Gate-level simulation, synthesized and routed netlists | every run passes | every run but the two listed rate runs, from three random starts and all ones | sign-off, run 17 netlists, bench of 0d6efcc |
-| Utilization over the core less macros and halos | 52% at the start | 51.5% at the floorplan, 68.0% routed | run 17, `make own-checks` |
-| Outline aspect, long edges east and west | 1.6 | 1.6 (186.30 x 298.08 um die) | run 17 (01c8897) |
-| Scan chains | 16, lengths within one flop, shift through every chain | 16 of 1,807 to 1,808 flops, every chain shifts | `make own-checks`, run 17 |
+| Decision to command | at most 9 cycles | 8 by design; 9 from credit pulse to command | bench `test=credits`, `make own-checks`, run 21 |
+| Bench runs passing on the RTL | 12 of 12 | 12 of 12 (single_port 500, one_macro 493 dequeues per 1,000 cycles) | sign-off bench check (a255ed4) |
+| Coverage, lines and branches | 90% | 99.3% and 98.2% | sign-off coverage check (a255ed4) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20; six survivors listed in `doc/verification.rst` | sign-off mutants check (a255ed4) |
+| Cells at FLOWS = 1,024 | about 50,000 (ceiling 150,000 logic cells) | 136,808 with inferred clock gates; the size check passes, 2.7 times the plan | synthesis and sign-off, run 21 (a255ed4) |
+| Placed worst setup slack, SS, OCV and uncertainty in | no worse than about -59 ps | +35.2 ps, TNS 0, after the placement stage's setup repair; -73.8 ps before it | run 21 (a255ed4) |
+| Routed setup at SS and hold at FF, extracted | 0 or better | +34.3 ps and +6.9 ps (router's timer) | run 21 (a255ed4) |
+| Sign-off slack, both modes, SS and FF | 0 or better | not run on run 21; on run 18 SLACK_R18 | sign-off, run 18 (6608bd5) |
+| Overflow, router and antenna violations | none | none | run 21 (a255ed4); the sign-off routing check passes on run 18 |
+| DRC | no class of error beyond a stock block's | DRC_R18 | sign-off, run 18 (6608bd5) |
+| LVS, equivalence, RTL match, crossings, grid, electrical, power, IR drop | pass | pass on run 18; equivalence also on run 21 | sign-off, runs 18 and 21 |
+| Clocks, constraints, exceptions, goals | pass | AUDIT_R18 | sign-off, run 18 (6608bd5) |
+| Gate-level simulation, synthesized and routed netlists | every run passes | every run but the two rate runs of the frozen RTL, from three random starts and all ones; not run on run 21 | sign-off, run 18 (6608bd5) |
+| Utilization over the core less macros and halos | 52% at the start | 51.9% at the floorplan, 68.2% routed | run 21, `make own-checks` |
+| Outline aspect, long edges east and west | 1.6 | 1.6 (187.65 x 300.24 um die) | run 21 (a255ed4) |
+| Scan chains | 16, lengths within one flop, shift through every chain | 16 of 1,808 to 1,809 flops, every chain shifts | `make own-checks`, run 21 |
 | No unknown control output after each reset, four states | none | none | the same |
-| Clock transition, every corner | at most 80 ps | 68.4 ps SS, 54.3 ps FF | the same |
-| SLVT share | at most 28% | 3.3% | the same |
-| Static IR drop | at most 3% per rail | pass | sign-off, run 17 (01c8897) |
-| Murphi models of the list protocols and the flow-state pipeline | run, no error | see `doc/model_checking.rst` | `make model` |
+| Clock transition, every corner | at most 80 ps | 65.2 ps SS, 55.5 ps FF | the same |
+| SLVT share | at most 28% | 6.4% | the same |
+| Murphi models of the list protocols and the flow-state pipeline | run, no error | five runs pass; each of 20 planted faults gives its counterexample | `make model`, `make model-faults` (a255ed4) |
 | Full sign-off | SIGNOFF PASS | not reached | |
 
 Synthesis turns register enables into clock gates, which took the netlist from 155,568 to 133,032 cells and the
@@ -67,7 +72,7 @@ The test command is
 
     make ci
 
-which runs the sign-off command's `lock`, `design`, `bench` and `coverage` checks, synthesis, the layout through
+which runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, synthesis, the layout through
 detailed placement, an equivalence proof of the placed netlist against the RTL, the early sign-off of the placed
 design, and the floorplan and scan checks with their failing cases. On a clean checkout of commit 4206407 it took 20
 minutes (`.ci/run`, with an empty home folder). It needs the installed tools that `tools/README.rst` names
