@@ -188,3 +188,36 @@ The project's own checks (``make own-checks``) pass on this layout: 16 chains of
 a pattern through; no unknown one-bit output after either reset; 68.0% utilization over the core less macros and
 halos; 3.3% SLVT cells; clock transition 68.4 ps at SS and 54.3 ps at FF, data transition 108.9 and 76.7 ps; nine
 cycles from a credit pulse to its command.
+
+Run 18: the whole command in one run, commit 6608bd5
+----------------------------------------------------
+
+Run 18 rebuilt the layout of the frozen RTL from a clean worktree (``placement_repair.rst``), and the whole command
+then ran on it once, ``signoff run signoff/qm.toml -j 3 --record``, in 4 h 8 min under a 40 GB memory cap (its
+largest use was 36 GB). It ended in SIGNOFF FAIL:
+
+.. code-block:: text
+
+   PASS  design, size, structure, placement, grid, crossings, equiv, lvs, power, electrical, parasitics,
+         slack, corners, macros, rtl, ir, routing, drc
+   OPEN  bench, coverage, mutants, gatesim   (the single_port and one_macro rate runs, listed)
+   OPEN  goals        fail bench_dequeue_per_kcycle: 498 (at least 500)
+   ERROR clocks, sdc, constrained, exceptions
+         error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out);
+         see .../timing/func/SS/audit.log
+   N/A   levels, faults, record ("15 figures were written to runs/signoff.csv, not compared"), frozen, rebuilt
+
+The slack figures equal those of run 17: setup +25.0 ps (function mode, SS), hold +7.4 ps (function mode, FF) and
++0.8 ps (shift mode, FF). Static drop is 0.83%, power 80.7 mW over the workload run, and the DRC deck ran on 114 of
+570 windows with no violation beyond the stock classes.
+
+The four timing-audit checks share one run of the timer per mode and corner. In function mode at SS it audits every
+port in turn, and its table held 672 of the 2,433 port bits after 45 minutes, each port taking several seconds
+while the timer looked for a common period of ``clk`` and ``ring_clk``. At that pace the audit needs about three
+hours, so the configuration now sets ``patience = 4``; it has not been run with it yet, and the four checks stand in
+``signoff/pending``. The early sign-off of the placed design, which runs ``sdc``, ``constrained`` and
+``exceptions`` in CI, passes.
+
+The ``runs/signoff.csv`` that the run wrote holds the figures of the frozen RTL's layout, which the rate changes have
+since replaced (run 21 has 4% more cells), so it is not committed: a ``record`` check against it would fail for a
+reason that is not a regression. The next whole run on the present layout writes it again.

@@ -1,6 +1,10 @@
 include = "signoff/qm.limits.toml"
 design = "design.json"
 
+# The timing audit walks every port in turn, and the block has 2,433 port bits: on the routed design of run 18
+# it had reached 672 in 45 minutes when its 60-minute time-out stopped it.
+patience = 4
+
 [files]
 synth = "build/syn/qm_top.v"
 def = "build/pnr/final.def"
