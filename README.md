@@ -23,13 +23,15 @@ The design is **not signed off**. Figures below come from two layouts:
   Its other checks have not run on this layout: a run of the timing checks ran out of its memory cap beside the
   whole run below and was stopped (`runs/rate_changes.rst`).
 - Run 18 is the layout of the frozen RTL (commit 6608bd5, RTL of 36a885f), on which the whole sign-off command ran
-  in one run (`runs/first_full_pass.rst`, `runs/placement_repair.rst`). Every check passes there but the bench,
-  coverage, mutants and gate-level items of the two rate runs, which the RTL of run 21 mends.
+  in one run of four hours (`runs/first_full_pass.rst`, `runs/placement_repair.rst`). It passes every check but
+  these: the bench, coverage, mutants and gate-level items of the two rate runs, which the RTL of run 21 mends; the
+  workload goal; and `clocks`, `sdc`, `constrained` and `exceptions`, whose timing audit did not finish within its
+  time-out and stands open with a longer one set. `record` had no committed figures to compare.
 
 The RTL was frozen at commit 36a885f. Three changes followed for the bench runs single_port and one_macro, which
 missed their rates (`runs/rate_changes.rst`); the specification's section Outline gives the outline of the changed
-netlist (`FLOWS` = 1,024, 20,734 um2 of standard cells, die 187.65 x 300.24 um, 56,340 um2). The one open target is
-the workload's dequeue rate, 498 against 500, which stands in `signoff/pending` with its figure.
+netlist (`FLOWS` = 1,024, 20,734 um2 of standard cells, die 187.65 x 300.24 um, 56,340 um2). The open items are the
+workload's dequeue rate, 498 against 500, and the four checks of the timing audit; each stands in `signoff/pending`.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
@@ -42,11 +44,11 @@ the workload's dequeue rate, 498 against 500, which stands in `signoff/pending` 
 | Cells at FLOWS = 1,024 | about 50,000 (ceiling 150,000 logic cells) | 136,808 with inferred clock gates; the size check passes, 2.7 times the plan | synthesis and sign-off, run 21 (a255ed4) |
 | Placed worst setup slack, SS, OCV and uncertainty in | no worse than about -59 ps | +35.2 ps, TNS 0, after the placement stage's setup repair; -73.8 ps before it | run 21 (a255ed4) |
 | Routed setup at SS and hold at FF, extracted | 0 or better | +34.3 ps and +6.9 ps (router's timer) | run 21 (a255ed4) |
-| Sign-off slack, both modes, SS and FF | 0 or better | not run on run 21; on run 18 SLACK_R18 | sign-off, run 18 (6608bd5) |
+| Sign-off slack, both modes, SS and FF | 0 or better | not run on run 21; on run 18 setup +25.0 ps (func, SS), hold +7.4 ps (func, FF) and +0.8 ps (shift, FF) | sign-off, run 18 (6608bd5) |
 | Overflow, router and antenna violations | none | none | run 21 (a255ed4); the sign-off routing check passes on run 18 |
-| DRC | no class of error beyond a stock block's | DRC_R18 | sign-off, run 18 (6608bd5) |
+| DRC | no class of error beyond a stock block's | pass on the 114 of 570 windows that the check draws | sign-off, run 18 (6608bd5) |
 | LVS, equivalence, RTL match, crossings, grid, electrical, power, IR drop | pass | pass on run 18; equivalence also on run 21 | sign-off, runs 18 and 21 |
-| Clocks, constraints, exceptions, goals | pass | AUDIT_R18 | sign-off, run 18 (6608bd5) |
+| Clocks, constraints, exceptions, goals | pass | open: the timing audit timed out on run 18 (`signoff/pending`); `sdc`, `constrained` and `exceptions` pass in CI's early sign-off of the placed design | sign-off, run 18 (6608bd5) |
 | Gate-level simulation, synthesized and routed netlists | every run passes | every run but the two rate runs of the frozen RTL, from three random starts and all ones; not run on run 21 | sign-off, run 18 (6608bd5) |
 | Utilization over the core less macros and halos | 52% at the start | 51.9% at the floorplan, 68.2% routed | run 21, `make own-checks` |
 | Outline aspect, long edges east and west | 1.6 | 1.6 (187.65 x 300.24 um die) | run 21 (a255ed4) |
@@ -74,8 +76,9 @@ The test command is
 
 which runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, synthesis, the layout through
 detailed placement, an equivalence proof of the placed netlist against the RTL, the early sign-off of the placed
-design, and the floorplan and scan checks with their failing cases. On a clean checkout of commit 4206407 it took 20
-minutes (`.ci/run`, with an empty home folder). It needs the installed tools that `tools/README.rst` names
+design, and the floorplan and scan checks with their failing cases. The function checks and the layout run side by
+side. On a clean checkout of commit 727d663 it took 21 minutes (`.ci/run`, with an empty home folder, while other
+runs shared the machine). It needs the installed tools that `tools/README.rst` names
 (synthesis, place and route, simulation and equivalence tools, OpenROAD, Verilator) and the sign-off command
 `signoff`, which is the project's sign-off: only SIGNOFF PASS is signed off. `.ci/run` installs the Debian packages
 the scripts use and calls `make ci`.
