@@ -71,3 +71,33 @@ The project's own checks (``make own-checks``) pass on run 21: 16 chains of 1,80
 pattern through; no unknown one-bit output after either reset; 68.18% utilization over the core less macros and
 halos; 6.44% SLVT cells of 187,127; clock transition 65.2 ps at SS and 55.5 ps at FF, data transition 99.8 and
 58.3 ps; nine cycles from a credit pulse to its command.
+
+Sign-off on run 21
+------------------
+
+The sign-off command's ``design``, ``size``, ``structure`` and ``equiv`` checks (one run) and its ``lvs`` check
+(another) pass on run 21, and ``bench``, ``coverage`` and ``mutants`` pass on its RTL. Both runs that also held the
+timing checks were stopped by their memory caps (16 GB, then 30 GB), the first beside the whole run on run 18 and
+the second after 29 minutes, when the timer had written its reports but before the ``parasitics``, ``slack``,
+``electrical``, ``corners`` and ``rtl`` checks gave their verdicts. The timer's reports of the second run read:
+
+=============  ===========  ==========
+Mode, corner   Setup (ps)   Hold (ps)
+=============  ===========  ==========
+func, SS       +39.3        +16.7
+func, FF       +291.4       +8.7
+shift, SS      +1,191       +16.7
+shift, FF      +1,182       +7.7
+=============  ===========  ==========
+
+Its slew report at SS, in both modes, shows one miss:
+
+.. code-block:: text
+
+   Pin                                        Limit        Slew       Slack
+   load_slew84786/A                        0.120000    0.123726   -0.003726 (VIOLATED)
+
+The pin is the second buffer of the ``scan_mode`` input, which both modes hold at 0. The router's timer read at most
+99.8 ps on data pins at SS, so the sign-off extraction sees that net's load as larger. The fix to try is a slew
+margin on the last design repair, or an upsized buffer by an ECO on the routed database; neither has been made. The
+miss stands in ``signoff/pending`` under ``electrical`` until a run with the check's own verdict confirms it.

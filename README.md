@@ -20,8 +20,11 @@ The design is **not signed off**. Figures below come from two layouts:
 - Run 21 is the present design (RTL of commit a255ed4, documents up to this commit): every bench run passes, with
   coverage and mutants, and the layout reaches a merged GDS with no overflow and no router or antenna violation. The
   sign-off command's `design`, `size`, `structure`, `equiv`, `bench`, `coverage` and `mutants` checks pass on it.
-  Its other checks have not run on this layout: a run of the timing checks ran out of its memory cap beside the
-  whole run below and was stopped (`runs/rate_changes.rst`).
+  `lvs` passes too. Two runs of the timing checks were stopped by their memory caps before their verdicts; the
+  timer's reports of the second read setup +39.3 ps (func, SS) and hold +8.7 ps (func, FF) and +7.7 ps (shift, FF),
+  and one slew miss of 3.7 ps on the `scan_mode` input's buffer tree, which stands in `signoff/pending`
+  (`runs/rate_changes.rst`). Gate-level simulation, DRC, routing, power, drop and the timing audit have not run on
+  this layout.
 - Run 18 is the layout of the frozen RTL (commit 6608bd5, RTL of 36a885f), on which the whole sign-off command ran
   in one run of four hours (`runs/first_full_pass.rst`, `runs/placement_repair.rst`). It passes every check but
   these: the bench, coverage, mutants and gate-level items of the two rate runs, which the RTL of run 21 mends; the
@@ -31,7 +34,8 @@ The design is **not signed off**. Figures below come from two layouts:
 The RTL was frozen at commit 36a885f. Three changes followed for the bench runs single_port and one_macro, which
 missed their rates (`runs/rate_changes.rst`); the specification's section Outline gives the outline of the changed
 netlist (`FLOWS` = 1,024, 20,734 um2 of standard cells, die 187.65 x 300.24 um, 56,340 um2). The open items are the
-workload's dequeue rate, 498 against 500, and the four checks of the timing audit; each stands in `signoff/pending`.
+workload's dequeue rate, 498 against 500, the four checks of the timing audit, and the slew miss of run 21; each
+stands in `signoff/pending`.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
@@ -44,10 +48,10 @@ workload's dequeue rate, 498 against 500, and the four checks of the timing audi
 | Cells at FLOWS = 1,024 | about 50,000 (ceiling 150,000 logic cells) | 136,808 with inferred clock gates; the size check passes, 2.7 times the plan | synthesis and sign-off, run 21 (a255ed4) |
 | Placed worst setup slack, SS, OCV and uncertainty in | no worse than about -59 ps | +35.2 ps, TNS 0, after the placement stage's setup repair; -73.8 ps before it | run 21 (a255ed4) |
 | Routed setup at SS and hold at FF, extracted | 0 or better | +34.3 ps and +6.9 ps (router's timer) | run 21 (a255ed4) |
-| Sign-off slack, both modes, SS and FF | 0 or better | not run on run 21; on run 18 setup +25.0 ps (func, SS), hold +7.4 ps (func, FF) and +0.8 ps (shift, FF) | sign-off, run 18 (6608bd5) |
+| Sign-off slack, both modes, SS and FF | 0 or better | run 21, from the sign-off timer's reports without the check's verdict: setup +39.3 ps (func, SS), hold +8.7 ps (func, FF) and +7.7 ps (shift, FF); run 18, passed: +25.0, +7.4 and +0.8 ps | sign-off, runs 21 (a255ed4) and 18 (6608bd5) |
 | Overflow, router and antenna violations | none | none | run 21 (a255ed4); the sign-off routing check passes on run 18 |
 | DRC | no class of error beyond a stock block's | pass on the 114 of 570 windows that the check draws | sign-off, run 18 (6608bd5) |
-| LVS, equivalence, RTL match, crossings, grid, electrical, power, IR drop | pass | pass on run 18; equivalence also on run 21 | sign-off, runs 18 and 21 |
+| LVS, equivalence, RTL match, crossings, grid, electrical, power, IR drop | pass | pass on run 18; LVS and equivalence pass on run 21, where the timer's report shows one slew miss of 3.7 ps (open) | sign-off, runs 18 and 21 |
 | Clocks, constraints, exceptions, goals | pass | open: the timing audit timed out on run 18 (`signoff/pending`); `sdc`, `constrained` and `exceptions` pass in CI's early sign-off of the placed design | sign-off, run 18 (6608bd5) |
 | Gate-level simulation, synthesized and routed netlists | every run passes | every run but the two rate runs of the frozen RTL, from three random starts and all ones; not run on run 21 | sign-off, run 18 (6608bd5) |
 | Utilization over the core less macros and halos | 52% at the start | 51.9% at the floorplan, 68.2% routed | run 21, `make own-checks` |
