@@ -1,9 +1,11 @@
 include = "signoff/qm.limits.toml"
 design = "design.json"
 
-# The timing audit walks every port in turn, and the block has 2,433 port bits: on the routed design of run 18
-# it had reached 672 in 45 minutes when its 60-minute time-out stopped it.
-patience = 4
+# The timing audit searches from every port bit in turn, twice (with the path exceptions held back, then with
+# them), and the block has 2,433 port bits. On the routed design of run 18 each search took about 4 s (672 bits in
+# 45 minutes), so the audit of one mode needs about 5.5 hours; the base time-out of 20 minutes times 20 gives it
+# 400 minutes.
+patience = 20
 
 [files]
 synth = "build/syn/qm_top.v"
