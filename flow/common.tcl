@@ -26,6 +26,17 @@ proc read_constraints {} {
   set_dont_use $::dont_use_cells
 }
 
+# The router's timer gives a net that case analysis holds constant no transition, so repair_design passes over the
+# test mode input's buffer tree, while the sign-off timer times it as any other net (run 21: 123.7 ps against 120 ps
+# on that tree at SS). Limits are therefore also repaired, and reported, with the test mode input free, as the scan
+# enable always is in the layout; the function mode's case analysis is set again afterwards.
+proc with_test_mode_free {script} {
+  unset_case_analysis [get_ports scan_mode]
+  set status [catch {uplevel 1 $script} result options]
+  set_case_analysis 0 [get_ports scan_mode]
+  return -options $options $result
+}
+
 proc check_constraints {} {
   utl::teeStringBegin
   check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks

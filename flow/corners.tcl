@@ -53,7 +53,24 @@ proc report_corners {stage} {
 
 # extracted wires for the timer of every corner
 proc extract_for_timing {spef} {
+  set_cut_resistances
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $spef
   read_spef $spef
+}
+
+# The technology LEF gives the cut layers no resistance, so the extraction would take every via as a short; the
+# kit's RC settings state a resistance for each via layer (in kilohms), which the cut layers get here, in ohms.
+proc set_cut_resistances {} {
+  set file [open $::platform_dir/setRC.tcl]
+  set text [read $file]
+  close $file
+  set found [regexp -all -inline -line {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $text]
+  if {![llength $found]} { utl::error FLW 80 "no via resistance in $::platform_dir/setRC.tcl" }
+  foreach {-> via kilohms} $found {
+    set layer [[ord::get_db_tech] findLayer $via]
+    if {$layer eq "NULL"} { utl::error FLW 81 "via layer $via of the RC settings is not in the technology" }
+    $layer setResistance [expr {$kilohms * 1000.0}]
+    puts "extraction: $via [format %.1f [expr {$kilohms * 1000.0}]] ohm a cut"
+  }
 }

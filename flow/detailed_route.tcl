@@ -34,8 +34,10 @@ report_corners extracted
 report_clock_skew -digits 1
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 1 > [file join $reports final_timing.rpt]
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 1 >> [file join $reports final_timing.rpt]
-foreach corner {slow fast} {
-  report_check_types -corner $corner -max_slew -max_capacitance -max_fanout -violators > [file join $reports final_limits_$corner.rpt]
+with_test_mode_free {
+  foreach corner {slow fast} {
+    report_check_types -corner $corner -max_slew -max_capacitance -max_fanout -violators > [file join $reports final_limits_$corner.rpt]
+  }
 }
 
 # inputs of the stream, one option a line

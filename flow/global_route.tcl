@@ -24,9 +24,9 @@ estimate_parasitics -global_routing
 report_corners routed
 
 # repair on the routed wires, then a full route again, which takes seconds here
-repair_design
+with_test_mode_free { repair_design }
 repair_timing -setup -hold -hold_margin $hold_margin
-repair_design
+with_test_mode_free { repair_design }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
@@ -44,8 +44,10 @@ report_design_area
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {slew capacitance fanout} -digits 1 \
   > [file join $reports routed_timing.rpt]
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 1 >> [file join $reports routed_timing.rpt]
-foreach corner {slow fast} {
-  report_check_types -corner $corner -max_slew -max_capacitance -max_fanout -violators > [file join $reports routed_limits_$corner.rpt]
+with_test_mode_free {
+  foreach corner {slow fast} {
+    report_check_types -corner $corner -max_slew -max_capacitance -max_fanout -violators > [file join $reports routed_limits_$corner.rpt]
+  }
 }
 
 save_stage 11_global_route
