@@ -1,6 +1,10 @@
 source [file join [file dirname [info script]] .. flow corners.tcl]
 
 open_stage_corners 12_detailed_route
+
+# The timer gives a net held constant by case analysis no transition, so the test mode input is freed to time its
+# buffer tree, and the test clock mux then passes both clocks.
+unset_case_analysis [get_ports scan_mode]
 set spef [expr {[info exists ::env(TRANSITION_SPEF)] ? $::env(TRANSITION_SPEF) : [file join $build_dir final.spef]}]
 read_spef $spef
 set report [open $::env(TRANSITION_REPORT) w]
