@@ -44,6 +44,7 @@ signoff:
 	$(MAKE) synth
 	$(MAKE) gds
 	@status=0; \
+	$(MAKE) views || status=1; \
 	signoff run signoff/qm.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks-cases || status=1; \
