@@ -190,3 +190,37 @@ check-late-cases: $(PNR_DIR)/10_shift_hold.odb $(PNR_DIR)/12_detailed_route.odb
 	  echo "check-late-cases: the stream passed cells without layouts"; exit 1; fi
 	@tail -1 $(pnr_cases)/late/no_sram_layouts.log
 	@echo "check-late-cases: every spoiled input stopped the flow"
+
+# Hand-off views of the routed block: the abstract and the function mode's constraints, a timing model at each
+# corner, and the netlist, parasitics and layout beside them.
+.PHONY: views
+
+VIEWS_DIR = $(PNR_DIR)/views
+
+define pnr_view
+	@mkdir -p $(VIEWS_DIR) $(PNR_DIR)/logs
+	@echo "view $(1)"
+	@VIEW=$(1) $(pnr_env) $(PNR_EXE) -threads $(PNR_THREADS) -no_splash -exit flow/views.tcl > $(PNR_DIR)/logs/views_$(1).log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] || grep -q '^\[ERROR' $(PNR_DIR)/logs/views_$(1).log; then \
+	  grep -E '^\[ERROR|^Error' $(PNR_DIR)/logs/views_$(1).log | head -5; rm -f $@; \
+	  echo "view $(1) failed, see $(PNR_DIR)/logs/views_$(1).log"; exit 1; \
+	fi
+endef
+
+$(VIEWS_DIR)/qm_top.lef: $(PNR_DIR)/12_detailed_route.odb flow/views.tcl
+	$(call pnr_view,abstract)
+
+$(VIEWS_DIR)/qm_top_%.lib: $(PNR_DIR)/12_detailed_route.odb flow/views.tcl
+	$(call pnr_view,$*)
+
+$(VIEWS_DIR)/qm_top.v $(VIEWS_DIR)/qm_top.spef: $(VIEWS_DIR)/qm_top.%: $(PNR_DIR)/12_detailed_route.odb
+	@mkdir -p $(VIEWS_DIR)
+	cp -l -f $(PNR_DIR)/final.$* $@
+
+$(VIEWS_DIR)/qm_top.gds: $(PNR_DIR)/qm_top.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp -l -f $< $@
+
+views: $(addprefix $(VIEWS_DIR)/qm_top,.lef _slow.lib _fast.lib .v .spef .gds)
+	@ls -l $(VIEWS_DIR)
