@@ -13,6 +13,7 @@ module qm_tb;
   localparam int CREDIT_EDGE = 4;
   localparam int DEPTH_SETTLE = 16;
   localparam int CREDIT_LATENCY_LIMIT = 12;
+  localparam int COMMAND_EDGE_PARITY = 1;
   localparam int RING_TIMEOUT = 64;
   localparam int WATCHDOG_CYCLES = 400000;
 
@@ -448,6 +449,13 @@ module qm_tb;
       if (egr_cmd_valid === 1'b1) begin
         {port, flow, pointer, last, error, reported_depth} = egr_cmd_data;
         dequeues++;
+
+        // The first cycle after the release is phase A and a selection in phase B leaves as a
+        // command eight cycles later, so commands keep one parity of edges since the release.
+        if (core_release_edges % 2 != COMMAND_EDGE_PARITY)
+          fail($sformatf("command on port %0d at edge %0d after the core reset's release, outside phase B",
+                         port, core_release_edges + 1));
+
         last_command_cycle = cycle;
         port_commands[port]++;
         commands[port]++;

@@ -1174,6 +1174,26 @@
     gen_mode = GEN_BURSTS;
     wait_cycles(2000);
     final_checks(1'b1);
+
+    // core resets released after an even and after an odd count of edges since time 0, so only
+    // the reset can set the slot phase that the command check expects
+    for (int parity = 0; parity < 2; parity++) begin
+      @(negedge clk);
+      core_reset_pulse(4 + int'((cycle + 1 + parity) % 2));
+      advertise_edge = CREDIT_EDGE;
+      for (int p = 0; p < PORTS; p++)
+        advertise(p, depth[p]);
+      ingress_pool_limit = 16;
+      wait_init();
+      commands_before = dequeues;
+      enable_traffic();
+      gen_mode = GEN_BURSTS;
+      wait_cycles(300);
+      if (dequeues == commands_before)
+        fail("no command after the core reset");
+      drain(20000);
+      check_credits("after a core reset");
+    end
   endtask
 
   // the core reset at every cycle of a ring access
