@@ -99,6 +99,25 @@
     if (actual_served[light] != 0)
       fail("the drained wheel was served in the window");
     lockstep = 1'b0;
+
+    // every other port alone, on two rate slots that its copies of closed entries hold
+    for (int other = 0; other < PORTS; other++) begin
+      if (other == port)
+        continue;
+      advertise(other, 32);
+      depth[other] += 32;
+      heavy = other;
+      light = other + 8 * $urandom_range(31, 1);
+      set_weight(heavy, 3);
+      prefill('{heavy, light});
+      wait_cycles(300);
+      measure(2000, enqueue_rate, dequeue_rate);
+      $display("port %0d alone, 3:1: %0d dequeues per 1,000 cycles", other, dequeue_rate);
+      if (dequeue_rate < 490)
+        miss($sformatf("port %0d alone reached %0d dequeues per 1,000 cycles", other, dequeue_rate));
+      gen_mode = GEN_OFF;
+      wait_empty('{heavy, light}, 2000, "two wheels of another port");
+    end
     final_checks(1'b0);
   endtask
 
