@@ -623,6 +623,8 @@
     int members;
     int partner;
     bit taken;
+    int ports_holding;
+    longint unsigned commands_before;
     for (int p = 0; p < PORTS; p++)
       depth[p] = 24;
     ring_node_id = 6'(seed * 7 + 3);
@@ -788,6 +790,34 @@
     enable_requested = 1'b0;
     wait_cycles(40);
     enable_traffic();
+
+    // traffic off with flows backlogged on every port and credits held
+    gen_flows.delete();
+    for (int f = 0; f < FLOWS; f += 5)
+      gen_flows.push_back(f);
+    gen_target = 6;
+    gen_mode = GEN_BACKLOG;
+    wait_cycles(600);
+    write_reg(REG_CONTROL, 32'd0);
+    // decisions made before the clear may still leave within nine cycles
+    wait_cycles(10);
+    ports_closed_expected = 1'b1;
+    enable_requested = 1'b0;
+    wait_cycles(400);
+    ports_holding = 0;
+    for (int p = 0; p < PORTS; p++)
+      if (credits_given[p] > commands[p])
+        ports_holding++;
+    if (backlog_total() == 0 || ports_holding == 0)
+      fail($sformatf("traffic off with %0d cells queued and %0d ports holding credits", backlog_total(), ports_holding));
+    commands_before = dequeues;
+    enable_traffic();
+    wait_cycles(300);
+    if (dequeues == commands_before)
+      fail("no command after traffic was enabled again");
+    drain(20000);
+    check_credits("after traffic off with a backlog");
+
   endtask
 
   // polls ECC_INJECT until the armed bit has cleared
