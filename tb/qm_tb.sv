@@ -122,10 +122,16 @@ module qm_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // ring_clk stops in test mode, where the node takes clk
+  bit ring_clock_run = 1'b1;
+
   initial begin
     #(RING_PERIOD_NS * 0.37);
-    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ring_clock_run ? ~ring_clk : 1'b0;
   end
+
+  logic ring_master_clk;
+  assign ring_master_clk = scan_mode ? clk : ring_clk;
 
   // failure and watchdog
   longint unsigned cycle = 0;
@@ -602,6 +608,7 @@ module qm_tb;
   longint unsigned forward_cycle[$];
   longint unsigned ring_cycle = 0;
   int forward_latency = -1;
+  longint unsigned ring_forwarded = 0;
   logic [15:0] response_address[$];
   logic [1:0] response_op[$];
   logic [31:0] response_data[$];
@@ -614,7 +621,7 @@ module qm_tb;
   longint unsigned request_core_cycle = 0;
   longint unsigned request_ring_cycle = 0;
 
-  always @(posedge ring_clk) begin
+  always @(posedge ring_master_clk) begin
     logic [55:0] frame;
     ring_cycle++;
     if (!ring_rst_n) begin
@@ -639,6 +646,7 @@ module qm_tb;
         else if (frame !== forward_expected[0])
           fail($sformatf("ring frame %h forwarded, expected %h", frame, forward_expected[0]));
         else begin
+          ring_forwarded++;
           if (forward_latency < 0)
             forward_latency = int'(ring_cycle - forward_cycle[0]);
           else if (ring_cycle - forward_cycle[0] != forward_latency)
@@ -686,7 +694,7 @@ module qm_tb;
                            output bit answered);
     answered = 1'b0;
     for (int n = 0; n < RING_TIMEOUT + 8 && !answered; n++) begin
-      @(posedge ring_clk);
+      @(posedge ring_master_clk);
       foreach (response_address[i])
         if (!answered && response_address[i] == address) begin
           op = response_op[i];
@@ -787,6 +795,38 @@ module qm_tb;
     #(RING_PERIOD_NS * 0.3);
     ring_rst_n = 1'b1;
     repeat (RUN_EDGE - 1) @(posedge ring_clk);
+    forward_expected.delete();
+    forward_cycle.delete();
+    ring_drop_window = 1'b0;
+  endtask
+
+  // The ring reset is held over the change of the node's clock, so that the mux's glitch only
+  // reaches registers in reset. Test mode keeps scan_en low, because the shift enable opens every
+  // clock gate and turns the flops of a stitched netlist into chains.
+  task automatic switch_ring_clock(input bit test_mode);
+    real node_period;
+    node_period = scan_mode ? period_ns : RING_PERIOD_NS;
+    @(posedge ring_master_clk);
+    #(node_period * 0.4);
+    ring_rst_n = 1'b0;
+    ring_drop_window = 1'b1;
+    ring_tx.delete();
+    repeat (CLOSE_EDGE + 2) @(posedge ring_master_clk);
+    @(negedge clk);
+    scan_mode = test_mode;
+    ring_clock_run = !test_mode;
+    repeat (6) @(posedge clk);
+    repeat (4) @(posedge ring_master_clk);
+    forward_expected.delete();
+    forward_cycle.delete();
+    response_address.delete();
+    response_op.delete();
+    response_data.delete();
+    response_core_cycle.delete();
+    node_period = test_mode ? period_ns : RING_PERIOD_NS;
+    #(node_period * 0.3);
+    ring_rst_n = 1'b1;
+    repeat (RUN_EDGE - 1) @(posedge ring_master_clk);
     forward_expected.delete();
     forward_cycle.delete();
     ring_drop_window = 1'b0;

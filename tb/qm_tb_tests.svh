@@ -625,6 +625,7 @@
     bit taken;
     int ports_holding;
     longint unsigned commands_before;
+    longint unsigned forwarded_before;
     for (int p = 0; p < PORTS; p++)
       depth[p] = 24;
     ring_node_id = 6'(seed * 7 + 3);
@@ -818,6 +819,20 @@
     drain(20000);
     check_credits("after traffic off with a backlog");
 
+    // test mode: the node runs from clk and ring_clk stops
+    switch_ring_clock(1'b1);
+    forwarded_before = ring_forwarded;
+    ring_foreign_percent = 30;
+    expect_reg(REG_ID, 32'hffffffff, ID_VALUE, "ID in test mode");
+    expect_reg(REG_CONTROL, 32'hffffffff, 32'd1, "CONTROL in test mode");
+    wait_cycles(200);
+    ring_foreign_percent = 0;
+    wait_cycles(10);
+    if (ring_forwarded == forwarded_before)
+      fail("no ring frame forwarded in test mode");
+    $display("test mode: %0d ring frames forwarded on clk", ring_forwarded - forwarded_before);
+    switch_ring_clock(1'b0);
+    expect_reg(REG_ID, 32'hffffffff, ID_VALUE, "ID back in function mode");
   endtask
 
   // polls ECC_INJECT until the armed bit has cleared
