@@ -623,7 +623,6 @@
     int members;
     int partner;
     bit taken;
-    int ports_holding;
     longint unsigned commands_before;
     longint unsigned forwarded_before;
     for (int p = 0; p < PORTS; p++)
@@ -792,25 +791,26 @@
     wait_cycles(40);
     enable_traffic();
 
-    // traffic off with flows backlogged on every port and credits held
+    // traffic off with flows backlogged on every port, then the held credits returned
+    for (int p = 0; p < PORTS; p++)
+      credit_hold[p] = 1'b1;
     gen_flows.delete();
-    for (int f = 0; f < FLOWS; f += 5)
+    for (int f = 0; f < FLOWS; f += 13)
       gen_flows.push_back(f);
     gen_target = 6;
     gen_mode = GEN_BACKLOG;
-    wait_cycles(600);
+    wait_cycles(1500);
     write_reg(REG_CONTROL, 32'd0);
     // decisions made before the clear may still leave within nine cycles
     wait_cycles(10);
     ports_closed_expected = 1'b1;
     enable_requested = 1'b0;
-    wait_cycles(400);
-    ports_holding = 0;
     for (int p = 0; p < PORTS; p++)
-      if (credits_given[p] > commands[p])
-        ports_holding++;
-    if (backlog_total() == 0 || ports_holding == 0)
-      fail($sformatf("traffic off with %0d cells queued and %0d ports holding credits", backlog_total(), ports_holding));
+      credit_hold[p] = 1'b0;
+    wait_cycles(300);
+    if (backlog_total() == 0)
+      fail("no cell queued while traffic was off");
+    check_credits("credits returned while traffic is off");
     commands_before = dequeues;
     enable_traffic();
     wait_cycles(300);
