@@ -8,6 +8,8 @@ Clocks and resets
 
 ``clk`` runs at the period given by ``+period_ns`` (1.176 ns by default) and ``ring_clk`` at 5.0 ns, started 1.85 ns later so the two never share an edge. Both resets are active low. They are asserted 0.3 and 0.4 of a period after an edge and released 0.6 and 0.3 of a period after one, so edge numbers follow the Interface document, section Resets, without a metastable case.
 
+Test mode is entered only in the ring run. ``scan_mode`` is raised while the ring reset is held, so that the glitch of the test clock mux reaches the ring node only in reset, and ``ring_clk`` is then stopped low. The ring master follows ``clk`` for as long as ``scan_mode`` is high. ``scan_en`` stays low. It opens every clock gate, so the pass-through would no longer hold the data of the last valid beat, and on the stitched netlist it turns the flops into chains.
+
 Neighbours
 ----------
 
@@ -64,7 +66,8 @@ The bench also checks:
 - pointer conservation: no pointer is handed out while the bench or the block's lists hold it, and at the end of a run every free pointer (all 4,096 less the lost ones) comes out of ``ing_free_ptr`` exactly once after the ingress pool is given back by dropped descriptors;
 - credit conservation: at every quiet point ``CREDIT[port]`` equals the pulses counted less the commands, which is the advertised depth once the egress has returned everything;
 - latency: with only one port loaded and its credits held, a single pulse must give one command, at most 12 cycles after the edge at which the block samples the pulse (Interface document, section Throughput and latency). The figure counts from that sampling edge to the edge that loads the command onto ``egr_cmd_valid``, so it includes the credit input register, the credit counter, the slot phase, the selection and the seven stages from decision to command;
-- closed ports: ``ing_desc_ready``, ``ing_free_valid``, ``ret_ready`` and ``egr_cmd_valid`` stay low from edge 3 of a core reset until ``CONTROL.traffic_enable`` is written;
+- closed ports: ``ing_desc_ready``, ``ing_free_valid``, ``ret_ready`` and ``egr_cmd_valid`` stay low from edge 3 of a core reset until ``CONTROL.traffic_enable`` is written, and from ten cycles after the response to a write that clears it until it is set again (decisions made before the clear may leave up to nine cycles later);
+- slot phase: every command is sampled at an even edge counted from the release of ``rst_n``. The first cycle after the reset is phase A, a decision is selected in phase B and its command follows eight cycles later (specification, sections Slot and throughput and Decision pipeline), so ``egr_cmd_valid`` is high only in the cycles after odd edges;
 - registers: defaults after init, read-back, error codes 1 to 4, write-one-to-clear bits, counters and ``ECC_FAIL_INFO``;
 - no corrected error: ``ECC_SINGLE_COUNT`` reads 0 at the end of every run, or part of a run after a core reset, in which nothing was injected.
 
@@ -84,7 +87,7 @@ Each run is one ``+test`` with one ``+seed``. The seed sets the port, wheels and
    * - ``+test=workload +seed=1``
      - All eight ports, 1,024 flows on 256 wheels, 48 of them given weights from 2 to 100, bursts of 1 to 16 cells (mean 4) on random flows, credits returned at once, depths of 24 to 64. Prints ``FIGURE enqueue_per_kcycle`` and ``FIGURE dequeue_per_kcycle`` over 8,000 cycles after 4,000 of warm-up, then drains and sweeps the free list.
    * - ``+test=single_port +seed=1``
-     - One port alone with a weight-3 and a weight-1 wheel, each with one backlogged flow (3:1), then one flow served back to back. Both must reach 490 dequeues per 1,000 cycles.
+     - One port alone with a weight-3 and a weight-1 wheel, each with one backlogged flow (3:1), then one flow served back to back. Both must reach 490 dequeues per 1,000 cycles. Then each of the other seven ports alone, with its own weight-3 and weight-1 wheels, must reach 490 over 2,000 cycles. Two rate slots are always held in the port's copies of closed entries, so no round change waits for a slot-list read.
    * - ``+test=shares +seed=2``
      - A wheel with one of four members backlogged against one member of the same weight (1:1), weight 7 against weight 1 on a second port, four, one and two members at weights 2, 2 and 5 (8:2:10) with ring order, and a weight written in traffic (8:10:10). Then all eight ports at once, each with wheels of weights 1 (0 on the even ports), 3 and 8 on three rate slots (1:3:8), then weight 3 against weight 1 on every port (3:1) while a weight-8 wheel on the next faster slot joins and leaves with one cell at a time, whose last cell must leave once the other wheels have drained.
    * - ``+test=single_cell +seed=3``
@@ -98,11 +101,11 @@ Each run is one ``+test`` with one ``+seed``. The seed sets the port, wheels and
    * - ``+test=credits +seed=7``
      - Pulses from the first counted edge (edge 4) on every port with depths of 1 to 255, one pulse beyond 255 (saturation and ``STATUS.credit_overflow``), one to three pulses to a held port (exactly as many commands, latency), one credit in circulation at full load, and single-cell flows on 24 wheels of a port with lost decisions.
    * - ``+test=ring +seed=8``
-     - Unmapped addresses, a write to ``ID``, ``ECC_INJECT`` read-back, defaults of ``WHEEL_CONFIG`` and ``FLOW_WHEEL``, a busy request, then in traffic: flows moved to wheels of other ports, weights written, membership of a waiting wheel, a refused port write and its read-back, a port write to an idle wheel, counters and write-one-to-clear bits, traffic disabled and enabled. Random frames for other nodes pass through the whole run.
+     - Unmapped addresses, a write to ``ID``, ``ECC_INJECT`` read-back, defaults of ``WHEEL_CONFIG`` and ``FLOW_WHEEL``, a busy request, then in traffic: flows moved to wheels of other ports, weights written, membership of a waiting wheel, a refused port write and its read-back, a port write to an idle wheel, counters and write-one-to-clear bits, traffic disabled and enabled. Then traffic is disabled again with flows backlogged on every port and their credits held by the egress, the credits are returned while it is off, and no command may follow until it is enabled, while ``CREDIT`` must count them. Last, the ring node runs in test mode from ``clk`` with ``ring_clk`` stopped, forwards frames and answers reads of ``ID`` and ``CONTROL``, and is returned to function mode. Random frames for other nodes pass through the whole run.
    * - ``+test=ecc +seed=9``
      - A single error in each memory in traffic, then a double error in a free-pointer word (``LOST_POINTER_COUNT``, one pointer fewer in the sweep, counters cleared by writes), a double error in a flow-state word (error command, failed wheel, ``ECC_FAIL_INFO``), and a double error in a link word. Then, each after a core reset, double errors in a wheel status word (error command with flow 0, failed wheel), in a flow-state word read by the next enqueue (descriptor and cell dropped), in the word of an emptied flow read by the leave at its predecessor's service (error command with the served flow), in a weight word (every visit counts it and uses weight 1, checked as 1:1 against a weight-1 wheel) and in a slot-list entry (its wheels stay out of service).
    * - ``+test=resets +seed=10``
-     - Three ring resets alone in traffic, each with the request in flight lost and a request in the first running cycle answered, then a core reset alone in traffic with a request in flight and one in the first cycle after the release, defaults after init, credits counted from edge 4, and the first free pointer taken before the enable's response.
+     - Three ring resets alone in traffic, each with the request in flight lost and a request in the first running cycle answered, then a core reset alone in traffic with a request in flight and one in the first cycle after the release, defaults after init, credits counted from edge 4, and the first free pointer taken before the enable's response. Then two more core resets, one released after an even and one after an odd number of ``clk`` edges since the start, each followed by traffic, so that a slot phase counted from the start of the run rather than from the reset would break the slot phase check after one of them.
    * - ``+test=reset_sweep +seed=11``
      - The core reset asserted at every core cycle from the ring request to two cycles after its undisturbed response (50 cycles with the present node), so it meets every cycle after the acknowledge rises. Every answer must be the correct data or error 2. A wheel given another port and weight before the sweep must have its defaults after it, and every other wheel is then moved to another port and must serve one cell there.
 
@@ -159,7 +162,7 @@ Review findings
 Results
 -------
 
-The runs below were made by the sign-off command's bench check (Verilator 5.046, ``signoff run signoff/qm.toml --only bench,coverage,mutants``) on the RTL of commit a255ed4, with the seeds listed above, which are also those of ``make bench`` (``tb/bench.mk``). The twelve runs take a few seconds together once built. The shares run failed in its last sequence until its joining flag was made static: Verilator gives a process forked with ``join_none`` its own copy of an automatic variable, so the refill loop never saw the flag cleared and kept one cell queued.
+The runs below were made by the sign-off command's bench check (Verilator 5.046, ``signoff run signoff/qm.toml --only bench,coverage,mutants``) on the RTL of commit a255ed4, with the seeds listed above, which are also those of ``make bench`` (``tb/bench.mk``). The twelve runs take a few seconds together once built. With the phases added for the survivors of the mutants check (section Coverage and mutants), ``make bench`` on the same RTL passes all twelve runs in 9.2 s of Verilator time (2.3 s for reset_sweep, the longest), and the workload run still prints ``FIGURE enqueue_per_kcycle 500`` and ``FIGURE dequeue_per_kcycle 498``. The runs without added phases print the same lines as before. The shares run failed in its last sequence until its joining flag was made static: Verilator gives a process forked with ``join_none`` its own copy of an automatic variable, so the refill loop never saw the flag cleared and kept one cell queued.
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +173,7 @@ The runs below were made by the sign-off command's bench check (Verilator 5.046,
    * - workload
      - pass; enqueue 500, dequeue 498 per 1,000 cycles, all cells and pointers accounted for; the dequeue goal of 500 is open
    * - single_port
-     - pass; 3:1 held, one port alone at 500 dequeues per 1,000 cycles, one flow back to back at 500
+     - pass; 3:1 held, one port alone at 500 dequeues per 1,000 cycles, one flow back to back at 500, each of the other seven ports alone at 500
    * - shares
      - pass; every share within tolerance, 1:3:8 on all ports, 3:1 held beside the joining wheels, and the last cell of each joining wheel leaves once the refills stop
    * - single_cell
@@ -184,11 +187,11 @@ The runs below were made by the sign-off command's bench check (Verilator 5.046,
    * - credits
      - pass; credit pulse to command at most 9 cycles, saturation and conservation held
    * - ring
-     - pass; writes to linked flows refused with error 4 and read back unchanged, idle flows moved and served on the new port
+     - pass; writes to linked flows refused with error 4 and read back unchanged, idle flows moved and served on the new port, no command while traffic is off with cells queued and credits returned, 72 frames forwarded in test mode
    * - ecc
      - pass; error commands carry flow 0 after a flow-state or wheel status double error and the served flow after a link or leave-read double error, a weight word with a double error gives 1:1 against weight 1, the slot-list double error found by a read after four injections
    * - resets
-     - pass; all checks held
+     - pass; all checks held, and every command in phase B after releases at either parity
    * - reset_sweep
      - pass; every answer correct or error 2 over 50 offsets
 
@@ -223,6 +226,8 @@ The sign-off command's coverage check requires 90% of the RTL's lines and of its
      - 12 of 20
      - 16 of 20
 
+On the same RTL with the present bench, ``signoff run signoff/qm.toml --only bench,mutants -j 4`` (32 minutes) passes both checks with 29 of 30 mutants caught over all logic and 19 of 20 in control logic. The draw is unchanged, and mutants 22, 93, 95 and 100 are now caught, by the ring, single_port, ring and resets runs, the same runs that failed on the mutated copies below. Mutants 2 and 104 survive. The coverage check was not run again on the present bench.
+
 The left column comes from a scratch copy of the frozen project whose bench list left out the two runs that failed then, so it counts ten runs only. Before that, the bench of commit fc0a5a4 read 97.8% of lines, 96.8% of branches and 22 and 10 mutants caught. The additions caught mutants 4 (enqueue read of a bad word), 10 (injection taken by the wrong memory), 20 (link words corrupted without an injection), 97 (a port write that does not take effect) and 108 (a selector that never takes its slot).
 
 .. list-table:: Points not reached
@@ -250,24 +255,58 @@ The left column comes from a scratch copy of the frozen project whose bench list
    * - ``qm_free``, two refilled pointers waiting; ``qm_dequeue``, write-back hit at a restarted visit; ``qm_serve``, slot-list read of a swapped entry
      - Reachable, not reached by the present stimulus.
 
-.. list-table:: Surviving mutants at commit a255ed4
+.. list-table:: Survivors of the draw at commit a255ed4
    :header-rows: 1
-   :widths: 20 80
+   :widths: 8 38 54
 
    * - Mutant
-     - Reason, and the test it still needs
+     - Change
+     - Answer
    * - 2
-     - A constant bit of the write-back buffer's lookup of the chosen flow inverted. The lookup then misses and the read goes to the macro, which holds the same word except in a narrow window, so only a read-after-write check with the buffer full of one flow's writes would see it.
+     - A constant bit of the write-back buffer's check of the chosen flow inverted, so the entry chosen for a drain is compared with the read issued in the same cycle against the neighbouring macro's chosen flow.
+     - Open. The entry can then be drained while that read is in flight. The read has already taken the entry's word, every other operation of the flow is held off the drain, and the read's own write takes a new entry, so every later read still returns the newest word. What changes is an extra drain write to the macro and the buffer's occupancy for two cycles, which move only cycles. The one-memory figures of the one_macro run read 384 and 385 per 1,000 cycles on the mutated copy against 400 and 400 on the RTL, and the specification sets only a floor of 250 for that case. Which write an armed ``ECC_INJECT`` meets also moves, and that is not specified either. A check would need a tighter rate for flows in one memory, or a rule for the cycles at which the buffer admits, and the documents give neither.
    * - 22
-     - The core clock stuck at 1 at the test clock mux's input, which only shift mode selects for the ring node. No bench run drives the scan mode. The scan shift simulation of the routed netlist does, but it is not a mutant run.
+     - ``clk`` stuck at 1 at the test clock mux, which only ``scan_mode`` selects for the ring node.
+     - Caught by the ring run's test-mode phase, in which the node gets no clock and forwards no frame.
    * - 93
-     - A port's copy of closed slot-list entry 20 always taken as the closing slot. It costs decision slots only on a port whose rounds leave and return to that copy, which no rate run measures alone.
+     - A port's copy of a closed slot-list entry (bit 20 of the eight ports' four copies, port 5 copy 0 in the mutated copy) always taken as the closing slot. The port then keeps no copy, and every round starts with a slot-list read.
+     - Caught by the single_port run's ports alone. Port 5 reaches 166 dequeues per 1,000 cycles at 3:1.
    * - 95
-     - ``traffic_enable`` stuck at one in the visit request. Before the enable, no port holds a credit, so no visit can be requested, and the closed-port check cannot tell.
+     - ``traffic_enable`` stuck at 1 in the visit request.
+     - Caught by the ring run's traffic-off phase, in which credits returned while traffic is off must not start a decision.
    * - 100
-     - The slot phase's reset stuck at one in the reset synchronizer's hold. The phase then toggles from a different first edge, which the bench does not compare cycle by cycle.
+     - The reset of the slot phase lost, so ``phase_b`` toggles from the start of the simulation.
+     - Caught by the slot phase check. The first command after the first release already stands in the wrong phase in the workload, single_port, ring and resets runs, and the two resets added to the resets run give a mismatch whatever the start value.
    * - 104
-     - The register block loads the ring node's write data in every idle cycle of a request. The data are held stable while the request is high, so only a bench that changes the data under a high request (against the crossing's protocol) would see it.
+     - The register block loads the ring node's write data in every cycle, not only when it takes a request.
+     - Equivalent. The node loads its request registers only when it takes a request in IDLE and holds them until it sees the synchronized acknowledge, and the core reads ``access_wdata`` only in ACCESS and CFG_WAIT, before it raises that acknowledge. A ring reset clears the core's half at edge 3 of ``clk``, long before the node. The node's data registers have no reset, it takes no new request before its own release at least eight ``ring_clk`` edges later, and the serve engine ends a table access begun before the reset within a few cycles. In test mode both halves are reset and released at the same ``clk`` edges. So no port stimulus changes the data while the core reads it.
 
-Mutant numbers follow the RTL, so they differ from those of the frozen RTL's draw. None of these six survivors has yet been answered by a better test. They are open work of the bench, although the check passes.
+Each answer was seen on a mutated copy of the one RTL file, made outside the repository and built with the present bench (``make bench-build BENCH_DIR=... BENCH_RTL=...`` with the copy in place of the file, and the compiler at ``-O0`` to shorten the build). The same bench built on the unchanged RTL passes all twelve runs.
 
+.. list-table:: Mutated copies
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - Mutant
+     - Run
+     - Failing line
+   * - 22
+     - ring
+     - ``BENCH FAIL ring: ring frame for another node not forwarded (cycle 25327, 29785000)``
+   * - 93
+     - single_port
+     - ``BENCH FAIL single_port: port 5 alone reached 166 dequeues per 1,000 cycles``
+   * - 95
+     - ring
+     - ``BENCH FAIL ring: egr_cmd_valid high while the core is closed (cycle 22898, 26929000)``
+   * - 100
+     - resets
+     - ``BENCH FAIL resets: command on port 1 at edge 2383 after the core reset's release, outside phase B (cycle 2389, 2810000)``. The workload, single_port and ring runs fail on the same check. With a random start (``+verilator+rand+reset+2 +verilator+seed+2``) the first release matches by chance and the resets run fails at cycle 22742, after the first of the two added resets, where the RTL passes from the same start.
+   * - 104
+     - all twelve
+     - none, every run passes
+   * - 2
+     - all twelve
+     - none, every run passes
+
+Mutant numbers follow the RTL, so they differ from those of the frozen RTL's draw.
