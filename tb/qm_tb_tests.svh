@@ -99,6 +99,25 @@
     if (actual_served[light] != 0)
       fail("the drained wheel was served in the window");
     lockstep = 1'b0;
+
+    // every other port alone, on two rate slots that its copies of closed entries hold
+    for (int other = 0; other < PORTS; other++) begin
+      if (other == port)
+        continue;
+      advertise(other, 32);
+      depth[other] += 32;
+      heavy = other;
+      light = other + 8 * $urandom_range(31, 1);
+      set_weight(heavy, 3);
+      prefill('{heavy, light});
+      wait_cycles(300);
+      measure(2000, enqueue_rate, dequeue_rate);
+      $display("port %0d alone, 3:1: %0d dequeues per 1,000 cycles", other, dequeue_rate);
+      if (dequeue_rate < 490)
+        miss($sformatf("port %0d alone reached %0d dequeues per 1,000 cycles", other, dequeue_rate));
+      gen_mode = GEN_OFF;
+      wait_empty('{heavy, light}, 2000, "two wheels of another port");
+    end
     final_checks(1'b0);
   endtask
 
@@ -604,6 +623,8 @@
     int members;
     int partner;
     bit taken;
+    longint unsigned commands_before;
+    longint unsigned forwarded_before;
     for (int p = 0; p < PORTS; p++)
       depth[p] = 24;
     ring_node_id = 6'(seed * 7 + 3);
@@ -769,6 +790,49 @@
     enable_requested = 1'b0;
     wait_cycles(40);
     enable_traffic();
+
+    // traffic off with flows backlogged on every port, then the held credits returned
+    for (int p = 0; p < PORTS; p++)
+      credit_hold[p] = 1'b1;
+    gen_flows.delete();
+    for (int f = 0; f < FLOWS; f += 13)
+      gen_flows.push_back(f);
+    gen_target = 6;
+    gen_mode = GEN_BACKLOG;
+    wait_cycles(1500);
+    write_reg(REG_CONTROL, 32'd0);
+    // decisions made before the clear may still leave within nine cycles
+    wait_cycles(10);
+    ports_closed_expected = 1'b1;
+    enable_requested = 1'b0;
+    for (int p = 0; p < PORTS; p++)
+      credit_hold[p] = 1'b0;
+    wait_cycles(300);
+    if (backlog_total() == 0)
+      fail("no cell queued while traffic was off");
+    check_credits("credits returned while traffic is off");
+    commands_before = dequeues;
+    enable_traffic();
+    wait_cycles(300);
+    if (dequeues == commands_before)
+      fail("no command after traffic was enabled again");
+    drain(20000);
+    check_credits("after traffic off with a backlog");
+
+    // test mode: the node runs from clk and ring_clk stops
+    switch_ring_clock(1'b1);
+    forwarded_before = ring_forwarded;
+    ring_foreign_percent = 30;
+    expect_reg(REG_ID, 32'hffffffff, ID_VALUE, "ID in test mode");
+    expect_reg(REG_CONTROL, 32'hffffffff, 32'd1, "CONTROL in test mode");
+    wait_cycles(200);
+    ring_foreign_percent = 0;
+    wait_cycles(10);
+    if (ring_forwarded == forwarded_before)
+      fail("no ring frame forwarded in test mode");
+    $display("test mode: %0d ring frames forwarded on clk", ring_forwarded - forwarded_before);
+    switch_ring_clock(1'b0);
+    expect_reg(REG_ID, 32'hffffffff, ID_VALUE, "ID back in function mode");
   endtask
 
   // polls ECC_INJECT until the armed bit has cleared
@@ -1174,6 +1238,26 @@
     gen_mode = GEN_BURSTS;
     wait_cycles(2000);
     final_checks(1'b1);
+
+    // core resets released after an even and after an odd count of edges since time 0, so only
+    // the reset can set the slot phase that the command check expects
+    for (int parity = 0; parity < 2; parity++) begin
+      @(negedge clk);
+      core_reset_pulse(4 + int'((cycle + 1 + parity) % 2));
+      advertise_edge = CREDIT_EDGE;
+      for (int p = 0; p < PORTS; p++)
+        advertise(p, depth[p]);
+      ingress_pool_limit = 16;
+      wait_init();
+      commands_before = dequeues;
+      enable_traffic();
+      gen_mode = GEN_BURSTS;
+      wait_cycles(300);
+      if (dequeues == commands_before)
+        fail("no command after the core reset");
+      drain(20000);
+      check_credits("after a core reset");
+    end
   endtask
 
   // the core reset at every cycle of a ring access
