@@ -1,0 +1,59 @@
+Slew on the test mode input's tree
+==================================
+
+The sign-off timer read one data transition over the limit on run 21, in both modes and at SS:
+
+.. code-block:: text
+
+   Pin                                        Limit        Slew       Slack
+   load_slew84786/A                        0.120000    0.123726   -0.003726 (VIOLATED)
+
+The pin is the second buffer of the ``scan_mode`` input's tree. A ``BUFx3`` next to the port drives it over an
+81 um net of 19.7 fF. The router's own reports passed the layout, with a worst data transition of 99.8 ps.
+
+Cause
+-----
+
+Both modes hold ``scan_mode`` by case analysis (0 in function mode, 1 in shift mode), and the layout flow times
+function mode with the same constraint. Loaded with the routed database and the sign-off parasitics, the router's
+timer gives the pin 45.5 ps with the input held and 123.7 ps with it free, while the open timer gives 123.7 ps with
+it held. The router's timer gives a constant net no transition from its driver, so ``repair_design`` passed over the
+tree. The parasitics were not the cause: the router's extraction and the sign-off one put 19.7 and 19.3 fF on the
+net.
+
+A second, smaller difference lay in the extraction. The technology LEF gives the via layers no resistance, and the
+flow's final extraction took every via as a short, where the sign-off extraction takes the kit's resistances (17.2
+ohm a cut on V1 to V3, down to 6.3 ohm on V8).
+
+Fix
+---
+
+- The global-route stage runs ``repair_design`` with ``scan_mode`` free, and sets its case analysis again before the
+  timing repair (commit 120dde5). The routed and final limit reports are taken the same way.
+- The final extraction gives the cut layers the resistances stated in the kit's RC settings.
+- The project's transition check (``scripts/report_transition.tcl``) also times with ``scan_mode`` free (commit
+  436977e). On run 21's database it now fails, as it must, with 124.7 ps at ``load_slew84786/A``.
+
+Run 22 took run 21's database at the end of the shift-mode hold stage and ran global and detailed routing again,
+with 8 threads.
+
+==========================================  ==========  ==========
+Figure                                      Run 21      Run 22
+==========================================  ==========  ==========
+Worst data transition, SS, own check        124.7 ps    113.6 ps
+Worst clock transition, SS, own check       65.2 ps     67.1 ps
+Repaired setup, SS, at global route         +24.9 ps    +1.3 ps
+Routed setup, SS, extracted                 +34.3 ps    +16.3 ps
+Routed hold, FF, extracted                  +6.9 ps     +2.9 ps
+Cells after repair                          187,127     186,872
+SLVT share                                  6.4%        3.1%
+Global-route overflow                       none        none
+Router and antenna violations               0           0
+==========================================  ==========  ==========
+
+Run 21's own-check figures were taken before the check freed ``scan_mode``, apart from the 124.7 ps, and its routed
+timing before the via resistances, so the two columns are not timed alike. Run 22's lower setup slack comes partly
+from the via resistances and partly from a different outcome of the timing repair at global route. The worst path is
+the same kind as before, a selector's priority chain into ``ahead_changed``. The own checks of ``make own-checks``
+pass on run 22: 68.23% utilization, 3.05% SLVT, 9 cycles from credit to command, the scan shift and the four-state
+reset simulations.
