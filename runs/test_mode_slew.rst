@@ -57,3 +57,45 @@ from the via resistances and partly from a different outcome of the timing repai
 the same kind as before, a selector's priority chain into ``ahead_changed``. The own checks of ``make own-checks``
 pass on run 22: 68.23% utilization, 3.05% SLVT, 9 cycles from credit to command, the scan shift and the four-state
 reset simulations.
+
+Sign-off on run 22
+------------------
+
+The sign-off command ran on run 22 at commit ec7e5c1 (the bench with the answers to four surviving mutants), with
+every check but the four of the timing audit (``--only``, 2 jobs, a 39 GB memory cap), started at 18:38. Two earlier
+starts of the same run were killed for memory, once by the machine beside two audits and once by a 22 GB cap. By the
+time this record was written it had given these verdicts:
+
+.. code-block:: text
+
+   PASS  design, size, structure, placement, equiv, grid, crossings, lvs
+   PASS  bench        16 of 16 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  power        4 of 4 items passed
+   OPEN  electrical   12 of 13 items passed
+           fail port_buffers: 3 ports meet logic with no buffer or pad between: ing_free_ready, ring_rst_n, rst_n
+   PASS  parasitics   3 of 3 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  macros       19 of 19 items passed
+
+``mutants``, ``routing``, ``gatesim``, ``drc``, ``ir``, ``goals`` and ``record`` had not ended: 15 of the 118 DRC
+windows and 27 of the 96 gate-level runs were done, every one of those runs passing. The sign-off timer's reports:
+
+==========  =================  ===============  ======================================
+Mode        Setup, SS          Hold, FF         Worst data slew, SS
+==========  =================  ===============  ======================================
+func        +22.4 ps           +6.0 ps          112.1 ps (``rebuffer57854/A``)
+shift       +1,191.5 ps        +5.2 ps          112.1 ps
+==========  =================  ===============  ======================================
+
+The slew miss is gone. The new miss is a port rule that run 18 passed by chance: the flow places no buffers at the
+ports, and there the setup repair had put one on each of these three. On run 22, ``rst_n`` and ``ring_rst_n`` reach
+the clear pins of their reset synchronizers' flops directly, and ``ing_free_ready`` an ``AO21``. The fix is a step
+that puts a buffer on every port that meets a cell other than a buffer, after placement, so that the layout does not
+depend on the repair. It has not been made yet.
+
+The timing audit ran apart, with both modes side by side (``-j6``). Its first pass took 3.8 s a port bit in function
+mode (1,149 bits in 73 minutes) and 1.9 s in shift mode (2,303 in 74 minutes). The function mode's audit, which would
+have needed about five hours, was stopped so that the run above had the memory.

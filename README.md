@@ -9,57 +9,68 @@ module `qm_top`), in ASAP7 at 850 MHz at the slow corner, with ten SRAM macros.
 
 <img src="doc/images/routed.png" width="280" alt="routed layout">
 
-The picture is the routed layout of run 21 (commit a255ed4, `runs/rate_changes.rst`), drawn by `make routed-image`.
-The sign-off command and its open items are described in `signoff/`, and the tools in `tools/README.rst`.
+The picture is the routed layout of run 22 (`runs/test_mode_slew.rst`), drawn by `make routed-image`. The sign-off
+command and its open items are described in `signoff/`, and the tools in `tools/README.rst`.
 
 Status
 ------
 
-The design is **not signed off**. Figures below come from two layouts:
+The design is **not signed off**. Figures below come from three layouts of one design:
 
-- Run 21 is the present design (RTL of commit a255ed4, documents up to this commit): every bench run passes, with
-  coverage and mutants, and the layout reaches a merged GDS with no overflow and no router or antenna violation. The
-  sign-off command's `design`, `size`, `structure`, `equiv`, `bench`, `coverage` and `mutants` checks pass on it.
-  `lvs` passes too. Two runs of the timing checks were stopped by their memory caps before their verdicts; the
-  timer's reports of the second read setup +39.3 ps (func, SS) and hold +8.7 ps (func, FF) and +7.7 ps (shift, FF),
-  and one slew miss of 3.7 ps on the `scan_mode` input's buffer tree, which stands in `signoff/pending`
-  (`runs/rate_changes.rst`). Gate-level simulation, DRC, routing, power, drop and the timing audit have not run on
-  this layout.
+- Run 22 is the present layout: the netlist of run 21 (RTL of commit a255ed4, unchanged since), routed again with
+  the flow of commit 120dde5, which repairs the `scan_mode` input's buffer tree that run 21 left 3.7 ps over the slew
+  limit (`runs/test_mode_slew.rst`). The sign-off command ran on it at commit ec7e5c1 (the present bench) with every
+  check but the timing audit. Before this commit was written it had passed `design`, `size`, `structure`,
+  `placement`, `equiv`, `grid`, `crossings`, `lvs`, `bench`, `rtl`, `power`, `parasitics`, `coverage`, `slack`,
+  `corners` and `macros`. `electrical` is open on one rule: three ports (`rst_n`, `ring_rst_n`, `ing_free_ready`)
+  meet logic with no buffer between, while every slew, capacitance and fanout item passes. `mutants`, `routing`,
+  `gatesim`, `drc`, `ir`, `goals` and `record` had not ended (27 of 96 gate-level runs and 15 of 118 DRC windows
+  done, all passing).
+- Run 21 is the layout of the same netlist before that fix (`runs/rate_changes.rst`).
 - Run 18 is the layout of the frozen RTL (commit 6608bd5, RTL of 36a885f), on which the whole sign-off command ran
   in one run of four hours (`runs/first_full_pass.rst`, `runs/placement_repair.rst`). It passes every check but
-  these: the bench, coverage, mutants and gate-level items of the two rate runs, which the RTL of run 21 mends; the
-  workload goal; and `clocks`, `sdc`, `constrained` and `exceptions`, whose timing audit did not finish within its
-  time-out and stands open with a longer one set. `record` had no committed figures to compare.
+  the bench, coverage, mutants and gate-level items of two rate runs, which the later RTL mends, the workload goal,
+  and the four checks of the timing audit.
+
+The timing audit (`clocks`, `sdc`, `constrained`, `exceptions`) searches from each of the 2,433 port bits in turn,
+once without and once with the path exceptions. On run 22 the function mode's first pass took 3.8 s a bit (1,149
+bits in 73 minutes) and the shift mode's 1.9 s, so the function mode's audit needs about five hours. It was stopped
+there, to leave the memory to the other checks, and has no verdict on a routed design yet. CI's early sign-off of
+the placed design passes `sdc`, `constrained` and `exceptions` at every landing, with the bits of each bus traced
+together.
 
 The RTL was frozen at commit 36a885f. Three changes followed for the bench runs single_port and one_macro, which
 missed their rates (`runs/rate_changes.rst`); the specification's section Outline gives the outline of the changed
-netlist (`FLOWS` = 1,024, 20,734 um2 of standard cells, die 187.65 x 300.24 um, 56,340 um2). The open items are the
-workload's dequeue rate, 498 against 500, the four checks of the timing audit, and the slew miss of run 21; each
-stands in `signoff/pending`.
+netlist (`FLOWS` = 1,024, 20,734 um2 of standard cells, die 187.65 x 300.24 um, 56,340 um2). The open items stand
+in `signoff/pending`: the workload's dequeue rate, 498 against 500, the four checks of the timing audit, and the
+three ports without a buffer.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Enqueues per 1,000 cycles, workload | at least 500 | 500 | sign-off bench check (a255ed4) |
+| Enqueues per 1,000 cycles, workload | at least 500 | 500 | sign-off bench check (ec7e5c1) |
 | Dequeues per 1,000 cycles, workload | at least 500 | 498 (open) | the same |
-| Decision to command | at most 9 cycles | 8 by design; 9 from credit pulse to command | bench `test=credits`, `make own-checks`, run 21 |
-| Bench runs passing on the RTL | 12 of 12 | 12 of 12 (single_port 500, one_macro 493 dequeues per 1,000 cycles) | sign-off bench check (a255ed4) |
-| Coverage, lines and branches | 90% | 99.3% and 98.2% | sign-off coverage check (a255ed4) |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20; six survivors listed in `doc/verification.rst` | sign-off mutants check (a255ed4) |
-| Cells at FLOWS = 1,024 | about 50,000 (ceiling 150,000 logic cells) | 136,808 with inferred clock gates; the size check passes, 2.7 times the plan | synthesis and sign-off, run 21 (a255ed4) |
-| Placed worst setup slack, SS, OCV and uncertainty in | no worse than about -59 ps | +35.2 ps, TNS 0, after the placement stage's setup repair; -73.8 ps before it | run 21 (a255ed4) |
-| Routed setup at SS and hold at FF, extracted | 0 or better | +34.3 ps and +6.9 ps (router's timer) | run 21 (a255ed4) |
-| Sign-off slack, both modes, SS and FF | 0 or better | run 21, from the sign-off timer's reports without the check's verdict: setup +39.3 ps (func, SS), hold +8.7 ps (func, FF) and +7.7 ps (shift, FF); run 18, passed: +25.0, +7.4 and +0.8 ps | sign-off, runs 21 (a255ed4) and 18 (6608bd5) |
-| Overflow, router and antenna violations | none | none | run 21 (a255ed4); the sign-off routing check passes on run 18 |
-| DRC | no class of error beyond a stock block's | pass on the 114 of 570 windows that the check draws | sign-off, run 18 (6608bd5) |
-| LVS, equivalence, RTL match, crossings, grid, electrical, power, IR drop | pass | pass on run 18; LVS and equivalence pass on run 21, where the timer's report shows one slew miss of 3.7 ps (open) | sign-off, runs 18 and 21 |
-| Clocks, constraints, exceptions, goals | pass | open: the timing audit timed out on run 18 (`signoff/pending`); `sdc`, `constrained` and `exceptions` pass in CI's early sign-off of the placed design | sign-off, run 18 (6608bd5) |
-| Gate-level simulation, synthesized and routed netlists | every run passes | every run but the two rate runs of the frozen RTL, from three random starts and all ones; not run on run 21 | sign-off, run 18 (6608bd5) |
-| Utilization over the core less macros and halos | 52% at the start | 51.9% at the floorplan, 68.2% routed | run 21, `make own-checks` |
-| Outline aspect, long edges east and west | 1.6 | 1.6 (187.65 x 300.24 um die) | run 21 (a255ed4) |
-| Scan chains | 16, lengths within one flop, shift through every chain | 16 of 1,808 to 1,809 flops, every chain shifts | `make own-checks`, run 21 |
+| Decision to command | at most 9 cycles | 8 by design; 9 from credit pulse to command | bench `test=credits`, `make own-checks`, run 22 |
+| Bench runs passing on the RTL | 12 of 12 | 12 of 12 (single_port 500 on every port alone, one_macro 493 dequeues per 1,000 cycles) | sign-off bench check (ec7e5c1) |
+| Coverage, lines and branches | 90% | pass, with 12 branch points not reached; 99.3% and 98.2% on the bench of a255ed4 | sign-off coverage check (ec7e5c1, run 22) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20; mutant 104 argued equivalent, mutant 2 open (`doc/verification.rst`) | sign-off mutants check (66e3a0c, bench of ec7e5c1) |
+| Cells at FLOWS = 1,024 | about 50,000 (ceiling 150,000 logic cells) | 136,808 with inferred clock gates; the size check passes, 2.7 times the plan | synthesis and sign-off, run 22 (a255ed4) |
+| Placed worst setup slack, SS, OCV and uncertainty in | no worse than about -59 ps | +35.2 ps, TNS 0, after the placement stage's setup repair; -73.8 ps before it | run 21 (a255ed4), whose placement run 22 keeps |
+| Routed setup at SS and hold at FF, extracted | 0 or better | +16.3 ps and +2.9 ps (router's timer, with via resistances) | run 22 (120dde5) |
+| Sign-off slack, both modes, SS, TT and FF | 0 or better | pass: setup +22.4 ps (func, SS), hold +6.0 ps (func, FF) and +5.2 ps (shift, FF) | sign-off, run 22 (ec7e5c1) |
+| Slew, capacitance, fanout | 120 ps data, 80 ps clock | worst data slew 112.1 ps at SS; clock pins, capacitance and fanout pass; three ports without a buffer (open) | the same |
+| Overflow, router and antenna violations | none | none | run 22 (120dde5) |
+| DRC | no class of error beyond a stock block's | pass on the 114 of 570 windows that the check draws; on run 22, 15 of 118 windows were done, without a verdict | sign-off, runs 18 (6608bd5) and 22 (ec7e5c1) |
+| LVS, equivalence, crossings, grid, structure, placement | pass | pass | sign-off, run 22 (ec7e5c1) |
+| RTL match, power, IR drop, routing, macros | pass | RTL match, power and macros pass on run 22; IR drop and routing pass on run 18 and had not ended on run 22 | sign-off, runs 22 (ec7e5c1) and 18 (6608bd5) |
+| Clocks, constraints, exceptions | pass | open: the timing audit has no verdict on a routed design (`signoff/pending`); `sdc`, `constrained` and `exceptions` pass in CI's early sign-off of the placed design | sign-off |
+| Gate-level simulation, synthesized and routed netlists | every run passes | 27 of 96 runs done on run 22, all passing, when this was written; on run 18 every run but the two rate runs of the frozen RTL | sign-off, runs 22 (ec7e5c1) and 18 (6608bd5) |
+| Utilization over the core less macros and halos | 52% at the start | 51.9% at the floorplan, 68.2% routed | run 22, `make own-checks` |
+| Outline aspect, long edges east and west | 1.6 | 1.6 (187.65 x 300.24 um die) | run 22 (a255ed4) |
+| Scan chains | 16, lengths within one flop, shift through every chain | 16 of 1,808 to 1,809 flops, every chain shifts | `make own-checks`, run 22 |
 | No unknown control output after each reset, four states | none | none | the same |
-| Clock transition, every corner | at most 80 ps | 65.2 ps SS, 55.5 ps FF | the same |
-| SLVT share | at most 28% | 6.4% | the same |
+| Clock transition, every corner | at most 80 ps | 67.1 ps SS, 56.6 ps FF | the same |
+| Data transition, every corner, test mode input free | at most 120 ps | 113.6 ps SS, 56.3 ps FF | the same |
+| SLVT share | at most 28% | 3.1% | the same |
 | Murphi models of the list protocols and the flow-state pipeline | run, no error | five runs pass; each of 20 planted faults gives its counterexample | `make model`, `make model-faults` (a255ed4) |
 | Full sign-off | SIGNOFF PASS | not reached | |
 
@@ -90,7 +101,8 @@ the scripts use and calls `make ci`.
 Other targets: `make bench` (the twelve bench runs), `make synth`, `make cells` (counts at several FLOWS values),
 `make place`, `make gds` (the layout to a merged GDS), `make layout-checks`, `make own-checks` and
 `make own-checks-cases` (the project's checks of the routed design, and their failing inputs), `make placed-image`,
-`make routed-image`, `make model` (the Murphi models; needs the Debian package rumur), and `make signoff`, which
+`make routed-image`, `make views` (the hand-off views of the routed block: abstract LEF, function-mode SDC,
+a timing model at each corner, netlist, parasitics and GDS), `make model` (the Murphi models; needs the Debian package rumur), and `make signoff`, which
 rebuilds everything from the sources to GDS and runs the sign-off command and the own checks.
 
 Layout
