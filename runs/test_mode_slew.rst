@@ -96,6 +96,16 @@ the clear pins of their reset synchronizers' flops directly, and ``ing_free_read
 that puts a buffer on every port that meets a cell other than a buffer, after placement, so that the layout does not
 depend on the repair. It has not been made yet.
 
+One such step was tried on a scratch copy of the flow, not kept, as run 23 (the netlist of run 21, every stage from
+the floorplan). At the start of the placement stage it put a ``BUFx2`` on each port whose net reached any cell other
+than a buffer (1,446 ports) and kept every buffer at a port from the repairs (``set_dont_touch``, 2,431 buffers).
+The layout routed clean, with setup +25.0 ps at SS and hold +8.2 ps at FF by the router's timer, and the floorplan and
+scan checks passed. But the kept buffers could not be sized, and the one on ``egr_cmd_data[0]`` gave 218.1 ps at the
+port at SS (the own transition check failed), and on nine scan outputs the buffer after the chain's last flop also
+drove the function logic. Without ``set_dont_touch`` the repairs had removed the buffers of 44 ports again, among them
+the three of the miss. The next attempt should place each port's buffer at its pin, drive only the port from an
+output buffer, and let the repair size it.
+
 The timing audit ran apart, with both modes side by side (``-j6``). Its first pass took 3.8 s a port bit in function
 mode (1,149 bits in 73 minutes) and 1.9 s in shift mode (2,303 in 74 minutes). The function mode's audit, which would
 have needed about five hours, was stopped so that the run above had the memory.
