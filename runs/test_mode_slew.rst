@@ -79,9 +79,10 @@ time this record was written it had given these verdicts:
    PASS  slack        42 of 42 items passed
    PASS  corners      11 of 11 items passed
    PASS  macros       19 of 19 items passed
+   PASS  ir           2 of 2 items passed
 
-``mutants``, ``routing``, ``gatesim``, ``drc``, ``ir``, ``goals`` and ``record`` had not ended: 15 of the 118 DRC
-windows and 27 of the 96 gate-level runs were done, every one of those runs passing. The sign-off timer's reports:
+``mutants``, ``routing``, ``gatesim``, ``drc``, ``goals`` and ``record`` had not ended: 30 of the 118 DRC
+windows were done, and 49 of the 96 gate-level runs, every one passing. The sign-off timer's reports:
 
 ==========  =================  ===============  ======================================
 Mode        Setup, SS          Hold, FF         Worst data slew, SS
@@ -108,4 +109,6 @@ output buffer, and let the repair size it.
 
 The timing audit ran apart, with both modes side by side (``-j6``). Its first pass took 3.8 s a port bit in function
 mode (1,149 bits in 73 minutes) and 1.9 s in shift mode (2,303 in 74 minutes). The function mode's audit, which would
-have needed about five hours, was stopped so that the run above had the memory.
+have needed about five hours, was stopped so that the run above had the memory. The shift mode's audit ran both
+passes in about three hours. The four checks then reported the stopped session's error, since they give one verdict
+for both modes.

@@ -22,10 +22,10 @@ The design is **not signed off**. Figures below come from three layouts of one d
   limit (`runs/test_mode_slew.rst`). The sign-off command ran on it at commit ec7e5c1 (the present bench) with every
   check but the timing audit. Before this commit was written it had passed `design`, `size`, `structure`,
   `placement`, `equiv`, `grid`, `crossings`, `lvs`, `bench`, `rtl`, `power`, `parasitics`, `coverage`, `slack`,
-  `corners` and `macros`. `electrical` is open on one rule: three ports (`rst_n`, `ring_rst_n`, `ing_free_ready`)
+  `corners`, `macros` and `ir`. `electrical` is open on one rule: three ports (`rst_n`, `ring_rst_n`, `ing_free_ready`)
   meet logic with no buffer between, while every slew, capacitance and fanout item passes. `mutants`, `routing`,
-  `gatesim`, `drc`, `ir`, `goals` and `record` had not ended (27 of 96 gate-level runs and 15 of 118 DRC windows
-  done, all passing).
+  `gatesim`, `drc`, `goals` and `record` had not ended: 49 of 96 gate-level runs were done and passing, the ring
+  run with its test-mode phase on the synthesized netlist among them, and 30 of 118 DRC windows were done.
 - Run 21 is the layout of the same netlist before that fix (`runs/rate_changes.rst`).
 - Run 18 is the layout of the frozen RTL (commit 6608bd5, RTL of 36a885f), on which the whole sign-off command ran
   in one run of four hours (`runs/first_full_pass.rst`, `runs/placement_repair.rst`). It passes every check but
@@ -35,7 +35,8 @@ The design is **not signed off**. Figures below come from three layouts of one d
 The timing audit (`clocks`, `sdc`, `constrained`, `exceptions`) searches from each of the 2,433 port bits in turn,
 once without and once with the path exceptions. On run 22 the function mode's first pass took 3.8 s a bit (1,149
 bits in 73 minutes) and the shift mode's 1.9 s, so the function mode's audit needs about five hours. It was stopped
-there, to leave the memory to the other checks, and has no verdict on a routed design yet. CI's early sign-off of
+there, to leave the memory to the other checks. The shift mode's audit ran both passes in about three hours, but
+the checks give one verdict for both modes, so there is none yet on a routed design. CI's early sign-off of
 the placed design passes `sdc`, `constrained` and `exceptions` at every landing, with the bits of each bus traced
 together.
 
@@ -59,11 +60,11 @@ three ports without a buffer.
 | Sign-off slack, both modes, SS, TT and FF | 0 or better | pass: setup +22.4 ps (func, SS), hold +6.0 ps (func, FF) and +5.2 ps (shift, FF) | sign-off, run 22 (ec7e5c1) |
 | Slew, capacitance, fanout | 120 ps data, 80 ps clock | worst data slew 112.1 ps at SS; clock pins, capacitance and fanout pass; three ports without a buffer (open) | the same |
 | Overflow, router and antenna violations | none | none | run 22 (120dde5) |
-| DRC | no class of error beyond a stock block's | pass on the 114 of 570 windows that the check draws; on run 22, 15 of 118 windows were done, without a verdict | sign-off, runs 18 (6608bd5) and 22 (ec7e5c1) |
+| DRC | no class of error beyond a stock block's | pass on the 114 of 570 windows that the check draws; on run 22, 30 of 118 windows were done, without a verdict | sign-off, runs 18 (6608bd5) and 22 (ec7e5c1) |
 | LVS, equivalence, crossings, grid, structure, placement | pass | pass | sign-off, run 22 (ec7e5c1) |
-| RTL match, power, IR drop, routing, macros | pass | RTL match, power and macros pass on run 22; IR drop and routing pass on run 18 and had not ended on run 22 | sign-off, runs 22 (ec7e5c1) and 18 (6608bd5) |
+| RTL match, power, IR drop, routing, macros | pass | RTL match, power, IR drop and macros pass on run 22; routing passes on run 18 and had not ended on run 22 | sign-off, runs 22 (ec7e5c1) and 18 (6608bd5) |
 | Clocks, constraints, exceptions | pass | open: the timing audit has no verdict on a routed design (`signoff/pending`); `sdc`, `constrained` and `exceptions` pass in CI's early sign-off of the placed design | sign-off |
-| Gate-level simulation, synthesized and routed netlists | every run passes | 27 of 96 runs done on run 22, all passing, when this was written; on run 18 every run but the two rate runs of the frozen RTL | sign-off, runs 22 (ec7e5c1) and 18 (6608bd5) |
+| Gate-level simulation, synthesized and routed netlists | every run passes | 49 of 96 runs done on run 22, all passing, when this was written; on run 18 every run but the two rate runs of the frozen RTL | sign-off, runs 22 (ec7e5c1) and 18 (6608bd5) |
 | Utilization over the core less macros and halos | 52% at the start | 51.9% at the floorplan, 68.2% routed | run 22, `make own-checks` |
 | Outline aspect, long edges east and west | 1.6 | 1.6 (187.65 x 300.24 um die) | run 22 (a255ed4) |
 | Scan chains | 16, lengths within one flop, shift through every chain | 16 of 1,808 to 1,809 flops, every chain shifts | `make own-checks`, run 22 |
