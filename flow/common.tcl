@@ -81,3 +81,66 @@ proc check_supply_pins {} {
   if {$open} { utl::error FLW 3 "$open supply pins are not connected" }
   puts "supply: every supply pin is connected"
 }
+
+# Every port that switches meets a buffer first, not logic: an input's buffer stands at its pin and drives all the
+# port's loads, and an output's buffer stands at its pin and drives the port alone. The repairs size these buffers,
+# and setup repair may take one out again, so the routing stage calls this once more after its last setup repair.
+# Clock inputs are left to the clock tree. Returns the number of buffers added.
+proc buffer_bare_ports {cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} { utl::error FLW 70 "no buffer cell $cell" }
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+  }
+  set core [$block getCoreArea]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set added {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set port [$bterm getName]
+    if {$port in $clock_ports} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set iterms [$net getITerms]
+    if {![llength $iterms]} continue
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set bare 0
+    foreach iterm $iterms {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    # an output's buffer drives nothing but the port
+    if {!$input && [llength $iterms] > 1} { set bare 1 }
+    if {!$bare} continue
+
+    set index [llength $added]
+    while {[$block findInst port_buffer_$index] ne "NULL" || [$block findNet port_net_$index] ne "NULL"} { incr index 1000 }
+    set inst [odb::dbInst_create $block $master port_buffer_$index]
+    set inner [odb::dbNet_create $block port_net_$index]
+    $inner setSigType SIGNAL
+    set buffer_in [$inst findITerm A]
+    set buffer_out [$inst findITerm Y]
+    if {$input} {
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+    } else {
+      $bterm disconnect
+      $bterm connect $inner
+    }
+    $buffer_in connect $net
+    $buffer_out connect $inner
+    # at the pin, inside the core; detailed placement makes the place legal
+    set pin [$bterm getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - $height)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend added $port
+  }
+  puts "ports: [llength $added] buffers added at bare ports[expr {[llength $added] ? ", first [lrange $added 0 4]" : ""}]"
+  return [llength $added]
+}

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 open_stage 7_scan_stitch
+buffer_bare_ports $port_buffer_cell
 
 # slew, load and fanout limits, the scan enable's tree among them
 estimate_parasitics -placement

@@ -26,6 +26,7 @@ report_corners routed
 # repair on the routed wires, then a full route again, which takes seconds here
 with_test_mode_free { repair_design }
 repair_timing -setup -hold -hold_margin $hold_margin
+buffer_bare_ports $port_buffer_cell
 with_test_mode_free { repair_design }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

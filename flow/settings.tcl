@@ -64,6 +64,8 @@ set scan_tie_cell TIELOx1_ASAP7_75t_R
 
 # placement
 set place_density 0.65
+# the buffer put on each port that meets logic; the repairs size it
+set port_buffer_cell BUFx2_ASAP7_75t_R
 
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
