@@ -105,7 +105,7 @@ scan checks passed. But the kept buffers could not be sized, and the one on ``eg
 port at SS (the own transition check failed), and on nine scan outputs the buffer after the chain's last flop also
 drove the function logic. Without ``set_dont_touch`` the repairs had removed the buffers of 44 ports again, among them
 the three of the miss. The next attempt should place each port's buffer at its pin, drive only the port from an
-output buffer, and let the repair size it.
+output buffer, and let the repair size it. Run 24 does so (``port_buffers.rst``).
 
 The timing audit ran apart, with both modes side by side (``-j6``). Its first pass took 3.8 s a port bit in function
 mode (1,149 bits in 73 minutes) and 1.9 s in shift mode (2,303 in 74 minutes). The function mode's audit, which would
