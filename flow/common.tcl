@@ -83,7 +83,9 @@ proc check_supply_pins {} {
 }
 
 # Every port that switches meets a buffer first, not logic: an input's buffer stands at its pin and drives all the
-# port's loads, and an output's buffer stands at its pin and drives the port alone. The repairs size these buffers,
+# port's loads, and an output's buffer stands at its pin and drives the port alone. The port stays on its own net,
+# which often bears the port's name: run 24 moved output ports to the new net instead, and the sign-off command's
+# gate-level netlist then joined each such port to the old net of its name, around the buffer. The repairs size these buffers,
 # and setup repair may take one out again, so the routing stage calls this once more after its last setup repair.
 # Clock inputs are left to the clock tree. Returns the number of buffers added.
 proc buffer_bare_ports {cell} {
@@ -122,17 +124,18 @@ proc buffer_bare_ports {cell} {
     $inner setSigType SIGNAL
     set buffer_in [$inst findITerm A]
     set buffer_out [$inst findITerm Y]
-    if {$input} {
-      foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $inner
-      }
-    } else {
-      $bterm disconnect
-      $bterm connect $inner
+    # The port keeps its net, and with it the net's name; the cells move to the new net.
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
     }
-    $buffer_in connect $net
-    $buffer_out connect $inner
+    if {$input} {
+      $buffer_in connect $net
+      $buffer_out connect $inner
+    } else {
+      $buffer_in connect $inner
+      $buffer_out connect $net
+    }
     # at the pin, inside the core; detailed placement makes the place legal
     set pin [$bterm getBBox]
     set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - $width)}]
