@@ -86,4 +86,53 @@ Worst data slew, both modes, FF             73.9 ps
 Ports without a buffer or pad               none
 ==========================================  ====================
 
-The other checks have not run on run 24; the whole sign-off run of this session is on run 22.
+A further run of ``--only drc,lvs,routing,gatesim,placement,macros,grid,power,ir -j4`` on run 24 passed
+``placement``, ``grid``, ``macros`` and ``lvs``, and then failed ``power`` and ``ir``, whose workload run on the
+final netlist stopped at once:
+
+.. code-block:: text
+
+   BENCH FAIL workload: pass-through data differs from the last valid beat (cycle 3, 4000)
+
+The gate-level build of the final netlist for ``gatesim`` stopped as well:
+
+.. code-block:: text
+
+   %Error: .../gatesim/final/flat.sv:201332:14: Wire inputs its own output, creating circular logic (wire x=x)
+   201332 | assign n_so8 = n_so8;
+
+The run was stopped there. For an output port the procedure had moved the port to the new net and left the old net,
+with its name, on the driver: in the DEF, net ``ret_ready`` joins ``rebuffer21431/Y`` to ``port_buffer_1340/A``,
+and the port ``ret_ready`` is on ``port_net_1340``. The router's netlist writer renamed the inner net
+(``net_ret_ready``), but the open tool's writer, which the sign-off command uses, wrote both as ``ret_ready``, so
+the buffer's input and output were shorted through the port, on each output whose net bore its port's name. The
+procedure now keeps every port on its own net and moves the cells to the new one (commit 1abda1a). Run 24 is not
+kept.
+
+Run 25
+------
+
+Run 25 is the same netlist through every stage from the floorplan with the flow of commit 1abda1a, with 8 threads,
+in 8 minutes. The placement stage added 1,446 port buffers and the global-route stage 40 more. The flow's netlist now
+has no ``assign`` but the 16 scan outputs', so no port is joined to a net of another name.
+
+==========================================  ==========  ==========  ==========
+Figure                                      Run 22      Run 24      Run 25
+==========================================  ==========  ==========  ==========
+Placed setup, SS, before its repair         -73.8 ps    -79.0 ps    -78.8 ps
+Placed setup, SS, after its repair          +35.2 ps    +33.8 ps    +34.7 ps
+Repaired setup, SS, at global route         +1.3 ps     +6.8 ps     +11.5 ps
+Routed setup, SS, extracted                 +16.3 ps    +31.7 ps    +13.3 ps
+Routed hold, FF, extracted                  +2.9 ps     +7.8 ps     +7.5 ps
+Cells after repair                          186,872     186,376     188,045
+SLVT share                                  3.05%       5.94%       5.30%
+Utilization, core less macros and halos     68.23%      67.83%      68.34%
+Worst data transition, SS, own check        113.6 ps    118.6 ps    108.9 ps
+Worst clock transition, SS, own check       67.1 ps     70.7 ps     66.0 ps
+Global-route overflow, router violations    none, 0     none, 0     none, 0
+==========================================  ==========  ==========  ==========
+
+The query of the routed database finds no port whose net reaches anything but a ``BUF`` cell. ``make own-checks``
+passes (16 chains of 1,808 to 1,809 flops, the scan shift, the four-state reset simulation, 9 cycles from credit
+to command), and the final netlist is proved equal to the synthesized one, register by register, and that one to
+the RTL (``make equiv NETLIST=build/pnr/final.v``).
