@@ -7,7 +7,7 @@ are not read before them. Area is the area that synthesis reports, which include
 run 14 on, hold is the worst at either corner and the timing of routed runs is the router's own after extraction. The
 records behind the rows are ``placement_trial.rst`` (runs 1 to 11), ``power_grid_pitch.rst``, ``synthesis.rst``,
 ``first_full_pass.rst`` (runs 14 to 17), ``placement_repair.rst`` (runs 18 and 19), ``rate_changes.rst`` (runs 20 and 21)
-``test_mode_slew.rst`` (runs 22 and 23) and ``port_buffers.rst`` (runs 24 and 25). From run 22 on, the routed timing is extracted with the kit's via resistances. From run 19 on, the placed
+``test_mode_slew.rst`` (runs 22 and 23) and ``port_buffers.rst`` (runs 24 and 25); ``whole_signoff.rst`` holds the whole sign-off run on run 22. From run 22 on, the routed timing is extracted with the kit's via resistances. From run 19 on, the placed
 figure is the one after the setup repair that placement now makes; the figure before it is in the record.
 
 .. list-table::

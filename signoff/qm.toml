@@ -2,9 +2,9 @@ include = "signoff/qm.limits.toml"
 design = "design.json"
 
 # The timing audit searches from every port bit in turn, twice (with the path exceptions held back, then with
-# them), and the block has 2,433 port bits. On the routed design of run 18 each search took about 4 s (672 bits in
-# 45 minutes), so the audit of one mode needs about 5.5 hours; the base time-out of 20 minutes times 20 gives it
-# 400 minutes.
+# them), and the block has 2,433 port bits. On the routed design of run 22 the audit of each mode took about three
+# hours, in a whole run of 4 h 24 min with -j10 (runs/whole_signoff.rst); the base time-out of 20 minutes times 20
+# gives it 400 minutes.
 patience = 20
 
 [files]

@@ -1,0 +1,94 @@
+Whole sign-off run on run 22
+============================
+
+The whole sign-off command ran once on the layout of run 22 (the netlist of run 21, RTL of commit a255ed4, flow of
+commit 120dde5), from a checkout of commit 4c52da7, in one run:
+
+.. code-block:: text
+
+   signoff run signoff/qm.toml -j10 --record --out <folder outside the repository>
+
+It took 4 hours 24 minutes (started 22:21, ended 02:45 UTC), under a memory cap of 42 GB with 24 GB of swap
+behind it; the command's own process held up to 19 GB. ``runs/signoff.csv`` is the file that ``--record`` wrote
+from this run; it is generated and committed as written.
+
+Verdict lines
+-------------
+
+Notes and the long pending reasons are cut; the lines are otherwise as printed.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 75 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 135 s
+   PASS  bench        16 of 16 items passed, 148 s
+   PASS  structure    6 of 6 items passed, 192 s
+   PASS  placement    4 of 4 items passed, 195 s
+   PASS  coverage     3 of 3 items passed, 230 s
+   PASS  grid         7 of 7 items passed, 343 s
+   PASS  crossings    7 of 7 items passed, 634 s
+   PASS  equiv        6 of 6 items passed, 716 s
+   PASS  lvs          7 of 7 items passed, 1593 s
+   OPEN  electrical   12 of 13 items passed, 3605 s
+           fail port_buffers: 3 ports meet logic with no buffer or pad between: ing_free_ready, ring_rst_n, rst_n [open: run 22: rst_n and ring_rst_n rea
+   PASS  parasitics   3 of 3 items passed, 3619 s
+   PASS  slack        42 of 42 items passed, 3631 s
+   PASS  corners      11 of 11 items passed, 3634 s
+   PASS  gatesim      24 of 24 items passed, 3945 s
+   PASS  rtl          7 of 7 items passed, 4004 s
+   PASS  drc          3 of 3 items passed, 4271 s
+   PASS  power        4 of 4 items passed, 4312 s
+   PASS  macros       19 of 19 items passed, 4314 s
+   PASS  mutants      2 of 2 items passed, 4528 s
+   PASS  ir           2 of 2 items passed, 4750 s
+   PASS  exceptions   3 of 3 items passed, 14939 s
+   PASS  constrained  19 of 19 items passed, 14942 s
+   PASS  clocks       13 of 13 items passed, 14942 s
+   PASS  sdc          23 of 23 items passed, 14947 s
+   PASS  routing      6 of 6 items passed, 15772 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        1 of 2 items passed, 0 s
+           fail bench_dequeue_per_kcycle: 498 (at least 500) [open: the workload run reaches 498 dequeues per 1,000 cycles against 500 (sign-off bench ch
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       25 figures were written to runs/signoff.csv, not compared
+   figures: bench_enqueue_per_kcycle=500 bench_dequeue_per_kcycle=498 bench_cycles=29787 bench_single_port_dequeue_per_kcycle=500 bench_back_to_back_dequ
+   SIGNOFF OPEN qm (not signed off): 26 passed; open: electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Both open checks are on the pending list at that commit. The port-buffer rule of ``electrical`` is mended in the
+layout flow from commit 1abda1a (run 25, ``port_buffers.rst``), where that check passes; the workload's dequeue
+rate is still open.
+
+Figures
+-------
+
+==============================================  ==========================================
+Figure (sign-off report)                        Run 22
+==============================================  ==========================================
+Setup slack, function mode, SS / TT / FF        +22.4 / +207.1 / +280.2 ps
+Hold slack, function mode, SS / TT / FF         +17.7 / +12.3 / +6.0 ps
+Hold slack, shift mode, FF                      +5.2 ps
+Clock skew, port skew, clock slew               23.6 ps, 15.5 ps, 34.0 ps
+Timed endpoints, exceptions, excepted ends      126,198, 10, 412
+Coverage, lines and branches                    99.3%, 98.4%
+Mutants caught, all and control                 96.7% (29 of 30), 95.0% (19 of 20); survivors 2 and 104
+Power on the workload, IR drop                  82.0 mW (40.3 mW in the macros), 0.86% (6.0 mV)
+DRC                                             0 violations in the 118 windows drawn of 589
+Wire length, vias, router violations            1,468,219 um, 2,028,334, 0
+Crossings                                       90
+==============================================  ==========================================
+
+Timing audit
+------------
+
+The timing audit (``clocks``, ``sdc``, ``constrained``, ``exceptions``) searched from each of the 2,433 port bits
+in each mode, once without and once with the path exceptions, in one session a mode. Both sessions started about an
+hour into the run, once the timed sessions of every corner were done, and the four checks gave their verdicts at
+14,939 to 14,947 s, about three hours after the sessions started. The function mode's first pass went at about 20
+bits a minute; its second, with the exceptions, at about 13 a minute for its first 1,100 bits and through the other
+1,300 in about ten minutes. The
+``constrained`` check notes that ``rst_n`` and ``ring_rst_n`` are timed by ``set_max_delay`` alone, with no port
+budget, as the constraints intend for the two asynchronous resets.
