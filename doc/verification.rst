@@ -226,7 +226,7 @@ The sign-off command's coverage check requires 90% of the RTL's lines and of its
      - 12 of 20
      - 16 of 20
 
-On the same RTL with the present bench, ``signoff run signoff/qm.toml --only bench,mutants -j 4`` (32 minutes) passes both checks with 29 of 30 mutants caught over all logic and 19 of 20 in control logic. The draw is unchanged, and mutants 22, 93, 95 and 100 are now caught, by the ring, single_port, ring and resets runs, the same runs that failed on the mutated copies below. Mutants 2 and 104 survive. The coverage check passes on the present bench too (the sign-off run on layout run 22 at commit ec7e5c1), with 12 branch points not reached.
+On the same RTL with the present bench, ``signoff run signoff/qm.toml --only bench,mutants -j 4`` (32 minutes) passes both checks with 29 of 30 mutants caught over all logic and 19 of 20 in control logic. The draw is unchanged, and mutants 22, 93, 95 and 100 are now caught, by the ring, single_port, ring and resets runs, the same runs that failed on the mutated copies below. Mutants 2 and 104 survive. The coverage check passes on the present bench too (the sign-off run on layout run 22 at commit ec7e5c1), with 12 branch points not reached. The whole sign-off run on layout run 22 at commit 4c52da7 (same RTL and bench) passes ``bench``, ``coverage`` (99.3% of lines, 98.4% of branches) and ``mutants`` (29 of 30 and 19 of 20, with the same two survivors), and ``gatesim`` passes every run on the synthesized and the routed netlist.
 
 The left column comes from a scratch copy of the frozen project whose bench list left out the two runs that failed then, so it counts ten runs only. Before that, the bench of commit fc0a5a4 read 97.8% of lines, 96.8% of branches and 22 and 10 mutants caught. The additions caught mutants 4 (enqueue read of a bad word), 10 (injection taken by the wrong memory), 20 (link words corrupted without an injection), 97 (a port write that does not take effect) and 108 (a selector that never takes its slot).
 

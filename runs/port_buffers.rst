@@ -136,3 +136,28 @@ The query of the routed database finds no port whose net reaches anything but a 
 passes (16 chains of 1,808 to 1,809 flops, the scan shift, the four-state reset simulation, 9 cycles from credit
 to command), and the final netlist is proved equal to the synthesized one, register by register, and that one to
 the RTL (``make equiv NETLIST=build/pnr/final.v``).
+
+Sign-off on run 25
+------------------
+
+Two runs of the sign-off command at commit 1abda1a, beside the whole run on run 22:
+``--only electrical,slack,power,ir,gatesim,drc,lvs,routing,placement,macros,grid -j4`` and ``--only drc,routing -j8``.
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 127 s
+   PASS  grid         7 of 7 items passed, 218 s
+   PASS  lvs          7 of 7 items passed, 1263 s
+   PASS  electrical   13 of 13 items passed, 4501 s
+   PASS  slack        42 of 42 items passed, 4507 s
+   PASS  power        4 of 4 items passed, 5236 s
+   PASS  ir           2 of 2 items passed, 7198 s
+   PASS  macros       19 of 19 items passed, 7404 s
+   PASS  gatesim      24 of 24 items passed, 8464 s
+   PASS  drc          3 of 3 items passed, 3267 s        (second run)
+
+``gatesim`` ran every bench run from three random starts and from all ones on the synthesized and the routed
+netlist (96 runs). Slack, read from the sign-off timing reports: setup +17.1 ps (function mode, SS), hold +7.4 ps
+(function mode, FF) and +6.9 ps (shift mode, FF); worst data slew 107.1 ps at SS (``rebuffer39262/A``) and 78.1 ps
+at FF. The ``routing`` check had not ended in either run when this record was written, and ``equiv``, ``rtl``,
+``structure``, ``crossings``, ``corners``, ``parasitics`` and the timing audit have not run on run 25.

@@ -9,71 +9,59 @@ module `qm_top`), in ASAP7 at 850 MHz at the slow corner, with ten SRAM macros.
 
 <img src="doc/images/routed.png" width="280" alt="routed layout">
 
-The picture is the routed layout of run 22 (`runs/test_mode_slew.rst`), drawn by `make routed-image`. The sign-off
+The picture is the routed layout of run 25 (`runs/port_buffers.rst`), drawn by `make routed-image`. The sign-off
 command and its open items are described in `signoff/`, and the tools in `tools/README.rst`.
 
 Status
 ------
 
-The design is **not signed off**. Figures below come from three layouts of one design:
+The design is **not signed off**. Figures below come from these layouts of one netlist (run 21's: the RTL of
+commit a255ed4, unchanged since):
 
-- Run 22 is the present layout: the netlist of run 21 (RTL of commit a255ed4, unchanged since), routed again with
-  the flow of commit 120dde5, which repairs the `scan_mode` input's buffer tree that run 21 left 3.7 ps over the slew
-  limit (`runs/test_mode_slew.rst`). The sign-off command ran on it at commit ec7e5c1 (the present bench) with every
-  check but the timing audit. Before this commit was written it had passed `design`, `size`, `structure`,
-  `placement`, `equiv`, `grid`, `crossings`, `lvs`, `bench`, `rtl`, `power`, `parasitics`, `coverage`, `slack`,
-  `corners`, `macros` and `ir`. `electrical` is open on one rule: three ports (`rst_n`, `ring_rst_n`, `ing_free_ready`)
-  meet logic with no buffer between, while every slew, capacitance and fanout item passes. `mutants`, `routing`,
-  `gatesim`, `drc`, `goals` and `record` had not ended: 49 of 96 gate-level runs were done and passing, the ring
-  run with its test-mode phase on the synthesized netlist among them, and 30 of 118 DRC windows were done.
-- Run 21 is the layout of the same netlist before that fix (`runs/rate_changes.rst`).
-- Run 18 is the layout of the frozen RTL (commit 6608bd5, RTL of 36a885f), on which the whole sign-off command ran
-  in one run of four hours (`runs/first_full_pass.rst`, `runs/placement_repair.rst`). It passes every check but
-  the bench, coverage, mutants and gate-level items of two rate runs, which the later RTL mends, the workload goal,
-  and the four checks of the timing audit.
-
-The timing audit (`clocks`, `sdc`, `constrained`, `exceptions`) searches from each of the 2,433 port bits in turn,
-once without and once with the path exceptions. On run 22 the function mode's first pass took 3.8 s a bit (1,149
-bits in 73 minutes) and the shift mode's 1.9 s, so the function mode's audit needs about five hours. It was stopped
-there, to leave the memory to the other checks. The shift mode's audit ran both passes in about three hours, but
-the checks give one verdict for both modes, so there is none yet on a routed design. CI's early sign-off of
-the placed design passes `sdc`, `constrained` and `exceptions` at every landing, with the bits of each bus traced
-together.
+- Run 25 is the present layout, made by the flow of commit 1abda1a, which puts a buffer at the pin of every port
+  that meets logic (`runs/port_buffers.rst`). The sign-off command's `placement`, `grid`, `macros`, `lvs`, `electrical`, `slack`, `power`, `ir`, `gatesim` and `drc` checks pass on it (two runs of those checks
+  at commit 1abda1a), and so do the project's own checks and the equivalence proofs of its final netlist. Its
+  `routing` check had not ended when this was written; the other checks have not run on it.
+- Run 22 is the layout of the flow before (commit 120dde5). The whole sign-off command ran on it in one run, at
+  commit 4c52da7, with every check, the timing audit included (4 hours 24 minutes with `-j10`; `runs/signoff.csv` holds its
+  figures). It ended SIGNOFF OPEN: 26 checks pass, the four of the timing audit (`clocks`, `sdc`, `constrained`, `exceptions`) among them, and two stand open on that commit's pending list: `electrical`, on three ports that meet logic with no buffer (`rst_n`, `ring_rst_n`, `ing_free_ready`), which run 25 mends, and `goals`, the workload's dequeue rate (`runs/whole_signoff.rst`).
+- Run 18 is the layout of the frozen RTL (commit 6608bd5, RTL of 36a885f), on which the whole sign-off command also
+  ran (`runs/first_full_pass.rst`, `runs/placement_repair.rst`).
 
 The RTL was frozen at commit 36a885f. Three changes followed for the bench runs single_port and one_macro, which
 missed their rates (`runs/rate_changes.rst`); the specification's section Outline gives the outline of the changed
 netlist (`FLOWS` = 1,024, 20,734 um2 of standard cells, die 187.65 x 300.24 um, 56,340 um2). The open items stand
-in `signoff/pending`: the workload's dequeue rate, 498 against 500, the four checks of the timing audit, and the
-three ports without a buffer.
+in `signoff/pending`: only the workload's dequeue rate, 498 against 500.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Enqueues per 1,000 cycles, workload | at least 500 | 500 | sign-off bench check (ec7e5c1) |
+| Enqueues per 1,000 cycles, workload | at least 500 | 500 | sign-off bench check, whole run on run 22 (4c52da7) |
 | Dequeues per 1,000 cycles, workload | at least 500 | 498 (open) | the same |
-| Decision to command | at most 9 cycles | 8 by design; 9 from credit pulse to command | bench `test=credits`, `make own-checks`, run 22 |
-| Bench runs passing on the RTL | 12 of 12 | 12 of 12 (single_port 500 on every port alone, one_macro 493 dequeues per 1,000 cycles) | sign-off bench check (ec7e5c1) |
-| Coverage, lines and branches | 90% | pass, with 12 branch points not reached; 99.3% and 98.2% on the bench of a255ed4 | sign-off coverage check (ec7e5c1, run 22) |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20; mutant 104 argued equivalent, mutant 2 open (`doc/verification.rst`) | sign-off mutants check (66e3a0c, bench of ec7e5c1) |
-| Cells at FLOWS = 1,024 | about 50,000 (ceiling 150,000 logic cells) | 136,808 with inferred clock gates; the size check passes, 2.7 times the plan | synthesis and sign-off, run 22 (a255ed4) |
-| Placed worst setup slack, SS, OCV and uncertainty in | no worse than about -59 ps | +35.2 ps, TNS 0, after the placement stage's setup repair; -73.8 ps before it | run 21 (a255ed4), whose placement run 22 keeps |
-| Routed setup at SS and hold at FF, extracted | 0 or better | +16.3 ps and +2.9 ps (router's timer, with via resistances) | run 22 (120dde5) |
-| Sign-off slack, both modes, SS, TT and FF | 0 or better | pass: setup +22.4 ps (func, SS), hold +6.0 ps (func, FF) and +5.2 ps (shift, FF) | sign-off, run 22 (ec7e5c1) |
-| Slew, capacitance, fanout | 120 ps data, 80 ps clock | worst data slew 112.1 ps at SS; clock pins, capacitance and fanout pass; three ports without a buffer (open) | the same |
-| Overflow, router and antenna violations | none | none | run 22 (120dde5) |
-| DRC | no class of error beyond a stock block's | pass on the 114 of 570 windows that the check draws; on run 22, 30 of 118 windows were done, without a verdict | sign-off, runs 18 (6608bd5) and 22 (ec7e5c1) |
-| LVS, equivalence, crossings, grid, structure, placement | pass | pass | sign-off, run 22 (ec7e5c1) |
-| RTL match, power, IR drop, routing, macros | pass | RTL match, power, IR drop and macros pass on run 22; routing passes on run 18 and had not ended on run 22 | sign-off, runs 22 (ec7e5c1) and 18 (6608bd5) |
-| Clocks, constraints, exceptions | pass | open: the timing audit has no verdict on a routed design (`signoff/pending`); `sdc`, `constrained` and `exceptions` pass in CI's early sign-off of the placed design | sign-off |
-| Gate-level simulation, synthesized and routed netlists | every run passes | 49 of 96 runs done on run 22, all passing, when this was written; on run 18 every run but the two rate runs of the frozen RTL | sign-off, runs 22 (ec7e5c1) and 18 (6608bd5) |
-| Utilization over the core less macros and halos | 52% at the start | 51.9% at the floorplan, 68.2% routed | run 22, `make own-checks` |
-| Outline aspect, long edges east and west | 1.6 | 1.6 (187.65 x 300.24 um die) | run 22 (a255ed4) |
-| Scan chains | 16, lengths within one flop, shift through every chain | 16 of 1,808 to 1,809 flops, every chain shifts | `make own-checks`, run 22 |
+| Decision to command | at most 9 cycles | 8 by design; 9 from credit pulse to command | bench `test=credits`, `make own-checks`, run 25 |
+| Bench runs passing on the RTL | 12 of 12 | 12 of 12 (single_port 500 on every port alone, one_macro 493 dequeues per 1,000 cycles) | sign-off bench check, whole run on run 22 (4c52da7) |
+| Coverage, lines and branches | 90% | pass, with 12 branch points not reached; 99.3% and 98.2% on the bench of a255ed4 | sign-off coverage check, the same |
+| Mutants caught | 85% of 30, 70% of 20 in control | pass, mutants 2 and 104 survive; 104 argued equivalent, 2 open (`doc/verification.rst`) | sign-off mutants check, the same |
+| Cells at FLOWS = 1,024 | about 50,000 (ceiling 150,000 logic cells) | 136,808 with inferred clock gates; the size check passes, 2.7 times the plan | synthesis (a255ed4) and sign-off, the same |
+| Placed worst setup slack, SS, OCV and uncertainty in | no worse than about -59 ps | +34.7 ps, TNS 0, after the placement stage's setup repair; -78.8 ps before it | run 25 (1abda1a) |
+| Routed setup at SS and hold at FF, extracted | 0 or better | +13.3 ps and +7.5 ps (router's timer, with via resistances) | run 25 (1abda1a) |
+| Sign-off slack, both modes, SS, TT and FF | 0 or better | run 25: setup +17.1 ps (func, SS), hold +7.4 ps (func, FF) and +6.9 ps (shift, FF); run 22: setup +22.4 ps (func, SS), hold +6.0 ps (func, FF) and +5.2 ps (shift, FF) | sign-off, runs 25 (1abda1a) and 22 (4c52da7) |
+| Slew, capacitance, fanout, port buffers | 120 ps data, 80 ps clock; a buffer at every port | run 25: pass, worst data slew 107.1 ps at SS, every port behind a buffer; run 22 failed the port-buffer rule on three ports | the same |
+| Overflow, router and antenna violations | none | none | run 25 (1abda1a) |
+| DRC | no class of error beyond a stock block's | pass on runs 22 and 25: no violation in the 118 of 589 windows that the check draws | sign-off |
+| LVS, placement, grid, macros | pass | pass | sign-off, runs 25 (1abda1a) and 22 (4c52da7) |
+| Equivalence, crossings, structure, RTL match | pass | pass on run 22; on run 25 the project's proofs (final netlist against the synthesized one, register by register, and that one against the RTL) pass, and the sign-off checks have not run | sign-off, run 22 (4c52da7); `make equiv`, run 25 |
+| Power, IR drop, routing | pass | pass on run 22 (82.0 mW on the workload, 0.86% IR drop) and run 25; `routing` passes on run 22 and had not ended on run 25 at landing | sign-off |
+| Clocks, constraints, exceptions (timing audit) | pass | pass in both modes; each mode's audit took about three hours (`runs/whole_signoff.rst`) | sign-off, whole run on run 22 (4c52da7) |
+| Gate-level simulation, synthesized and routed netlists | every run passes | pass on runs 22 and 25: every bench run from three random starts and from all ones, on the synthesized and the routed netlist | sign-off |
+| Utilization over the core less macros and halos | 52% at the start | 51.9% at the floorplan, 68.3% routed | run 25, `make own-checks` |
+| Outline aspect, long edges east and west | 1.6 | 1.6 (187.65 x 300.24 um die) | run 25 (a255ed4 netlist) |
+| Scan chains | 16, lengths within one flop, shift through every chain | 16 of 1,808 to 1,809 flops, every chain shifts | `make own-checks`, run 25 |
 | No unknown control output after each reset, four states | none | none | the same |
-| Clock transition, every corner | at most 80 ps | 67.1 ps SS, 56.6 ps FF | the same |
-| Data transition, every corner, test mode input free | at most 120 ps | 113.6 ps SS, 56.3 ps FF | the same |
-| SLVT share | at most 28% | 3.1% | the same |
+| Clock transition, every corner | at most 80 ps | 66.0 ps SS, 60.1 ps FF | the same |
+| Data transition, every corner, test mode input free | at most 120 ps | 108.9 ps SS, 76.2 ps FF | the same |
+| SLVT share | at most 28% | 5.3% | the same |
 | Murphi models of the list protocols and the flow-state pipeline | run, no error | five runs pass; each of 20 planted faults gives its counterexample | `make model`, `make model-faults` (a255ed4) |
-| Full sign-off | SIGNOFF PASS | not reached | |
+| Full sign-off | SIGNOFF PASS | not reached: SIGNOFF OPEN on run 22, with `electrical` (mended in run 25) and `goals` open | whole run on run 22 (4c52da7) |
 
 Synthesis turns register enables into clock gates, which took the netlist from 155,568 to 133,032 cells and the
 placed miss from -205.6 to -82.2 ps (`runs/first_full_pass.rst`). `FLOWS` stays at 1,024: the counts in
@@ -93,8 +81,7 @@ The test command is
 which runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, synthesis, the layout through
 detailed placement, an equivalence proof of the placed netlist against the RTL, the early sign-off of the placed
 design, and the floorplan and scan checks with their failing cases. The function checks and the layout run side by
-side. On a clean checkout of commit 727d663 it took 21 minutes (`.ci/run`, with an empty home folder, while other
-runs shared the machine). It needs the installed tools that `tools/README.rst` names
+side. The continuous-integration run of `.ci/run` on a clean checkout of commit d27805f, with an empty home folder, passed in 18.5 minutes. It needs the installed tools that `tools/README.rst` names
 (synthesis, place and route, simulation and equivalence tools, OpenROAD, Verilator) and the sign-off command
 `signoff`, which is the project's sign-off: only SIGNOFF PASS is signed off. `.ci/run` installs the Debian packages
 the scripts use and calls `make ci`.
