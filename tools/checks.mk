@@ -16,7 +16,7 @@ LATENCY_SEED ?= $(or $(BENCH_SEED_credits),7)
 
 gate_models = $(KIT_MODELS) $(CHECKS_DIR)/cell_models.v $(sort $(wildcard macros/*.sv))
 latency_files = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard macros/*.sv)) $(KIT_MODELS) $(CHECKS_DIR)/cell_models.v \
-  tb/qm_model.sv tb/qm_tb.sv
+  $(BENCH_FILES)
 
 # A netlist testbench from X with the kit's cell models and no timing. It passes only on exit 0 and its own PASS
 # line, so a run cut short by a crash or the time limit fails. $(1) bench, $(2) netlist, $(3) folder of the chain
