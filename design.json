@@ -32,6 +32,7 @@
     "top": "qm_tb",
     "files": [
       "tb/qm_model.sv",
+      "tb/qm_flow_watch.sv",
       "tb/qm_tb.sv"
     ],
     "inc": [
