@@ -202,9 +202,11 @@ With the write-back hold check every run prints one line more, with the flow-sta
 
 On the frozen RTL (commit 36a885f) single_port reached 400 dequeues per 1,000 cycles and one_macro 481, both below the 490 that the runs require. The changes that answered them are in the run record of the rate changes. A closed round's slot-list entry is often written again from the port's copy before any read, and after those changes the ecc run's injected double error fell on such a write, so the run now arms the injection again until a read has found one (at most 20 tries).
 
-The one_macro stride figure has little margin: at seeds 12 to 17, outside the bench list, it read 486 to 493, three of the six below 490. The ring run at seed 12 fails in the bench itself: an earlier step moves the flow that the credit-draining step then uses to another port, so that port keeps its credits. Neither seed is in the list that the sign-off command runs.
+The one_macro stride figure has little margin: at seeds 12 to 17, outside the bench list, it read 486 to 493, three of the six below 490. These seeds are not in the list that the sign-off command runs.
 
-A drained flow that is not alone on its ring stays linked until the flow before it is served, so on a quiet wheel a ``FLOW_WHEEL`` write can be refused for as long as the wheel is not visited; the ring run keeps another flow of the wheel backlogged while it repeats the write. The port check was seen to fail on a spoiled design (a mutant in which one wheel keeps its port after a port write), in the reset_sweep run. The check that a flow moved by ``FLOW_WHEEL`` leaves on the new port has not yet been seen to fail on a spoiled input.
+A drained flow that is not alone on its ring stays linked until the flow before it is served, so on a quiet wheel a ``FLOW_WHEEL`` write can be refused for as long as the wheel is not visited; the ring run keeps another flow of the wheel backlogged while it repeats the write. The port check was seen to fail on a spoiled design (a mutant in which one wheel keeps its port after a port write), in the reset_sweep run. The check that a flow moved by ``FLOW_WHEEL`` leaves on the new port fails the ring run on a copy whose enqueue joins every flow to wheel f mod 256 whatever its word holds (four-state simulator, seed 8: ``BENCH FAIL ring: command for flow 784 on port 0, which none of its wheels uses``).
+
+The steps of the ring run that follow the moves used to take their flows by number, as if every flow still sat on wheel f mod 256, and set the port check's wheel of those flows back to that wheel. This concerned the other flow kept backlogged on the wheel, the members of the waiting wheel, the flow that uses up the held port's credits and the flows of the idle wheel. The run failed at seeds 5, 12, 21, 24 and 39 of 1 to 40 in Verilator, and at seeds 8 and 10 in the four-state simulator. A moved flow was served on its new wheel's port while the bench expected the old one, a flow moved twice found no other flow on its new wheel, and at seed 12 the flow meant to use up port 7's credits had moved to a wheel of port 0, so the waiting wheel was served at once, its membership read 0 and its port write was taken. In each case the block did what the Interface document gives in section Requests that meet, because a flow joins its new wheel at its next enqueue and a port write is refused only while the wheel has members or is on a list. The steps now take the flows of a wheel from the model, and seeds 1 to 40 pass in both simulators. At the bench's own seeds all twelve logs are unchanged, and ``make bench`` takes 9.1 s of Verilator time (1.9 s for reset_sweep).
 
 Coverage and mutants
 --------------------

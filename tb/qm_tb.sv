@@ -308,6 +308,14 @@ module qm_tb;
     return -1;
   endfunction
 
+  // flows on the wheel by the model, lowest number first
+  function automatic void flows_of_wheel(input int wheel, output int flows[$]);
+    flows.delete();
+    for (int f = 0; f < FLOWS; f++)
+      if (model.flow_wheel[f] == wheel)
+        flows.push_back(f);
+  endfunction
+
   function automatic int pointers_at_block();
     int count;
     count = 0;

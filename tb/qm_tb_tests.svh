@@ -622,6 +622,9 @@
     int port;
     int members;
     int partner;
+    int filler;
+    int candidate;
+    int wheel_flows[$];
     bit taken;
     longint unsigned commands_before;
     longint unsigned forwarded_before;
@@ -689,11 +692,14 @@
       wait_empty('{flow}, 4000, "flow kept on its wheel");
 
       // a drained flow leaves its ring only when the flow before it is served, so another flow
-      // of the wheel is kept backlogged while the write is repeated
+      // of the wheel is kept backlogged while the write is repeated. The flow may sit on a wheel
+      // that an earlier pass moved it to, so every flow is searched.
       partner = -1;
-      for (int k = 1; k < FLOWS / WHEELS; k++)
-        if (partner < 0 && model.flow_wheel[(flow + WHEELS * k) % FLOWS] == wheel && (flow + WHEELS * k) % 3 != 0)
-          partner = (flow + WHEELS * k) % FLOWS;
+      for (int k = 1; k < FLOWS && partner < 0; k++) begin
+        candidate = (flow + k) % FLOWS;
+        if (model.flow_wheel[candidate] == wheel && candidate % 3 != 0)
+          partner = candidate;
+      end
       if (partner < 0)
         fail($sformatf("no other flow on wheel %0d", wheel));
       taken = 1'b0;
@@ -737,13 +743,22 @@
     drain(20000);
     credit_hold[port] = 1'b1;
     members = $urandom_range(4, 1);
+
+    // the steps above move flows, so the members and the flow that uses up the port's credits come from the model
+    flows_of_wheel(wheel, wheel_flows);
+    if (members > wheel_flows.size())
+      members = wheel_flows.size();
+    filler = -1;
+    for (int k = 0; k < FLOWS && filler < 0; k++) begin
+      candidate = (wheel + 8 + k) % FLOWS;
+      if (model.flow_wheel[candidate] != wheel && model.port[model.flow_wheel[candidate]] == port)
+        filler = candidate;
+    end
     for (int n = 0; n < depth[port]; n++)
-      send((wheel + 8) % WHEELS, 1);
+      send(filler, 1);
     wait_cycles(400);
     for (int n = 0; n < members; n++)
-      send(wheel + 256 * n, 2);
-    for (int n = 0; n < members; n++)
-      allowed_wheels[wheel + 256 * n] = '{wheel};
+      send(wheel_flows[n], 2);
     wait_cycles(200);
     expect_reg(REG_WHEEL_CONFIG + wheel, 32'hfff0_0000, members << 20, "membership of a waiting wheel");
     expect_error(1'b1, REG_WHEEL_CONFIG + wheel, {13'd0, 3'(port + 1), 16'd1}, 32'd4, "port write on a backlogged wheel");
@@ -756,15 +771,14 @@
     // a port write on an idle wheel takes effect
     idle_wheel = (wheel + 1) % WHEELS;
     port = (model.port[idle_wheel] + 3) % PORTS;
-    for (int n = 0; n < 4; n++)
-      allowed_wheels[idle_wheel + 256 * n] = '{idle_wheel};
     wait_cycles(100);
     set_port(idle_wheel, port);
     expect_reg(REG_WHEEL_CONFIG + idle_wheel, 32'hffff_ffff, {13'd0, 3'(port), 5'd0, 11'(model.weight[idle_wheel])},
                "WHEEL_CONFIG after a port write");
-    send(idle_wheel, 5);
-    send(idle_wheel + 512, 3);
-    wait_empty('{idle_wheel, idle_wheel + 512}, 2000, "wheel moved to another port");
+    flows_of_wheel(idle_wheel, wheel_flows);
+    send(wheel_flows[0], 5);
+    send(wheel_flows[$], 3);
+    wait_empty('{wheel_flows[0], wheel_flows[$]}, 2000, "wheel moved to another port");
 
     // counters, sticky bits and credits in traffic
     gen_mode = GEN_BURSTS;
