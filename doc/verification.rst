@@ -1,7 +1,7 @@
 Verification
 ============
 
-The top-level testbench ``qm_tb`` (``tb/qm_tb.sv`` with its run sequences in ``tb/qm_tb_tests.svh``) instantiates ``qm_top`` once, with ``FLOWS`` at its default of 1,024, and plays every neighbour of the block. It is written from the Interface document and the specification, and checks every output of the block against a reference model (``tb/qm_model.sv``). The bench uses no DPI and writes no files. It looks inside the design at one place only, the pins of the flow-state memories, through a monitor (``tb/qm_flow_watch.sv``) that is bound to the memory model ``fakeram_256x64`` by module name, so that it works on the RTL and on a flat netlist alike. It runs in Verilator (``--binary --timing``) and in the four-state simulator.
+The top-level testbench ``qm_tb`` (``tb/qm_tb.sv`` with its run sequences in ``tb/qm_tb_tests.svh``) instantiates ``qm_top`` once, with ``FLOWS`` at its default of 1,024, and plays every neighbour of the block. It is written from the Interface document and the specification, and checks every output of the block against a reference model (``tb/qm_model.sv``). The bench uses no DPI and writes no files. It looks inside the design at one place only, the pins of the flow-state memories, through a monitor (``tb/qm_flow_watch.sv``) that is bound to the memory model ``fakeram_256x64`` by module name, so that it works on the RTL and on a flat netlist alike. It runs in Verilator (``--binary --timing``) and in the four-state simulator, where the ecc run fails on the present RTL (section Results).
 
 Clocks and resets
 -----------------
@@ -201,6 +201,8 @@ With the write-back hold check every run prints one line more, with the flow-sta
      - pass; every answer correct or error 2 over 50 offsets
 
 On the frozen RTL (commit 36a885f) single_port reached 400 dequeues per 1,000 cycles and one_macro 481, both below the 490 that the runs require. The changes that answered them are in the run record of the rate changes. A closed round's slot-list entry is often written again from the port's copy before any read, and after those changes the ecc run's injected double error fell on such a write, so the run now arms the injection again until a read has found one (at most 20 tries).
+
+In the four-state simulator the ecc run fails at every seed from 1 to 12 with ``BENCH FAIL ecc: double error in a slot-list entry: injection never used (cycle 46088, 54199000)`` (cycle 46071 at seed 4), and the other eleven runs pass at their seeds. The cause lies in the RTL. A closed round's slot-list entry carries the tails of its kept and temporary lists also when a list is empty, and the serve engine's ``kept_tail`` and ``temp_tail`` have no reset and are written only at a visit. On a port that has not yet skipped a wheel, the inactive tail of every entry it closes is therefore unknown, and so are the check bits coded over it. Each read of such an entry gives an unknown single and double error, which the serve engine takes as no error, and the unknown syndrome spreads into the corrected fields. The run's fourth injection is read in this way, so ``STATUS.ecc_double_seen`` stays 0, the corrupted entry is loaded as valid and the port's round never closes. No later entry is written, and the fifth injection stays armed. A chip would find the error, because the stored bits and their check bits agree whatever the tails hold, and the run passes in Verilator, which starts the two registers at 0, and in the four-state simulator when the serve engine starts from random values. The RTL still breaks the rule of the Interface document, section Registers, that two flipped bits give a double error, which the specification (section SEC-DED) takes as an empty entry. Resetting both tails with the core removes every unknown write to the slot-list memory from the twelve runs, and the ecc run then passes at seeds 1 to 12 in the four-state simulator, with four injections at each, while all twelve Verilator logs stay unchanged. That change is not yet in the RTL, so the miss stands.
 
 The one_macro stride figure has little margin: at seeds 12 to 17, outside the bench list, it read 486 to 493, three of the six below 490. These seeds are not in the list that the sign-off command runs.
 
