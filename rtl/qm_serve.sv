@@ -915,6 +915,12 @@ module qm_serve #(
           end
         end
       end
+      // An empty list's tail still goes into the closed entry and is coded
+      // with it, so it is reset to keep the check bits known.
+      if (rst) begin
+        kept_tail[p] <= '0;
+        temp_tail[p] <= '0;
+      end
     end
   end
 
