@@ -1,7 +1,7 @@
 Verification
 ============
 
-The top-level testbench ``qm_tb`` (``tb/qm_tb.sv`` with its run sequences in ``tb/qm_tb_tests.svh``) instantiates ``qm_top`` once, with ``FLOWS`` at its default of 1,024, and plays every neighbour of the block. It is written from the Interface document and the specification, and checks every output of the block against a reference model (``tb/qm_model.sv``). The bench uses no DPI and writes no files. It looks inside the design at one place only, the pins of the flow-state memories, through a monitor (``tb/qm_flow_watch.sv``) that is bound to the memory model ``fakeram_256x64`` by module name, so that it works on the RTL and on a flat netlist alike. It runs in Verilator (``--binary --timing``) and in the four-state simulator, where the ecc run fails on the present RTL (section Results).
+The top-level testbench ``qm_tb`` (``tb/qm_tb.sv`` with its run sequences in ``tb/qm_tb_tests.svh``) instantiates ``qm_top`` once, with ``FLOWS`` at its default of 1,024, and plays every neighbour of the block. It is written from the Interface document and the specification, and checks every output of the block against a reference model (``tb/qm_model.sv``). The bench uses no DPI and writes no files. It looks inside the design at one place only, the pins of the flow-state memories, through a monitor (``tb/qm_flow_watch.sv``) that is bound to the memory model ``fakeram_256x64`` by module name, so that it works on the RTL and on a flat netlist alike. It runs in Verilator (``--binary --timing``) and in the four-state simulator.
 
 Clocks and resets
 -----------------
@@ -202,9 +202,9 @@ With the write-back hold check every run prints one line more, with the flow-sta
 
 On the frozen RTL (commit 36a885f) single_port reached 400 dequeues per 1,000 cycles and one_macro 481, both below the 490 that the runs require. The changes that answered them are in the run record of the rate changes. A closed round's slot-list entry is often written again from the port's copy before any read, and after those changes the ecc run's injected double error fell on such a write, so the run now arms the injection again until a read has found one (at most 20 tries).
 
-In the four-state simulator the ecc run fails at every seed from 1 to 12 with ``BENCH FAIL ecc: double error in a slot-list entry: injection never used (cycle 46088, 54199000)`` (cycle 46071 at seed 4), and the other eleven runs pass at their seeds. The cause lies in the RTL. A closed round's slot-list entry carries the tails of its kept and temporary lists also when a list is empty, and the serve engine's ``kept_tail`` and ``temp_tail`` have no reset and are written only at a visit. On a port that has not yet skipped a wheel, the inactive tail of every entry it closes is therefore unknown, and so are the check bits coded over it. Each read of such an entry gives an unknown single and double error, which the serve engine takes as no error, and the unknown syndrome spreads into the corrected fields. The run's fourth injection is read in this way, so ``STATUS.ecc_double_seen`` stays 0, the corrupted entry is loaded as valid and the port's round never closes. No later entry is written, and the fifth injection stays armed. A chip would find the error, because the stored bits and their check bits agree whatever the tails hold, and the run passes in Verilator, which starts the two registers at 0, and in the four-state simulator when the serve engine starts from random values. The RTL still breaks the rule of the Interface document, section Registers, that two flipped bits give a double error, which the specification (section SEC-DED) takes as an empty entry. Resetting both tails with the core removes every unknown write to the slot-list memory from the twelve runs, and the ecc run then passes at seeds 1 to 12 in the four-state simulator, with four injections at each, while all twelve Verilator logs stay unchanged. That change is not yet in the RTL, so the miss stands.
+Until the serve engine reset ``kept_tail`` and ``temp_tail``, the ecc run failed in the four-state simulator at every seed from 1 to 12 with ``BENCH FAIL ecc: double error in a slot-list entry: injection never used (cycle 46088, 54199000)`` (cycle 46071 at seed 4), while the other eleven runs passed at their seeds. A closed round's slot-list entry carries the tails of its kept and temporary lists also when a list is empty, and the two registers had no reset and were written only at a visit. On a port that had not yet skipped a wheel, the inactive tail of every entry it closed was therefore unknown, and so were the check bits coded over it. Each read of such an entry gave an unknown single and double error, which the serve engine took as no error, and the unknown syndrome spread into the corrected fields. The run's fourth injection was read in this way, so ``STATUS.ecc_double_seen`` stayed 0, the corrupted entry was loaded as valid and the port's round never closed. A chip would have found the error, because the stored bits and their check bits agree whatever the tails hold, and the run passed in Verilator, which starts the two registers at 0. The RTL still broke the rule of the Interface document, section Registers, that two flipped bits give a double error, which the specification (section SEC-DED) takes as an empty entry. With both tails reset by the core reset, no unknown word reaches the slot-list memory in any of the twelve runs, the ecc run passes at seeds 1 to 12 in the four-state simulator with four injections at each, and the twelve Verilator logs are unchanged.
 
-The one_macro stride figure has little margin: at seeds 12 to 17, outside the bench list, it read 486 to 493, three of the six below 490. These seeds are not in the list that the sign-off command runs.
+The one_macro stride figure has little margin. At seeds 1 to 24 it read 486 to 493 dequeues per 1,000 cycles, and ten of the 24 seeds fall below the run's bar of 490 (1, 7, 8, 9, 11, 13, 14, 16, 18 and 22). The bench's seed 4 reads 493. Over the same seeds the workload run reads 496 to 499 dequeues, and every other run passes at every seed.
 
 A drained flow that is not alone on its ring stays linked until the flow before it is served, so on a quiet wheel a ``FLOW_WHEEL`` write can be refused for as long as the wheel is not visited; the ring run keeps another flow of the wheel backlogged while it repeats the write. The port check was seen to fail on a spoiled design (a mutant in which one wheel keeps its port after a port write), in the reset_sweep run. The check that a flow moved by ``FLOW_WHEEL`` leaves on the new port fails the ring run on a copy whose enqueue joins every flow to wheel f mod 256 whatever its word holds (four-state simulator, seed 8: ``BENCH FAIL ring: command for flow 784 on port 0, which none of its wheels uses``).
 
