@@ -32,7 +32,6 @@
     "top": "qm_tb",
     "files": [
       "tb/qm_model.sv",
-      "tb/qm_flow_watch.sv",
       "tb/qm_tb.sv"
     ],
     "inc": [

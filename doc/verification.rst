@@ -1,7 +1,7 @@
 Verification
 ============
 
-The top-level testbench ``qm_tb`` (``tb/qm_tb.sv`` with its run sequences in ``tb/qm_tb_tests.svh``) instantiates ``qm_top`` once, with ``FLOWS`` at its default of 1,024, and plays every neighbour of the block. It is written from the Interface document and the specification, and checks every output of the block against a reference model (``tb/qm_model.sv``). The bench uses no DPI and writes no files. It looks inside the design at one place only, the pins of the flow-state memories, through a monitor (``tb/qm_flow_watch.sv``) that is bound to the memory model ``fakeram_256x64`` by module name, so that it works on the RTL and on a flat netlist alike. It runs in Verilator (``--binary --timing``) and in the four-state simulator.
+The top-level testbench ``qm_tb`` (``tb/qm_tb.sv`` with its run sequences in ``tb/qm_tb_tests.svh``) instantiates ``qm_top`` once, with ``FLOWS`` at its default of 1,024, and plays every neighbour of the block. It is written from the Interface document and the specification, and checks every output of the block against a reference model (``tb/qm_model.sv``). The bench uses no DPI, writes no files and never looks inside the design. It runs in Verilator (``--binary --timing``) and in the four-state simulator.
 
 Clocks and resets
 -----------------
@@ -69,10 +69,7 @@ The bench also checks:
 - closed ports: ``ing_desc_ready``, ``ing_free_valid``, ``ret_ready`` and ``egr_cmd_valid`` stay low from edge 3 of a core reset until ``CONTROL.traffic_enable`` is written, and from ten cycles after the response to a write that clears it until it is set again (decisions made before the clear may leave up to nine cycles later);
 - slot phase: every command is sampled at an even edge counted from the release of ``rst_n``. The first cycle after the reset is phase A, a decision is selected in phase B and its command follows eight cycles later (specification, sections Slot and throughput and Decision pipeline), so ``egr_cmd_valid`` is high only in the cycles after odd edges;
 - registers: defaults after init, read-back, error codes 1 to 4, write-one-to-clear bits, counters and ``ECC_FAIL_INFO``;
-- no corrected error: ``ECC_SINGLE_COUNT`` reads 0 at the end of every run, or part of a run after a core reset, in which nothing was injected;
-- write-back hold: no drain writes a flow's word to its memory between the flow-state read and the modify stage of a dequeue of that flow (specification, section Rules from model checking, rule 8). A command sampled at edge E had its read at edge E - 5 and its modify at E - 1 (S + 3 and S + 7 against S + 8 in the decision pipeline), so a write to the flow's memory and word at any of the edges E - 5 to E - 1 fails the run at once. On the RTL the latest drain of a served flow's word before its read comes one edge before the read, so the window cannot start earlier.
-
-The write-back hold check finds each memory's index in the monitor's instance name (``u_flow_store.g_macro[m]`` in the RTL, ``\u_u_flow_store.g_macro[m].u_sram.u_macro`` in a flat netlist). A run fails at its first edge unless exactly ``FLOWS``/256 flow-state memories are found, so a renamed instance cannot switch the check off. Enqueues are not checked, because no document places an enqueue's read against the transfer of its descriptor. Passes make no command and are not checked either, and neither are error commands, whose flow can be 0.
+- no corrected error: ``ECC_SINGLE_COUNT`` reads 0 at the end of every run, or part of a run after a core reset, in which nothing was injected.
 
 Register values and missed rates are reported when they occur and fail the run at its end, so that the rest of the run is still checked. Data-path faults end the run at once. Every run ends with ``BENCH PASS`` or with one ``BENCH FAIL`` line per fault, and a watchdog ends a run after 400,000 core cycles.
 
@@ -166,8 +163,6 @@ Results
 -------
 
 The runs below were made by the sign-off command's bench check (Verilator 5.046, ``signoff run signoff/qm.toml --only bench,coverage,mutants``) on the RTL of commit a255ed4, with the seeds listed above, which are also those of ``make bench`` (``tb/bench.mk``). The twelve runs take a few seconds together once built. With the phases added for the survivors of the mutants check (section Coverage and mutants), ``make bench`` on the same RTL passes all twelve runs in 9.2 s of Verilator time (2.3 s for reset_sweep, the longest), and the workload run still prints ``FIGURE enqueue_per_kcycle 500`` and ``FIGURE dequeue_per_kcycle 498``. The runs without added phases print the same lines as before. The shares run failed in its last sequence until its joining flag was made static: Verilator gives a process forked with ``join_none`` its own copy of an automatic variable, so the refill loop never saw the flag cleared and kept one cell queued.
-
-With the write-back hold check every run prints one line more, with the flow-state writes watched and the commands checked, and the rest of each log is unchanged. ``make bench`` then passes all twelve runs in 8.1 s of Verilator time (1.9 s for reset_sweep), against 7.9 s for the bench without the check on the same machine. The check was also built into the sign-off command's gate-level bench on the flat netlist of layout run 22. There the monitor finds the four flow-state memories under their escaped names, and all twelve runs pass, with the workload at 500 and 498 per 1,000 cycles and reset_sweep the longest at 409 s.
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +268,7 @@ The left column comes from a scratch copy of the frozen project whose bench list
      - Answer
    * - 2
      - A constant bit of the write-back buffer's check of the chosen flow inverted, so the entry chosen for a drain is compared with the read issued in the same cycle against the neighbouring macro's chosen flow.
-     - Caught by the write-back hold check. The entry can then be drained two cycles after a read of its flow, while that operation is in flight, which rule 8 of the specification's model-checking rules forbids. No command changes, because the read has already taken the entry's word and the read's own write takes a new entry, and the one-memory figures of the one_macro run only fall from 400 and 400 to 384 and 385 per 1,000 cycles, above the specification's floor of 250. The check watches the write pins of the memories instead, and eleven of the twelve runs fail on the mutated copy, each on a write three edges before the flow's command. The single_port run passes.
+     - Open. The entry can then be drained while that read is in flight. The read has already taken the entry's word, every other operation of the flow is held off the drain, and the read's own write takes a new entry, so every later read still returns the newest word. What changes is an extra drain write to the macro and the buffer's occupancy for two cycles, which move only cycles. The one-memory figures of the one_macro run read 384 and 385 per 1,000 cycles on the mutated copy against 400 and 400 on the RTL, and the specification sets only a floor of 250 for that case. Which write an armed ``ECC_INJECT`` meets also moves, and that is not specified either. A check would need a tighter rate for flows in one memory, or a rule for the cycles at which the buffer admits, and the documents give neither. The drain breaks rule 8 of the specification's section Rules from model checking, and a monitor bound to the flow-state memory model, which compared each write with the read-to-modify window of the flow's next command, failed eleven of the twelve runs on the mutated copy (a drain three edges before the command) and passed all twelve on the RTL and on the flat netlist of layout run 22. The sign-off command's design check fails a bench that reaches inside the design (``bench/inside``), so the monitor was taken out again and the survivor stays open.
    * - 22
      - ``clk`` stuck at 1 at the test clock mux, which only ``scan_mode`` selects for the ring node.
      - Caught by the ring run's test-mode phase, in which the node gets no clock and forwards no frame.
@@ -315,7 +310,7 @@ Each answer was seen on a mutated copy of the one RTL file, made outside the rep
      - all twelve
      - none, every run passes
    * - 2
-     - one_macro
-     - ``BENCH FAIL one_macro: word of flow 52 written to flow-state memory 2, 3 edges before the flow's command and inside its read to modify window (cycle 2404, 2828000)``. The workload, shares, single_cell, wheel_join, free_list, credits, ring, ecc, resets and reset_sweep runs fail on the same check, each at three edges. The single_port run passes.
+     - all twelve
+     - none, every run passes
 
-Mutant numbers follow the RTL, so they differ from those of the frozen RTL's draw. The write-back hold check also fails all twelve runs on a copy whose drain choice ignores the flows in flight, at one or two edges before the command, and the run fails at its first edge on a copy in which the generate block of the flow-state memories is renamed.
+Mutant numbers follow the RTL, so they differ from those of the frozen RTL's draw.

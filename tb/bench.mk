@@ -1,6 +1,6 @@
 BENCH_DIR ?= $(BUILD)/bench
 BENCH_TOP := qm_tb
-BENCH_FILES := tb/qm_model.sv tb/qm_flow_watch.sv tb/qm_tb.sv
+BENCH_FILES := tb/qm_model.sv tb/qm_tb.sv
 BENCH_RTL ?= $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard macros/*.sv))
 BENCH_RUNS := workload single_port shares single_cell one_macro wheel_join free_list credits ring ecc resets reset_sweep
 BENCH_SEED ?=

@@ -275,26 +275,6 @@ module qm_tb;
     return ((f >> 8) + fold) % (FLOWS / 256);
   endfunction
 
-  // A command's flow-state read was at S + 3 and its modify at S + 7, five and one edges before the edge that
-  // samples the command. The write-back buffer must hold the flow's word over that window, so no drain may
-  // write it to the memory there.
-  localparam int READ_EDGES = 5;
-  localparam int MODIFY_EDGES = 1;
-  longint unsigned watched_commands = 0;
-
-  task automatic check_flow_writes(input int f);
-    int memory;
-    int edges;
-    memory = flow_macro(f);
-    for (int i = 0; i < qm_flow_watch_pkg::writes[memory].size(); i++) begin
-      edges = $rtoi(($realtime - qm_flow_watch_pkg::writes[memory][i].time_ns) / period_ns + 0.5);
-      if (qm_flow_watch_pkg::writes[memory][i].word == f % 256 && edges >= MODIFY_EDGES && edges <= READ_EDGES)
-        fail($sformatf("word of flow %0d written to flow-state memory %0d, %0d edges before the flow's command and inside its read to modify window",
-                       f, memory, edges));
-    end
-    watched_commands++;
-  endtask
-
   function automatic int burst_length();
     if ($urandom_range(7, 0) != 0)
       return $urandom_range(5, 1);
@@ -517,7 +497,6 @@ module qm_tb;
             fail($sformatf("command for flow %0d on port %0d, which none of its wheels uses", flow, port));
           if (failed_wheel[wheel])
             fail($sformatf("command for flow %0d of wheel %0d after the wheel failed", flow, wheel));
-          check_flow_writes(flow);
           if (!model.dequeue(flow, expected_cell, expected_last, depth_low, depth_high, cycle,
                              DEPTH_SETTLE + 1, last_ready_low))
             fail($sformatf("command for flow %0d, which holds no cell (cell %0d)", flow, pointer));
@@ -578,22 +557,6 @@ module qm_tb;
       egr_credit <= pulses;
     end
   end
-
-  // flow-state memories under watch
-  initial begin
-    bit complete;
-    @(posedge clk);
-    complete = qm_flow_watch_pkg::memories_seen == FLOWS / 256 && qm_flow_watch_pkg::misnamed.size() == 0;
-    for (int m = 0; m < FLOWS / 256; m++)
-      complete &= qm_flow_watch_pkg::memory_seen[m];
-    foreach (qm_flow_watch_pkg::misnamed[i])
-      $display("flow-state watch: no memory index in %s", qm_flow_watch_pkg::misnamed[i]);
-    if (!complete)
-      fail($sformatf("%0d flow-state memories under watch, expected %0d", qm_flow_watch_pkg::memories_seen, FLOWS / 256));
-  end
-
-  always @(posedge clk)
-    qm_flow_watch_pkg::forget_before($realtime - (READ_EDGES + 3) * period_ns);
 
   // buffer reader
   always @(posedge clk) begin
@@ -1146,8 +1109,6 @@ module qm_tb;
       "reset_sweep": test_reset_sweep();
       default: fail("unknown test");
     endcase
-    $display("flow-state writes watched: %0d in %0d memories, %0d commands checked", qm_flow_watch_pkg::write_count,
-             qm_flow_watch_pkg::memories_seen, watched_commands);
     $display("FIGURE cycles %0d", cycle);
     foreach (misses[i])
       $display("BENCH FAIL %s: %s", test_name, misses[i]);
