@@ -7,7 +7,7 @@ are not read before them. Area is the area that synthesis reports, which include
 run 14 on, hold is the worst at either corner and the timing of routed runs is the router's own after extraction. The
 records behind the rows are ``placement_trial.rst`` (runs 1 to 11), ``power_grid_pitch.rst``, ``synthesis.rst``,
 ``first_full_pass.rst`` (runs 14 to 17), ``placement_repair.rst`` (runs 18 and 19), ``rate_changes.rst`` (runs 20 and 21)
-``test_mode_slew.rst`` (runs 22 and 23) and ``port_buffers.rst`` (runs 24 and 25); ``whole_signoff.rst`` holds the whole sign-off run on run 22. From run 22 on, the routed timing is extracted with the kit's via resistances. From run 19 on, the placed
+``test_mode_slew.rst`` (runs 22 and 23), ``port_buffers.rst`` (runs 24 and 25) and ``tail_reset.rst`` (run 26); ``whole_signoff.rst`` holds the whole sign-off runs on runs 22 and 25. From run 22 on, the routed timing is extracted with the kit's via resistances. From run 19 on, the placed
 figure is the one after the setup repair that placement now makes; the figure before it is in the record.
 
 .. list-table::
@@ -186,6 +186,15 @@ figure is the one after the setup repair that placement now makes; the figure be
      - none
      - 0
      - 31,989
+   * - 26
+     - 138,279 (commit b9b230c, list tails reset; flow of commit 1abda1a)
+     - GDS
+     - -13.7 placed (-145.2 before its repair); +45.0 routed
+     - -0.014 placed; 0 routed
+     - +8.2 ps (FF)
+     - none
+     - 0
+     - 32,121
 
 Run 12 is the continuous-integration flow on a clean checkout. Its core is 190.35 x 304.56 um at 51.6% utilization
 over the core less macros and halos, and 1,793 endpoints miss. The worst lie on the serve engine's selection
