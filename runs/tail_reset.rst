@@ -59,3 +59,53 @@ global-route repairs closed it. The core is 186.30 x 298.08 um, sized from the n
 unknown one-bit output after either reset, 9 cycles from a credit pulse to its command), and
 ``make equiv NETLIST=build/pnr/final.v`` proves the final netlist equal to the synthesized one register by
 register, and that one equal to the RTL.
+
+Sign-off on run 26
+------------------
+
+Two runs of the sign-off command at commit d4e8560 (the RTL of b9b230c and the flow of 1abda1a), beside the whole run
+on run 25: ``--only bench,coverage,mutants,gatesim,equiv,rtl,structure,crossings,design,size -j4`` and
+``--only placement,grid,lvs,electrical,parasitics,slack,power,corners,drc,macros,ir,routing -j6``.
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 126 s
+   PASS  design       14 of 14 items passed, 141 s
+   PASS  structure    6 of 6 items passed, 215 s
+   PASS  equiv        6 of 6 items passed, 611 s
+   PASS  bench        16 of 16 items passed, 652 s
+   PASS  coverage     3 of 3 items passed, 685 s
+   PASS  crossings    7 of 7 items passed, 716 s
+   PASS  rtl          7 of 7 items passed, 3515 s
+   PASS  gatesim      24 of 24 items passed, 4118 s
+   PASS  mutants      2 of 2 items passed, 4670 s
+   PASS  grid         7 of 7 items passed, 453 s
+   PASS  placement    4 of 4 items passed, 458 s
+   PASS  lvs          7 of 7 items passed, 1122 s
+   PASS  drc          3 of 3 items passed, 4026 s
+   PASS  macros       19 of 19 items passed, 4747 s
+   PASS  power        4 of 4 items passed, 4748 s
+   PASS  electrical   13 of 13 items passed, 4774 s
+   PASS  parasitics   3 of 3 items passed, 4779 s
+   PASS  slack        42 of 42 items passed, 4788 s
+   PASS  corners      11 of 11 items passed, 4791 s
+   PASS  ir           2 of 2 items passed, 5219 s
+   PASS  routing      6 of 6 items passed, 6318 s
+
+==============================================  ==========================================
+Figure (sign-off report)                        Run 26
+==============================================  ==========================================
+Setup slack, function mode, SS / TT / FF        +54.0 / +241.8 / +304.4 ps
+Hold slack, function mode, SS / TT / FF         +21.4 / +10.4 / +5.7 ps
+Hold slack, shift mode, SS / TT / FF            +14.6 / +10.3 / +4.7 ps
+Worst data slew, SS                             98.6 ps (``u_clock_mux.u_select/A``)
+Coverage, lines and branches                    99.3% (1,794 of 1,807), 98.4% (727 of 739)
+Mutants caught, all and control                 93.3% (28 of 30), 95.0% (19 of 20); survivors 2, 29 and 104
+Power on the workload, IR drop                  81.3 mW (40.3 mW in the macros), 0.87% (6.1 mV)
+Wire length, vias, router violations            1,534,607 um, 2,059,046, 0
+==============================================  ==========================================
+
+Hold at FF is 1.7 ps (function mode) and 2.2 ps (shift mode) smaller than on run 25. The new survivor of the mutants
+check, 29, holds the reset of ``temp_tail`` on for good; the verification document (section Coverage and mutants)
+lists it as open. The timing audit (``clocks``, ``sdc``, ``constrained``, ``exceptions``) and the goals were not run
+on run 26; the workload's figures are those of the bench check above (500 enqueues and 498 dequeues per 1,000 cycles).
