@@ -1,5 +1,83 @@
-Whole sign-off run on run 22
-============================
+Whole sign-off runs
+===================
+
+Run 25
+------
+
+The whole sign-off command ran once on the layout of run 25 (the netlist of run 21, RTL of commit a255ed4, flow of
+commit 1abda1a), from a checkout of commit 2fef429, in one run:
+
+.. code-block:: text
+
+   signoff run signoff/qm.toml -j10 --record --out <folder outside the repository>
+
+It took 5 hours 6 minutes (started 04:13, ended 09:19 UTC), under a memory cap of 45 GB with 24 GB of swap behind
+it. It shared the machine with bench builds and, from about 06:50, with the layout of run 26 and two sign-off runs
+on it (``tail_reset.rst``).
+``runs/signoff.csv`` is the file that ``--record`` wrote from this run; it is generated and committed as written.
+Notes and the long pending reason are cut; the lines are otherwise as printed.
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 90 s
+   PASS  design       14 of 14 items passed, 93 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        16 of 16 items passed, 172 s
+   PASS  structure    6 of 6 items passed, 219 s
+   PASS  placement    4 of 4 items passed, 221 s
+   PASS  coverage     3 of 3 items passed, 268 s
+   PASS  grid         7 of 7 items passed, 380 s
+   PASS  crossings    7 of 7 items passed, 627 s
+   PASS  equiv        6 of 6 items passed, 651 s
+   PASS  lvs          7 of 7 items passed, 1642 s
+   PASS  gatesim      24 of 24 items passed, 3548 s
+   PASS  macros       19 of 19 items passed, 3704 s
+   PASS  rtl          7 of 7 items passed, 3738 s
+   PASS  electrical   13 of 13 items passed, 3916 s
+   PASS  parasitics   3 of 3 items passed, 3929 s
+   PASS  slack        42 of 42 items passed, 3944 s
+   PASS  power        4 of 4 items passed, 3949 s
+   PASS  corners      11 of 11 items passed, 3951 s
+   PASS  drc          3 of 3 items passed, 3971 s
+   PASS  mutants      2 of 2 items passed, 4200 s
+   PASS  ir           2 of 2 items passed, 4514 s
+   PASS  exceptions   3 of 3 items passed, 17942 s
+   PASS  clocks       13 of 13 items passed, 17943 s
+   PASS  constrained  19 of 19 items passed, 17944 s
+   PASS  sdc          23 of 23 items passed, 17948 s
+   PASS  routing      6 of 6 items passed, 18445 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        1 of 2 items passed, 0 s
+           fail bench_dequeue_per_kcycle: 498 (at least 500) [open: the workload run reaches 498 dequeues per 1,000 cycles against 500 (sign-off bench check at ec7
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       25 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN qm (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The only open check is ``goals``, the workload's dequeue rate, which is on the pending list. The timing audit of the
+function mode took about 3 hours 55 minutes and that of the shift mode about 3 hours 34 minutes, against about three hours
+each on run 22 with the machine to itself.
+
+==============================================  ==========================================
+Figure (sign-off report)                        Run 25
+==============================================  ==========================================
+Setup slack, function mode, SS / TT / FF        +17.1 / +213.0 / +280.0 ps
+Hold slack, function mode, SS / TT / FF         +19.8 / +12.3 / +7.4 ps
+Hold slack, shift mode, FF                      +6.9 ps
+Clock skew, port skew, clock slew               28.5 ps, 21.0 ps, 37.1 ps
+Worst data slew, SS                             107.1 ps (``rebuffer39262/A``)
+Timed endpoints, exceptions, excepted ends      126,198, 10, 412
+Coverage, lines and branches                    99.3% (1,791 of 1,804), 98.4% (725 of 737)
+Mutants caught, all and control                 96.7% (29 of 30), 95.0% (19 of 20); survivors 2 and 104
+Power on the workload, IR drop                  83.2 mW (40.3 mW in the macros), 0.86% (6.0 mV)
+Wire length, vias, router violations            1,499,963 um, 2,041,245, 0
+Crossings                                       90
+==============================================  ==========================================
+
+Run 22
+------
 
 The whole sign-off command ran once on the layout of run 22 (the netlist of run 21, RTL of commit a255ed4, flow of
 commit 120dde5), from a checkout of commit 4c52da7, in one run:
@@ -9,11 +87,10 @@ commit 120dde5), from a checkout of commit 4c52da7, in one run:
    signoff run signoff/qm.toml -j10 --record --out <folder outside the repository>
 
 It took 4 hours 24 minutes (started 22:21, ended 02:45 UTC), under a memory cap of 42 GB with 24 GB of swap
-behind it; the command's own process held up to 19 GB. ``runs/signoff.csv`` is the file that ``--record`` wrote
-from this run; it is generated and committed as written.
+behind it; the command's own process held up to 19 GB. Its ``--record`` figures were replaced in ``runs/signoff.csv`` by those of the run on run 25.
 
 Verdict lines
--------------
+~~~~~~~~~~~~~
 
 Notes and the long pending reasons are cut; the lines are otherwise as printed.
 
@@ -63,7 +140,7 @@ layout flow from commit 1abda1a (run 25, ``port_buffers.rst``), where that check
 rate is still open.
 
 Figures
--------
+~~~~~~~
 
 ==============================================  ==========================================
 Figure (sign-off report)                        Run 22
@@ -82,7 +159,7 @@ Crossings                                       90
 ==============================================  ==========================================
 
 Timing audit
-------------
+~~~~~~~~~~~~
 
 The timing audit (``clocks``, ``sdc``, ``constrained``, ``exceptions``) searched from each of the 2,433 port bits
 in each mode, once without and once with the path exceptions, in one session a mode. Both sessions started about an
