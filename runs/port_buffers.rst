@@ -160,4 +160,4 @@ Two runs of the sign-off command at commit 1abda1a, beside the whole run on run 
 netlist (96 runs). Slack, read from the sign-off timing reports: setup +17.1 ps (function mode, SS), hold +7.4 ps
 (function mode, FF) and +6.9 ps (shift mode, FF); worst data slew 107.1 ps at SS (``rebuffer39262/A``) and 78.1 ps
 at FF. The ``routing`` check had not ended in either run when this record was written, and ``equiv``, ``rtl``,
-``structure``, ``crossings``, ``corners``, ``parasitics`` and the timing audit have not run on run 25.
+``structure``, ``crossings``, ``corners``, ``parasitics`` and the timing audit have not run on run 25. The whole sign-off run on run 25 that followed (``whole_signoff.rst``) passes all of them, and only ``goals`` stays open.
