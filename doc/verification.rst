@@ -285,7 +285,7 @@ The left column comes from a scratch copy of the frozen project whose bench list
      - The register block loads the ring node's write data in every cycle, not only when it takes a request.
      - Equivalent. The node loads its request registers only when it takes a request in IDLE and holds them until it sees the synchronized acknowledge, and the core reads ``access_wdata`` only in ACCESS and CFG_WAIT, before it raises that acknowledge. A ring reset clears the core's half at edge 3 of ``clk``, long before the node. The node's data registers have no reset, it takes no new request before its own release at least eight ``ring_clk`` edges later, and the serve engine ends a table access begun before the reset within a few cycles. In test mode both halves are reset and released at the same ``clk`` edges. So no port stimulus changes the data while the core reads it.
 
-The draw on the RTL of commit b9b230c, which resets the serve engine's list tails, keeps survivors 2 and 104 and adds survivor 29: the reset of ``temp_tail`` held on for good, so that the tail of a port's temporary list reads 0 in every cycle. The sign-off command's mutants check still passes (28 of 30 over all logic, 19 of 20 in control logic; sign-off run at commit d4e8560, and CI at commit 3089766). Survivor 29 is not equivalent. The tail names the list link that a second skipped wheel of a round is written to, and the tail field of the closed slot-list entry, so by a reading of the RTL a port that skips two or more wheels in one round would link them wrongly and lose wheels. No mutated copy has been run to confirm that reading, and no test answers the survivor yet, so it stays open.
+The draw on the RTL of commit b9b230c, which resets the serve engine's list tails, keeps survivors 2 and 104 and adds survivor 29: the reset of ``temp_tail`` held on for good, so that the tail of a port's temporary list reads 0 in every cycle. The sign-off command's mutants check still passes (28 of 30 over all logic, 19 of 20 in control logic; sign-off run at commit d4e8560, and CI at commit 3089766). Survivor 29 is not equivalent. The tail names the list link that a second skipped wheel of a round is written to, and the tail field of the closed slot-list entry, so by a reading of the RTL a port that skips two or more wheels in one round would link them wrongly and lose wheels. A copy of the RTL in which ``temp_tail`` is written 0 in every cycle, built with the present bench, fails three runs at their bench seeds (shares: ``wheel 5 served 0 of 1000, expected 286``; free_list: ``command for flow 542 on port 0, which none of its wheels uses``; one_macro: ``flow 0 still holds 18 cells after 20000 cycles``). The mutants check's survivor 29 therefore acts in some other way than that copy, which has not been found yet, so it stays open.
 
 Each answer was seen on a mutated copy of the one RTL file, made outside the repository and built with the present bench (``make bench-build BENCH_DIR=... BENCH_RTL=...`` with the copy in place of the file, and the compiler at ``-O0`` to shorten the build). The same bench built on the unchanged RTL passes all twelve runs.
 
