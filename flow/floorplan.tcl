@@ -8,7 +8,7 @@ link_design $top_module
 read_constraints
 check_constraints
 
-# outline from the netlist
+# areas of the netlist
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -26,17 +26,18 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $width * $height}]
   }
 }
-set core_area [expr {$cell_area / $target_utilization + $keepout_area}]
-set core_width [expr {sqrt($core_area / $core_aspect)}]
 
-# Rows are 0.27 um and sites 0.054 um, so 8 rows over 25 sites keep the aspect at exactly 1.6.
+# fixed outline
 foreach lib [[ord::get_db] getLibs] {
   if {[$lib findSite $site_name] ne "NULL"} { set site [$lib findSite $site_name] }
 }
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set step [expr {25 * $site_width}]
-set steps [expr {int(ceil($core_width / $step))}]
+set sites [expr {int(round(($die_width - 2 * $die_margin_x) / $site_width))}]
+set rows [expr {int(round(($die_height - 2 * $die_margin_y) / $row_height))}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set free_area [expr {$core_width * $core_height - $keepout_area}]
 
 # the flow-state column and the link banks must fit with a row band at each end
 set flow_state_count 0
@@ -56,25 +57,16 @@ set columns [expr {max(1, int(ceil(double($flow_state_count) / $flow_state_colum
 set per_column [expr {int(ceil(double($flow_state_count) / $columns))}]
 set column_height [expr {($per_column - 1) * ceil(($flow_state_height + 2 * $macro_halo) / $macro_y_grid) * $macro_y_grid + $flow_state_height + 2 * $macro_halo}]
 set least_height [expr {max($column_height, $link_height + 2 * $macro_halo) + 2 * $end_row_band * $row_height + $macro_y_grid}]
-set least_steps [expr {int(ceil($least_height / (8 * $row_height)))}]
-set height_bound [expr {$least_steps > $steps}]
-set steps [expr {max($steps, $least_steps)}]
-
-set sites [expr {25 * $steps}]
-set rows [expr {8 * $steps}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-set free_area [expr {$core_width * $core_height - $keepout_area}]
 
 puts "floorplan: standard cells             [format %10.1f $cell_area] um2"
 puts "floorplan: macros ([llength $macros])               [format %10.1f $macro_area] um2"
 puts "floorplan: macros with $macro_halo um halos     [format %10.1f $keepout_area] um2"
-puts "floorplan: core = cells / $target_utilization + macros with halos = [format %.1f $core_area] um2"
-puts "floorplan: width = sqrt(core / $core_aspect) = [format %.2f [expr {sqrt($core_area / $core_aspect)}]] um, rounded up to steps of [format %.2f $step] um"
+puts "floorplan: die [format %.2f $die_width] x [format %.2f $die_height] um (fixed), core [format %.3f $core_width] x [format %.3f $core_height] um ($sites sites, $rows rows)"
 puts "floorplan: flow-state column $flow_state_count macros in $columns column(s), [format %.1f $column_height] um, least core height [format %.1f $least_height] um"
-if {$height_bound} { puts "floorplan: the core height is set by the macro columns, not by utilization" }
-puts "floorplan: core [format %.3f $core_width] x [format %.3f $core_height] um ($sites sites, $rows rows), aspect [format %.3f [expr {$core_height / $core_width}]]"
-puts "floorplan: utilization over the core less macros and halos [format %.2f [expr {100 * $cell_area / $free_area}]] %"
+puts "floorplan: utilization over the core less macros and halos [format %.2f [expr {100 * $cell_area / $free_area}]] % (outline set at [format %.0f [expr {100 * $target_utilization}]] %)"
+if {$least_height > $core_height} {
+  error "floorplan: the macro columns need [format %.1f $least_height] um, more than the fixed core height"
+}
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 [expr {$core_width + 2 * $die_margin_x}] [expr {$core_height + 2 * $die_margin_y}]] \

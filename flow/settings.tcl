@@ -23,8 +23,10 @@ set sdc_file [expr {[info exists ::env(PNR_SDC)] ? $::env(PNR_SDC) : "constraint
 set top_module qm_top
 
 # floorplan
+# The outline was set at 52% utilization from the netlist of the RTL freeze and is now a fixed figure.
+set die_width 189.00
+set die_height 302.40
 set target_utilization 0.52
-set utilization_tolerance 0.01
 set core_aspect 1.6
 set macro_halo 2.0
 

@@ -8,6 +8,8 @@ import re
 import sys
 
 TARGETS = {
+    "die_width": 189.0,
+    "die_height": 302.4,
     "target_utilization": 0.52,
     "core_aspect": 1.6,
     "macro_halo": 2.0,
@@ -187,37 +189,8 @@ def check_utilization(floorplan, settings, sizes, faults, report):
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / units ** 2
     free_area = core_area - union_area(keepouts) / units ** 2
     utilization = cell_area / free_area
-    tolerance = settings.get("utilization_tolerance", 0.01)
-    report.append("utilization %.4f (cells %.1f um2 over %.1f um2 of core less macros and halos)" % (utilization, cell_area, free_area))
-    bound = height_bound(floorplan, settings, sizes)
-    if bound:
-        report.append("the core height is set by the macro columns, so utilization may fall below the target")
-    if utilization > TARGETS["target_utilization"] + tolerance or (utilization < TARGETS["target_utilization"] - tolerance and not bound):
-        faults.add("utilization %.4f is off %.2f by more than %.2f" % (utilization, TARGETS["target_utilization"], tolerance))
-
-
-def height_bound(design, settings, sizes):
-    """True where the core is no taller than the flow-state column and the link banks need, with a row band at each end."""
-    units = design["units"]
-    core, row_height = core_of(design)
-    halo = round(settings["macro_halo"] * units)
-    flow_pattern = settings.get("flow_state_pattern", "*flow*").replace("*", ".*")
-    columns = {}
-    tallest = 0
-    for name, component in design["components"].items():
-        if sizes.get(component[0] + ":class") != "BLOCK" or component[1] is None:
-            continue
-        box = box_of(component, sizes, units)
-        if component[0] == settings.get("link_cell"):
-            tallest = max(tallest, box[3] - box[1] + 2 * halo)
-        elif re.fullmatch(flow_pattern, name.replace("\\", "")):
-            low, high = columns.get(box[0], (box[1], box[3]))
-            columns[box[0]] = (min(low, box[1]), max(high, box[3]))
-    for low, high in columns.values():
-        tallest = max(tallest, high - low + 2 * halo)
-    least = tallest + 2 * settings.get("end_row_band", 0) * row_height
-    step = 8 * row_height + round(settings.get("macro_y_grid", 0) * units)
-    return core[3] - core[1] <= least + step
+    report.append("utilization %.4f (cells %.1f um2 over %.1f um2 of core less macros and halos), outline fixed at %.2f"
+                  % (utilization, cell_area, free_area, TARGETS["target_utilization"]))
 
 
 def check_outline(design, faults, report):
@@ -230,6 +203,12 @@ def check_outline(design, faults, report):
     faults.check(abs(aspect - TARGETS["core_aspect"]) <= ASPECT_TOLERANCE * TARGETS["core_aspect"],
                  "core aspect %.4f is not %.2f" % (aspect, TARGETS["core_aspect"]))
     die = design["die"]
+    die_width = (die[2] - die[0]) / units
+    die_height = (die[3] - die[1]) / units
+    report.append("die %.3f x %.3f um" % (die_width, die_height))
+    faults.check(abs(die_width - TARGETS["die_width"]) < 0.001 and abs(die_height - TARGETS["die_height"]) < 0.001,
+                 "die %.3f x %.3f um is not the fixed outline %.2f x %.2f um"
+                 % (die_width, die_height, TARGETS["die_width"], TARGETS["die_height"]))
     die_aspect = (die[3] - die[1]) / (die[2] - die[0])
     faults.check(abs(die_aspect - TARGETS["core_aspect"]) <= ASPECT_TOLERANCE * TARGETS["core_aspect"],
                  "die aspect %.4f is not %.2f" % (die_aspect, TARGETS["core_aspect"]))
