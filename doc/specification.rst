@@ -684,9 +684,9 @@ The outline is a rectangle whose height is 1.6 times its width, with the long ed
      - 11,426
      - 3,349
 
-A 2 um halo around a macro of w by h takes 4(w + h) + 16 um2. For a cell area A the core area is C = 11,426 + 3,349 + A / 0.52 um2, the width is sqrt(C / 1.6) and the height is 1.6 times the width. With the planning estimate of 6,000 um2 of cells the core is 26,313 um2, 128.2 um wide and 205.2 um high. The floorplan computes the outline from the synthesized cell area, and the outline joins the limits at RTL freeze. The first full netlist had 22,360 um2 of cells, which gave a core of 57,774 um2, rounded to 190.35 x 304.56 um on the site grid, at 51.8% utilization (placement trial record, section Floorplan).
+A 2 um halo around a macro of w by h takes 4(w + h) + 16 um2. For a cell area A the core area is C = 11,426 + 3,349 + A / 0.52 um2, the width is sqrt(C / 1.6) and the height is 1.6 times the width. With the planning estimate of 6,000 um2 of cells the core is 26,313 um2, 128.2 um wide and 205.2 um high. Until the outline was fixed, the floorplan computed it from the synthesized cell area. The first full netlist had 22,360 um2 of cells, which gave a core of 57,774 um2, rounded to 190.35 x 304.56 um on the site grid, at 51.8% utilization (placement trial record, section Floorplan).
 
-The RTL was frozen at commit 36a885f with ``FLOWS`` = 1,024, whose netlist had 20,157 um2 of standard cells (131,352 cells without the macros), a core of 183.60 x 293.76 um and a die of 186.30 x 298.08 um (55,532 um2). Three changes followed for the bench runs single_port and one_macro, which missed their rates on it (run record of the rate changes). The netlist of commit a255ed4 has 20,734 um2 of standard cells (136,808 cells), so the core is 11,426 + 3,349 + 20,734 / 0.52 = 54,648 um2. On the site grid this gives a core of 184.95 x 295.92 um (54,730 um2) and a die of 187.65 x 300.24 um (56,340 um2), at 51.9% utilization over the core less macros and halos. A fourth change resets the serve engine's list tails (commit b9b230c), for the ecc run, which failed in the four-state simulator. Its netlist has 20,866 um2 of standard cells (138,279 cells), so the core is 11,426 + 3,349 + 20,866 / 0.52 = 54,902 um2, which the site grid takes to a core of 186.30 x 298.08 um (55,532 um2) and a die of 189.00 x 302.40 um (57,154 um2), at 51.2% utilization over the core less macros and halos. An RTL change after the freeze names in its commit the report, review or failing test that calls for it.
+The RTL was frozen at commit 36a885f with ``FLOWS`` = 1,024, whose netlist had 20,157 um2 of standard cells (131,352 cells without the macros), a core of 183.60 x 293.76 um and a die of 186.30 x 298.08 um (55,532 um2). Three changes followed for the bench runs single_port and one_macro, which missed their rates on it (run record of the rate changes). The netlist of commit a255ed4 has 20,734 um2 of standard cells (136,808 cells), so the core is 11,426 + 3,349 + 20,734 / 0.52 = 54,648 um2. On the site grid this gives a core of 184.95 x 295.92 um (54,730 um2) and a die of 187.65 x 300.24 um (56,340 um2), at 51.9% utilization over the core less macros and halos. A fourth change resets the serve engine's list tails (commit b9b230c), for the ecc run, which failed in the four-state simulator. Its netlist has 20,866 um2 of standard cells (138,279 cells), so the core is 11,426 + 3,349 + 20,866 / 0.52 = 54,902 um2, which the site grid takes to a core of 186.30 x 298.08 um (55,532 um2) and a die of 189.00 x 302.40 um (57,154 um2), at 51.2% utilization over the core less macros and halos. This outline is now fixed and joins the limits as a goal on the die area (at most 57,154 um2). The floorplan takes it as a figure (``die_width`` and ``die_height`` in the layout settings) and reports the utilization that a later netlist gives beside the 52% at which the outline was set. An RTL change after the freeze names in its commit the report, review or failing test that calls for it.
 
 The core is never lower than the flow-state column with its halos and a row band at each end. Four flow-state macros with halos take 4 x 46 = 184 um. Five would take 230 um, more than the planned height, so above 1,024 flows the flow-state macros stand in two columns of at most four.
 

@@ -50,3 +50,16 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%: bench-build
 	  > $(BENCH_DIR)/$*.log; tail -n 1 $(BENCH_DIR)/$*.log
 
 bench: $(addprefix bench-,$(BENCH_RUNS))
+
+# Every run at seeds 1 to BENCH_SEED_COUNT, four at a time. A run that fails at any seed fails the target, and the
+# summary gives each run's lowest and highest figures.
+BENCH_SEED_COUNT ?= 24
+BENCH_SEED_JOBS ?= 4
+
+.PHONY: bench-seeds
+bench-seeds: bench-build
+	@rm -rf $(BENCH_DIR)/seeds && mkdir -p $(BENCH_DIR)/seeds
+	@for run in $(BENCH_RUNS); do for seed in $$(seq 1 $(BENCH_SEED_COUNT)); do echo "$$run $$seed"; done; done | \
+	  xargs -P $(BENCH_SEED_JOBS) -n 2 sh -c '$(BENCH_DIR)/obj/V$(BENCH_TOP) +test=$$0 +seed=$$1 +period_ns=$(BENCH_PERIOD) \
+	    > $(BENCH_DIR)/seeds/$$0.$$1.log 2>&1 || true'
+	@$(PYTHON) scripts/bench_seeds.py $(BENCH_DIR)/seeds $(BENCH_SEED_COUNT) $(BENCH_RUNS)
