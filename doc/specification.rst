@@ -454,7 +454,7 @@ A wheel that joins while off its lists, and a wheel whose rate slot has changed,
 
 When the selector presents a slot, the port loads the slot's entry and walks first the pushed chain, then the first segment and then the second segment of the active list. Every visited wheel goes to the kept list, or to the temporary list when its skip bit is set. The round closes in the cycle in which its last wheel is selected. The new entry then has the old inactive list as its first segment, the kept wheels as its second segment and the temporary list as its inactive list, so a round end writes no list link. A push into a slot whose round is in flight waits on the pushed chain for the next round of that slot, and no round-end write can overwrite it.
 
-Each port keeps copies of the entries of the last four rounds it closed, and writes every closed entry through to the slot-list memory in a free cycle. Only the port writes the entries of its own slots, so the copies stay exact. When the selector hands out the last slot of a step that has wheels to visit, it makes the next two steps at once. The next slot is presented one cycle after the round closes, from the first of these steps, or from the second where the first finds only wheels to be skipped. A round on a slot held in the copies starts in that cycle. A round on any other slot first reads its entry from the memory, which takes two cycles.
+Each port keeps copies of the slot-list entries of four of its slots, and writes every closed entry through to the slot-list memory in a free cycle. A closed entry updates the copy of its own slot. The entry of a slot that has no copy takes the place of one of the four, in turn in the order in which they entered, however recently they were used. Only the port writes the entries of its own slots, so the copies stay exact. When the selector hands out the last slot of a step that has wheels to visit, it makes the next two steps at once. The next slot is presented one cycle after the round closes, from the first of these steps, or from the second where the first finds only wheels to be skipped. A round on a slot held in the copies starts in that cycle. A round on any other slot reads its entry from the memory in the cycle after that and loads it two cycles later, so it starts three cycles after a round from the copies would.
 
 The walk steps past a visited wheel in the cycle of its selection, so the next wheel is the port's current wheel in the phase A that follows. A wheel whose membership is 0, or that has failed, is dropped from its lists when the walk reaches it. The drop waits while a visit of the wheel is in flight, up to the cycle after that visit's modify stage, in which the membership is taken with that stage's result. A wheel whose rate slot changed at a visit is pushed to the new slot when the walk next reaches it, once no visit of it is in flight. One move is made per cycle, in phase B or in a phase A in which no join is applied, because a join may need the same push. A drop or move in phase A costs no decision. One in phase B takes the port's slot, which another port's visit fills.
 
@@ -519,7 +519,7 @@ The serve engine makes one decision a slot, and each decision depends on the pre
      - Bypass of the last three results of the wheel, with the skip bit allowed to lag
    * - Round change
      - End of a round, mask update, selector step, next slot, first wheel
-     - The selector makes the next two steps when it hands out the last slot of a step, and rotates slots at the step itself. A round on a slot held in the port's copies starts at once. A round on another slot waits two cycles for the slot-list read.
+     - The selector makes the next two steps when it hands out the last slot of a step, and rotates slots at the step itself. A round on a slot held in the port's copies starts at once. A round on another slot starts three cycles later, after the slot-list read.
    * - Read after write
      - Any flow-state word written and read again
      - The write-back buffer, a second lookup before the modify stage, and a bypass between the enqueue and dequeue modify stages
@@ -590,8 +590,8 @@ The flow-state accesses per slot are at most five: two reads, two writes and one
      - One decision is lost each time a visit finds its flow empty or has been voided. This follows two or more adjacent empty flows in a ring, a leave read whose macro was busy in both its cycles, a leave held back while a resume flow is held, a splice into a ring whose next flow is empty, or a visit behind an earlier visit that took its flow out of the ring.
      - 500 less one per pass. The credit is refunded.
    * - Round change to a slot outside the port's copies
-     - The slot-list read takes two cycles, so the port's next visit comes one slot later. Another port's visit fills the slot.
-     - No loss with two or more ports loaded. One port alone loses one slot per such round change.
+     - The round starts three cycles after a round from the copies, and visits are selected in phase B only, so the port's next visit comes two slots later. Other ports' visits fill the slots.
+     - No loss with two or more ports loaded. One port alone loses two slots per such round change, 135 per 1,000 cycles on eight slots (section Eight rate slots on one port).
    * - Rotations
      - A step rotates its slots of wheels to be skipped at once. The steps made ahead pass over a step that has only such slots.
      - No loss
@@ -603,6 +603,35 @@ The flow-state accesses per slot are at most five: two reads, two writes and one
      - No loss where another port's visit fills that slot. One port alone loses one slot per drop or move in phase B.
 
 The round-change case misses the requirement that one port alone runs at one decision a slot when its wheels stand on more than four slots.
+
+Eight rate slots on one port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figure below is for one port alone with one wheel on each of eight adjacent rate slots, every wheel backlogged and its product a power of two. Such a wheel is never skipped, so no slot is rotated and every round is one visit.
+
+The counter steps with its carry at the fastest of the eight slots, so the rounds repeat every 128 steps. In that time the slots make 128, 64, 32, 16, 8, 4, 2 and 1 rounds, fastest first, 255 in all, and a step takes its slots fastest first. The four fastest slots hold the copies between the steps that reach the slower four. Each such step, every 16th, makes one to four rounds on the slower slots, 15 in 128 steps, and each of them reads its entry. Their entries push out copies of fast slots, and because the copies are replaced in turn, each of the four fast slots is then pushed out and read once before the slow entries leave the copies. In 128 steps 8 x 4 + 15 = 47 round changes therefore leave the copies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Quantity
+     - Per 128 steps
+     - Per 1,000 cycles
+   * - Visits, one per round
+     - 255
+     - 365.3
+   * - Round changes to a slot outside the copies
+     - 47
+     - 67.3
+   * - Slots lost, two per such round change
+     - 94
+     - 134.7
+   * - Slots in all
+     - 349 (698 cycles)
+     - 500
+
+The port therefore makes 255 dequeues in every 698 cycles, 365 per 1,000 cycles, against the 500 of the requirement. The figure holds for this arrangement only.
 
 Reset and init
 --------------
