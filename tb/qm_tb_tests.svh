@@ -56,7 +56,7 @@
     final_checks(1'b1);
   endtask
 
-  // one port at the full slice rate, 3:1 between a weight-3 and a weight-1 wheel, one flow back to back
+  // one port at the full slice rate, 3:1 between a weight-3 and a weight-1 wheel, one flow back to back, eight rate slots
   task automatic test_single_port();
     int port;
     int heavy;
@@ -65,6 +65,9 @@
     int dequeue_rate;
     int wheels[$];
     int shares[$];
+    int flows[$];
+    int spread_window;
+    int spread_floor;
     port = seed % PORTS;
     heavy = port;
     light = port + 8 * $urandom_range(31, 1);
@@ -118,7 +121,44 @@
       gen_mode = GEN_OFF;
       wait_empty('{heavy, light}, 2000, "two wheels of another port");
     end
+
+    // The first port alone on eight rate slots, more than its copies of closed entries hold. The slots repeat
+    // every 128 steps with 255 visits in 698 cycles, and the window holds nine repeats.
+    drain(4000);
+    spread_window = 9 * 698;
+    spread_floor = 255 * 1000 / 698;
+    spread_wheels(port, wheels, shares, flows);
+    prefill(flows);
+    lockstep = 1'b1;
+    wait_cycles(1000);
+    start_window();
+    measure(spread_window, enqueue_rate, dequeue_rate);
+    $display("FIGURE single_port_spread_per_kcycle %0d", dequeue_rate);
+    if (dequeue_rate < spread_floor)
+      miss($sformatf("port %0d alone on eight rate slots reached %0d dequeues per 1,000 cycles, below %0d",
+                     port, dequeue_rate, spread_floor));
+    compare_shares("eight rate slots", wheels, shares);
+    lockstep = 1'b0;
     final_checks(1'b0);
+  endtask
+
+  // Eight wheels of a port whose products are 1, 2, 4 ... 128, some by weight and some by members. Exact powers of
+  // two are never skipped, so every slot of a step makes a round and none is rotated.
+  task automatic spread_wheels(input int port, output int wheels[$], output int shares[$], output int flows[$]);
+    int weights[8] = '{1, 1, 4, 2, 16, 16, 64, 32};
+    int members[8] = '{1, 2, 1, 4, 1, 2, 1, 4};
+    int wheel;
+    wheels.delete();
+    shares.delete();
+    flows.delete();
+    for (int i = 0; i < 8; i++) begin
+      wheel = port + 8 * (16 + i);
+      set_weight(wheel, weights[i]);
+      wheels.push_back(wheel);
+      shares.push_back(weights[i] * members[i]);
+      for (int k = 0; k < members[i]; k++)
+        flows.push_back(wheel + 256 * k);
+    end
   endtask
 
   // weighted shares with idle members and a weight change in traffic
