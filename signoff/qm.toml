@@ -78,3 +78,9 @@ reason = "held by the ring node while its request is high; the core loads them o
 scheme = "qualified"
 from = ["u_csr.csr_rdata", "u_csr.csr_error"]
 reason = "held by the core while its acknowledge is high; the ring node loads them only after the synchronized acknowledge"
+
+# one port alone must decide in every slot, also when its wheels stand on more than four rate slots; the single_port
+# run prints this figure for one port on eight
+[[goal]]
+figure = "bench_single_port_spread_per_kcycle"
+min = 500
