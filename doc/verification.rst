@@ -87,7 +87,7 @@ Each run is one ``+test`` with one ``+seed``. The seed sets the port, wheels and
    * - ``+test=workload +seed=1``
      - All eight ports, 1,024 flows on 256 wheels, 48 of them given weights from 2 to 100, bursts of 1 to 16 cells (mean 4) on random flows, credits returned at once, depths of 24 to 64. Prints ``FIGURE enqueue_per_kcycle`` and ``FIGURE dequeue_per_kcycle`` over 8,000 cycles after 4,000 of warm-up, then drains and sweeps the free list.
    * - ``+test=single_port +seed=1``
-     - One port alone with a weight-3 and a weight-1 wheel, each with one backlogged flow (3:1), then one flow served back to back. Both must reach 490 dequeues per 1,000 cycles. Then each of the other seven ports alone, with its own weight-3 and weight-1 wheels, must reach 490 over 2,000 cycles. Two rate slots are always held in the port's copies of closed entries, so no round change waits for a slot-list read.
+     - One port alone with a weight-3 and a weight-1 wheel, each with one backlogged flow (3:1), then one flow served back to back. Both must reach 490 dequeues per 1,000 cycles. Then each of the other seven ports alone, with its own weight-3 and weight-1 wheels, must reach 490 over 2,000 cycles. Two rate slots are always held in the port's copies of closed entries, so no round change waits for a slot-list read. Last, the first port alone has one backlogged wheel on each of eight rate slots, with products 1 to 128 made by weights and by one, two or four members. Its ``FIGURE single_port_spread_per_kcycle`` over 6,282 cycles (nine repeats of its 128 steps) after 1,000 of warm-up must reach the 365 that the specification derives (section Eight rate slots on one port), and its shares are compared against the model.
    * - ``+test=shares +seed=2``
      - A wheel with one of four members backlogged against one member of the same weight (1:1), weight 7 against weight 1 on a second port, four, one and two members at weights 2, 2 and 5 (8:2:10) with ring order, and a weight written in traffic (8:10:10). Then all eight ports at once, each with wheels of weights 1 (0 on the even ports), 3 and 8 on three rate slots (1:3:8), then weight 3 against weight 1 on every port (3:1) while a weight-8 wheel on the next faster slot joins and leaves with one cell at a time, whose last cell must leave once the other wheels have drained.
    * - ``+test=single_cell +seed=3``
@@ -204,6 +204,28 @@ The one_macro stride figure has little margin. At seeds 1 to 24 it read 486 to 4
 A drained flow that is not alone on its ring stays linked until the flow before it is served, so on a quiet wheel a ``FLOW_WHEEL`` write can be refused for as long as the wheel is not visited; the ring run keeps another flow of the wheel backlogged while it repeats the write. The port check was seen to fail on a spoiled design (a mutant in which one wheel keeps its port after a port write), in the reset_sweep run. The check that a flow moved by ``FLOW_WHEEL`` leaves on the new port fails the ring run on a copy whose enqueue joins every flow to wheel f mod 256 whatever its word holds (four-state simulator, seed 8: ``BENCH FAIL ring: command for flow 784 on port 0, which none of its wheels uses``).
 
 The steps of the ring run that follow the moves used to take their flows by number, as if every flow still sat on wheel f mod 256, and set the port check's wheel of those flows back to that wheel. This concerned the other flow kept backlogged on the wheel, the members of the waiting wheel, the flow that uses up the held port's credits and the flows of the idle wheel. The run failed at seeds 5, 12, 21, 24 and 39 of 1 to 40 in Verilator, and at seeds 8 and 10 in the four-state simulator. A moved flow was served on its new wheel's port while the bench expected the old one, a flow moved twice found no other flow on its new wheel, and at seed 12 the flow meant to use up port 7's credits had moved to a wheel of port 0, so the waiting wheel was served at once, its membership read 0 and its port write was taken. In each case the block did what the Interface document gives in section Requests that meet, because a flow joins its new wheel at its next enqueue and a port write is refused only while the wheel has members or is on a list. The steps now take the flows of a wheel from the model, and seeds 1 to 40 pass in both simulators. At the bench's own seeds all twelve logs are unchanged, and ``make bench`` takes 9.1 s of Verilator time (1.9 s for reset_sweep).
+
+Eight rate slots on one port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The single_port run's last phase measures the case of the specification's section Rates in which one port alone has its wheels on more than four rate slots. With the bench of commit 9340a46 on the RTL of commit b9b230c, ``make bench`` passes all twelve runs in 8.9 s of Verilator time (0.9 s for single_port and 1.8 s for reset_sweep, the longest), and single_port prints ``FIGURE single_port_spread_per_kcycle 365``. The other figures are unchanged. The sign-off command's bench check at commit 07ccada (``signoff run signoff/qm.toml --only bench -j 4``) passes its 16 items with the same figure, and ends ``SIGNOFF PARTIAL`` since it runs no other check. Run with the goals check as well, it reports the new goal of 500 as open on the pending list. At seeds 1 to 8 single_port passes in Verilator and in the four-state simulator, and the figure reads 365 at every seed in both.
+
+The specification had counted one slot per round change outside the copies, which for this case makes 422. The first measurement, over 6,040 cycles, read 364. A trace of the port's round state, made with a monitor outside the project, showed 47 slot-list reads in every 698 cycles, and after each read the next visit came six cycles after the one before instead of two. The port takes the slot in the cycle after the close and issues the read in the cycle after the take. The entry is decoded and registered in the next cycle and loaded in the one after that, so the walk starts in a phase A and the visit waits for the next phase B. The specification now derives two slots per such round change and 365 for this case. The window holds whole repeats of the 128 steps, so the figure does not depend on where the window falls.
+
+The phase's check was seen to fail on two copies of ``qm_serve.sv``, each built in a scratch folder outside the repository with the bench of commit 9340a46 and run at seed 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Copy
+     - Failing line
+   * - The port never starts a round from its copies (``take_buffered`` held at 0)
+     - ``BENCH FAIL single_port: port 1 alone on eight rate slots reached 166 dequeues per 1,000 cycles, below 365``. The rate checks of the earlier phases fail too, each at 166.
+   * - Three copies in place of four (the replacement pointer wraps after the third)
+     - ``BENCH FAIL single_port: port 1 alone on eight rate slots reached 308 dequeues per 1,000 cycles, below 365``, the only failure of the run. The specification's count with three copies gives 79 reads in 128 steps and 308.7 dequeues per 1,000 cycles.
+
+Not measured are the specification's statement that no slot is lost to these round changes with two or more ports loaded, and arrangements with skip credits, whose rotated slots leave the copies unchanged. The coverage and mutants checks were not run on this bench.
 
 Coverage and mutants
 --------------------
