@@ -39,13 +39,14 @@ The design is **not signed off**. Figures below come from these layouts:
 The RTL was frozen at commit 36a885f. Three changes followed for the bench runs single_port and one_macro, which
 missed their rates (`runs/rate_changes.rst`), and a fourth for the ecc run in the four-state simulator. The
 specification's section Outline gives the outline of the present netlist (`FLOWS` = 1,024, 20,866 um2 of standard
-cells, die 189.00 x 302.40 um, 57,154 um2). The open items stand in `signoff/pending`: only the workload's dequeue
-rate, 498 against 500.
+cells, die 189.00 x 302.40 um, 57,154 um2). The open items stand in `signoff/pending`: the workload's dequeue
+rate, 498 against 500, and the rate of one port alone on eight rate slots, 365 against 500.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
 | Enqueues per 1,000 cycles, workload | at least 500 | 500 | sign-off bench check on the RTL of run 26 (d4e8560) |
 | Dequeues per 1,000 cycles, workload | at least 500 | 498 (open); 496 to 499 over seeds 1 to 24 | the same; seed sweep in `doc/verification.rst` |
+| Dequeues per 1,000 cycles, one port alone on eight rate slots | at least 500 | 365 (open); 365 at seeds 1 to 8 | sign-off bench check at 07ccada, RTL of run 26 |
 | Decision to command | at most 9 cycles | 8 by design; 9 from credit pulse to command | bench `test=credits`, `make own-checks`, run 26 |
 | Bench runs passing on the RTL | 12 of 12 | 12 of 12 (single_port 500 on every port alone, one_macro 493 dequeues per 1,000 cycles); one_macro misses its bar of 490 at 10 of seeds 1 to 24 | sign-off bench check (d4e8560); seed sweep |
 | Coverage, lines and branches | 90% | pass, 99.3% and 98.4%, with 12 branch points not reached | sign-off coverage check (d4e8560) |
