@@ -68,7 +68,7 @@ The bench also checks:
 - latency: with only one port loaded and its credits held, a single pulse must give one command, at most 12 cycles after the edge at which the block samples the pulse (Interface document, section Throughput and latency). The figure counts from that sampling edge to the edge that loads the command onto ``egr_cmd_valid``, so it includes the credit input register, the credit counter, the slot phase, the selection and the seven stages from decision to command;
 - closed ports: ``ing_desc_ready``, ``ing_free_valid``, ``ret_ready`` and ``egr_cmd_valid`` stay low from edge 3 of a core reset until ``CONTROL.traffic_enable`` is written, and from ten cycles after the response to a write that clears it until it is set again (decisions made before the clear may leave up to nine cycles later);
 - slot phase: every command is sampled at an even edge counted from the release of ``rst_n``. The first cycle after the reset is phase A, a decision is selected in phase B and its command follows eight cycles later (specification, sections Slot and throughput and Decision pipeline), so ``egr_cmd_valid`` is high only in the cycles after odd edges;
-- registers: defaults after init, read-back, error codes 1 to 4, write-one-to-clear bits, counters and ``ECC_FAIL_INFO``;
+- registers: defaults after init, read-back, error codes 1 to 4, write-one-to-clear bits, counters, a clear in the cycle of an event, and ``ECC_FAIL_INFO``;
 - no corrected error: ``ECC_SINGLE_COUNT`` reads 0 at the end of every run, or part of a run after a core reset, in which nothing was injected.
 
 Register values and missed rates are reported when they occur and fail the run at its end, so that the rest of the run is still checked. Data-path faults end the run at once. Every run ends with ``BENCH PASS`` or with one ``BENCH FAIL`` line per fault, and a watchdog ends a run after 400,000 core cycles.
@@ -101,7 +101,7 @@ Each run is one ``+test`` with one ``+seed``. The seed sets the port, wheels and
    * - ``+test=credits +seed=7``
      - Pulses from the first counted edge (edge 4) on every port with depths of 1 to 255, one pulse beyond 255 (saturation and ``STATUS.credit_overflow``), one to three pulses to a held port (exactly as many commands, latency), one credit in circulation at full load, and single-cell flows on 24 wheels of a port with lost decisions.
    * - ``+test=ring +seed=8``
-     - Unmapped addresses, a write to ``ID``, ``ECC_INJECT`` read-back, defaults of ``WHEEL_CONFIG`` and ``FLOW_WHEEL``, a busy request, then in traffic: flows moved to wheels of other ports, weights written, membership of a waiting wheel, a refused port write and its read-back, a port write to an idle wheel, counters and write-one-to-clear bits, traffic disabled and enabled. Then traffic is disabled again with flows backlogged on every port and their credits held by the egress, the credits are returned while it is off, and no command may follow until it is enabled, while ``CREDIT`` must count them. Last, the ring node runs in test mode from ``clk`` with ``ring_clk`` stopped, forwards frames and answers reads of ``ID`` and ``CONTROL``, and is returned to function mode. Random frames for other nodes pass through the whole run.
+     - Unmapped addresses, a write to ``ID``, ``ECC_INJECT`` read-back, defaults of ``WHEEL_CONFIG`` and ``FLOW_WHEEL``, a busy request, then in traffic: flows moved to wheels of other ports, weights written, membership of a waiting wheel, a refused port write and its read-back, a port write to an idle wheel. Counters and write-one-to-clear bits follow, then the clear sweep (``DESC_DROP_COUNT`` and ``STATUS.descriptor_dropped`` read and written beside a dropped descriptor placed at each of seven cycles around the write's cycle, for both slot phases), then traffic disabled and enabled. Then traffic is disabled again with flows backlogged on every port and their credits held by the egress, the credits are returned while it is off, and no command may follow until it is enabled, while ``CREDIT`` must count them. Last, the ring node runs in test mode from ``clk`` with ``ring_clk`` stopped, forwards frames and answers reads of ``ID`` and ``CONTROL``, and is returned to function mode. Random frames for other nodes pass through the whole run.
    * - ``+test=ecc +seed=9``
      - A single error in each memory in traffic, then a double error in a free-pointer word (``LOST_POINTER_COUNT``, one pointer fewer in the sweep, counters cleared by writes), a double error in a flow-state word (error command, failed wheel, ``ECC_FAIL_INFO``), and a double error in a link word. Then, each after a core reset, double errors in a wheel status word (error command with flow 0, failed wheel), in a flow-state word read by the next enqueue (descriptor and cell dropped), in the word of an emptied flow read by the leave at its predecessor's service (error command with the served flow), in a weight word (every visit counts it and uses weight 1, checked as 1:1 against a weight-1 wheel) and in a slot-list entry (its wheels stay out of service).
    * - ``+test=resets +seed=10``
@@ -202,6 +202,17 @@ Until the serve engine reset ``kept_tail`` and ``temp_tail``, the ecc run failed
 The one_macro stride figure has little margin. At seeds 1 to 24 it read 486 to 493 dequeues per 1,000 cycles, and ten of the 24 seeds fall below the run's bar of 490 (1, 7, 8, 9, 11, 13, 14, 16, 18 and 22). The bench's seed 4 reads 493. Over the same seeds the workload run reads 496 to 499 dequeues, and every other run passes at every seed.
 
 A drained flow that is not alone on its ring stays linked until the flow before it is served, so on a quiet wheel a ``FLOW_WHEEL`` write can be refused for as long as the wheel is not visited; the ring run keeps another flow of the wheel backlogged while it repeats the write. The port check was seen to fail on a spoiled design (a mutant in which one wheel keeps its port after a port write), in the reset_sweep run. The check that a flow moved by ``FLOW_WHEEL`` leaves on the new port fails the ring run on a copy whose enqueue joins every flow to wheel f mod 256 whatever its word holds (four-state simulator, seed 8: ``BENCH FAIL ring: command for flow 784 on port 0, which none of its wheels uses``).
+
+The clear sweep of the ring run tests the rule of the Interface document, section Registers, that an event wins over a clear in its cycle. The ring-to-core latency of a request depends only on the phase of ``ring_clk`` against ``clk``, which recurs every 147 ring cycles at the bench's periods, each time with the other slot phase. Every access of the sweep is therefore driven at a ring edge of one chosen phase, and the dropped descriptor is placed in ``clk`` edges counted from the first edge behind it. A read is made in the cycle in which a write would take effect, so reads of ``DESC_DROP_COUNT`` find, by bisection, the first placement whose drop a read no longer sees. Reads and writes of ``DESC_DROP_COUNT`` and of ``STATUS.descriptor_dropped`` follow at the seven placements around it, and every write must keep exactly the drop that the read at the same placement misses. The phase fails if the phase of the clocks does not recur within 800 ring cycles, if a descriptor is not taken at its edge, or if the reads do not step once inside the window. On the present RTL it fails at every seed from 1 to 8 in Verilator. At seed 8 a read misses drops from edge 14 in both slot phases, and the write beside the drop at edge 14 clears it:
+
+.. code-block:: text
+
+   BENCH FAIL ring: DESC_DROP_COUNT write cleared a drop in its own cycle, which a read in its place does not see (drop at edge 14 of the request, parity 0)
+   BENCH FAIL ring: STATUS.descriptor_dropped write cleared a drop in its own cycle, which a read in its place does not see (drop at edge 14 of the request, parity 0)
+   BENCH FAIL ring: DESC_DROP_COUNT write cleared a drop in its own cycle, which a read in its place does not see (drop at edge 14 of the request, parity 1)
+   BENCH FAIL ring: STATUS.descriptor_dropped write cleared a drop in its own cycle, which a read in its place does not see (drop at edge 14 of the request, parity 1)
+
+The register block takes a write to a counter or to ``STATUS`` in place of the events of that cycle, so the clear wins and the event is lost. This is a fault of the RTL, and the ring run stays failing as a listed miss. A copy of the register block in which the events of the cycle are added after the clear passes the ring run at seeds 1 to 8 in the four-state simulator and at seed 8 in Verilator.
 
 The steps of the ring run that follow the moves used to take their flows by number, as if every flow still sat on wheel f mod 256, and set the port check's wheel of those flows back to that wheel. This concerned the other flow kept backlogged on the wheel, the members of the waiting wheel, the flow that uses up the held port's credits and the flows of the idle wheel. The run failed at seeds 5, 12, 21, 24 and 39 of 1 to 40 in Verilator, and at seeds 8 and 10 in the four-state simulator. A moved flow was served on its new wheel's port while the bench expected the old one, a flow moved twice found no other flow on its new wheel, and at seed 12 the flow meant to use up port 7's credits had moved to a wheel of port 0, so the waiting wheel was served at once, its membership read 0 and its port write was taken. In each case the block did what the Interface document gives in section Requests that meet, because a flow joins its new wheel at its next enqueue and a port write is refused only while the wheel has members or is on a list. The steps now take the flows of a wheel from the model, and seeds 1 to 40 pass in both simulators. At the bench's own seeds all twelve logs are unchanged, and ``make bench`` takes 9.1 s of Verilator time (1.9 s for reset_sweep).
 

@@ -152,7 +152,13 @@ module qm_tb;
     misses.push_back(text);
   endtask
 
+  // time and number of the last clk edge, to place an event against a ring request
+  realtime clk_edge_time = 0.0;
+  longint unsigned clk_edge_count = 0;
+
   always @(posedge clk) begin
+    clk_edge_time = $realtime;
+    clk_edge_count = cycle;
     cycle <= cycle + 1;
     if (cycle > WATCHDOG_CYCLES) begin
       $display("BENCH FAIL %s: watchdog after %0d cycles", test_name, cycle);
@@ -211,6 +217,7 @@ module qm_tb;
   int desc_flow_now = 0;
   longint unsigned enqueues = 0;
   longint unsigned drops_expected = 0;
+  longint unsigned drop_accept_cycle = 0;
   longint unsigned pointers_taken = 0;
   longint unsigned last_ready_low = 0;
   longint unsigned first_desc_cycle = 0;
@@ -375,6 +382,7 @@ module qm_tb;
         if (desc_flow_now >= FLOWS) begin
           pointer_owner[desc_cell_now] = AT_BLOCK;
           drops_expected++;
+          drop_accept_cycle = cycle;
         end else if (desc_flow_now == dropped_flow) begin
           // the flow's word has a double error, so the descriptor and its cell are dropped
           pointer_owner[desc_cell_now] = LOST;

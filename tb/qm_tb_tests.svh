@@ -610,6 +610,190 @@
     final_checks(1'b0);
   endtask
 
+  // ring edges of the clear sweep stand this far after a clk edge, in ps
+  int sweep_offset_ps = -1;
+
+  // One access driven at a ring edge of the sweep's phase, beside a dropped descriptor that the block accepts
+  // delay edges after the first clk edge behind that ring edge. The phase of the two clocks recurs with either
+  // slot phase in turn, and parity picks one.
+  task automatic access_beside_drop(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                                    input int parity, input int delay, output logic [31:0] rdata);
+    localparam int LEAD = 4;
+    realtime ring_edge;
+    realtime since;
+    int clk_edges;
+    int offset_ps;
+    longint accept_edge;
+    logic [1:0] op;
+    bit answered;
+    bit found;
+
+    found = 1'b0;
+    for (int n = 0; n < 800 && !found; n++) begin
+      @(negedge ring_master_clk);
+      ring_edge = $realtime + RING_PERIOD_NS * (LEAD + 0.5);
+      since = ring_edge - clk_edge_time;
+      clk_edges = $rtoi(since / period_ns);
+      offset_ps = $rtoi((since - clk_edges * period_ns) * 1000.0 + 0.5);
+      if (int'((clk_edge_count + clk_edges) % 2) == parity) begin
+        if (sweep_offset_ps < 0)
+          sweep_offset_ps = offset_ps;
+        found = (offset_ps == sweep_offset_ps);
+      end
+    end
+    if (!found)
+      fail($sformatf("clear sweep: no ring edge %0d ps after a clk edge of parity %0d in 800 ring cycles",
+                     sweep_offset_ps, parity));
+
+    accept_edge = longint'(clk_edge_count) + clk_edges + 1 + delay;
+    if (accept_edge < longint'(clk_edge_count) + 2)
+      fail($sformatf("clear sweep: a drop %0d edges from the request cannot be placed", delay));
+    drop_accept_cycle = 0;
+    fork
+      begin
+        repeat (LEAD) @(negedge ring_master_clk);
+        ring_request(write, address, wdata);
+      end
+      begin
+        // the ingress raises valid at the edge after this one, and the block takes the descriptor at the next
+        while (longint'(clk_edge_count) + 2 < accept_edge)
+          @(negedge clk);
+        desc_flow.push_back(FLOWS + $urandom_range(2047 - FLOWS, 0));
+        desc_last.push_back(1'b1);
+      end
+    join
+    ring_wait(address, op, rdata, answered);
+    if (!answered || op != 2'b10)
+      fail($sformatf("clear sweep: access to %h answered %0d op %b data %h", address, answered, op, rdata));
+    wait_cycles(40);
+    if (drop_accept_cycle != accept_edge)
+      fail($sformatf("clear sweep: drop accepted at edge %0d, placed for edge %0d", drop_accept_cycle, accept_edge));
+  endtask
+
+  task automatic drop_count_read(input int parity, input int delay, output bit seen);
+    logic [31:0] earlier;
+    logic [31:0] data;
+    read_reg(REG_DESC_DROP, earlier);
+    access_beside_drop(1'b0, REG_DESC_DROP, 32'd0, parity, delay, data);
+    if (data != earlier && data != earlier + 1)
+      fail($sformatf("clear sweep: DESC_DROP_COUNT read %0d beside one drop, %0d before", data, earlier));
+    seen = (data == earlier + 1);
+  endtask
+
+  task automatic drop_status_read(input int parity, input int delay, output bit seen);
+    logic [31:0] data;
+    write_reg(REG_STATUS, 32'h10);
+    read_reg(REG_STATUS, data);
+    if (data[4])
+      fail("clear sweep: STATUS.descriptor_dropped still set after its clear");
+    access_beside_drop(1'b0, REG_STATUS, 32'd0, parity, delay, data);
+    seen = data[4];
+  endtask
+
+  task automatic drop_count_write(input int parity, input int delay, output int after);
+    logic [31:0] data;
+    access_beside_drop(1'b1, REG_DESC_DROP, 32'd0, parity, delay, data);
+    read_reg(REG_DESC_DROP, data);
+    after = int'(data);
+  endtask
+
+  task automatic drop_status_write(input int parity, input int delay, output int after);
+    logic [31:0] data;
+    access_beside_drop(1'b1, REG_STATUS, 32'h10, parity, delay, data);
+    read_reg(REG_STATUS, data);
+    after = int'(data[4]);
+  endtask
+
+  task automatic judge_clear(input string name, input int parity, input int delay, input bit seen, input int after);
+    if (after > 1)
+      miss($sformatf("%s reads %0d after a write beside one drop (drop at edge %0d of the request, parity %0d)",
+                     name, after, delay, parity));
+    else if (!seen && after == 0)
+      miss($sformatf("%s write cleared a drop in its own cycle, which a read in its place does not see (drop at edge %0d of the request, parity %0d)",
+                     name, delay, parity));
+    else if (seen && after == 1)
+      miss($sformatf("%s write kept a drop that a read in its place sees (drop at edge %0d of the request, parity %0d)",
+                     name, delay, parity));
+  endtask
+
+  // A read is made in the cycle in which a write would take effect, so it sees a drop exactly when the drop lands
+  // before that cycle. The reads find the cycle for both slot phases, and a write beside each drop must keep every
+  // drop that the read in its place misses and clear every one that it sees.
+  task automatic check_clear_beside_event();
+    localparam int WINDOW = 3;
+    int low[2];
+    int high[2];
+    int middle;
+    int delay;
+    int after;
+    bit seen;
+    bit count_seen;
+    bit status_seen[2][2 * WINDOW + 1];
+    int status_steps;
+    logic [31:0] data;
+
+    ring_foreign_percent = 0;
+    sweep_offset_ps = -1;
+    read_reg(REG_DESC_DROP, data);
+    if (data == 0) begin
+      desc_flow.push_back(FLOWS);
+      desc_last.push_back(1'b1);
+      wait_cycles(60);
+    end
+
+    // the first drop that a read no longer sees
+    for (int c = 0; c < 2; c++) begin
+      low[c] = -12;
+      high[c] = 36;
+      drop_count_read(c, low[c], seen);
+      if (!seen)
+        fail($sformatf("clear sweep: a read misses a drop %0d edges ahead of its request", -low[c]));
+      drop_count_read(c, high[c], seen);
+      if (seen)
+        fail($sformatf("clear sweep: a read sees a drop %0d edges behind its request", high[c]));
+    end
+    while (high[0] - low[0] > 1 || high[1] - low[1] > 1)
+      for (int c = 0; c < 2; c++)
+        if (high[c] - low[c] > 1) begin
+          middle = (low[c] + high[c]) / 2;
+          drop_count_read(c, middle, seen);
+          if (seen)
+            low[c] = middle;
+          else
+            high[c] = middle;
+        end
+    $display("clear sweep: ring edges %0d ps after a clk edge, a read misses drops from edge %0d (parity 0) and %0d (parity 1)",
+             sweep_offset_ps, high[0], high[1]);
+
+    for (int d = -WINDOW; d <= WINDOW; d++)
+      for (int c = 0; c < 2; c++) begin
+        delay = high[c] + d;
+        drop_count_read(c, delay, count_seen);
+        if (count_seen != (d < 0))
+          fail($sformatf("clear sweep: a read beside a drop at edge %0d (parity %0d) saw it %0d, not as before",
+                         delay, c, count_seen));
+        drop_status_read(c, delay, status_seen[c][d + WINDOW]);
+        drop_count_write(c, delay, after);
+        judge_clear("DESC_DROP_COUNT", c, delay, count_seen, after);
+        drop_status_write(c, delay, after);
+        judge_clear("STATUS.descriptor_dropped", c, delay, status_seen[c][d + WINDOW], after);
+      end
+
+    // the bit's own step must lie inside the window, or its writes were not placed around their cycle
+    for (int c = 0; c < 2; c++) begin
+      status_steps = 0;
+      for (int i = 0; i < 2 * WINDOW; i++)
+        if (status_seen[c][i] != status_seen[c][i + 1])
+          status_steps++;
+      if (status_steps != 1 || !status_seen[c][0])
+        fail($sformatf("clear sweep: reads of STATUS beside drops at edges %0d to %0d (parity %0d) do not step once",
+                       high[c] - WINDOW, high[c] + WINDOW, c));
+    end
+    write_reg(REG_STATUS, 32'h10);
+    write_reg(REG_DESC_DROP, 32'd0);
+    ring_foreign_percent = 30;
+  endtask
+
   // register access, refused writes and reconfiguration in traffic
   task automatic test_ring();
     logic [31:0] data;
@@ -798,6 +982,9 @@
     expect_reg(REG_STATUS, 32'h1f, 32'h03, "STATUS after clearing descriptor_dropped");
     write_reg(REG_STATUS, 32'h02);
     expect_reg(REG_STATUS, 32'h1f, 32'h01, "STATUS after clearing core_reset_seen");
+
+    // a clear and a drop in one core cycle
+    check_clear_beside_event();
     write_reg(REG_CONTROL, 32'd0);
     expect_reg(REG_CONTROL, 32'hffffffff, 32'd0, "CONTROL after traffic off");
     ports_closed_expected = 1'b1;
