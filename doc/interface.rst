@@ -452,7 +452,9 @@ A lost free pointer counts in ``ECC_DOUBLE_COUNT`` as well as in ``LOST_POINTER_
    * - 13
      - Free pointers
 
-``FLOW_WHEEL`` sets the wheel that the flow joins. A write is refused with error 4, and changes nothing, while the flow is linked into a ring, which lasts from its join until its lazy leave after it has emptied. The host therefore moves a flow while it is idle, and repeats a refused write after the flow has drained. A read or write whose flow-state word has a double error is also answered with error 4.
+``FLOW_WHEEL`` sets the wheel that the flow joins. A write is refused with error 4, and changes nothing, while the flow is linked into its wheel's ring. A flow is linked from its first cell after a core reset or a move until it leaves the ring. The only flow of a ring leaves it when its last cell has been served and no other flow of the wheel has joined. A flow that empties beside other flows stays linked until the flow before it on the ring is served while it is still empty, so on a wheel without traffic such a write stays refused. Ring order is not visible at the ports.
+
+To move a drained flow whose write was refused, the host sends one cell to that flow and repeats the write 16 or more cycles after the command of that cell has left. Each service of the flow takes the empty flow behind it out of the ring, and the flow leaves once it is the only one left. The write is therefore accepted after at most n + 1 such cells, where n is the number of other flows of the wheel that have held a cell since the last core reset. The bound holds while no descriptor of another flow whose state is in the same flow-state memory is accepted, because a leave read that meets such an enqueue as well as the next visit's read is cancelled (specification, section Leaves and passes). A core reset also unlinks every flow, and sets every table back to its default. A read or write whose flow-state word has a double error is also answered with error 4.
 
 ``WHEEL_CONFIG`` holds the wheel's weight (0 acts as 1) and port. A new weight applies from the wheel's next visit. A write whose port field differs from the wheel's port is refused with error 4, and changes nothing, while the wheel's membership is above 0 or the wheel is on one of its slot lists. A write with the same port changes only the weight. Membership is the wheel's live number of backlogged flows and is read only.
 

@@ -101,7 +101,7 @@ Each run is one ``+test`` with one ``+seed``. The seed sets the port, wheels and
    * - ``+test=credits +seed=7``
      - Pulses from the first counted edge (edge 4) on every port with depths of 1 to 255, one pulse beyond 255 (saturation and ``STATUS.credit_overflow``), one to three pulses to a held port (exactly as many commands, latency), one credit in circulation at full load, and single-cell flows on 24 wheels of a port with lost decisions.
    * - ``+test=ring +seed=8``
-     - Unmapped addresses, a write to ``ID``, ``ECC_INJECT`` read-back, defaults of ``WHEEL_CONFIG`` and ``FLOW_WHEEL``, a busy request, then in traffic: flows moved to wheels of other ports, weights written, membership of a waiting wheel, a refused port write and its read-back, a port write to an idle wheel. Counters and write-one-to-clear bits follow, then the clear sweep (``DESC_DROP_COUNT`` and ``STATUS.descriptor_dropped`` read and written beside a dropped descriptor placed at each of seven cycles around the write's cycle, for both slot phases), then traffic disabled and enabled. Then traffic is disabled again with flows backlogged on every port and their credits held by the egress, the credits are returned while it is off, and no command may follow until it is enabled, while ``CREDIT`` must count them. Last, the ring node runs in test mode from ``clk`` with ``ring_clk`` stopped, forwards frames and answers reads of ``ID`` and ``CONTROL``, and is returned to function mode. Random frames for other nodes pass through the whole run.
+     - Unmapped addresses, a write to ``ID``, ``ECC_INJECT`` read-back, defaults of ``WHEEL_CONFIG`` and ``FLOW_WHEEL``, a busy request, then in traffic: flows moved to wheels of other ports, weights written, membership of a waiting wheel, a refused port write and its read-back, a port write to an idle wheel, and a move off a quiet wheel (all its flows drained, at least one write refused, then one cell of the refused flow at a time until the write is taken, within the Interface document's bound, and its next cells on the new port). Counters and write-one-to-clear bits follow, then the clear sweep (``DESC_DROP_COUNT`` and ``STATUS.descriptor_dropped`` read and written beside a dropped descriptor placed at each of seven cycles around the write's cycle, for both slot phases), then traffic disabled and enabled. Then traffic is disabled again with flows backlogged on every port and their credits held by the egress, the credits are returned while it is off, and no command may follow until it is enabled, while ``CREDIT`` must count them. Last, the ring node runs in test mode from ``clk`` with ``ring_clk`` stopped, forwards frames and answers reads of ``ID`` and ``CONTROL``, and is returned to function mode. Random frames for other nodes pass through the whole run.
    * - ``+test=ecc +seed=9``
      - A single error in each memory in traffic, then a double error in a free-pointer word (``LOST_POINTER_COUNT``, one pointer fewer in the sweep, counters cleared by writes), a double error in a flow-state word (error command, failed wheel, ``ECC_FAIL_INFO``), and a double error in a link word. Then, each after a core reset, double errors in a wheel status word (error command with flow 0, failed wheel), in a flow-state word read by the next enqueue (descriptor and cell dropped), in the word of an emptied flow read by the leave at its predecessor's service (error command with the served flow), in a weight word (every visit counts it and uses weight 1, checked as 1:1 against a weight-1 wheel) and in a slot-list entry (its wheels stay out of service).
    * - ``+test=resets +seed=10``
@@ -201,7 +201,9 @@ Until the serve engine reset ``kept_tail`` and ``temp_tail``, the ecc run failed
 
 The one_macro stride figure has little margin. At seeds 1 to 24 it read 486 to 493 dequeues per 1,000 cycles, and ten of the 24 seeds fall below the run's bar of 490 (1, 7, 8, 9, 11, 13, 14, 16, 18 and 22). The bench's seed 4 reads 493. Over the same seeds the workload run reads 496 to 499 dequeues, and every other run passes at every seed.
 
-A drained flow that is not alone on its ring stays linked until the flow before it is served, so on a quiet wheel a ``FLOW_WHEEL`` write can be refused for as long as the wheel is not visited; the ring run keeps another flow of the wheel backlogged while it repeats the write. The port check was seen to fail on a spoiled design (a mutant in which one wheel keeps its port after a port write), in the reset_sweep run. The check that a flow moved by ``FLOW_WHEEL`` leaves on the new port fails the ring run on a copy whose enqueue joins every flow to wheel f mod 256 whatever its word holds (four-state simulator, seed 8: ``BENCH FAIL ring: command for flow 784 on port 0, which none of its wheels uses``).
+The port check was seen to fail on a spoiled design (a mutant in which one wheel keeps its port after a port write), in the reset_sweep run. The check that a flow moved by ``FLOW_WHEEL`` leaves on the new port fails the ring run on a copy whose enqueue joins every flow to wheel f mod 256 whatever its word holds (four-state simulator, seed 8: ``BENCH FAIL ring: command for flow 784 on port 0, which none of its wheels uses``).
+
+A drained flow that shares its ring stays linked until the flow before it is served (Interface document, section Registers), so the first moves of the ring run keep another flow of the wheel backlogged while they repeat the write. The move off a quiet wheel then checks the host's own way out. Three to five flows of one wheel are filled with three cells each while their port has no credit, so that every flow is served once per turn of the ring, and are drained. Each is written, at least one write must be refused, and for each refused flow one cell at a time is sent and the write repeated 16 cycles after its command, until it is taken within the bound of n + 1 cells. Its next cells must then leave on the new wheel's port. At seeds 1 to 8 in Verilator two of the four drained flows refused the write (f and f + 512 of wheel f), and each was taken after one cell, so the ring never held more than two drained flows and the bound was never tight. On a copy whose serve engine never gives up a ring of one, the phase fails (Verilator, seed 8: ``BENCH FAIL ring: FLOW_WHEEL write of drained flow 136 on quiet wheel 136 refused after 2 of its own cells``).
 
 The clear sweep of the ring run tests the rule of the Interface document, section Registers, that an event wins over a clear in its cycle. The ring-to-core latency of a request depends only on the phase of ``ring_clk`` against ``clk``, which recurs every 147 ring cycles at the bench's periods, each time with the other slot phase. Every access of the sweep is therefore driven at a ring edge of one chosen phase, and the dropped descriptor is placed in ``clk`` edges counted from the first edge behind it. A read is made in the cycle in which a write would take effect, so reads of ``DESC_DROP_COUNT`` find, by bisection, the first placement whose drop a read no longer sees. Reads and writes of ``DESC_DROP_COUNT`` and of ``STATUS.descriptor_dropped`` follow at the seven placements around it, and every write must keep exactly the drop that the read at the same placement misses. The phase fails if the phase of the clocks does not recur within 800 ring cycles, if a descriptor is not taken at its edge, or if the reads do not step once inside the window. On the present RTL it fails at every seed from 1 to 8 in Verilator. At seed 8 a read misses drops from edge 14 in both slot phases, and the write beside the drop at edge 14 clears it:
 

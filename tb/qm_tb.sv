@@ -218,6 +218,7 @@ module qm_tb;
   longint unsigned enqueues = 0;
   longint unsigned drops_expected = 0;
   longint unsigned drop_accept_cycle = 0;
+  bit flow_used[];
   longint unsigned pointers_taken = 0;
   longint unsigned last_ready_low = 0;
   longint unsigned first_desc_cycle = 0;
@@ -325,8 +326,10 @@ module qm_tb;
     ingress_pool.delete();
     desc_flow.delete();
     desc_last.delete();
-    for (int f = 0; f < FLOWS; f++)
+    for (int f = 0; f < FLOWS; f++) begin
       desc_pending[f] = 0;
+      flow_used[f] = 1'b0;
+    end
     return_ptr_queue.delete();
     return_due.delete();
     for (int p = 0; p < PORTS; p++) begin
@@ -391,6 +394,7 @@ module qm_tb;
         end else begin
           pointer_owner[desc_cell_now] = QUEUED;
           desc_pending[desc_flow_now]--;
+          flow_used[desc_flow_now] = 1'b1;
           model.enqueue(desc_flow_now, desc_cell_now, ing_desc_data[0], cycle);
           enqueues++;
         end
@@ -1096,6 +1100,7 @@ module qm_tb;
     void'($urandom(seed));
     model = new(FLOWS);
     desc_pending = new[FLOWS];
+    flow_used = new[FLOWS];
     allowed_wheels = new[FLOWS];
     for (int p = 0; p < PORTS; p++) begin
       depth[p] = 0;

@@ -285,6 +285,15 @@
     end while (busy);
   endtask
 
+  // waits until every descriptor sent has been taken
+  task automatic wait_empty_queue(input int limit);
+    for (int n = 0; desc_flow.size() != 0 || ing_desc_valid; n++) begin
+      if (n > limit)
+        fail($sformatf("descriptors still waiting after %0d cycles", limit));
+      @(posedge clk);
+    end
+  endtask
+
   // waits until a flow has had a command since the given count
   task automatic wait_served(input int flow, input int limit);
     int start;
@@ -809,6 +818,9 @@
     int filler;
     int candidate;
     int wheel_flows[$];
+    int refused_flows[$];
+    int rounds;
+    int cells_allowed;
     bit taken;
     longint unsigned commands_before;
     longint unsigned forwarded_before;
@@ -911,6 +923,65 @@
     expect_reg(REG_FLOW_WHEEL + flow, 32'hff, model.flow_wheel[flow], "FLOW_WHEEL of an unused flow");
     send(flow, $urandom_range(6, 1));
     wait_empty('{flow}, 4000, "unused flow moved to another port");
+
+    // move off a quiet wheel
+    gen_mode = GEN_OFF;
+    drain(20000);
+    do begin
+      wheel = $urandom_range(WHEELS - 1, 0);
+      flows_of_wheel(wheel, wheel_flows);
+    end while (wheel_flows.size() < 3);
+    port = model.port[wheel];
+    filler = -1;
+    for (int k = 0; k < FLOWS && filler < 0; k++) begin
+      candidate = (wheel + 8 + k) % FLOWS;
+      if (model.flow_wheel[candidate] != wheel && model.port[model.flow_wheel[candidate]] == port)
+        filler = candidate;
+    end
+    starve_port(port, filler);
+    foreach (wheel_flows[i])
+      send(wheel_flows[i], 3);
+    wait_empty_queue(2000);
+    credit_hold[port] = 1'b0;
+    wait_empty(wheel_flows, 4000, "flows of the quiet wheel");
+    wait_cycles(100);
+    new_wheel = (wheel + 1 + 8 * $urandom_range(30, 0)) % WHEELS;
+    refused_flows.delete();
+    foreach (wheel_flows[i]) begin
+      write_flow_wheel(wheel_flows[i], new_wheel, taken);
+      if (!taken)
+        refused_flows.push_back(wheel_flows[i]);
+    end
+    $display("quiet wheel %0d: %0d of %0d drained flows refused the move", wheel, refused_flows.size(), wheel_flows.size());
+    if (refused_flows.size() == 0)
+      miss($sformatf("no drained flow of quiet wheel %0d refused a FLOW_WHEEL write", wheel));
+    foreach (refused_flows[i]) begin
+      flow = refused_flows[i];
+      cells_allowed = 1;
+      for (int f = 0; f < FLOWS; f++)
+        if (f != flow && flow_used[f] && model.flow_wheel[f] == wheel)
+          cells_allowed++;
+      rounds = 0;
+      taken = 1'b0;
+      while (!taken && rounds < cells_allowed) begin
+        send(flow, 1);
+        wait_empty('{flow}, 2000, "cell of a refused flow");
+        wait_cycles(16);
+        write_flow_wheel(flow, new_wheel, taken);
+        rounds++;
+      end
+      if (!taken) begin
+        miss($sformatf("FLOW_WHEEL write of drained flow %0d on quiet wheel %0d refused after %0d of its own cells",
+                       flow, wheel, rounds));
+        continue;
+      end
+      $display("quiet wheel %0d: flow %0d moved after %0d of its own cells (at most %0d)", wheel, flow, rounds,
+               cells_allowed);
+      expect_reg(REG_FLOW_WHEEL + flow, 32'hff, new_wheel, "FLOW_WHEEL after the move off a quiet wheel");
+      send(flow, $urandom_range(6, 2));
+      wait_empty('{flow}, 4000, "flow moved off a quiet wheel");
+    end
+    gen_mode = GEN_BURSTS;
 
     // weights in traffic
     for (int n = 0; n < 6; n++) begin
