@@ -11,7 +11,7 @@ Clocks
 Resets and their order
 ----------------------
 
-``rst_n`` and ``ring_rst_n`` are active low and may be asserted at any time, asynchronously. Each must stay low for at least four cycles of its clock, and ``ring_rst_n`` also for at least four cycles of ``clk``. The block synchronizes both itself.
+``rst_n`` and ``ring_rst_n`` are active low and may be asserted at any time, asynchronously. The block synchronizes both itself. Each must stay low for at least four cycles of its clock. ``ring_rst_n`` must also stay low for at least four cycles of ``clk``, because the core's half of the ring handshake is reset through its own synchronizer on ``clk``. With ``ring_clk`` slower than ``clk`` the four ``ring_clk`` cycles already cover this, so it matters when the ring node runs from ``clk`` in test mode.
 
 The core reset must be asserted together with the resets of the ingress, the egress and the buffer reader, and released no earlier than theirs. Pointers and credits held by those neighbours are void after a core reset, because the block rebuilds its free list with all 4,096 pointers and restarts its credit counters at zero. A core reset alone, without the neighbours, leads to pointers handed out twice and is not allowed.
 

@@ -221,7 +221,7 @@ Both resets are asserted asynchronously at the pins and released through a reset
    * - First edge at which the domain runs
      - Edge 5, or edge 6 in that case
 
-A reset pin must stay low for at least four edges of its clock, and ``ring_rst_n`` also for at least four edges of ``clk``, because the core's half of the ring handshake is reset through ``clk``. All ports of the domain are closed (every ready and valid output low) after edge 3 of the assertion, and a transfer that a neighbour sees at edge 3 is void. While the ports are closed, valid inputs and pulses are ignored, with the exception of ``egr_credit`` below.
+A reset pin must stay low for at least four edges of its clock. ``ring_rst_n`` must also stay low for at least four edges of ``clk``, because the core's half of the ring handshake is reset through a second reset synchronizer on ``clk``, whose registers must see edges 3 and 4 of the table as well. In function mode four ``ring_clk`` edges take longer, so the ``clk`` rule only binds while ``scan_mode`` is high and the node runs from ``clk``. All ports of the domain are closed (every ready and valid output low) after edge 3 of the assertion, and a transfer that a neighbour sees at edge 3 is void. While the ports are closed, valid inputs and pulses are ignored, with the exception of ``egr_credit`` below.
 
 Core reset
 ~~~~~~~~~~

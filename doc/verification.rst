@@ -8,7 +8,7 @@ Clocks and resets
 
 ``clk`` runs at the period given by ``+period_ns`` (1.176 ns by default) and ``ring_clk`` at 5.0 ns, started 1.85 ns later so the two never share an edge. Both resets are active low. They are asserted 0.3 and 0.4 of a period after an edge and released 0.6 and 0.3 of a period after one, so edge numbers follow the Interface document, section Resets, without a metastable case.
 
-Test mode is entered only in the ring run. ``scan_mode`` is raised while the ring reset is held, so that the glitch of the test clock mux reaches the ring node only in reset, and ``ring_clk`` is then stopped low. The ring master follows ``clk`` for as long as ``scan_mode`` is high. ``scan_en`` stays low. It opens every clock gate, so the pass-through would no longer hold the data of the last valid beat, and on the stitched netlist it turns the flops into chains.
+Test mode is entered in the ring and resets runs. ``scan_mode`` is raised while the ring reset is held, so that the glitch of the test clock mux reaches the ring node only in reset, and ``ring_clk`` is then stopped low. The ring master follows ``clk`` for as long as ``scan_mode`` is high. ``scan_en`` stays low. It opens every clock gate, so the pass-through would no longer hold the data of the last valid beat, and on the stitched netlist it turns the flops into chains.
 
 Neighbours
 ----------
@@ -105,7 +105,7 @@ Each run is one ``+test`` with one ``+seed``. The seed sets the port, wheels and
    * - ``+test=ecc +seed=9``
      - A single error in each memory in traffic, then a double error in a free-pointer word (``LOST_POINTER_COUNT``, one pointer fewer in the sweep, counters cleared by writes), a double error in a flow-state word (error command, failed wheel, ``ECC_FAIL_INFO``), and a double error in a link word. Then, each after a core reset, double errors in a wheel status word (error command with flow 0, failed wheel), in a flow-state word read by the next enqueue (descriptor and cell dropped), in the word of an emptied flow read by the leave at its predecessor's service (error command with the served flow), in a weight word (every visit counts it and uses weight 1, checked as 1:1 against a weight-1 wheel) and in a slot-list entry (its wheels stay out of service).
    * - ``+test=resets +seed=10``
-     - Three ring resets alone in traffic, each with the request in flight lost and a request in the first running cycle answered, then a core reset alone in traffic with a request in flight and one in the first cycle after the release, defaults after init, credits counted from edge 4, and the first free pointer taken before the enable's response. Then two more core resets, one released after an even and one after an odd number of ``clk`` edges since the start, each followed by traffic, so that a slot phase counted from the start of the run rather than from the reset would break the slot phase check after one of them.
+     - Three ring resets alone in traffic, each with the request in flight lost and a request in the first running cycle answered. Then the shortest ring resets that the Interface document allows, in the same way: one of four ``ring_clk`` edges, and 16 of exactly four ``clk`` cycles in test mode, where the node runs from ``clk``, placed 1 to 16 cycles after a ``WHEEL_CONFIG`` read so that some of them cut it while the core waits for the table. Then a core reset alone in traffic with a request in flight and one in the first cycle after the release, defaults after init, credits counted from edge 4, and the first free pointer taken before the enable's response. Then two more core resets, one released after an even and one after an odd number of ``clk`` edges since the start, each followed by traffic, so that a slot phase counted from the start of the run rather than from the reset would break the slot phase check after one of them.
    * - ``+test=reset_sweep +seed=11``
      - The core reset asserted at every core cycle from the ring request to two cycles after its undisturbed response (50 cycles with the present node), so it meets every cycle after the acknowledge rises. Every answer must be the correct data or error 2. A wheel given another port and weight before the sweep must have its defaults after it, and every other wheel is then moved to another port and must serve one cell there.
 
@@ -215,6 +215,8 @@ The clear sweep of the ring run tests the rule of the Interface document, sectio
    BENCH FAIL ring: STATUS.descriptor_dropped write cleared a drop in its own cycle, which a read in its place does not see (drop at edge 14 of the request, parity 1)
 
 The register block takes a write to a counter or to ``STATUS`` in place of the events of that cycle, so the clear wins and the event is lost. This is a fault of the RTL, and the ring run stays failing as a listed miss. A copy of the register block in which the events of the cycle are added after the clear passes the ring run at seeds 1 to 8 in the four-state simulator and at seed 8 in Verilator.
+
+A ring reset of four ``clk`` cycles in function mode is shorter than one ``ring_clk`` cycle and breaks the Interface document's minimum of four ``ring_clk`` edges, so the resets run gives the shortest ring reset in two forms. One holds ``ring_rst_n`` for four ``ring_clk`` edges. The other 16 hold it for exactly four ``clk`` cycles in test mode, with traffic running, asserted 0.3 of a period after an edge and released 0.3 of a period after the fourth. Those follow a ``WHEEL_CONFIG`` read by 1 to 16 cycles, so some cut it while the core's half waits for the table. All pass at seeds 1 to 8 in Verilator and at seed 10 in both simulators. On a copy in which the ring reset does not reach the core's half of the handshake, the stale answer of the cut read is given to the request in the first running cycle (Verilator, seed 10: ``BENCH FAIL resets: request in the first cycle after a ring reset of four clk cycles answered 1 op 10 data 00020001 (cycle 5440, 6398000)``). The longer ring resets of the same run pass on that copy, because the table access ends long before the node leaves its reset.
 
 The steps of the ring run that follow the moves used to take their flows by number, as if every flow still sat on wheel f mod 256, and set the port check's wheel of those flows back to that wheel. This concerned the other flow kept backlogged on the wheel, the members of the waiting wheel, the flow that uses up the held port's credits and the flows of the idle wheel. The run failed at seeds 5, 12, 21, 24 and 39 of 1 to 40 in Verilator, and at seeds 8 and 10 in the four-state simulator. A moved flow was served on its new wheel's port while the bench expected the old one, a flow moved twice found no other flow on its new wheel, and at seed 12 the flow meant to use up port 7's credits had moved to a wheel of port 0, so the waiting wheel was served at once, its membership read 0 and its port write was taken. In each case the block did what the Interface document gives in section Requests that meet, because a flow joins its new wheel at its next enqueue and a port write is refused only while the wheel has members or is on a list. The steps now take the flows of a wheel from the model, and seeds 1 to 40 pass in both simulators. At the bench's own seeds all twelve logs are unchanged, and ``make bench`` takes 9.1 s of Verilator time (1.9 s for reset_sweep).
 

@@ -820,6 +820,30 @@ module qm_tb;
     ring_drop_window = 1'b0;
   endtask
 
+  // In test mode the node runs from clk, so the ring reset is held for exactly low_cycles clk cycles.
+  task automatic ring_reset_on_clk(input int low_cycles, input bit first_request, input logic [15:0] first_address);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    ring_rst_n = 1'b0;
+    ring_drop_window = 1'b1;
+    ring_tx.delete();
+    repeat (low_cycles) @(posedge clk);
+    forward_expected.delete();
+    forward_cycle.delete();
+    response_address.delete();
+    response_op.delete();
+    response_data.delete();
+    response_core_cycle.delete();
+    if (first_request)
+      ring_request(1'b0, first_address, 32'd0);
+    #(period_ns * 0.3);
+    ring_rst_n = 1'b1;
+    repeat (RUN_EDGE - 1) @(posedge clk);
+    forward_expected.delete();
+    forward_cycle.delete();
+    ring_drop_window = 1'b0;
+  endtask
+
   // The ring reset is held over the change of the node's clock, so that the mux's glitch only
   // reaches registers in reset. Test mode keeps scan_en low, because the shift enable opens every
   // clock gate and turns the flops of a stitched netlist into chains.

@@ -1469,6 +1469,48 @@
       ring_foreign_percent = 20;
     end
 
+    // The shortest ring resets: four ring_clk edges, then four clk cycles in test mode, where the node runs from
+    // clk. The test-mode resets follow a table read by 1 to 16 cycles, so some of them cut it while the core's
+    // half waits for the table, and only the reset of that half keeps the stale answer from the next request.
+    for (int round = 0; round <= 16; round++) begin
+      string clock_name;
+      clock_name = "clk";
+      if (round == 0)
+        clock_name = "ring_clk";
+      ring_foreign_percent = 0;
+      if (round == 1)
+        switch_ring_clock(1'b1);
+      wait_cycles(20);
+      wheel = $urandom_range(WHEELS - 1, 0);
+      ring_request(1'b0, REG_WHEEL_CONFIG + wheel, 32'd0);
+      commands_before = dequeues;
+      if (round == 0) begin
+        repeat ($urandom_range(8, 1)) @(posedge ring_clk);
+        ring_reset_pulse(4, 1'b1, REG_ID);
+      end else begin
+        repeat (round) @(posedge clk);
+        ring_reset_on_clk(4, 1'b1, REG_ID);
+      end
+      ring_wait(REG_ID, op, data, answered);
+      if (!answered || op != 2'b10 || data != ID_VALUE)
+        fail($sformatf("request in the first cycle after a ring reset of four %s cycles answered %0d op %b data %h",
+                       clock_name, answered, op, data));
+      wait_cycles(100);
+      foreach (response_address[i])
+        if (response_address[i] == REG_WHEEL_CONFIG + wheel)
+          fail($sformatf("request cut by a ring reset of four %s cycles answered at cycle %0d, op %b data %h",
+                         clock_name, response_core_cycle[i], response_op[i], response_data[i]));
+      if (dequeues - commands_before < 20)
+        fail("traffic stopped during a short ring reset");
+      if (round == 0 || round == 16) begin
+        expect_reg(REG_CONTROL, 32'hffffffff, 32'd1, "CONTROL after a short ring reset");
+        expect_reg(REG_STATUS, 32'h1f, 32'h03, "STATUS after a short ring reset");
+      end
+      if (round == 16)
+        switch_ring_clock(1'b0);
+      ring_foreign_percent = 20;
+    end
+
     // core reset alone: ports close, the ring keeps working
     wheel = $urandom_range(WHEELS - 1, 0);
     set_weight(wheel, 77);
