@@ -427,7 +427,9 @@ A write to a counter clears it, whatever the data. The counters stop at 0xFFFF. 
 
 A ring access to a register outside the tables is made in one core cycle. A read returns the value that the register holds at the start of that cycle, and a write takes effect at its end. An event in the cycle of a write wins over the clear. A ``STATUS`` bit that a write clears in the cycle in which a new event sets it reads 1 afterwards, and a counter written in the cycle of an event counts that event and reads 1. A read made in place of such a write therefore sees exactly the events that the write clears.
 
-A lost free pointer counts in ``ECC_DOUBLE_COUNT`` as well as in ``LOST_POINTER_COUNT`` and sets ``STATUS.ecc_double_seen``, and if it is the first double error it is latched with memory id 13 and flow and wheel 0. A descriptor whose flow-state word reads back with a double error is dropped, and its cell pointer is lost with it. A double error in a free-pointer word loses that pointer. A double error in a free-list link word, which is read when the cache refills, loses the rest of the free list and counts as one lost pointer. Recovery from either is a core reset.
+A descriptor whose flow-state word reads back with a double error is dropped, and its cell pointer is lost with it. A double error in a free-pointer word loses that pointer. It counts in ``ECC_DOUBLE_COUNT`` as well as in ``LOST_POINTER_COUNT``, sets ``STATUS.ecc_double_seen`` and, if it is the first double error, is latched in ``ECC_FAIL_INFO`` with memory id 13 and flow and wheel 0.
+
+A double error in a free-list link word is found when the cache refills from the pointer of that word. The pointer itself is still handed out, but every pointer behind it on the free list is lost until the next core reset, and the free list starts again empty. The error is reported once, whatever the number of pointers lost. ``STATUS.ecc_double_seen`` is set, ``ECC_DOUBLE_COUNT`` and ``LOST_POINTER_COUNT`` each count 1, and if it is the first double error ``ECC_FAIL_INFO`` latches the id of the link memory that holds the word (8 or 9) with flow and wheel 0. Once the cache has handed out its last pointer, ``ing_free_valid`` stays low until a pointer comes back on ``ret_ptr`` or through the descriptor check. Such pointers are handed out again, and returns beyond a full cache build a new free list as usual. Recovery from a lost pointer is a core reset.
 
 ``ECC_INJECT`` flips bit a, and bit b when [16] is set, of the next word written to the chosen memory while [31] is set, and [31] then clears by itself. The bits index the stored word including its check bits (0 to 63 in a 256x64 memory, 0 to 38 in the link memories, 0 to 31 in the weights memory and 0 to 27 in the free-pointer memory). Flipping one bit gives a single error that is corrected, counted and written back on the next read. Flipping two gives a double error.
 

@@ -346,7 +346,7 @@ A single error is corrected on read and counted, and the corrected word goes bac
    * - Free-pointer word
      - The pointer is dropped and counted as lost
    * - Free-list link at a refill
-     - The rest of the free list is dropped, counted as one lost pointer
+     - The word's own pointer is still taken into the cache. The pointers behind it are dropped, the free list starts again empty, and the loss counts as one lost pointer
 
 The cell field of an error command is not used by the egress, so the cells still held by a failed wheel are lost until the next core reset. A failed wheel is dropped at its next selection and never pushed again. Its flow, wheel and memory are latched in ``ECC_FAIL_INFO`` at the first double error. Recovery from a double error is a core reset. For verification, ``ECC_INJECT`` flips chosen bits of the next write to a chosen memory.
 

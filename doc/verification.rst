@@ -103,7 +103,7 @@ Each run is one ``+test`` with one ``+seed``. The seed sets the port, wheels and
    * - ``+test=ring +seed=8``
      - Unmapped addresses, a write to ``ID``, ``ECC_INJECT`` read-back, defaults of ``WHEEL_CONFIG`` and ``FLOW_WHEEL``, a busy request, then in traffic: flows moved to wheels of other ports, weights written, membership of a waiting wheel, a refused port write and its read-back, a port write to an idle wheel, and a move off a quiet wheel (all its flows drained, at least one write refused, then one cell of the refused flow at a time until the write is taken, within the Interface document's bound, and its next cells on the new port). Counters and write-one-to-clear bits follow, then the clear sweep (``DESC_DROP_COUNT`` and ``STATUS.descriptor_dropped`` read and written beside a dropped descriptor placed at each of seven cycles around the write's cycle, for both slot phases), then traffic disabled and enabled. Then traffic is disabled again with flows backlogged on every port and their credits held by the egress, the credits are returned while it is off, and no command may follow until it is enabled, while ``CREDIT`` must count them. Last, the ring node runs in test mode from ``clk`` with ``ring_clk`` stopped, forwards frames and answers reads of ``ID`` and ``CONTROL``, and is returned to function mode. Random frames for other nodes pass through the whole run.
    * - ``+test=ecc +seed=9``
-     - A single error in each memory in traffic, then a double error in a free-pointer word (``LOST_POINTER_COUNT``, one pointer fewer in the sweep, counters cleared by writes), a double error in a flow-state word (error command, failed wheel, ``ECC_FAIL_INFO``), and a double error in a link word. Then, each after a core reset, double errors in a wheel status word (error command with flow 0, failed wheel), in a flow-state word read by the next enqueue (descriptor and cell dropped), in the word of an emptied flow read by the leave at its predecessor's service (error command with the served flow), in a weight word (every visit counts it and uses weight 1, checked as 1:1 against a weight-1 wheel) and in a slot-list entry (its wheels stay out of service).
+     - A single error in each memory in traffic, then a double error in a free-pointer word (``LOST_POINTER_COUNT``, one pointer fewer in the sweep, counters cleared by writes), a double error in a flow-state word (error command, failed wheel, ``ECC_FAIL_INFO``), and a double error in a link word. Then, each after a core reset, double errors in a wheel status word (error command with flow 0, failed wheel), in a flow-state word read by the next enqueue (descriptor and cell dropped), in the word of an emptied flow read by the leave at its predecessor's service (error command with the served flow), in a weight word (every visit counts it and uses weight 1, checked as 1:1 against a weight-1 wheel), in a slot-list entry (its wheels stay out of service) and in the free list's tail link, written by the first spill after init (pointer 4095 still handed out, the pointers spilled behind it lost, the counters, ``STATUS`` and ``ECC_FAIL_INFO``, ``ing_free_valid`` low once the cache is dry, pointers given back handed out again, and a new free list).
    * - ``+test=resets +seed=10``
      - Three ring resets alone in traffic, each with the request in flight lost and a request in the first running cycle answered. Then the shortest ring resets that the Interface document allows, in the same way: one of four ``ring_clk`` edges, and 16 of exactly four ``clk`` cycles in test mode, where the node runs from ``clk``, placed 1 to 16 cycles after a ``WHEEL_CONFIG`` read so that some of them cut it while the core waits for the table. Then a core reset alone in traffic with a request in flight and one in the first cycle after the release, defaults after init, credits counted from edge 4, and the first free pointer taken before the enable's response. Then two more core resets, one released after an even and one after an odd number of ``clk`` edges since the start, each followed by traffic, so that a slot phase counted from the start of the run rather than from the reset would break the slot phase check after one of them.
    * - ``+test=reset_sweep +seed=11``
@@ -216,6 +216,8 @@ The clear sweep of the ring run tests the rule of the Interface document, sectio
 
 The register block takes a write to a counter or to ``STATUS`` in place of the events of that cycle, so the clear wins and the event is lost. This is a fault of the RTL, and the ring run stays failing as a listed miss. A copy of the register block in which the events of the cycle are added after the clear passes the ring run at seeds 1 to 8 in the four-state simulator and at seed 8 in Verilator.
 
+The ecc run's free-list link phase follows a core reset, after which the free list ends at pointer 4095. With returns held, 24 cells are queued and served, the ingress stops taking pointers and a double error is armed on link memory 9. The returns are then let out one at a time, and the first that finds the cache full (the 16th at seeds 1 to 9) takes the injection, because it is appended to the list by writing the link of pointer 4095. The ingress then takes every pointer it is offered until ``ing_free_valid`` has been low for 400 cycles. Exactly the pointers held by the block must come out, 4095 among them, less the returns from the 16th on. ``LOST_POINTER_COUNT`` and ``ECC_DOUBLE_COUNT`` must read 1, ``STATUS.ecc_double_seen`` 1 and ``ECC_FAIL_INFO`` memory id 9. A dropped descriptor and a returned pointer must then be handed out again, and 60 returns with the ingress stopped, 12 of them beyond the full cache, must all come out again. On the present RTL every figure holds except ``ECC_FAIL_INFO``, which names the free-pointer memory (id 13) rather than the link memory that held the bad word, at every seed from 1 to 8 and at the bench's seed 9: ``BENCH FAIL ecc: ECC_FAIL_INFO after a free-list link error: register 0006 reads 80680000, expected 80480000 under mask ffffffff``. The Interface document was written to name the memory that holds the bad word, as for every other double error, and the ecc run stays failing as a listed miss until the RTL follows it. A copy whose refill keeps the next pointer of the failed word fails the phase on pointer conservation (Verilator, seed 9: ``BENCH FAIL ecc: pointer 0 handed out while owner is 1 (cycle 59417, 69875000)``).
+
 A ring reset of four ``clk`` cycles in function mode is shorter than one ``ring_clk`` cycle and breaks the Interface document's minimum of four ``ring_clk`` edges, so the resets run gives the shortest ring reset in two forms. One holds ``ring_rst_n`` for four ``ring_clk`` edges. The other 16 hold it for exactly four ``clk`` cycles in test mode, with traffic running, asserted 0.3 of a period after an edge and released 0.3 of a period after the fourth. Those follow a ``WHEEL_CONFIG`` read by 1 to 16 cycles, so some cut it while the core's half waits for the table. All pass at seeds 1 to 8 in Verilator and at seed 10 in both simulators. On a copy in which the ring reset does not reach the core's half of the handshake, the stale answer of the cut read is given to the request in the first running cycle (Verilator, seed 10: ``BENCH FAIL resets: request in the first cycle after a ring reset of four clk cycles answered 1 op 10 data 00020001 (cycle 5440, 6398000)``). The longer ring resets of the same run pass on that copy, because the table access ends long before the node leaves its reset.
 
 The steps of the ring run that follow the moves used to take their flows by number, as if every flow still sat on wheel f mod 256, and set the port check's wheel of those flows back to that wheel. This concerned the other flow kept backlogged on the wheel, the members of the waiting wheel, the flow that uses up the held port's credits and the flows of the idle wheel. The run failed at seeds 5, 12, 21, 24 and 39 of 1 to 40 in Verilator, and at seeds 8 and 10 in the four-state simulator. A moved flow was served on its new wheel's port while the bench expected the old one, a flow moved twice found no other flow on its new wheel, and at seed 12 the flow meant to use up port 7's credits had moved to a wheel of port 0, so the waiting wheel was served at once, its membership read 0 and its port write was taken. In each case the block did what the Interface document gives in section Requests that meet, because a flow joins its new wheel at its next enqueue and a port write is refused only while the wheel has members or is on a list. The steps now take the flows of a wheel from the model, and seeds 1 to 40 pass in both simulators. At the bench's own seeds all twelve logs are unchanged, and ``make bench`` takes 9.1 s of Verilator time (1.9 s for reset_sweep).
@@ -270,7 +272,7 @@ The left column comes from a scratch copy of the frozen project whose bench list
    * - ``qm_csr``, ``ECC_DOUBLE_COUNT`` saturation
      - Reachable, but 65,535 double errors take over 130,000 cycles of visits to a bad weight word.
    * - ``qm_free``, double error in a free-list link at a refill
-     - Reachable by injection. The bench does not model the order of the free list, so it cannot tell how many pointers the sweep must miss.
+     - Reached by the ecc run's free-list link phase since that phase was added, which the coverage check has not yet counted.
    * - ``qm_free``, two refilled pointers waiting; ``qm_dequeue``, write-back hit at a restarted visit; ``qm_serve``, slot-list read of a swapped entry
      - Reachable, not reached by the present stimulus.
 

@@ -236,6 +236,8 @@ module qm_tb;
   bit overflow_expected = 1'b0;
   int return_delay_max = 4;
   int return_ptr_queue[$];
+  // returns the reader may still make, or -1 for no limit
+  int return_budget = -1;
   longint unsigned return_due[$];
   longint unsigned dequeues = 0;
   longint unsigned last_command_cycle = 0;
@@ -579,7 +581,10 @@ module qm_tb;
         pointer_owner[ret_ptr] = AT_BLOCK;
         ret_valid <= 1'b0;
       end
-      if (!(ret_valid && ret_ready !== 1'b1) && return_ptr_queue.size() != 0 && return_due[0] <= cycle) begin
+      if (!(ret_valid && ret_ready !== 1'b1) && return_ptr_queue.size() != 0 && return_due[0] <= cycle
+          && return_budget != 0) begin
+        if (return_budget > 0)
+          return_budget--;
         void'(return_due.pop_front());
         ret_ptr <= return_ptr_queue.pop_front();
         ret_valid <= 1'b1;

@@ -1147,6 +1147,11 @@
     int shares[$];
     int stuck;
     int slot_list_tries;
+    int returned[$];
+    int spill_index;
+    int expected_pointers;
+    int quiet;
+    longint unsigned taken_before;
     for (int p = 0; p < PORTS; p++)
       depth[p] = 16;
     boot(1'b0, CREDIT_EDGE);
@@ -1423,6 +1428,105 @@
     $display("flows left with cells after a slot-list error: %0d of %0d", stuck, flows.size());
     if (stuck == 0)
       miss("every wheel served after a slot-list double error");
+
+    // The first spill after init writes the link of pointer 4095, the tail of the free list, so the injection
+    // lands in the free list and every later return spills behind it.
+    boot(1'b0, CREDIT_EDGE);
+    enable_traffic();
+    return_budget = 0;
+    for (int n = 0; n < 24; n++)
+      send($urandom_range(FLOWS - 1, 0), 1);
+    wait_empty_queue(2000);
+    while (backlog_total() != 0)
+      @(posedge clk);
+    free_ready_percent = 0;
+    wait_cycles(100);
+    inject(9, 4, 21, 1'b1);
+    returned.delete();
+    spill_index = -1;
+    for (int n = 0; n < 24 && spill_index < 0; n++) begin
+      returned.push_back(return_ptr_queue[0]);
+      return_budget = 1;
+      while (return_budget != 0 || ret_valid)
+        @(posedge clk);
+      wait_cycles(40);
+      read_reg(REG_ECC_INJECT, data);
+      if (!data[31])
+        spill_index = n;
+    end
+    if (spill_index < 0)
+      fail("double error in a free-list link: no return spilled to the free list");
+    while (return_ptr_queue.size() != 0) begin
+      returned.push_back(return_ptr_queue[0]);
+      return_budget = 1;
+      while (return_budget != 0 || ret_valid)
+        @(posedge clk);
+    end
+    return_budget = -1;
+    wait_cycles(40);
+    for (int n = spill_index; n < returned.size(); n++)
+      pointer_owner[returned[n]] = LOST;
+    lost_expected = returned.size() - spill_index;
+    $display("free-list link error: %0d returns went to the cache, %0d spilled behind pointer 4095", spill_index,
+             lost_expected);
+
+    // the ingress empties the cache and the free list
+    expected_pointers = pointers_at_block();
+    taken_before = pointers_taken;
+    ingress_pool_limit = POINTERS + 1;
+    free_ready_percent = 100;
+    quiet = 0;
+    while (quiet < 400) begin
+      @(posedge clk);
+      quiet = (ing_free_valid === 1'b1) ? 0 : quiet + 1;
+    end
+    if (pointers_taken - taken_before != expected_pointers)
+      miss($sformatf("free-list link error: %0d pointers came out before the cache ran dry, expected %0d",
+                     pointers_taken - taken_before, expected_pointers));
+    if (pointer_owner[POINTERS - 1] != AT_INGRESS)
+      miss("free-list link error: pointer 4095, whose link word failed, was not handed out");
+    expect_reg(REG_LOST_POINTER, 32'hffffffff, 32'd1, "LOST_POINTER_COUNT after a free-list link error");
+    expect_reg(REG_ECC_DOUBLE, 32'hffffffff, 32'd1, "ECC_DOUBLE_COUNT after a free-list link error");
+    expect_reg(REG_STATUS, 32'h04, 32'h04, "ecc_double_seen after a free-list link error");
+    expect_reg(REG_ECC_FAIL, 32'hffffffff, {1'b1, 8'd0, 4'd9, 19'd0}, "ECC_FAIL_INFO after a free-list link error");
+    expect_reg(REG_ECC_SINGLE, 32'hffffffff, 32'd0, "ECC_SINGLE_COUNT after a free-list link error");
+
+    // pointers given back after the loss
+    taken_before = pointers_taken;
+    desc_flow.push_back(FLOWS + 3);
+    desc_last.push_back(1'b1);
+    send($urandom_range(FLOWS - 1, 0), 1);
+    wait_empty_queue(200);
+    while (backlog_total() != 0 || return_ptr_queue.size() != 0 || ret_valid)
+      @(posedge clk);
+    wait_cycles(100);
+    if (pointers_taken - taken_before != 2)
+      miss($sformatf("free-list link error: %0d of two pointers given back were handed out again",
+                     pointers_taken - taken_before));
+
+    // returns beyond the full cache start a new free list
+    return_budget = 0;
+    for (int n = 0; n < 60; n++)
+      send($urandom_range(FLOWS - 1, 0), 1);
+    wait_empty_queue(2000);
+    while (backlog_total() != 0)
+      @(posedge clk);
+    free_ready_percent = 0;
+    return_budget = -1;
+    while (return_ptr_queue.size() != 0 || ret_valid)
+      @(posedge clk);
+    wait_cycles(100);
+    taken_before = pointers_taken;
+    free_ready_percent = 100;
+    quiet = 0;
+    while (quiet < 400) begin
+      @(posedge clk);
+      quiet = (ing_free_valid === 1'b1) ? 0 : quiet + 1;
+    end
+    if (pointers_taken - taken_before != 60)
+      miss($sformatf("free-list link error: %0d of 60 pointers came back out of the cache and a new free list",
+                     pointers_taken - taken_before));
+    ingress_pool_limit = 16;
     boot(1'b0, CREDIT_EDGE);
     enable_traffic();
     gen_mode = GEN_BURSTS;
