@@ -39,15 +39,17 @@ The design is **not signed off**. Figures below come from these layouts:
 The RTL was frozen at commit 36a885f. Three changes followed for the bench runs single_port and one_macro, which
 missed their rates (`runs/rate_changes.rst`), and a fourth for the ecc run in the four-state simulator. The
 specification's section Outline gives the outline of the present netlist (`FLOWS` = 1,024, 20,866 um2 of standard
-cells, die 189.00 x 302.40 um, 57,154 um2). The open items stand in `signoff/pending`: only the workload's dequeue
-rate, 498 against 500.
+cells, die 189.00 x 302.40 um, 57,154 um2). The open items stand in `signoff/pending`: the workload's dequeue rate,
+498 against 500, and the ring and ecc bench runs, which fail on two faults of the RTL that phases added to them
+found (a write to a counter or to `STATUS` clears an event of its own cycle, and a double error in a free-list
+link is latched with the free-pointer memory's id; Verification document, section Results).
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
 | Enqueues per 1,000 cycles, workload | at least 500 | 500 | sign-off bench check on the RTL of run 26 (d4e8560) |
 | Dequeues per 1,000 cycles, workload | at least 500 | 498 (open); 496 to 499 over seeds 1 to 24 | the same; seed sweep in `doc/verification.rst` |
 | Decision to command | at most 9 cycles | 8 by design; 9 from credit pulse to command | bench `test=credits`, `make own-checks`, run 26 |
-| Bench runs passing on the RTL | 12 of 12 | 12 of 12 (single_port 500 on every port alone, one_macro 493 dequeues per 1,000 cycles); one_macro misses its bar of 490 at 10 of seeds 1 to 24 | sign-off bench check (d4e8560); seed sweep |
+| Bench runs passing on the RTL | 12 of 12 | 10 of 12 with the present bench, ring and ecc open on the two RTL faults above; 12 of 12 with the bench of d4e8560 (single_port 500 on every port alone, one_macro 493 dequeues per 1,000 cycles); one_macro misses its bar of 490 at 10 of seeds 1 to 24 | sign-off bench check (present bench, and d4e8560); seed sweep |
 | Coverage, lines and branches | 90% | pass, 99.3% and 98.4%, with 12 branch points not reached | sign-off coverage check (d4e8560) |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass, 28 of 30 and 19 of 20; survivors 2 and 29 open, 104 argued equivalent (`doc/verification.rst`) | sign-off mutants check (d4e8560) |
 | Cells at FLOWS = 1,024 | about 50,000 (ceiling 150,000 logic cells) | 138,279 with inferred clock gates; the size check passes, 2.8 times the plan | synthesis (b9b230c) and sign-off (d4e8560) |
