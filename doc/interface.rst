@@ -221,7 +221,7 @@ Both resets are asserted asynchronously at the pins and released through a reset
    * - First edge at which the domain runs
      - Edge 5, or edge 6 in that case
 
-A reset pin must stay low for at least four edges of its clock, and ``ring_rst_n`` also for at least four edges of ``clk``, because the core's half of the ring handshake is reset through ``clk``. All ports of the domain are closed (every ready and valid output low) after edge 3 of the assertion, and a transfer that a neighbour sees at edge 3 is void. While the ports are closed, valid inputs and pulses are ignored, with the exception of ``egr_credit`` below.
+A reset pin must stay low for at least four edges of its clock. ``ring_rst_n`` must also stay low for at least four edges of ``clk``, because the core's half of the ring handshake is reset through a second reset synchronizer on ``clk``, whose registers must see edges 3 and 4 of the table as well. In function mode four ``ring_clk`` edges take longer, so the ``clk`` rule only binds while ``scan_mode`` is high and the node runs from ``clk``. All ports of the domain are closed (every ready and valid output low) after edge 3 of the assertion, and a transfer that a neighbour sees at edge 3 is void. While the ports are closed, valid inputs and pulses are ignored, with the exception of ``egr_credit`` below.
 
 Core reset
 ~~~~~~~~~~
@@ -423,7 +423,13 @@ Addresses are 16-bit word addresses. Bits not listed read 0 and ignore writes. A
      - RW
      - [10:0] weight, [18:16] port, [31:20] membership (RO)
 
-A write to a counter clears it, whatever the data. The counters stop at 0xFFFF. ``ECC_FAIL_INFO`` keeps the first double error until the next core reset. A lost free pointer counts in ``ECC_DOUBLE_COUNT`` as well as in ``LOST_POINTER_COUNT`` and sets ``STATUS.ecc_double_seen``, and if it is the first double error it is latched with memory id 13 and flow and wheel 0. A descriptor whose flow-state word reads back with a double error is dropped, and its cell pointer is lost with it. A double error in a free-pointer word loses that pointer. A double error in a free-list link word, which is read when the cache refills, loses the rest of the free list and counts as one lost pointer. Recovery from either is a core reset.
+A write to a counter clears it, whatever the data. The counters stop at 0xFFFF. ``ECC_FAIL_INFO`` keeps the first double error until the next core reset.
+
+A ring access to a register outside the tables is made in one core cycle. A read returns the value that the register holds at the start of that cycle, and a write takes effect at its end. An event in the cycle of a write wins over the clear. A ``STATUS`` bit that a write clears in the cycle in which a new event sets it reads 1 afterwards, and a counter written in the cycle of an event counts that event and reads 1. A read made in place of such a write therefore sees exactly the events that the write clears.
+
+A descriptor whose flow-state word reads back with a double error is dropped, and its cell pointer is lost with it. A double error in a free-pointer word loses that pointer. It counts in ``ECC_DOUBLE_COUNT`` as well as in ``LOST_POINTER_COUNT``, sets ``STATUS.ecc_double_seen`` and, if it is the first double error, is latched in ``ECC_FAIL_INFO`` with memory id 13 and flow and wheel 0.
+
+A double error in a free-list link word is found when the cache refills from the pointer of that word. The pointer itself is still handed out, but every pointer behind it on the free list is lost until the next core reset, and the free list starts again empty. The error is reported once, whatever the number of pointers lost. ``STATUS.ecc_double_seen`` is set, ``ECC_DOUBLE_COUNT`` and ``LOST_POINTER_COUNT`` each count 1, and if it is the first double error ``ECC_FAIL_INFO`` latches the id of the link memory that holds the word (8 or 9) with flow and wheel 0. Once the cache has handed out its last pointer, ``ing_free_valid`` stays low until a pointer comes back on ``ret_ptr`` or through the descriptor check. Such pointers are handed out again, and returns beyond a full cache build a new free list as usual. Recovery from a lost pointer is a core reset.
 
 ``ECC_INJECT`` flips bit a, and bit b when [16] is set, of the next word written to the chosen memory while [31] is set, and [31] then clears by itself. The bits index the stored word including its check bits (0 to 63 in a 256x64 memory, 0 to 38 in the link memories, 0 to 31 in the weights memory and 0 to 27 in the free-pointer memory). Flipping one bit gives a single error that is corrected, counted and written back on the next read. Flipping two gives a double error.
 
@@ -448,7 +454,9 @@ A write to a counter clears it, whatever the data. The counters stop at 0xFFFF. 
    * - 13
      - Free pointers
 
-``FLOW_WHEEL`` sets the wheel that the flow joins. A write is refused with error 4, and changes nothing, while the flow is linked into a ring, which lasts from its join until its lazy leave after it has emptied. The host therefore moves a flow while it is idle, and repeats a refused write after the flow has drained. A read or write whose flow-state word has a double error is also answered with error 4.
+``FLOW_WHEEL`` sets the wheel that the flow joins. A write is refused with error 4, and changes nothing, while the flow is linked into its wheel's ring. A flow is linked from its first cell after a core reset or a move until it leaves the ring. The only flow of a ring leaves it when its last cell has been served and no other flow of the wheel has joined. A flow that empties beside other flows stays linked until the flow before it on the ring is served while it is still empty, so on a wheel without traffic such a write stays refused. Ring order is not visible at the ports.
+
+To move a drained flow whose write was refused, the host sends one cell to that flow and repeats the write 16 or more cycles after the command of that cell has left. Each service of the flow takes the empty flow behind it out of the ring, and the flow leaves once it is the only one left. The write is therefore accepted after at most n + 1 such cells, where n is the number of other flows of the wheel that have held a cell since the last core reset. The bound holds while no descriptor of another flow whose state is in the same flow-state memory is accepted, because a leave read that meets such an enqueue as well as the next visit's read is cancelled (specification, section Leaves and passes). A core reset also unlinks every flow, and sets every table back to its default. A read or write whose flow-state word has a double error is also answered with error 4.
 
 ``WHEEL_CONFIG`` holds the wheel's weight (0 acts as 1) and port. A new weight applies from the wheel's next visit. A write whose port field differs from the wheel's port is refused with error 4, and changes nothing, while the wheel's membership is above 0 or the wheel is on one of its slot lists. A write with the same port changes only the weight. Membership is the wheel's live number of backlogged flows and is read only.
 

@@ -8,7 +8,7 @@ Clocks and resets
 
 ``clk`` runs at the period given by ``+period_ns`` (1.176 ns by default) and ``ring_clk`` at 5.0 ns, started 1.85 ns later so the two never share an edge. Both resets are active low. They are asserted 0.3 and 0.4 of a period after an edge and released 0.6 and 0.3 of a period after one, so edge numbers follow the Interface document, section Resets, without a metastable case.
 
-Test mode is entered only in the ring run. ``scan_mode`` is raised while the ring reset is held, so that the glitch of the test clock mux reaches the ring node only in reset, and ``ring_clk`` is then stopped low. The ring master follows ``clk`` for as long as ``scan_mode`` is high. ``scan_en`` stays low. It opens every clock gate, so the pass-through would no longer hold the data of the last valid beat, and on the stitched netlist it turns the flops into chains.
+Test mode is entered in the ring and resets runs. ``scan_mode`` is raised while the ring reset is held, so that the glitch of the test clock mux reaches the ring node only in reset, and ``ring_clk`` is then stopped low. The ring master follows ``clk`` for as long as ``scan_mode`` is high. ``scan_en`` stays low. It opens every clock gate, so the pass-through would no longer hold the data of the last valid beat, and on the stitched netlist it turns the flops into chains.
 
 Neighbours
 ----------
@@ -68,7 +68,7 @@ The bench also checks:
 - latency: with only one port loaded and its credits held, a single pulse must give one command, at most 12 cycles after the edge at which the block samples the pulse (Interface document, section Throughput and latency). The figure counts from that sampling edge to the edge that loads the command onto ``egr_cmd_valid``, so it includes the credit input register, the credit counter, the slot phase, the selection and the seven stages from decision to command;
 - closed ports: ``ing_desc_ready``, ``ing_free_valid``, ``ret_ready`` and ``egr_cmd_valid`` stay low from edge 3 of a core reset until ``CONTROL.traffic_enable`` is written, and from ten cycles after the response to a write that clears it until it is set again (decisions made before the clear may leave up to nine cycles later);
 - slot phase: every command is sampled at an even edge counted from the release of ``rst_n``. The first cycle after the reset is phase A, a decision is selected in phase B and its command follows eight cycles later (specification, sections Slot and throughput and Decision pipeline), so ``egr_cmd_valid`` is high only in the cycles after odd edges;
-- registers: defaults after init, read-back, error codes 1 to 4, write-one-to-clear bits, counters and ``ECC_FAIL_INFO``;
+- registers: defaults after init, read-back, error codes 1 to 4, write-one-to-clear bits, counters, a clear in the cycle of an event, and ``ECC_FAIL_INFO``;
 - no corrected error: ``ECC_SINGLE_COUNT`` reads 0 at the end of every run, or part of a run after a core reset, in which nothing was injected.
 
 Register values and missed rates are reported when they occur and fail the run at its end, so that the rest of the run is still checked. Data-path faults end the run at once. Every run ends with ``BENCH PASS`` or with one ``BENCH FAIL`` line per fault, and a watchdog ends a run after 400,000 core cycles.
@@ -101,11 +101,11 @@ Each run is one ``+test`` with one ``+seed``. The seed sets the port, wheels and
    * - ``+test=credits +seed=7``
      - Pulses from the first counted edge (edge 4) on every port with depths of 1 to 255, one pulse beyond 255 (saturation and ``STATUS.credit_overflow``), one to three pulses to a held port (exactly as many commands, latency), one credit in circulation at full load, and single-cell flows on 24 wheels of a port with lost decisions.
    * - ``+test=ring +seed=8``
-     - Unmapped addresses, a write to ``ID``, ``ECC_INJECT`` read-back, defaults of ``WHEEL_CONFIG`` and ``FLOW_WHEEL``, a busy request, then in traffic: flows moved to wheels of other ports, weights written, membership of a waiting wheel, a refused port write and its read-back, a port write to an idle wheel, counters and write-one-to-clear bits, traffic disabled and enabled. Then traffic is disabled again with flows backlogged on every port and their credits held by the egress, the credits are returned while it is off, and no command may follow until it is enabled, while ``CREDIT`` must count them. Last, the ring node runs in test mode from ``clk`` with ``ring_clk`` stopped, forwards frames and answers reads of ``ID`` and ``CONTROL``, and is returned to function mode. Random frames for other nodes pass through the whole run.
+     - Unmapped addresses, a write to ``ID``, ``ECC_INJECT`` read-back, defaults of ``WHEEL_CONFIG`` and ``FLOW_WHEEL``, a busy request, then in traffic: flows moved to wheels of other ports, weights written, membership of a waiting wheel, a refused port write and its read-back, a port write to an idle wheel, and a move off a quiet wheel (all its flows drained, at least one write refused, then one cell of the refused flow at a time until the write is taken, within the Interface document's bound, and its next cells on the new port). Counters and write-one-to-clear bits follow, then the clear sweep (``DESC_DROP_COUNT`` and ``STATUS.descriptor_dropped`` read and written beside a dropped descriptor placed at each of seven cycles around the write's cycle, for both slot phases), then traffic disabled and enabled. Then traffic is disabled again with flows backlogged on every port and their credits held by the egress, the credits are returned while it is off, and no command may follow until it is enabled, while ``CREDIT`` must count them. Last, the ring node runs in test mode from ``clk`` with ``ring_clk`` stopped, forwards frames and answers reads of ``ID`` and ``CONTROL``, and is returned to function mode. Random frames for other nodes pass through the whole run.
    * - ``+test=ecc +seed=9``
-     - A single error in each memory in traffic, then a double error in a free-pointer word (``LOST_POINTER_COUNT``, one pointer fewer in the sweep, counters cleared by writes), a double error in a flow-state word (error command, failed wheel, ``ECC_FAIL_INFO``), and a double error in a link word. Then, each after a core reset, double errors in a wheel status word (error command with flow 0, failed wheel), in a flow-state word read by the next enqueue (descriptor and cell dropped), in the word of an emptied flow read by the leave at its predecessor's service (error command with the served flow), in a weight word (every visit counts it and uses weight 1, checked as 1:1 against a weight-1 wheel) and in a slot-list entry (its wheels stay out of service).
+     - A single error in each memory in traffic, then a double error in a free-pointer word (``LOST_POINTER_COUNT``, one pointer fewer in the sweep, counters cleared by writes), a double error in a flow-state word (error command, failed wheel, ``ECC_FAIL_INFO``), and a double error in a link word. Then, each after a core reset, double errors in a wheel status word (error command with flow 0, failed wheel), in a flow-state word read by the next enqueue (descriptor and cell dropped), in the word of an emptied flow read by the leave at its predecessor's service (error command with the served flow), in a weight word (every visit counts it and uses weight 1, checked as 1:1 against a weight-1 wheel), in a slot-list entry (its wheels stay out of service) and in the free list's tail link, written by the first spill after init (pointer 4095 still handed out, the pointers spilled behind it lost, the counters, ``STATUS`` and ``ECC_FAIL_INFO``, ``ing_free_valid`` low once the cache is dry, pointers given back handed out again, and a new free list).
    * - ``+test=resets +seed=10``
-     - Three ring resets alone in traffic, each with the request in flight lost and a request in the first running cycle answered, then a core reset alone in traffic with a request in flight and one in the first cycle after the release, defaults after init, credits counted from edge 4, and the first free pointer taken before the enable's response. Then two more core resets, one released after an even and one after an odd number of ``clk`` edges since the start, each followed by traffic, so that a slot phase counted from the start of the run rather than from the reset would break the slot phase check after one of them.
+     - Three ring resets alone in traffic, each with the request in flight lost and a request in the first running cycle answered. Then the shortest ring resets that the Interface document allows, in the same way: one of four ``ring_clk`` edges, and 16 of exactly four ``clk`` cycles in test mode, where the node runs from ``clk``, placed 1 to 16 cycles after a ``WHEEL_CONFIG`` read so that some of them cut it while the core waits for the table. Then a core reset alone in traffic with a request in flight and one in the first cycle after the release, defaults after init, credits counted from edge 4, and the first free pointer taken before the enable's response. Then two more core resets, one released after an even and one after an odd number of ``clk`` edges since the start, each followed by traffic, so that a slot phase counted from the start of the run rather than from the reset would break the slot phase check after one of them.
    * - ``+test=reset_sweep +seed=11``
      - The core reset asserted at every core cycle from the ring request to two cycles after its undisturbed response (50 cycles with the present node), so it meets every cycle after the acknowledge rises. Every answer must be the correct data or error 2. A wheel given another port and weight before the sweep must have its defaults after it, and every other wheel is then moved to another port and must serve one cell there.
 
@@ -201,7 +201,26 @@ Until the serve engine reset ``kept_tail`` and ``temp_tail``, the ecc run failed
 
 The one_macro stride figure has little margin. At seeds 1 to 24 it read 486 to 493 dequeues per 1,000 cycles, and ten of the 24 seeds fall below the run's bar of 490 (1, 7, 8, 9, 11, 13, 14, 16, 18 and 22). The bench's seed 4 reads 493. Over the same seeds the workload run reads 496 to 499 dequeues, and every other run passes at every seed.
 
-A drained flow that is not alone on its ring stays linked until the flow before it is served, so on a quiet wheel a ``FLOW_WHEEL`` write can be refused for as long as the wheel is not visited; the ring run keeps another flow of the wheel backlogged while it repeats the write. The port check was seen to fail on a spoiled design (a mutant in which one wheel keeps its port after a port write), in the reset_sweep run. The check that a flow moved by ``FLOW_WHEEL`` leaves on the new port fails the ring run on a copy whose enqueue joins every flow to wheel f mod 256 whatever its word holds (four-state simulator, seed 8: ``BENCH FAIL ring: command for flow 784 on port 0, which none of its wheels uses``).
+The port check was seen to fail on a spoiled design (a mutant in which one wheel keeps its port after a port write), in the reset_sweep run. The check that a flow moved by ``FLOW_WHEEL`` leaves on the new port fails the ring run on a copy whose enqueue takes the wheel of every join and pending chain from the flow number (f mod 256) rather than from the flow's word. At seed 8 Verilator gives ``BENCH FAIL ring: command for flow 193 on port 1, which none of its wheels uses (cycle 5292, 6224000)`` and the four-state simulator ``BENCH FAIL ring: command for flow 784 on port 0, which none of its wheels uses (cycle 5310, 6245000)``, both in the first moves of the run.
+
+A drained flow that shares its ring stays linked until the flow before it is served (Interface document, section Registers), so the first moves of the ring run keep another flow of the wheel backlogged while they repeat the write. The move off a quiet wheel then checks the host's own way out. Three to five flows of one wheel are filled with three cells each while their port has no credit, so that every flow is served once per turn of the ring, and are drained. Each is written, at least one write must be refused, and for each refused flow one cell at a time is sent and the write repeated 16 cycles after its command, until it is taken within the bound of n + 1 cells. Its next cells must then leave on the new wheel's port. At seeds 1 to 8 in Verilator two of the four drained flows refused the write (f and f + 512 of wheel f), and each was taken after one cell, so the ring never held more than two drained flows and the bound was never tight. On a copy whose serve engine never gives up a ring of one, the phase fails (Verilator, seed 8: ``BENCH FAIL ring: FLOW_WHEEL write of drained flow 136 on quiet wheel 136 refused after 2 of its own cells``).
+
+The clear sweep of the ring run tests the rule of the Interface document, section Registers, that an event wins over a clear in its cycle. The ring-to-core latency of a request depends only on the phase of ``ring_clk`` against ``clk``, which recurs every 147 ring cycles at the bench's periods, each time with the other slot phase. Every access of the sweep is therefore driven at a ring edge of one chosen phase, and the dropped descriptor is placed in ``clk`` edges counted from the first edge behind it. A read is made in the cycle in which a write would take effect, so reads of ``DESC_DROP_COUNT`` find, by bisection, the first placement whose drop a read no longer sees. Reads and writes of ``DESC_DROP_COUNT`` and of ``STATUS.descriptor_dropped`` follow at the seven placements around it, and every write must keep exactly the drop that the read at the same placement misses. The phase fails if the phase of the clocks does not recur within 800 ring cycles, if a descriptor is not taken at its edge, or if the reads do not step once inside the window. On the present RTL it fails at every seed from 1 to 8 in Verilator. At seed 8 a read misses drops from edge 14 in both slot phases, and the write beside the drop at edge 14 clears it:
+
+.. code-block:: text
+
+   BENCH FAIL ring: DESC_DROP_COUNT write cleared a drop in its own cycle, which a read in its place does not see (drop at edge 14 of the request, parity 0)
+   BENCH FAIL ring: STATUS.descriptor_dropped write cleared a drop in its own cycle, which a read in its place does not see (drop at edge 14 of the request, parity 0)
+   BENCH FAIL ring: DESC_DROP_COUNT write cleared a drop in its own cycle, which a read in its place does not see (drop at edge 14 of the request, parity 1)
+   BENCH FAIL ring: STATUS.descriptor_dropped write cleared a drop in its own cycle, which a read in its place does not see (drop at edge 14 of the request, parity 1)
+
+The register block takes a write to a counter or to ``STATUS`` in place of the events of that cycle, so the clear wins and the event is lost. This is a fault of the RTL, and the ring run stays failing as a listed miss. A copy of the register block in which the events of the cycle are added after the clear passes the ring run at seeds 1 to 8 in the four-state simulator and at seed 8 in Verilator.
+
+The ecc run's free-list link phase follows a core reset, after which the free list ends at pointer 4095. With returns held, 24 cells are queued and served, the ingress stops taking pointers and a double error is armed on link memory 9. The returns are then let out one at a time, and the first that finds the cache full (the 16th at seeds 1 to 9) takes the injection, because it is appended to the list by writing the link of pointer 4095. The ingress then takes every pointer it is offered until ``ing_free_valid`` has been low for 400 cycles. Exactly the pointers held by the block must come out, 4095 among them, less the returns from the 16th on. ``LOST_POINTER_COUNT`` and ``ECC_DOUBLE_COUNT`` must read 1, ``STATUS.ecc_double_seen`` 1 and ``ECC_FAIL_INFO`` memory id 9. A dropped descriptor and a returned pointer must then be handed out again, and 60 returns with the ingress stopped, 12 of them beyond the full cache, must all come out again. On the present RTL every figure holds except ``ECC_FAIL_INFO``, which names the free-pointer memory (id 13) rather than the link memory that held the bad word, at every seed from 1 to 8 and at the bench's seed 9: ``BENCH FAIL ecc: ECC_FAIL_INFO after a free-list link error: register 0006 reads 80680000, expected 80480000 under mask ffffffff``. The Interface document was written to name the memory that holds the bad word, as for every other double error, and the ecc run stays failing as a listed miss until the RTL follows it. A copy whose refill keeps the next pointer of the failed word fails the phase on pointer conservation (Verilator, seed 9: ``BENCH FAIL ecc: pointer 0 handed out while owner is 1 (cycle 59417, 69875000)``).
+
+A ring reset of four ``clk`` cycles in function mode is shorter than one ``ring_clk`` cycle and breaks the Interface document's minimum of four ``ring_clk`` edges, so the resets run gives the shortest ring reset in two forms. One holds ``ring_rst_n`` for four ``ring_clk`` edges. The other 16 hold it for exactly four ``clk`` cycles in test mode, with traffic running, asserted 0.3 of a period after an edge and released 0.3 of a period after the fourth. Those follow a ``WHEEL_CONFIG`` read by 1 to 16 cycles, so some cut it while the core's half waits for the table. All pass at seeds 1 to 8 in Verilator and at seed 10 in both simulators. On a copy in which the ring reset does not reach the core's half of the handshake, the stale answer of the cut read is given to the request in the first running cycle (Verilator, seed 10: ``BENCH FAIL resets: request in the first cycle after a ring reset of four clk cycles answered 1 op 10 data 00020001 (cycle 5440, 6398000)``). The longer ring resets of the same run pass on that copy, because the table access ends long before the node leaves its reset.
+
+With these phases the ring run takes 98,992 cycles at seed 8 (25,639 before), the ecc run 73,903 (60,267) and the resets run 29,525 (26,696), and the other nine Verilator logs are unchanged. ``make bench`` takes 10.2 s on a machine with a load average of 20, of which 9.6 s is Verilator time (1.9 s for the ring run, 1.4 s for the ecc run and 2.1 s for reset_sweep). In the four-state simulator all twelve runs were made at their bench seeds. The ring and ecc runs fail with the misses above, and the other ten pass. A first version of the bench kept the time of the last ``clk`` edge in an ``always`` block of its own, which changed the order of the bench's processes in the four-state simulator, so that the one_macro run read 488 stride dequeues per 1,000 cycles at seed 4 against 490 with the bench before and failed its bar of 490. The time is now kept in the block that counts the cycles, and the run reads 490 again. The sign-off command's coverage, mutants and gate-level checks were not run on this bench. Coverage and mutants judge only a bench whose runs all pass, and the ring and ecc runs fail on the present RTL.
 
 The steps of the ring run that follow the moves used to take their flows by number, as if every flow still sat on wheel f mod 256, and set the port check's wheel of those flows back to that wheel. This concerned the other flow kept backlogged on the wheel, the members of the waiting wheel, the flow that uses up the held port's credits and the flows of the idle wheel. The run failed at seeds 5, 12, 21, 24 and 39 of 1 to 40 in Verilator, and at seeds 8 and 10 in the four-state simulator. A moved flow was served on its new wheel's port while the bench expected the old one, a flow moved twice found no other flow on its new wheel, and at seed 12 the flow meant to use up port 7's credits had moved to a wheel of port 0, so the waiting wheel was served at once, its membership read 0 and its port write was taken. In each case the block did what the Interface document gives in section Requests that meet, because a flow joins its new wheel at its next enqueue and a port write is refused only while the wheel has members or is on a list. The steps now take the flows of a wheel from the model, and seeds 1 to 40 pass in both simulators. At the bench's own seeds all twelve logs are unchanged, and ``make bench`` takes 9.1 s of Verilator time (1.9 s for reset_sweep).
 
@@ -277,7 +296,7 @@ The left column comes from a scratch copy of the frozen project whose bench list
    * - ``qm_csr``, ``ECC_DOUBLE_COUNT`` saturation
      - Reachable, but 65,535 double errors take over 130,000 cycles of visits to a bad weight word.
    * - ``qm_free``, double error in a free-list link at a refill
-     - Reachable by injection. The bench does not model the order of the free list, so it cannot tell how many pointers the sweep must miss.
+     - Reached by the ecc run's free-list link phase since that phase was added, which the coverage check has not yet counted.
    * - ``qm_free``, two refilled pointers waiting; ``qm_dequeue``, write-back hit at a restarted visit; ``qm_serve``, slot-list read of a swapped entry
      - Reachable, not reached by the present stimulus.
 

@@ -152,7 +152,13 @@ module qm_tb;
     misses.push_back(text);
   endtask
 
+  // time and number of the last clk edge, to place an event against a ring request
+  realtime clk_edge_time = 0.0;
+  longint unsigned clk_edge_count = 0;
+
   always @(posedge clk) begin
+    clk_edge_time = $realtime;
+    clk_edge_count = cycle;
     cycle <= cycle + 1;
     if (cycle > WATCHDOG_CYCLES) begin
       $display("BENCH FAIL %s: watchdog after %0d cycles", test_name, cycle);
@@ -211,6 +217,8 @@ module qm_tb;
   int desc_flow_now = 0;
   longint unsigned enqueues = 0;
   longint unsigned drops_expected = 0;
+  longint unsigned drop_accept_cycle = 0;
+  bit flow_used[];
   longint unsigned pointers_taken = 0;
   longint unsigned last_ready_low = 0;
   longint unsigned first_desc_cycle = 0;
@@ -228,6 +236,8 @@ module qm_tb;
   bit overflow_expected = 1'b0;
   int return_delay_max = 4;
   int return_ptr_queue[$];
+  // returns the reader may still make, or -1 for no limit
+  int return_budget = -1;
   longint unsigned return_due[$];
   longint unsigned dequeues = 0;
   longint unsigned last_command_cycle = 0;
@@ -318,8 +328,10 @@ module qm_tb;
     ingress_pool.delete();
     desc_flow.delete();
     desc_last.delete();
-    for (int f = 0; f < FLOWS; f++)
+    for (int f = 0; f < FLOWS; f++) begin
       desc_pending[f] = 0;
+      flow_used[f] = 1'b0;
+    end
     return_ptr_queue.delete();
     return_due.delete();
     for (int p = 0; p < PORTS; p++) begin
@@ -375,6 +387,7 @@ module qm_tb;
         if (desc_flow_now >= FLOWS) begin
           pointer_owner[desc_cell_now] = AT_BLOCK;
           drops_expected++;
+          drop_accept_cycle = cycle;
         end else if (desc_flow_now == dropped_flow) begin
           // the flow's word has a double error, so the descriptor and its cell are dropped
           pointer_owner[desc_cell_now] = LOST;
@@ -383,6 +396,7 @@ module qm_tb;
         end else begin
           pointer_owner[desc_cell_now] = QUEUED;
           desc_pending[desc_flow_now]--;
+          flow_used[desc_flow_now] = 1'b1;
           model.enqueue(desc_flow_now, desc_cell_now, ing_desc_data[0], cycle);
           enqueues++;
         end
@@ -567,7 +581,10 @@ module qm_tb;
         pointer_owner[ret_ptr] = AT_BLOCK;
         ret_valid <= 1'b0;
       end
-      if (!(ret_valid && ret_ready !== 1'b1) && return_ptr_queue.size() != 0 && return_due[0] <= cycle) begin
+      if (!(ret_valid && ret_ready !== 1'b1) && return_ptr_queue.size() != 0 && return_due[0] <= cycle
+          && return_budget != 0) begin
+        if (return_budget > 0)
+          return_budget--;
         void'(return_due.pop_front());
         ret_ptr <= return_ptr_queue.pop_front();
         ret_valid <= 1'b1;
@@ -803,6 +820,30 @@ module qm_tb;
     #(RING_PERIOD_NS * 0.3);
     ring_rst_n = 1'b1;
     repeat (RUN_EDGE - 1) @(posedge ring_clk);
+    forward_expected.delete();
+    forward_cycle.delete();
+    ring_drop_window = 1'b0;
+  endtask
+
+  // In test mode the node runs from clk, so the ring reset is held for exactly low_cycles clk cycles.
+  task automatic ring_reset_on_clk(input int low_cycles, input bit first_request, input logic [15:0] first_address);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    ring_rst_n = 1'b0;
+    ring_drop_window = 1'b1;
+    ring_tx.delete();
+    repeat (low_cycles) @(posedge clk);
+    forward_expected.delete();
+    forward_cycle.delete();
+    response_address.delete();
+    response_op.delete();
+    response_data.delete();
+    response_core_cycle.delete();
+    if (first_request)
+      ring_request(1'b0, first_address, 32'd0);
+    #(period_ns * 0.3);
+    ring_rst_n = 1'b1;
+    repeat (RUN_EDGE - 1) @(posedge clk);
     forward_expected.delete();
     forward_cycle.delete();
     ring_drop_window = 1'b0;
@@ -1088,6 +1129,7 @@ module qm_tb;
     void'($urandom(seed));
     model = new(FLOWS);
     desc_pending = new[FLOWS];
+    flow_used = new[FLOWS];
     allowed_wheels = new[FLOWS];
     for (int p = 0; p < PORTS; p++) begin
       depth[p] = 0;

@@ -325,6 +325,15 @@
     end while (busy);
   endtask
 
+  // waits until every descriptor sent has been taken
+  task automatic wait_empty_queue(input int limit);
+    for (int n = 0; desc_flow.size() != 0 || ing_desc_valid; n++) begin
+      if (n > limit)
+        fail($sformatf("descriptors still waiting after %0d cycles", limit));
+      @(posedge clk);
+    end
+  endtask
+
   // waits until a flow has had a command since the given count
   task automatic wait_served(input int flow, input int limit);
     int start;
@@ -650,6 +659,190 @@
     final_checks(1'b0);
   endtask
 
+  // ring edges of the clear sweep stand this far after a clk edge, in ps
+  int sweep_offset_ps = -1;
+
+  // One access driven at a ring edge of the sweep's phase, beside a dropped descriptor that the block accepts
+  // delay edges after the first clk edge behind that ring edge. The phase of the two clocks recurs with either
+  // slot phase in turn, and parity picks one.
+  task automatic access_beside_drop(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                                    input int parity, input int delay, output logic [31:0] rdata);
+    localparam int LEAD = 4;
+    realtime ring_edge;
+    realtime since;
+    int clk_edges;
+    int offset_ps;
+    longint accept_edge;
+    logic [1:0] op;
+    bit answered;
+    bit found;
+
+    found = 1'b0;
+    for (int n = 0; n < 800 && !found; n++) begin
+      @(negedge ring_master_clk);
+      ring_edge = $realtime + RING_PERIOD_NS * (LEAD + 0.5);
+      since = ring_edge - clk_edge_time;
+      clk_edges = $rtoi(since / period_ns);
+      offset_ps = $rtoi((since - clk_edges * period_ns) * 1000.0 + 0.5);
+      if (int'((clk_edge_count + clk_edges) % 2) == parity) begin
+        if (sweep_offset_ps < 0)
+          sweep_offset_ps = offset_ps;
+        found = (offset_ps == sweep_offset_ps);
+      end
+    end
+    if (!found)
+      fail($sformatf("clear sweep: no ring edge %0d ps after a clk edge of parity %0d in 800 ring cycles",
+                     sweep_offset_ps, parity));
+
+    accept_edge = longint'(clk_edge_count) + clk_edges + 1 + delay;
+    if (accept_edge < longint'(clk_edge_count) + 2)
+      fail($sformatf("clear sweep: a drop %0d edges from the request cannot be placed", delay));
+    drop_accept_cycle = 0;
+    fork
+      begin
+        repeat (LEAD) @(negedge ring_master_clk);
+        ring_request(write, address, wdata);
+      end
+      begin
+        // the ingress raises valid at the edge after this one, and the block takes the descriptor at the next
+        while (longint'(clk_edge_count) + 2 < accept_edge)
+          @(negedge clk);
+        desc_flow.push_back(FLOWS + $urandom_range(2047 - FLOWS, 0));
+        desc_last.push_back(1'b1);
+      end
+    join
+    ring_wait(address, op, rdata, answered);
+    if (!answered || op != 2'b10)
+      fail($sformatf("clear sweep: access to %h answered %0d op %b data %h", address, answered, op, rdata));
+    wait_cycles(40);
+    if (drop_accept_cycle != accept_edge)
+      fail($sformatf("clear sweep: drop accepted at edge %0d, placed for edge %0d", drop_accept_cycle, accept_edge));
+  endtask
+
+  task automatic drop_count_read(input int parity, input int delay, output bit seen);
+    logic [31:0] earlier;
+    logic [31:0] data;
+    read_reg(REG_DESC_DROP, earlier);
+    access_beside_drop(1'b0, REG_DESC_DROP, 32'd0, parity, delay, data);
+    if (data != earlier && data != earlier + 1)
+      fail($sformatf("clear sweep: DESC_DROP_COUNT read %0d beside one drop, %0d before", data, earlier));
+    seen = (data == earlier + 1);
+  endtask
+
+  task automatic drop_status_read(input int parity, input int delay, output bit seen);
+    logic [31:0] data;
+    write_reg(REG_STATUS, 32'h10);
+    read_reg(REG_STATUS, data);
+    if (data[4])
+      fail("clear sweep: STATUS.descriptor_dropped still set after its clear");
+    access_beside_drop(1'b0, REG_STATUS, 32'd0, parity, delay, data);
+    seen = data[4];
+  endtask
+
+  task automatic drop_count_write(input int parity, input int delay, output int after);
+    logic [31:0] data;
+    access_beside_drop(1'b1, REG_DESC_DROP, 32'd0, parity, delay, data);
+    read_reg(REG_DESC_DROP, data);
+    after = int'(data);
+  endtask
+
+  task automatic drop_status_write(input int parity, input int delay, output int after);
+    logic [31:0] data;
+    access_beside_drop(1'b1, REG_STATUS, 32'h10, parity, delay, data);
+    read_reg(REG_STATUS, data);
+    after = int'(data[4]);
+  endtask
+
+  task automatic judge_clear(input string name, input int parity, input int delay, input bit seen, input int after);
+    if (after > 1)
+      miss($sformatf("%s reads %0d after a write beside one drop (drop at edge %0d of the request, parity %0d)",
+                     name, after, delay, parity));
+    else if (!seen && after == 0)
+      miss($sformatf("%s write cleared a drop in its own cycle, which a read in its place does not see (drop at edge %0d of the request, parity %0d)",
+                     name, delay, parity));
+    else if (seen && after == 1)
+      miss($sformatf("%s write kept a drop that a read in its place sees (drop at edge %0d of the request, parity %0d)",
+                     name, delay, parity));
+  endtask
+
+  // A read is made in the cycle in which a write would take effect, so it sees a drop exactly when the drop lands
+  // before that cycle. The reads find the cycle for both slot phases, and a write beside each drop must keep every
+  // drop that the read in its place misses and clear every one that it sees.
+  task automatic check_clear_beside_event();
+    localparam int WINDOW = 3;
+    int low[2];
+    int high[2];
+    int middle;
+    int delay;
+    int after;
+    bit seen;
+    bit count_seen;
+    bit status_seen[2][2 * WINDOW + 1];
+    int status_steps;
+    logic [31:0] data;
+
+    ring_foreign_percent = 0;
+    sweep_offset_ps = -1;
+    read_reg(REG_DESC_DROP, data);
+    if (data == 0) begin
+      desc_flow.push_back(FLOWS);
+      desc_last.push_back(1'b1);
+      wait_cycles(60);
+    end
+
+    // the first drop that a read no longer sees
+    for (int c = 0; c < 2; c++) begin
+      low[c] = -12;
+      high[c] = 36;
+      drop_count_read(c, low[c], seen);
+      if (!seen)
+        fail($sformatf("clear sweep: a read misses a drop %0d edges ahead of its request", -low[c]));
+      drop_count_read(c, high[c], seen);
+      if (seen)
+        fail($sformatf("clear sweep: a read sees a drop %0d edges behind its request", high[c]));
+    end
+    while (high[0] - low[0] > 1 || high[1] - low[1] > 1)
+      for (int c = 0; c < 2; c++)
+        if (high[c] - low[c] > 1) begin
+          middle = (low[c] + high[c]) / 2;
+          drop_count_read(c, middle, seen);
+          if (seen)
+            low[c] = middle;
+          else
+            high[c] = middle;
+        end
+    $display("clear sweep: ring edges %0d ps after a clk edge, a read misses drops from edge %0d (parity 0) and %0d (parity 1)",
+             sweep_offset_ps, high[0], high[1]);
+
+    for (int d = -WINDOW; d <= WINDOW; d++)
+      for (int c = 0; c < 2; c++) begin
+        delay = high[c] + d;
+        drop_count_read(c, delay, count_seen);
+        if (count_seen != (d < 0))
+          fail($sformatf("clear sweep: a read beside a drop at edge %0d (parity %0d) saw it %0d, not as before",
+                         delay, c, count_seen));
+        drop_status_read(c, delay, status_seen[c][d + WINDOW]);
+        drop_count_write(c, delay, after);
+        judge_clear("DESC_DROP_COUNT", c, delay, count_seen, after);
+        drop_status_write(c, delay, after);
+        judge_clear("STATUS.descriptor_dropped", c, delay, status_seen[c][d + WINDOW], after);
+      end
+
+    // the bit's own step must lie inside the window, or its writes were not placed around their cycle
+    for (int c = 0; c < 2; c++) begin
+      status_steps = 0;
+      for (int i = 0; i < 2 * WINDOW; i++)
+        if (status_seen[c][i] != status_seen[c][i + 1])
+          status_steps++;
+      if (status_steps != 1 || !status_seen[c][0])
+        fail($sformatf("clear sweep: reads of STATUS beside drops at edges %0d to %0d (parity %0d) do not step once",
+                       high[c] - WINDOW, high[c] + WINDOW, c));
+    end
+    write_reg(REG_STATUS, 32'h10);
+    write_reg(REG_DESC_DROP, 32'd0);
+    ring_foreign_percent = 30;
+  endtask
+
   // register access, refused writes and reconfiguration in traffic
   task automatic test_ring();
     logic [31:0] data;
@@ -665,6 +858,9 @@
     int filler;
     int candidate;
     int wheel_flows[$];
+    int refused_flows[$];
+    int rounds;
+    int cells_allowed;
     bit taken;
     longint unsigned commands_before;
     longint unsigned forwarded_before;
@@ -768,6 +964,65 @@
     send(flow, $urandom_range(6, 1));
     wait_empty('{flow}, 4000, "unused flow moved to another port");
 
+    // move off a quiet wheel
+    gen_mode = GEN_OFF;
+    drain(20000);
+    do begin
+      wheel = $urandom_range(WHEELS - 1, 0);
+      flows_of_wheel(wheel, wheel_flows);
+    end while (wheel_flows.size() < 3);
+    port = model.port[wheel];
+    filler = -1;
+    for (int k = 0; k < FLOWS && filler < 0; k++) begin
+      candidate = (wheel + 8 + k) % FLOWS;
+      if (model.flow_wheel[candidate] != wheel && model.port[model.flow_wheel[candidate]] == port)
+        filler = candidate;
+    end
+    starve_port(port, filler);
+    foreach (wheel_flows[i])
+      send(wheel_flows[i], 3);
+    wait_empty_queue(2000);
+    credit_hold[port] = 1'b0;
+    wait_empty(wheel_flows, 4000, "flows of the quiet wheel");
+    wait_cycles(100);
+    new_wheel = (wheel + 1 + 8 * $urandom_range(30, 0)) % WHEELS;
+    refused_flows.delete();
+    foreach (wheel_flows[i]) begin
+      write_flow_wheel(wheel_flows[i], new_wheel, taken);
+      if (!taken)
+        refused_flows.push_back(wheel_flows[i]);
+    end
+    $display("quiet wheel %0d: %0d of %0d drained flows refused the move", wheel, refused_flows.size(), wheel_flows.size());
+    if (refused_flows.size() == 0)
+      miss($sformatf("no drained flow of quiet wheel %0d refused a FLOW_WHEEL write", wheel));
+    foreach (refused_flows[i]) begin
+      flow = refused_flows[i];
+      cells_allowed = 1;
+      for (int f = 0; f < FLOWS; f++)
+        if (f != flow && flow_used[f] && model.flow_wheel[f] == wheel)
+          cells_allowed++;
+      rounds = 0;
+      taken = 1'b0;
+      while (!taken && rounds < cells_allowed) begin
+        send(flow, 1);
+        wait_empty('{flow}, 2000, "cell of a refused flow");
+        wait_cycles(16);
+        write_flow_wheel(flow, new_wheel, taken);
+        rounds++;
+      end
+      if (!taken) begin
+        miss($sformatf("FLOW_WHEEL write of drained flow %0d on quiet wheel %0d refused after %0d of its own cells",
+                       flow, wheel, rounds));
+        continue;
+      end
+      $display("quiet wheel %0d: flow %0d moved after %0d of its own cells (at most %0d)", wheel, flow, rounds,
+               cells_allowed);
+      expect_reg(REG_FLOW_WHEEL + flow, 32'hff, new_wheel, "FLOW_WHEEL after the move off a quiet wheel");
+      send(flow, $urandom_range(6, 2));
+      wait_empty('{flow}, 4000, "flow moved off a quiet wheel");
+    end
+    gen_mode = GEN_BURSTS;
+
     // weights in traffic
     for (int n = 0; n < 6; n++) begin
       wheel = $urandom_range(WHEELS - 1, 0);
@@ -838,6 +1093,9 @@
     expect_reg(REG_STATUS, 32'h1f, 32'h03, "STATUS after clearing descriptor_dropped");
     write_reg(REG_STATUS, 32'h02);
     expect_reg(REG_STATUS, 32'h1f, 32'h01, "STATUS after clearing core_reset_seen");
+
+    // a clear and a drop in one core cycle
+    check_clear_beside_event();
     write_reg(REG_CONTROL, 32'd0);
     expect_reg(REG_CONTROL, 32'hffffffff, 32'd0, "CONTROL after traffic off");
     ports_closed_expected = 1'b1;
@@ -929,6 +1187,11 @@
     int shares[$];
     int stuck;
     int slot_list_tries;
+    int returned[$];
+    int spill_index;
+    int expected_pointers;
+    int quiet;
+    longint unsigned taken_before;
     for (int p = 0; p < PORTS; p++)
       depth[p] = 16;
     boot(1'b0, CREDIT_EDGE);
@@ -1205,6 +1468,105 @@
     $display("flows left with cells after a slot-list error: %0d of %0d", stuck, flows.size());
     if (stuck == 0)
       miss("every wheel served after a slot-list double error");
+
+    // The first spill after init writes the link of pointer 4095, the tail of the free list, so the injection
+    // lands in the free list and every later return spills behind it.
+    boot(1'b0, CREDIT_EDGE);
+    enable_traffic();
+    return_budget = 0;
+    for (int n = 0; n < 24; n++)
+      send($urandom_range(FLOWS - 1, 0), 1);
+    wait_empty_queue(2000);
+    while (backlog_total() != 0)
+      @(posedge clk);
+    free_ready_percent = 0;
+    wait_cycles(100);
+    inject(9, 4, 21, 1'b1);
+    returned.delete();
+    spill_index = -1;
+    for (int n = 0; n < 24 && spill_index < 0; n++) begin
+      returned.push_back(return_ptr_queue[0]);
+      return_budget = 1;
+      while (return_budget != 0 || ret_valid)
+        @(posedge clk);
+      wait_cycles(40);
+      read_reg(REG_ECC_INJECT, data);
+      if (!data[31])
+        spill_index = n;
+    end
+    if (spill_index < 0)
+      fail("double error in a free-list link: no return spilled to the free list");
+    while (return_ptr_queue.size() != 0) begin
+      returned.push_back(return_ptr_queue[0]);
+      return_budget = 1;
+      while (return_budget != 0 || ret_valid)
+        @(posedge clk);
+    end
+    return_budget = -1;
+    wait_cycles(40);
+    for (int n = spill_index; n < returned.size(); n++)
+      pointer_owner[returned[n]] = LOST;
+    lost_expected = returned.size() - spill_index;
+    $display("free-list link error: %0d returns went to the cache, %0d spilled behind pointer 4095", spill_index,
+             lost_expected);
+
+    // the ingress empties the cache and the free list
+    expected_pointers = pointers_at_block();
+    taken_before = pointers_taken;
+    ingress_pool_limit = POINTERS + 1;
+    free_ready_percent = 100;
+    quiet = 0;
+    while (quiet < 400) begin
+      @(posedge clk);
+      quiet = (ing_free_valid === 1'b1) ? 0 : quiet + 1;
+    end
+    if (pointers_taken - taken_before != expected_pointers)
+      miss($sformatf("free-list link error: %0d pointers came out before the cache ran dry, expected %0d",
+                     pointers_taken - taken_before, expected_pointers));
+    if (pointer_owner[POINTERS - 1] != AT_INGRESS)
+      miss("free-list link error: pointer 4095, whose link word failed, was not handed out");
+    expect_reg(REG_LOST_POINTER, 32'hffffffff, 32'd1, "LOST_POINTER_COUNT after a free-list link error");
+    expect_reg(REG_ECC_DOUBLE, 32'hffffffff, 32'd1, "ECC_DOUBLE_COUNT after a free-list link error");
+    expect_reg(REG_STATUS, 32'h04, 32'h04, "ecc_double_seen after a free-list link error");
+    expect_reg(REG_ECC_FAIL, 32'hffffffff, {1'b1, 8'd0, 4'd9, 19'd0}, "ECC_FAIL_INFO after a free-list link error");
+    expect_reg(REG_ECC_SINGLE, 32'hffffffff, 32'd0, "ECC_SINGLE_COUNT after a free-list link error");
+
+    // pointers given back after the loss
+    taken_before = pointers_taken;
+    desc_flow.push_back(FLOWS + 3);
+    desc_last.push_back(1'b1);
+    send($urandom_range(FLOWS - 1, 0), 1);
+    wait_empty_queue(200);
+    while (backlog_total() != 0 || return_ptr_queue.size() != 0 || ret_valid)
+      @(posedge clk);
+    wait_cycles(100);
+    if (pointers_taken - taken_before != 2)
+      miss($sformatf("free-list link error: %0d of two pointers given back were handed out again",
+                     pointers_taken - taken_before));
+
+    // returns beyond the full cache start a new free list
+    return_budget = 0;
+    for (int n = 0; n < 60; n++)
+      send($urandom_range(FLOWS - 1, 0), 1);
+    wait_empty_queue(2000);
+    while (backlog_total() != 0)
+      @(posedge clk);
+    free_ready_percent = 0;
+    return_budget = -1;
+    while (return_ptr_queue.size() != 0 || ret_valid)
+      @(posedge clk);
+    wait_cycles(100);
+    taken_before = pointers_taken;
+    free_ready_percent = 100;
+    quiet = 0;
+    while (quiet < 400) begin
+      @(posedge clk);
+      quiet = (ing_free_valid === 1'b1) ? 0 : quiet + 1;
+    end
+    if (pointers_taken - taken_before != 60)
+      miss($sformatf("free-list link error: %0d of 60 pointers came back out of the cache and a new free list",
+                     pointers_taken - taken_before));
+    ingress_pool_limit = 16;
     boot(1'b0, CREDIT_EDGE);
     enable_traffic();
     gen_mode = GEN_BURSTS;
@@ -1248,6 +1610,48 @@
         fail("traffic stopped during a ring reset");
       expect_reg(REG_CONTROL, 32'hffffffff, 32'd1, "CONTROL after a ring reset");
       expect_reg(REG_STATUS, 32'h1f, 32'h03, "STATUS after a ring reset");
+      ring_foreign_percent = 20;
+    end
+
+    // The shortest ring resets: four ring_clk edges, then four clk cycles in test mode, where the node runs from
+    // clk. The test-mode resets follow a table read by 1 to 16 cycles, so some of them cut it while the core's
+    // half waits for the table, and only the reset of that half keeps the stale answer from the next request.
+    for (int round = 0; round <= 16; round++) begin
+      string clock_name;
+      clock_name = "clk";
+      if (round == 0)
+        clock_name = "ring_clk";
+      ring_foreign_percent = 0;
+      if (round == 1)
+        switch_ring_clock(1'b1);
+      wait_cycles(20);
+      wheel = $urandom_range(WHEELS - 1, 0);
+      ring_request(1'b0, REG_WHEEL_CONFIG + wheel, 32'd0);
+      commands_before = dequeues;
+      if (round == 0) begin
+        repeat ($urandom_range(8, 1)) @(posedge ring_clk);
+        ring_reset_pulse(4, 1'b1, REG_ID);
+      end else begin
+        repeat (round) @(posedge clk);
+        ring_reset_on_clk(4, 1'b1, REG_ID);
+      end
+      ring_wait(REG_ID, op, data, answered);
+      if (!answered || op != 2'b10 || data != ID_VALUE)
+        fail($sformatf("request in the first cycle after a ring reset of four %s cycles answered %0d op %b data %h",
+                       clock_name, answered, op, data));
+      wait_cycles(100);
+      foreach (response_address[i])
+        if (response_address[i] == REG_WHEEL_CONFIG + wheel)
+          fail($sformatf("request cut by a ring reset of four %s cycles answered at cycle %0d, op %b data %h",
+                         clock_name, response_core_cycle[i], response_op[i], response_data[i]));
+      if (dequeues - commands_before < 20)
+        fail("traffic stopped during a short ring reset");
+      if (round == 0 || round == 16) begin
+        expect_reg(REG_CONTROL, 32'hffffffff, 32'd1, "CONTROL after a short ring reset");
+        expect_reg(REG_STATUS, 32'h1f, 32'h03, "STATUS after a short ring reset");
+      end
+      if (round == 16)
+        switch_ring_clock(1'b0);
       ring_foreign_percent = 20;
     end
 
