@@ -27,6 +27,7 @@ module qm_csr #(
   input  logic [7:0]      ecc_double_wheel,
   input  logic [3:0]      ecc_double_macro,
   input  logic            lost_pointer_pulse,
+  input  logic [3:0]      lost_pointer_macro,
   input  logic            desc_drop_pulse,
   input  logic            credit_overflow_pulse,
   output logic            inject_armed,
@@ -38,7 +39,6 @@ module qm_csr #(
   localparam logic [31:0] ID_VALUE = 32'h514D_0001;
   localparam logic [31:0] NOT_READY = 32'd2;
   localparam logic [31:0] UNMAPPED = 32'd3;
-  localparam logic [3:0] FREE_POINTER_MACRO = 4'd13;
 
   typedef enum logic [2:0] {
     DRAIN,
@@ -233,9 +233,9 @@ module qm_csr #(
     end else begin
       if (local_write && access_addr == 16'h0002) begin
         reset_seen <= reset_seen & ~access_wdata[1];
-        double_seen <= double_seen & ~access_wdata[2];
-        overflow_seen <= overflow_seen & ~access_wdata[3];
-        drop_seen <= drop_seen & ~access_wdata[4];
+        double_seen <= (double_seen & ~access_wdata[2]) | ecc_double_pulse | lost_pointer_pulse;
+        overflow_seen <= (overflow_seen & ~access_wdata[3]) | credit_overflow_pulse;
+        drop_seen <= (drop_seen & ~access_wdata[4]) | desc_drop_pulse;
       end else begin
         double_seen <= double_seen | ecc_double_pulse | lost_pointer_pulse;
         overflow_seen <= overflow_seen | credit_overflow_pulse;
@@ -245,6 +245,7 @@ module qm_csr #(
   end
 
   // saturating counters, cleared by any write
+  // An event in the cycle of a clear is kept, so that a read in place of the write sees exactly what it clears.
   assign double_events = 2'(ecc_double_pulse) + 2'(lost_pointer_pulse);
 
   always_ff @(posedge clk) begin
@@ -255,13 +256,13 @@ module qm_csr #(
       drop_count <= '0;
     end else begin
       if (local_write && access_addr == 16'h0003) begin
-        single_count <= '0;
+        single_count <= {15'd0, ecc_single_pulse};
       end else if (ecc_single_pulse && single_count != 16'hFFFF) begin
         single_count <= single_count + 16'd1;
       end
 
       if (local_write && access_addr == 16'h0004) begin
-        double_count <= '0;
+        double_count <= 16'(double_events);
       end else if (double_count > 16'hFFFF - 16'(double_events)) begin
         double_count <= 16'hFFFF;
       end else begin
@@ -269,13 +270,13 @@ module qm_csr #(
       end
 
       if (local_write && access_addr == 16'h0005) begin
-        lost_count <= '0;
+        lost_count <= {15'd0, lost_pointer_pulse};
       end else if (lost_pointer_pulse && lost_count != 16'hFFFF) begin
         lost_count <= lost_count + 16'd1;
       end
 
       if (local_write && access_addr == 16'h0008) begin
-        drop_count <= '0;
+        drop_count <= {15'd0, desc_drop_pulse};
       end else if (desc_drop_pulse && drop_count != 16'hFFFF) begin
         drop_count <= drop_count + 16'd1;
       end
@@ -290,7 +291,7 @@ module qm_csr #(
       if (ecc_double_pulse) begin
         fail_info <= {1'b1, 8'd0, ecc_double_macro, ecc_double_wheel, ecc_double_flow};
       end else if (lost_pointer_pulse) begin
-        fail_info <= {1'b1, 8'd0, FREE_POINTER_MACRO, 8'd0, 11'd0};
+        fail_info <= {1'b1, 8'd0, lost_pointer_macro, 8'd0, 11'd0};
       end
     end
   end

@@ -25,6 +25,7 @@ module qm_free (
   input  logic        fl_rsp_double,
   output logic        ecc_single_pulse,
   output logic        lost_pointer_pulse,
+  output logic [3:0]  lost_pointer_macro,
   input  logic        inject_armed,
   input  logic [3:0]  inject_macro,
   input  logic [63:0] inject_mask,
@@ -320,6 +321,7 @@ module qm_free (
 
   assign ecc_single_pulse = read_inflight & read_single;
   assign lost_pointer_pulse = (read_inflight & read_double) | (refill_arrive & fl_rsp_double);
+  assign lost_pointer_macro = (refill_arrive & fl_rsp_double) ? 4'd8 + {3'd0, list_head[0]} : 4'd13;
 
   // output buffer
   assign out_push = (read_inflight & ~read_double) | bypass;

@@ -156,6 +156,7 @@ module qm_top #(
   logic [7:0]  ecc_wheel_serve;
   logic [3:0]  ecc_macro_serve;
   logic        lost_pointer_pulse;
+  logic [3:0]  lost_pointer_macro;
   logic        desc_drop_pulse;
   logic        init_active;
   logic [10:0] init_index;
@@ -191,6 +192,7 @@ module qm_top #(
     .ecc_double_wheel      (ecc_double_wheel),
     .ecc_double_macro      (ecc_double_macro),
     .lost_pointer_pulse    (lost_pointer_pulse),
+    .lost_pointer_macro    (lost_pointer_macro),
     .desc_drop_pulse       (desc_drop_pulse),
     .credit_overflow_pulse (credit_overflow_pulse),
     .inject_armed          (inject_armed),
@@ -306,6 +308,7 @@ module qm_top #(
     .fl_rsp_double      (fl_rsp_double),
     .ecc_single_pulse   (ecc_single_free),
     .lost_pointer_pulse (lost_pointer_pulse),
+    .lost_pointer_macro (lost_pointer_macro),
     .inject_armed       (inject_armed),
     .inject_macro       (inject_macro),
     .inject_mask        (inject_mask),
