@@ -391,7 +391,7 @@ Slot schedule
      - The same
      - One access a cycle, the lowest port first
 
-A read that hits the write-back buffer does not use the macro. The buffer holds sixteen words, merges writes to one flow and drains one word per idle macro per cycle, choosing the entry two cycles ahead and coding the word one cycle ahead. A word whose flow still has an operation in flight is not drained. Enqueues and visit selection wait while more than eight entries are occupied, which leaves room for every operation already in flight.
+A read that hits the write-back buffer does not use the macro. The buffer holds sixteen words, merges writes to one flow and drains one word per idle macro per cycle, choosing the entry two cycles ahead and coding the word one cycle ahead. A word whose flow still has an operation in flight is not drained. An entry is chosen only when its flow has had no read in the four cycles before, and its drain is dropped when the flow is read in the cycle of the choice or in either of the two cycles after it. A word therefore leaves the buffer only after seven cycles in a row without a read of its flow, the cycle of the drain included. Enqueues and visit selection wait while more than eight entries are occupied, which leaves room for every operation already in flight.
 
 Ring and list maintenance
 -------------------------
@@ -575,8 +575,8 @@ The flow-state accesses per slot are at most five: two reads, two writes and one
      - Derivation
      - Rate
    * - All flows in one flow-state memory, several cells each
-     - A pair needs two reads and two writes of that memory, which has two cycles a slot. Reads of a flow whose word is in the buffer do not count, and writes to one flow merge.
-     - At least 250 enqueues and 250 dequeues. One direction alone runs at 500.
+     - A pair needs two reads and two writes of that memory, which has two cycles a slot. A read of a flow whose word is in the buffer takes no memory cycle, and the write of its operation merges into the same entry, which the buffer holds from the read to the modify stage. A flow that is read again only after its word has left costs one read and one drain for each operation, four accesses a pair. Since a word leaves only after seven cycles without a read of its flow (section Slot schedule), a flow that is read at least once in every seven cycles costs the memory nothing once its word is in the buffer. Four flows of the memory on four ports, enqueued in the order in which they are served, are each read by a dequeue every eight cycles and by an enqueue once in between, so no two reads of a flow are more than seven cycles apart.
+     - At least 250 enqueues and 250 dequeues. One direction alone runs at 500. Four flows served and enqueued in turn run at 500 and 500, and the memory takes no write.
    * - All flows in one flow-state memory, one cell each
      - A pair also needs the leave read of the emptied flow, five accesses in two cycles a slot
      - At least 200 and 200
