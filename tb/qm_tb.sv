@@ -29,6 +29,7 @@ module qm_tb;
   localparam int GEN_BURSTS = 1;
   localparam int GEN_BACKLOG = 2;
   localparam int GEN_SINGLE = 3;
+  localparam int GEN_TURNS = 4;
 
   // register addresses
   localparam logic [15:0] REG_ID = 16'h0000;
@@ -418,6 +419,12 @@ module qm_tb;
               desc_last.push_back(gen_burst_left == 0);
               desc_pending[gen_burst_flow]++;
             end
+          end
+          GEN_TURNS: begin
+            desc_flow.push_back(gen_flows[gen_index]);
+            desc_last.push_back($urandom_range(3, 0) == 0);
+            desc_pending[gen_flows[gen_index]]++;
+            gen_index = (gen_index + 1) % gen_flows.size();
           end
           GEN_BACKLOG, GEN_SINGLE: begin
             for (int k = 0; k < gen_flows.size(); k++) begin

@@ -407,7 +407,57 @@
     if (dequeue_rate < 245 || enqueue_rate < 245)
       miss($sformatf("flows of one macro reached %0d enqueues and %0d dequeues per 1,000 cycles, the specification gives 250",
                      enqueue_rate, dequeue_rate));
+
+    // four flows of each macro in turn
+    gen_mode = GEN_OFF;
+    drain(20000);
+    for (int memory = 0; memory < FLOWS / 256; memory++)
+      flows_in_turns(memory);
     final_checks(1'b1);
+  endtask
+
+  // one flow of the macro on each of ports 0 to 3, enqueued in the order they are served
+  task automatic flows_in_turns(input int memory);
+    int wheel_flows[$];
+    int flows[$];
+    int enqueue_rate;
+    int dequeue_rate;
+    int row;
+    logic [31:0] data;
+    row = $urandom_range(31, 0);
+    for (int p = 0; p < 4; p++) begin
+      flows_of_wheel(p + 8 * row, wheel_flows);
+      foreach (wheel_flows[i])
+        if (flow_macro(wheel_flows[i]) == memory)
+          flows.push_back(wheel_flows[i]);
+    end
+    gen_target = 12;
+    prefill(flows);
+    gen_flows = flows;
+    gen_index = 0;
+    gen_mode = GEN_TURNS;
+    for (int turn = 0; turn < 4; turn++) begin
+      wait_cycles(200);
+      // a single flipped bit, so that a write that does meet it leaves the run going
+      write_reg(REG_ECC_INJECT, {1'b1, 14'd0, 1'b0, 6'd0, 6'(turn), 4'(memory)});
+      measure(600, enqueue_rate, dequeue_rate);
+      read_reg(REG_ECC_INJECT, data);
+      write_reg(REG_ECC_INJECT, 32'd0);
+      $display("macro %0d, four flows in turns, offset %0d: %0d enqueues and %0d dequeues per 1,000 cycles, injection %0s",
+               memory, turn, enqueue_rate, dequeue_rate, data[31] ? "armed" : "used");
+      if (enqueue_rate < 490 || dequeue_rate < 490)
+        miss($sformatf("four flows of macro %0d in turns reached %0d enqueues and %0d dequeues per 1,000 cycles (offset %0d)",
+                       memory, enqueue_rate, dequeue_rate, turn));
+      if (!data[31]) begin
+        miss($sformatf("macro %0d took a write while each of its four flows was read every eight cycles (offset %0d)",
+                       memory, turn));
+        injected = 1'b1;
+      end
+      // dropping one descriptor moves the enqueues a slot against the dequeues, so the four turns take every offset
+      gen_index = (gen_index + 1) % gen_flows.size();
+    end
+    gen_mode = GEN_OFF;
+    wait_empty(flows, 2000, "four flows in turns");
   endtask
 
   // wheel joins into a slot whose round is in flight
