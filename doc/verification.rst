@@ -20,7 +20,7 @@ Neighbours
    * - Neighbour
      - Behaviour
    * - Ingress
-     - Takes free pointers into a pool of up to 16 (``ing_free_ready`` can also be withheld at random), and sends descriptors that use pooled pointers only. A generator feeds it in one of three modes: bursts of 1 to 16 cells (mean 4) on random flows of a list, a backlog kept on every flow of a list, or one cell at a time per flow. Descriptors for flows 1,024 and above are dropped descriptors.
+     - Takes free pointers into a pool of up to 16 (``ing_free_ready`` can also be withheld at random), and sends descriptors that use pooled pointers only. A generator feeds it in one of four modes: bursts of 1 to 16 cells (mean 4) on random flows of a list, a backlog kept on every flow of a list, one cell at a time per flow, or one cell for each flow of a list in a fixed turn. Descriptors for flows 1,024 and above are dropped descriptors.
    * - Egress
      - Checks each command and returns its credit by a pulse after a chosen delay (0 in most runs). It advertises its depth per port from a chosen edge, never earlier than edge 4 after the release of ``rst_n``. A port can be held, so that its returned credits wait in the egress.
    * - Buffer reader
@@ -93,7 +93,7 @@ Each run is one ``+test`` with one ``+seed``. The seed sets the port, wheels and
    * - ``+test=single_cell +seed=3``
      - Six single-cell flows on one wheel, two of them moved there by ``FLOW_WHEEL``, at random refill rates and credit delays. Then a flow refilled after its last cell before the other flow is served, and one refilled after its wheel drained. Then the four-flow splice sequence (one flow backlogged, two join, a fourth joins after the splice). Then 512 single-cell flows on all ports, with the rate printed.
    * - ``+test=one_macro +seed=4``
-     - Flows 4k on ports 0 and 4, which fell into one memory before the hash, must reach 490 pairs per 1,000 cycles. Then all flows of one flow-state memory, with the rate printed and held to the specification's 250.
+     - Flows 4k on ports 0 and 4, which fell into one memory before the hash, must reach 490 pairs per 1,000 cycles. Then all flows of one flow-state memory, with the rate printed and held to the specification's 250. Then, for each flow-state memory in turn, one of its flows on each of ports 0 to 3, enqueued in the order in which the ports serve them, at each of the four offsets of the enqueues against the dequeues. Over 600 cycles at each offset the four flows must reach 490 pairs per 1,000 cycles, and a single-bit injection armed for that memory must still be armed at the end, because no word may leave the buffer while every flow is read at least once in every seven cycles (specification, sections Slot schedule and Rates).
    * - ``+test=wheel_join +seed=5``
      - Wheel joins into the slot of a lone wheel served back to back, a lone wheel whose only flow refills 0 to 13 cycles after the command that emptied it, and both wheels backlogged (1:1).
    * - ``+test=free_list +seed=6``
@@ -162,7 +162,7 @@ Review findings
 Results
 -------
 
-The runs below were made by the sign-off command's bench check (Verilator 5.046, ``signoff run signoff/qm.toml --only bench,coverage,mutants``) on the RTL of commit a255ed4, with the seeds listed above, which are also those of ``make bench`` (``tb/bench.mk``). The twelve runs take a few seconds together once built. With the phases added for the survivors of the mutants check (section Coverage and mutants), ``make bench`` on the same RTL passes all twelve runs in 9.2 s of Verilator time (2.3 s for reset_sweep, the longest), and the workload run still prints ``FIGURE enqueue_per_kcycle 500`` and ``FIGURE dequeue_per_kcycle 498``. The runs without added phases print the same lines as before. The shares run failed in its last sequence until its joining flag was made static: Verilator gives a process forked with ``join_none`` its own copy of an automatic variable, so the refill loop never saw the flag cleared and kept one cell queued.
+The runs below were made by the sign-off command's bench check (Verilator 5.046, ``signoff run signoff/qm.toml --only bench,coverage,mutants``) on the RTL of commit a255ed4, with the seeds listed above, which are also those of ``make bench`` (``tb/bench.mk``). The twelve runs take a few seconds together once built. With the phases added for the survivors of the mutants check (section Coverage and mutants), ``make bench`` on the same RTL passes all twelve runs in 9.2 s of Verilator time (2.3 s for reset_sweep, the longest), and the workload run still prints ``FIGURE enqueue_per_kcycle 500`` and ``FIGURE dequeue_per_kcycle 498``. The runs without added phases print the same lines as before. The one_macro run's phase of four flows in turn was added at commit ddcd562. There ``make bench`` passes all twelve runs in 10.7 s of Verilator time (0.9 s for one_macro), the other eleven logs are the same as those of the sign-off bench check at commit 1a1e045, and the phase passes at seeds 1 to 8 in Verilator and in the four-state simulator, where at seeds 1, 7 and 8 the run still misses its stride bar (see below). The shares run failed in its last sequence until its joining flag was made static: Verilator gives a process forked with ``join_none`` its own copy of an automatic variable, so the refill loop never saw the flag cleared and kept one cell queued.
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +179,7 @@ The runs below were made by the sign-off command's bench check (Verilator 5.046,
    * - single_cell
      - pass; 500 and 500 per 1,000 cycles, the four-flow second-splice sequence drains
    * - one_macro
-     - pass; stride flows on two ports at 500 enqueues and 493 dequeues per 1,000 cycles, one macro at 400 and 400
+     - pass; stride flows on two ports at 500 enqueues and 493 dequeues per 1,000 cycles, one macro at 400 and 400, four flows of each macro in turn at 498 to 500 with the injection unused in all 16 windows (commit ddcd562)
    * - wheel_join
      - pass; shares and drains held
    * - free_list
@@ -259,7 +259,7 @@ The left column comes from a scratch copy of the frozen project whose bench list
    * - ``qm_free``, two refilled pointers waiting; ``qm_dequeue``, write-back hit at a restarted visit; ``qm_serve``, slot-list read of a swapped entry
      - Reachable, not reached by the present stimulus.
 
-.. list-table:: Survivors of the draw at commit a255ed4
+.. list-table:: Survivors of the draws since commit a255ed4
    :header-rows: 1
    :widths: 8 38 54
 
@@ -267,11 +267,14 @@ The left column comes from a scratch copy of the frozen project whose bench list
      - Change
      - Answer
    * - 2
-     - A constant bit of the write-back buffer's check of the chosen flow inverted, so the entry chosen for a drain is compared with the read issued in the same cycle against the neighbouring macro's chosen flow.
-     - Open. The entry can then be drained while that read is in flight. The read has already taken the entry's word, every other operation of the flow is held off the drain, and the read's own write takes a new entry, so every later read still returns the newest word. What changes is an extra drain write to the macro and the buffer's occupancy for two cycles, which move only cycles. The one-memory figures of the one_macro run read 384 and 385 per 1,000 cycles on the mutated copy against 400 and 400 on the RTL, and the specification sets only a floor of 250 for that case. Which write an armed ``ECC_INJECT`` meets also moves, and that is not specified either. A check would need a tighter rate for flows in one memory, or a rule for the cycles at which the buffer admits, and the documents give neither. The drain breaks rule 8 of the specification's section Rules from model checking, and a monitor bound to the flow-state memory model, which compared each write with the read-to-modify window of the flow's next command, failed eleven of the twelve runs on the mutated copy (a drain three edges before the command) and passed all twelve on the RTL and on the flat netlist of layout run 22. The sign-off command's design check fails a bench that reaches inside the design (``bench/inside``), so the monitor was taken out again and the survivor stays open.
+     - A constant bit of the index into the buffer's chosen flows inverted, so the entry chosen for a drain to macro 2 is compared with the read issued in the same cycle against macro 3's chosen flow.
+     - Caught by the one_macro run's four flows in turn. Macro 2 then drains a word although its flow was read in the cycle of the choice, which the specification's section Slot schedule forbids and which breaks rule 8 of its section Rules from model checking. The read has already taken the entry's word and its operation's write takes a new entry, so every later read still returns the newest word. Only the memory's writes and cycles change. In the phase each flow of the memory is read by a dequeue every eight cycles and by an enqueue once in between, so on the RTL no word leaves the buffer, the memory takes no write and the injection armed for it stays armed. At two of the four offsets each flow is read five cycles after its previous read and not in the two cycles after, so the mutated copy drains the word chosen in that cycle and the injection is used. The rate does not show the change. Both designs run the phase at 500, since the memory has cycles to spare for the extra drains. The phase with random bursts on all flows of one memory uses macro seed mod 4 and so never meets the change at the bench's seed 4, where the copy reads 390 and 390 only because the stride phase before it has diverged from the RTL's. At seeds 2 and 6, which use macro 2, the copy reads 377 and 396 against 393 and 389 on the RTL, while the RTL itself reads 373 to 400 over seeds 1 to 8, so no floor can part them. The figures of 384 and 385 given here before for this mutant did not come from the sign-off command's change.
    * - 22
      - ``clk`` stuck at 1 at the test clock mux, which only ``scan_mode`` selects for the ring node.
      - Caught by the ring run's test-mode phase, in which the node gets no clock and forwards no frame.
+   * - 29
+     - The core reset no longer reaches port 6's ``temp_tail``. The command holds ``u_reset_sync.hold_second`` at 1, which reads as out of reset, in that register's reset, so the register keeps its start value, or its value from before a core reset, until port 6 next skips a wheel.
+     - Equivalent in two-valued logic, so neither Verilator nor a chip can show it at the ports. The register is read in two places. The list-link write of a visited wheel that goes to the temporary list uses it only while ``temp_valid`` of the port is set. That bit is cleared at every round load and set only in the cycle in which a skipped visit writes the register, so while it is set the register holds the round's last skipped wheel in the RTL and in the mutant alike. Otherwise the register gives the tail of the inactive list of the entry closed by the round, with that list's valid bit at 0. That tail moves with the entry into the port's copies and the slot-list memory, into the inactive-list register at the next load of the slot, and at that round's close into the first segment's tail, still with valid bit 0, after which it is replaced. A list or segment with valid bit 0 is never walked. The walk enters the first segment only from a load whose first-segment valid bit is set, or from the pushed chain when that bit is set. The selector forms its masks from valid bits only. It rotates a slot, which makes the next load take the inactive list as the first segment, only when the closed entry's inactive list is not empty. The check bits are coded over whatever the word holds, and ``ECC_INJECT`` flips one or two chosen bits whatever the data, so every read of such an entry finds the same error as on the RTL. Every output is therefore the same in every cycle, from any start value of the register. The four-state simulator does see the change, because it starts the register unknown. Until port 6 first skips a wheel, its closed entries carry unknown check bits, and a read of one gives unknown error flags, which the serve engine takes as no error, as in the ecc run's miss before the tails' reset (section Results).
    * - 93
      - A port's copy of a closed slot-list entry (bit 20 of the eight ports' four copies, port 5 copy 0 in the mutated copy) always taken as the closing slot. The port then keeps no copy, and every round starts with a slot-list read.
      - Caught by the single_port run's ports alone. Port 5 reaches 166 dequeues per 1,000 cycles at 3:1.
@@ -285,9 +288,9 @@ The left column comes from a scratch copy of the frozen project whose bench list
      - The register block loads the ring node's write data in every cycle, not only when it takes a request.
      - Equivalent. The node loads its request registers only when it takes a request in IDLE and holds them until it sees the synchronized acknowledge, and the core reads ``access_wdata`` only in ACCESS and CFG_WAIT, before it raises that acknowledge. A ring reset clears the core's half at edge 3 of ``clk``, long before the node. The node's data registers have no reset, it takes no new request before its own release at least eight ``ring_clk`` edges later, and the serve engine ends a table access begun before the reset within a few cycles. In test mode both halves are reset and released at the same ``clk`` edges. So no port stimulus changes the data while the core reads it.
 
-The draw on the RTL of commit b9b230c, which resets the serve engine's list tails, keeps survivors 2 and 104 and adds survivor 29: the reset of ``temp_tail`` held on for good, so that the tail of a port's temporary list reads 0 in every cycle. The sign-off command's mutants check still passes (28 of 30 over all logic, 19 of 20 in control logic; sign-off run at commit d4e8560, and CI at commit 3089766). Survivor 29 is not equivalent. The tail names the list link that a second skipped wheel of a round is written to, and the tail field of the closed slot-list entry, so by a reading of the RTL a port that skips two or more wheels in one round would link them wrongly and lose wheels. A copy of the RTL in which ``temp_tail`` is written 0 in every cycle, built with the present bench, fails three runs at their bench seeds (shares: ``wheel 5 served 0 of 1000, expected 286``; free_list: ``command for flow 542 on port 0, which none of its wheels uses``; one_macro: ``flow 0 still holds 18 cells after 20000 cycles``). The mutants check's survivor 29 therefore acts in some other way than that copy, which has not been found yet, so it stays open.
+The draw on the RTL of commit b9b230c, which resets the serve engine's list tails, keeps survivors 2 and 104 and adds survivor 29. The sign-off command's mutants check passed there with 28 of 30 caught over all logic and 19 of 20 in control logic (sign-off run at commit d4e8560, and CI at commit 3089766), and again on the same RTL and bench at commit 1a1e045 (``signoff run signoff/qm.toml --only bench,mutants -j 4``, 21 minutes for the mutants), whose ``mutants.csv`` gives the changes in the table above. With the one_macro run's four flows in turn, the same command at commit ddcd562 catches mutant 2 in that run at its bench seed and passes with 29 of 30 caught over all logic and 19 of 20 in control logic (21 minutes for the mutants). The draw is unchanged, and survivors 29 and 104 remain, both equivalent. The coverage check was not run on that bench. A copy of the RTL in which ``temp_tail`` is written 0 in every cycle fails three runs at their bench seeds (shares: ``wheel 5 served 0 of 1000, expected 286``; free_list: ``command for flow 542 on port 0, which none of its wheels uses``; one_macro: ``flow 0 still holds 18 cells after 20000 cycles``), because it also clears the tail that a skipped visit has just written. That copy is not the command's mutant 29.
 
-Each answer was seen on a mutated copy of the one RTL file, made outside the repository and built with the present bench (``make bench-build BENCH_DIR=... BENCH_RTL=...`` with the copy in place of the file, and the compiler at ``-O0`` to shorten the build). The same bench built on the unchanged RTL passes all twelve runs.
+Each answer was seen on a mutated copy of the one RTL file, made outside the repository and built with the present bench (``make bench-build BENCH_DIR=... BENCH_RTL=...`` with the copy in place of the file, and the compiler at ``-O0`` to shorten the build). The copies of mutants 2 and 29 were built by the bench's Verilator command with its output split and the compiler at ``-O1``, and run in the four-state simulator from the bench's file list with the copy in place of the file. The same bench built on the unchanged RTL passes all twelve runs.
 
 .. list-table:: Mutated copies
    :header-rows: 1
@@ -312,7 +315,10 @@ Each answer was seen on a mutated copy of the one RTL file, made outside the rep
      - all twelve
      - none, every run passes
    * - 2
-     - all twelve
-     - none, every run passes
+     - one_macro
+     - ``BENCH FAIL one_macro: macro 2 took a write while each of its four flows was read every eight cycles (offset 0)``, and the same at offset 3. At seeds 1 to 8 the run fails at two of the four offsets, in Verilator and in the four-state simulator.
+   * - 29
+     - ecc, four-state simulator
+     - ``BENCH FAIL ecc: double error in a slot-list entry: injection never used (cycle 46088, 54199000)`` at seed 6. At the ecc run's seed 9 and at the other ten seeds from 1 to 12 it passes there, as do the other eleven runs at their seeds. In Verilator all twelve runs pass from a start of all zeros and from a random start, and from all ones in the sign-off command's own build.
 
 Mutant numbers follow the RTL, so they differ from those of the frozen RTL's draw.

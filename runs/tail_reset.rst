@@ -106,6 +106,6 @@ Wire length, vias, router violations            1,534,607 um, 2,059,046, 0
 ==============================================  ==========================================
 
 Hold at FF is 1.7 ps (function mode) and 2.2 ps (shift mode) smaller than on run 25. The new survivor of the mutants
-check, 29, holds the reset of ``temp_tail`` on for good; the verification document (section Coverage and mutants)
-lists it as open. The timing audit (``clocks``, ``sdc``, ``constrained``, ``exceptions``) and the goals were not run
-on run 26; the workload's figures are those of the bench check above (500 enqueues and 498 dequeues per 1,000 cycles).
+check, 29, keeps the core reset from port 6's ``temp_tail``. The verification document (section Coverage and
+mutants) shows it equivalent in two-valued logic. The timing audit (``clocks``, ``sdc``, ``constrained``,
+``exceptions``) and the goals were not run on run 26; the workload's figures are those of the bench check above (500 enqueues and 498 dequeues per 1,000 cycles).

@@ -49,7 +49,7 @@ rate, 498 against 500.
 | Decision to command | at most 9 cycles | 8 by design; 9 from credit pulse to command | bench `test=credits`, `make own-checks`, run 26 |
 | Bench runs passing on the RTL | 12 of 12 | 12 of 12 (single_port 500 on every port alone, one_macro 493 dequeues per 1,000 cycles); one_macro misses its bar of 490 at 10 of seeds 1 to 24 | sign-off bench check (d4e8560); seed sweep |
 | Coverage, lines and branches | 90% | pass, 99.3% and 98.4%, with 12 branch points not reached | sign-off coverage check (d4e8560) |
-| Mutants caught | 85% of 30, 70% of 20 in control | pass, 28 of 30 and 19 of 20; survivors 2 and 29 open, 104 argued equivalent (`doc/verification.rst`) | sign-off mutants check (d4e8560) |
+| Mutants caught | 85% of 30, 70% of 20 in control | pass, 29 of 30 and 19 of 20; survivors 29 and 104 argued equivalent (`doc/verification.rst`) | sign-off mutants check (ddcd562) |
 | Cells at FLOWS = 1,024 | about 50,000 (ceiling 150,000 logic cells) | 138,279 with inferred clock gates; the size check passes, 2.8 times the plan | synthesis (b9b230c) and sign-off (d4e8560) |
 | Placed worst setup slack, SS, OCV and uncertainty in | no worse than about -59 ps | -13.7 ps on one endpoint after the placement stage's setup repair; -145.2 ps before it | run 26 (b9b230c) |
 | Routed setup at SS and hold at FF, extracted | 0 or better | +45.0 ps and +8.2 ps (router's timer, with via resistances) | run 26 |
