@@ -1,0 +1,225 @@
+source [file join [file dirname [info script]] .. flow corners.tcl]
+
+set eco_dir [file dirname [info script]]
+set base_dir [expr {[info exists ::env(ECO_BASE)] ? $::env(ECO_BASE) : "build/pnr"}]
+set reports [file join $build_dir reports]
+file mkdir $reports
+
+# Modes of the revision: func and shift as the sign-off command times them, and free, the function mode with the
+# scan enable and the test mode input left free. The router's timer gives a net that case analysis holds constant no
+# transition, so only the free mode times the slew of their buffer trees, which the sign-off timer does time.
+proc mode_constraints {mode} {
+  dict get {func func.sdc shift shift.sdc free func.sdc} $mode
+}
+
+# Each mode at both corners, one scene each, as the sign-off command times them one session at a time.
+proc open_eco_stage {database modes} {
+  set ::clock_tree_built 1
+  foreach file $::liberty_files { read_liberty $file }
+  foreach file $::fast_liberty_files {
+    if {$file ni $::liberty_files} { read_liberty $file }
+  }
+  read_db $database
+  # The port budgets take their reference pin from the scenes defined so far, so each mode is read before the
+  # next mode's scenes exist, and the function mode comes first.
+  foreach mode $modes {
+    set_mode $mode
+    define_scene ${mode}_slow -mode $mode -liberty $::liberty_files
+    define_scene ${mode}_fast -mode $mode -liberty $::fast_liberty_files
+    read_sdc -mode $mode [file join $::eco_dir [mode_constraints $mode]]
+  }
+  if {"free" in $modes} {
+    set_mode free
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports scan_mode]
+  }
+  set_mode [lindex $modes 0]
+  source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $::clock_wire_layer
+  set_dont_use $::dont_use_cells
+}
+
+proc scenes_of {modes} {
+  set scenes {}
+  foreach mode $modes { lappend scenes ${mode}_slow ${mode}_fast }
+  return $scenes
+}
+
+# worst setup and hold slack of each path group in every scene
+proc report_scenes {stage modes} {
+  foreach scene [scenes_of $modes] {
+    puts "$stage, $scene:"
+    report_check_types -scenes $scene -max_delay -min_delay -format slack_only -digits 1
+  }
+}
+
+# A pin or port by the name that the timer's reports print, whose brackets get_pins would take as a pattern.
+proc pin_named {name} {
+  set pattern [string map {"\[" "\\\[" "\]" "\\\]"} $name]
+  set found [get_pins -quiet $pattern]
+  if {$found eq "" || $found eq "NULL"} { set found [get_ports -quiet $pattern] }
+  if {$found eq "NULL"} { return "" }
+  return $found
+}
+
+# Pins over the transition limit, worst first, as {pin slew limit}, from the timer's report of every scene given.
+proc slew_violations {scenes} {
+  with_output_to_variable log { report_check_types -max_slew -violators -scenes $scenes -digits 2 }
+  set worst {}
+  foreach {line pin limit slew} [regexp -all -inline -line {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $log] {
+    if {![dict exists $worst $pin] || [lindex [dict get $worst $pin] 0] < $slew} {
+      dict set worst $pin [list $slew $limit]
+    }
+  }
+  set found {}
+  dict for {pin values} $worst { lappend found [list $pin {*}$values] }
+  lsort -real -decreasing -index 1 $found
+}
+
+# Every instance with its master, place and status, to tell afterwards what a step changed.
+proc snapshot {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  }
+  return $state
+}
+
+# Instances added, resized, moved and removed since the snapshot.
+proc changes_since {state} {
+  set found [dict create added {} resized {} moved {} removed {}]
+  set seen {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    dict set seen $name 1
+    if {![dict exists $state $name]} {
+      dict lappend found added $inst
+      continue
+    }
+    lassign [dict get $state $name] master x y orient
+    if {[[$inst getMaster] getName] ne $master} { dict lappend found resized $inst }
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} { dict lappend found moved $inst }
+  }
+  dict for {name values} $state {
+    if {![dict exists $seen $name]} { dict lappend found removed $name }
+  }
+  return $found
+}
+
+proc report_changes {stage state} {
+  set found [changes_since $state]
+  set counts {}
+  foreach kind {added resized moved removed} { lappend counts "[llength [dict get $found $kind]] $kind" }
+  puts "$stage: [join $counts {, }]"
+  return $found
+}
+
+# Only cells that a step adds or resizes may move. Every placed cell is locked before the repairs, which would
+# otherwise push neighbours aside to make room, and the resized ones are freed again for the placer, but for those
+# that were sized where they stand.
+proc lock_cells {} {
+  set ::held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set status [$inst getPlacementStatus]
+    if {$status in {FIRM PLACED}} {
+      $inst setPlacementStatus LOCKED
+      dict set ::held [$inst getName] $status
+    }
+  }
+}
+
+proc legalize {state {in_place {}}} {
+  set block [ord::get_db_block]
+  dict for {name status} $::held {
+    set inst [$block findInst $name]
+    if {$name in $in_place} continue
+    if {$inst ne "NULL" && [[$inst getMaster] getName] ne [lindex [dict get $state $name] 0]} {
+      $inst setPlacementStatus $status
+    }
+  }
+  detailed_placement
+  dict for {name status} $::held {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { $inst setPlacementStatus $status }
+  }
+  check_placement -verbose
+}
+
+# True where two masters have the same width and every pin of the one lies where the other has it, so that a swap
+# keeps the wires.
+proc same_pins {old new} {
+  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} { return 0 }
+  foreach mterm [$old getMTerms] {
+    set other [$new findMTerm [$mterm getName]]
+    if {$other eq "NULL"} { return 0 }
+    set box [$mterm getBBox]
+    set other_box [$other getBBox]
+    foreach side {xMin yMin xMax yMax} {
+      if {[$box $side] != [$other_box $side]} { return 0 }
+    }
+  }
+  return 1
+}
+
+# Signal nets whose pins a step added, moved or changed in shape. Their wires are taken out so that the router
+# rebuilds them; a clock net among them stops the run, because the clock tree is frozen.
+proc touched_nets {state} {
+  set found [changes_since $state]
+  set db [ord::get_db]
+  set instances [concat [dict get $found added] [dict get $found moved]]
+  foreach inst [dict get $found resized] {
+    set old [$db findMaster [lindex [dict get $state [$inst getName]] 0]]
+    if {![same_pins $old [$inst getMaster]]} { lappend instances $inst }
+  }
+  set nets {}
+  foreach inst [lsort -unique $instances] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[$net getSigType] eq "CLOCK" || [dict exists $::clock_nets [$net getName]]} {
+        utl::error ECO 1 "clock net [$net getName] touched at [$inst getName]"
+      }
+      dict set nets [$net getName] $net
+    }
+  }
+  dict values $nets
+}
+
+proc destroy_wires {nets} {
+  set count 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+# The clock nets and the cells that drive them, gates and tree buffers alike, are left as they are by every repair.
+proc hold_clock_tree {} {
+  set ::clock_nets {}
+  set cells {}
+  foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+    if {![sta::is_clock $pin]} continue
+    set cell [get_cells -of_objects $pin]
+    dict set cells [get_full_name $cell] $cell
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} { dict set ::clock_nets [[sta::sta_to_db_net $net] getName] $net }
+  }
+  set_dont_touch [dict values $::clock_nets]
+  set_dont_touch [dict values $cells]
+  puts "clock tree: [dict size $::clock_nets] nets and [dict size $cells] cells held"
+}
+
+# registers and macros keep their cells and places
+proc hold_registers {} {
+  set cells [concat [get_cells -filter "is_sequential"] [get_cells -filter "is_macro"]]
+  set_dont_touch $cells
+  puts "registers and macros: [llength $cells] held"
+}
+
+proc save_eco_stage {name} {
+  write_db [file join $::build_dir $name.odb]
+}
