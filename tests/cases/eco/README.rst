@@ -1,0 +1,20 @@
+Bad inputs of the revision's checks
+===================================
+
+Each case is a sed script that spoils a copy of the revision's routed DEF, which the check must then fail on the
+fault it carries. ``make eco-checks-cases`` applies them to the layout in ``ECO_DIR`` and fails if a check passes
+its bad input.
+
+==========================  ====================  ==================================================
+Case                        Check                 Fault
+==========================  ====================  ==================================================
+``moved_register.sed``      frozen registers      the first scan flop moved far along x
+``grid_strap.sed``          frozen power grid     the first M5 strap of the supply wiring taken out
+``moved_tap.sed``           frozen power grid     the first tap cell moved far along x
+``resized_cells.sed``       4% budget             every OA332 and AO32 cell swapped to SLVT, about
+                                                  19,000 cells
+``large_hold_buffers.sed``  8% budget             every hold buffer made a BUFx24
+==========================  ====================  ==================================================
+
+The same target also runs the checks on inputs that cannot be read in full: a revision DEF cut off inside its
+components and a base DEF that is missing.

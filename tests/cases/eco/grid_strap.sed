@@ -1,0 +1,3 @@
+/^SPECIALNETS/,/^END SPECIALNETS/{
+0,/^ *NEW M5 /{/^ *NEW M5 /d}
+}
