@@ -8,6 +8,7 @@ all: ci
 
 -include tools/synth.mk
 -include tools/pnr.mk
+-include tools/eco.mk
 -include tb/bench.mk
 -include murphi/model.mk
 -include tools/checks.mk
@@ -35,17 +36,34 @@ ci-equiv: place
 ci-early: place
 	signoff run signoff/qm.toml --early $(PNR_DIR)/placed.def --out $(CI_DIR)/early
 
-# everything from the sources to GDS, the sign-off command and the project's own checks; a failing step does not
-# hide the others
-SIGNOFF_JOBS ?= 2
+# Everything from the sources to the GDS of the base and of its revision, both sign-off runs and the project's own
+# checks; a failing step does not hide the others.
+#
+# The timing audit of a whole run takes about three and a half hours a mode and sets the pace: the base's run on
+# run 25 took 5 h 6 min with -j10 alone. The two runs therefore go side by side, with seven cores each, and the
+# base's starts as soon as its GDS is merged, while the revision is still being laid out (about 45 minutes with
+# 8 router threads). A timing session of either run may take 20 GB, so seven jobs a run keeps at most two of the
+# longest sessions in memory at once beside the smaller checks; the own checks follow both runs.
+SIGNOFF_JOBS ?= 7
+SIGNOFF_ECO_JOBS ?= 7
 
-.PHONY: signoff
+.PHONY: signoff signoff-base signoff-eco
 signoff:
 	$(MAKE) synth
 	$(MAKE) gds
 	@status=0; \
-	$(MAKE) views || status=1; \
-	signoff run signoff/qm.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff || status=1; \
+	$(MAKE) -k -j2 signoff-base signoff-eco || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks-cases || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	$(MAKE) eco-checks-cases || status=1; \
 	exit $$status
+
+signoff-base:
+	signoff run signoff/qm.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff
+
+signoff-eco:
+	$(MAKE) eco
+	$(MAKE) views
+	signoff run signoff/qm_eco.toml -j $(SIGNOFF_ECO_JOBS) --out $(BUILD)/signoff_eco
