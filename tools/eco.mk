@@ -109,7 +109,7 @@ eco-own-checks: $(ECO_DIR)/5_finish.odb
 
 # Hand-off views of the revision: the abstract and both modes' constraints in one session, and a timing model at
 # each corner in a session of its own. Netlist, parasitics and layout are linked beside them.
-ECO_VIEWS_DIR = $(ECO_DIR)/views
+ECO_VIEWS_DIR = $(ECO_DIR)/handoff
 
 define eco_view
 	@mkdir -p $(ECO_VIEWS_DIR) $(ECO_DIR)/logs
