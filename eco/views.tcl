@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 # One view a session: with both corners loaded, the fast timing model would take the slow clock-to-output delays.
 set view $::env(VIEW)
-set views [file join $build_dir views]
+set views [file join $build_dir handoff]
 file mkdir $views
 set database [file join $build_dir 5_finish.odb]
 set spef [file join $build_dir final.spef]
