@@ -40,10 +40,11 @@ ci-early: place
 # checks; a failing step does not hide the others.
 #
 # The timing audit of a whole run takes about three and a half hours a mode and sets the pace: the base's run on
-# run 25 took 5 h 6 min with -j10 alone. The two runs therefore go side by side, with seven cores each, and the
-# base's starts as soon as its GDS is merged, while the revision is still being laid out (about 45 minutes with
-# 8 router threads). A timing session of either run may take 20 GB, so seven jobs a run keeps at most two of the
-# longest sessions in memory at once beside the smaller checks; the own checks follow both runs.
+# run 25 took 5 h 6 min with -j10 alone. The two runs therefore go side by side, with seven cores each. The base's
+# starts as soon as its GDS is merged, and the revision's about a quarter of an hour later, once its stages (ten
+# minutes with 8 router threads on run 26) and views are done. Fourteen jobs leave one core to make. A timing session
+# may take 20 GB, though the slack and electrical sessions on run 27 took 4 to 6 GB each. The own checks of both
+# layouts follow both runs.
 SIGNOFF_JOBS ?= 7
 SIGNOFF_ECO_JOBS ?= 7
 
