@@ -7,7 +7,7 @@ are not read before them. Area is the area that synthesis reports, which include
 run 14 on, hold is the worst at either corner and the timing of routed runs is the router's own after extraction. The
 records behind the rows are ``placement_trial.rst`` (runs 1 to 11), ``power_grid_pitch.rst``, ``synthesis.rst``,
 ``first_full_pass.rst`` (runs 14 to 17), ``placement_repair.rst`` (runs 18 and 19), ``rate_changes.rst`` (runs 20 and 21)
-``test_mode_slew.rst`` (runs 22 and 23), ``port_buffers.rst`` (runs 24 and 25) and ``tail_reset.rst`` (run 26); ``whole_signoff.rst`` holds the whole sign-off runs on runs 22 and 25. From run 22 on, the routed timing is extracted with the kit's via resistances. From run 19 on, the placed
+``test_mode_slew.rst`` (runs 22 and 23), ``port_buffers.rst`` (runs 24 and 25), ``tail_reset.rst`` (run 26) and ``eco.rst`` (run 27, the revision of run 26 after the jitter and aging review, whose hold uses 10 ps of uncertainty); ``whole_signoff.rst`` holds the whole sign-off runs on runs 22 and 25. From run 22 on, the routed timing is extracted with the kit's via resistances. From run 19 on, the placed
 figure is the one after the setup repair that placement now makes; the figure before it is in the record.
 
 .. list-table::
@@ -192,6 +192,15 @@ figure is the one after the setup repair that placement now makes; the figure be
      - -13.7 placed (-145.2 before its repair); +45.0 routed
      - -0.014 placed; 0 routed
      - +8.2 ps (FF)
+     - none
+     - 0
+     - 32,121
+   * - 27
+     - 138,279 (run 26's layout with 1,645 cells added and 33 resized)
+     - GDS, as a revision of run 26's routed database
+     - +44.0 routed
+     - 0 routed
+     - +7.0 ps (FF), with 10 ps of uncertainty
      - none
      - 0
      - 32,121

@@ -1,0 +1,165 @@
+Revision after the jitter and aging review
+==========================================
+
+After the netlist was frozen, the clock-jitter and aging review raised the hold uncertainty of every clock from 5 to
+10 ps, in both modes and at every corner, and cut the data transition limit from 120 to 90 ps. Setup uncertainty
+stays at 35 ps and clock transition at 80 ps. The base, the routed layout of run 26, closes to the original figures.
+Run 27 is its revision: an ECO on a copy of the base's routed database that meets the new figures and loses no
+setup. The clock tree, the macros, the pins, the power grid and every register stay where the base has them.
+
+The revision's constraints (``eco/func.sdc`` and ``eco/shift.sdc``) read the base's and set the two new values. The
+sign-off configuration ``signoff/qm_eco.toml`` includes ``signoff/qm_eco.limits.toml``, a full copy of the locked
+limits with only those two values changed, and freezes the base's layout in its ``[frozen]`` table.
+
+The base under the new limits
+-----------------------------
+
+The sign-off command's slack and electrical checks on the base's layout, against the revision's limits
+(``signoff run signoff/qm_eco.toml --only slack,electrical -D layout=pnr -j 2``, 59 minutes):
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 3536 s
+           fail slew/func/SS: 9 pins over; worst u_clock_mux.u_select/A 0.09857 ns (at most 0.09), u_clock_mux.u_mux/A2 0.09854 ns (at most 0.09)
+           fail slew/shift/SS: 9 pins over; worst u_clock_mux.u_select/A 0.09857 ns (at most 0.09), u_clock_mux.u_mux/A2 0.09854 ns (at most 0.09)
+   FAIL  slack        41 of 42 items passed, 3542 s
+           fail hold/shift/FF: -0.000258 ns (at least 0), u_ring_node.csr_addr[2]$_DFFE_PP_/QN to u_csr.access_addr[7]$_DFFE_PP_/SI; 1 of 61878 endpoints miss, by 0.000258 ns in all
+   figures: period_ns=1.176 setup_slack_ns=0.054021 hold_slack_ns=-0.000258
+
+The base misses little: nine pins over 90 ps at SS (two at the test clock mux on the test mode input's tree, two at
+port buffers and five at repair buffers), and one scan hop in shift mode at FF, 0.26 ps short. Function-mode hold keeps
+0.7 ps at FF. The base's 5,785 hold buffers (named ``hold<N>`` by the repair) take 485.9 um2 of 27,339.4 um2 of cell
+area, 1.78%.
+
+The router's timer, with the base's own extraction and the same constraints (``eco/setup.tcl``), read hold 2.5 ps
+better than the sign-off timer at FF in function mode (3.2 against 0.7 ps) and 0.7 ps better in shift mode, where it
+found no miss. It put the transition of ``u_clock_mux.u_select/A`` 4.9 ps under the sign-off timer's, and that of
+``load_slew56986/A`` 10 ps over it. The repairs therefore aim inside the limits by more than these differences: hold
+to 4 ps over the new uncertainty, and transition to 84 ps.
+
+Changes
+-------
+
+Each stage starts from the one before, locks every placed cell and frees only the cells that it adds or resizes
+for the legalizer, so no cell of the base moves. The clock nets and the cells that drive them are held by
+``set_dont_touch``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Stage
+     - Cells
+     - Change
+   * - Slew
+     - 32 swapped, 1 sized, 5 added
+     - 66 pins were over 84 ps on the base's extraction with the test mode input and the scan enable free. The
+       drivers took a faster threshold of the same footprint where that was enough (32, all buffers and inverters,
+       30 of them from RVT to LVT and two to SLVT), one inverter a larger drive where it fitted at its own
+       origin, and five nets driven by registers or long wires a buffer each.
+   * - Hold
+     - 1,640 added
+     - Every cell present was held, so that the repair only adds buffers: 1,617 ``BUFx2_ASAP7_75t_R`` and 23
+       ``BUFx4_ASAP7_75t_R``, on ends under 4 ps.
+   * - Route
+     - none
+     - 3,446 nets without wires routed incrementally, with no violation left and no antenna violation, in 37 s.
+   * - Finish
+     - fill
+     - fill put back, the router's checker clean after fill, extraction.
+
+Against the base, 1,645 cells were added and 33 resized, and none moved or went. That is 1,678 of the base's 189,277
+cells, 0.89% against the 4% budget. Hold buffers of base and revision together, 7,425, take 606.2 um2 of 27,460.0
+um2, 2.21% against the 8% budget. 1,903 nets of the base have new wiring, most of them nets cut by a hold buffer.
+Two of them are clock leaf nets (``clknet_leaf_611_clk`` and ``clknet_leaf_7__029489_``), whose wires the router
+moved by less than a track at one pin to make way. Their cells, pins and sinks are unchanged.
+
+Results
+-------
+
+Slack and transition from the sign-off command's checks on the revision (``signoff run signoff/qm_eco.toml --only
+slack,electrical -j 2``), beside the same checks on the base:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (sign-off, revision's limits)
+     - Base (run 26)
+     - Revision (run 27)
+     - Limit
+   * - Setup, func, SS
+     - +54.0 ps
+     - +54.7 ps
+     - 0
+   * - Setup, func, TT and FF
+     - +241.8 ps, +304.4 ps
+     - +241.2 ps, +304.0 ps
+     - 0
+   * - Setup, shift, SS, TT and FF
+     - +1,046.7, +1,088.0, +1,111.6 ps
+     - +1,046.6, +1,088.0, +1,111.6 ps
+     - 0
+   * - Hold, func, SS, TT and FF
+     - +16.4, +5.4, +0.7 ps
+     - +20.2, +12.4, +4.5 ps
+     - 0
+   * - Hold, shift, SS, TT and FF
+     - +9.6, +5.3, -0.3 ps
+     - +20.2, +12.4, +5.3 ps
+     - 0
+   * - Pins over 90 ps, SS, either mode
+     - 9 (98.6 ps worst)
+     - 0 (83.5 ps worst)
+     - 0
+   * - Worst data transition, TT and FF
+     - 75.6 ps, 70.3 ps
+     - 73.5 ps, 70.4 ps
+     - 90 ps
+   * - Cells touched, of the base's 189,277
+     -
+     - 1,678 (0.89%)
+     - 4%
+   * - Hold buffers, share of cell area
+     - 1.78%
+     - 2.21%
+     - 8%
+
+Setup moved by no more than 0.6 ps in any mode and corner (function mode at TT) and gained 0.7 ps at SS. The worst
+hold of the revision, 4.5 ps at FF, is a pass-through input (``pt_in_data[156]`` to
+``u_pass.g_group[2].first_word[28]``). Paths through the SRAMs rest on their typical-only views, so their figures are
+estimates.
+
+Sign-off output of the revision:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 3613 s
+           note: neither Liberty nor the SDC limits fanout
+   PASS  slack        42 of 42 items passed, 3620 s
+           note: paths that touch fakeram7_2048x39, fakeram7_256x32, fakeram7_64x28 and 1 more are estimates: the timing views are typical only
+   figures: period_ns=1.176 setup_slack_ns=0.054692 hold_slack_ns=0.004512
+   SIGNOFF PARTIAL qm_eco (not signed off): 2 passed; not run: lock, design, bench, ...
+
+The router's timer on the revision's own extraction (``eco/finish.tcl``) reads setup +44.0 ps at SS (+45.0 ps on
+the base), hold +7.0 ps at FF in both modes and +20.3 ps at SS, and 84.2 ps as the worst data transition.
+
+Other checks of the revision, run on this layout:
+
+- ``make eco-checks``: registers, taps, supply wiring and supply pins as in the base; 1,678 cells touched; hold
+  buffers 2.21% of the cell area. ``make eco-checks-cases`` shows each check failing on its spoiled input.
+- ``make eco-own-checks``: the sixteen scan chains shift, no output is unknown after either reset, utilization is
+  67.37% over the core less macros and halos, SLVT cells are 6.65%, and a credit pulse reaches its command in 9
+  cycles.
+- ``make equiv NETLIST=build/eco/final.v``: the revision's netlist is equal to the synthesized netlist register by
+  register, and that one to the RTL.
+- ``make views``: the abstract of the revision equals the base's but for the tool's stamp line.
+
+Not run
+-------
+
+The whole sign-off of the revision has not run. Of its checks only slack and electrical ran here. Frozen, placement,
+routing, DRC, LVS, power, IR drop, gate-level simulation and the timing audit are left to the whole run, and so is
+the goal on the dequeue rate, which the revision inherits from the base. The two clock leaf nets that the router
+moved are counted by ``check_eco_frozen.py`` and not judged. A route that holds every clock net in place, by writing
+them as special wires in a scratch session, was not tried.

@@ -17,6 +17,14 @@ Status
 
 The design is **not signed off**. Figures below come from these layouts:
 
+- Run 27 is the revision of run 26 that the clock-jitter and aging review called for after netlist freeze: hold
+  uncertainty 10 ps on every clock and data transition at most 90 ps (`runs/eco.rst`). It is an ECO on run 26's
+  routed database, with its own constraints (`eco/`) and sign-off configuration (`signoff/qm_eco.toml`), and its
+  views are the ones handed to the top level (`doc/integration.rst`). It added 1,645 cells and resized 33, 0.89% of
+  the base's cells, and moved none. The sign-off command's slack and electrical checks pass on it against the new
+  limits: setup +54.7 ps (func, SS), hold +4.5 ps (func, FF) and +5.3 ps (shift, FF), worst data transition 83.5 ps.
+  The same checks on run 26 under the new limits found 9 pins over 90 ps and one hold miss of 0.3 ps in shift mode.
+  Its whole sign-off run has not been made.
 - Run 26 is the present layout: the RTL of commit b9b230c, whose serve engine resets its list tails for the ecc run
   that failed in the four-state simulator (`runs/tail_reset.rst`), through synthesis and the unchanged flow of
   commit 1abda1a. Two runs of the sign-off command at commit d4e8560 (same RTL and flow) pass on it every check they hold, which is all but the lock,
@@ -70,6 +78,7 @@ rate, 498 against 500.
 | Data transition, every corner, test mode input free | at most 120 ps | 103.5 ps SS, 70.9 ps FF | the same |
 | SLVT share | at most 28% | 6.7% | the same |
 | Murphi models of the list protocols and the flow-state pipeline | run, no error | five runs pass; each of 20 planted faults gives its counterexample | `make model`, `make model-faults` (a255ed4) |
+| Revision after the jitter and aging review: hold with 10 ps of uncertainty, data transition | 0 or better; at most 90 ps; at most 4% of cells touched, hold buffers under 8% of cell area | hold +4.5 ps (func, FF), +5.3 ps (shift, FF); 83.5 ps; 0.89%; 2.21% | sign-off slack and electrical checks, `make eco-checks`, run 27 |
 | Full sign-off | SIGNOFF PASS | not reached: SIGNOFF OPEN on run 25, with only `goals` open; run 26 passes every check that ran on it | whole run on run 25 (2fef429) |
 
 Synthesis turns register enables into clock gates, which took the netlist from 155,568 to 133,032 cells and the
@@ -98,9 +107,12 @@ the scripts use and calls `make ci`.
 Other targets: `make bench` (the twelve bench runs), `make synth`, `make cells` (counts at several FLOWS values),
 `make place`, `make gds` (the layout to a merged GDS), `make layout-checks`, `make own-checks` and
 `make own-checks-cases` (the project's checks of the routed design, and their failing inputs), `make placed-image`,
-`make routed-image`, `make views` (the hand-off views of the routed block: abstract LEF, function-mode SDC,
-a timing model at each corner, netlist, parasitics and GDS), `make model` (the Murphi models; needs the Debian package rumur), and `make signoff`, which
-rebuilds everything from the sources to GDS and runs the sign-off command and the own checks.
+`make routed-image`, `make eco` (the revision of the routed layout, from a copy of its database), `make eco-checks`
+and `make eco-checks-cases` (the revision's frozen placement, power grid and budgets, and their failing inputs),
+`make views` (the hand-off views of the revision in `build/eco/handoff`: abstract LEF, both modes' SDC, a timing model
+at each corner, netlist, parasitics and GDS; the base's views are built beside them), `make model` (the Murphi models;
+needs the Debian package rumur), and `make signoff`, which rebuilds the base and the revision from the sources to GDS,
+runs both sign-offs side by side and the own checks of both layouts.
 
 Layout
 ------
@@ -116,6 +128,7 @@ Layout
 | `murphi/` | the Murphi models of the list protocols and the flow-state pipeline |
 | `constraints/` | timing constraints by mode (`func`, `shift`), by clock and interface |
 | `flow/` | the layout stages |
+| `eco/` | the revision's constraints and stages on the base's routed database |
 | `scripts/` | the project's own checks |
 | `tools/` | everything specific to the synthesis, place-and-route, simulation and equivalence tools |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
