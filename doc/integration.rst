@@ -75,27 +75,184 @@ Scan
 
 The scan ports are on the south edge. The tester's input and output delays are 30% of the 10 ns shift period. The reset synchronizers are outside the chains, so ``rst_n`` and ``ring_rst_n`` must be held high during shift.
 
-Edges
------
+Pins and edges
+--------------
+
+The abstract places every signal pin on the die's edge. The west and east pins alternate between M4 and M6, and the
+north and south pins are on M5.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 12 58 10 20
 
    * - Edge
      - Ports
+     - Pins
+     - Layers
    * - North
      - ``ing_*``, ``ring_*``, ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``
+     - 164
+     - M5
    * - South
      - ``ret_*``, ``scan_*``
+     - 48
+     - M5
    * - West
      - ``pt_in_data``, ``pt_in_side``
+     - 1,088
+     - M4 and M6
    * - East
      - ``pt_out_data``, ``pt_out_side``, and ``egr_*`` in the middle of the edge
+     - 1,133
+     - M4 and M6
 
-The block's supply pins are its straps on M9. Signals use M1 to M7, and M8 and M9 carry power only. The block's own grid is held to 3% static drop per rail from its M9 pins. The drop of the top-level grid up to those pins adds to it and must be budgeted at the top.
+Clocks and resets at the pins
+-----------------------------
+
+The clock figures below come from the timing models of the revision (run 27). The pulse widths are the largest that
+the models require over their input transition table, and the insertion delay runs from the pin to the registers,
+earliest to latest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 20 20
+
+   * - Pin
+     - Period or low time
+     - Minimum pulse, high and low, SS
+     - Minimum pulse, high and low, FF
+     - Insertion delay, SS and FF
+   * - ``clk``
+     - 1.176 ns (10 ns in shift mode)
+     - 135 ps, 127 ps
+     - 64 ps, 85 ps
+     - 290 to 330 ps, 178 to 207 ps
+   * - ``ring_clk``
+     - 5.0 ns
+     - 93 ps, 101 ps
+     - 48 ps, 53 ps
+     - 129 to 145 ps, 77 to 86 ps
+   * - ``rst_n``
+     - low for at least four ``clk`` cycles (4.704 ns at 850 MHz)
+     -
+     -
+     -
+   * - ``ring_rst_n``
+     - low for at least four ``ring_clk`` cycles and at least four ``clk`` cycles (20 ns at 200 MHz)
+     -
+     -
+     -
+
+The models give ``clk`` a minimum period of 1.132 ns at SS and 0.804 ns at FF, and ``ring_clk`` one of 0.753 ns and
+0.388 ns, from the block's internal paths.
+
+Port budgets
+------------
+
+Every budget is an external delay measured from the mean arrival of the port's clock at the block's registers. The
+minimum external delay is 0 everywhere. Each input is driven by a ``BUFx4_ASAP7_75t_R`` and each output is loaded
+with 10 fF in the block's constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 16 16
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input budget
+     - Output budget
+   * - Ingress
+     - ``ing_*``
+     - ``clk``
+     - 530 ps
+     - 530 ps
+   * - Egress
+     - ``egr_*``
+     - ``clk``
+     - 470 ps
+     - 470 ps
+   * - Pointer return
+     - ``ret_*``
+     - ``clk``
+     - 640 ps
+     - 640 ps
+   * - Register ring
+     - ``ring_*``
+     - ``ring_clk``
+     - 2.5 ns
+     - 2.5 ns
+   * - Pass-through
+     - ``pt_*``
+     - ``clk``
+     - 590 ps
+     - 590 ps
+   * - Scan, and every port in shift mode
+     - ``scan_*``
+     - ``clk``
+     - 30% of the period
+     - 30% of the period
+
+Power
+-----
+
+The supply pins are the block's M9 straps, 18 for ``VDD`` and 18 for ``VSS``, each 1.6 um wide and running the full
+height of the core at a pitch of 10.8 um. Signals use M1 to M7, and M8 and M9 carry power only. The block's own grid
+is held to 3% static drop per rail from its M9 pins. The sign-off power and drop checks on the base (run 26) gave
+81.3 mW on the workload, 40.3 mW of it in the SRAMs, and 0.87% of drop. They have not run on the revision, whose hold
+and slew cells add 0.4% of cell area. The drop of the top-level grid up to the M9 pins adds to the block's own and
+must be budgeted at the top.
+
+Placement of the pass-through
+-----------------------------
+
+The pass-through bus must run straight across the block. Bit i of ``pt_in_data`` and ``pt_out_data``, and of the
+sideband, lie at the same height on the west and east edges, so the west neighbour's output pins and the east
+neighbour's input pins must be placed at the heights of the block's pins. The abstract blocks M1 to M9 over the
+whole block, so no top-level wire may cross it, and the bus is carried inside the block on M4 and M6. Each side has
+590 ps of the ``clk`` cycle for its wire and its neighbour's logic.
 
 Hand-off views
 --------------
 
-The views handed to the top level are those of the ECO revision: GDS, the netlist, the LEF abstract, the Liberty timing views for the slow and fast corners, the parasitics (SPEF) and the constraints (SDC) for the ``func`` and ``shift`` modes. The base revision's sign-off is kept as the record. Memory timing in these views rests on the kit's abstract macro models and is an estimate.
+The views handed to the top level are those of the revision made after the clock-jitter and aging review (run 27,
+the run record of the revision). Its constraints time hold with 10 ps of clock uncertainty and hold data transition
+to 90 ps at every corner. ``make views`` builds the views in ``build/eco/handoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 56
+
+   * - View
+     - File
+     - Content
+   * - Layout
+     - ``qm_top.gds``
+     - the routed revision with the kit's cell layouts merged; the SRAMs stay empty cells, as the kit ships no layouts
+       of them
+   * - Netlist
+     - ``qm_top.v``
+     - the routed revision, without taps and fill
+   * - Abstract
+     - ``qm_top.lef``
+     - pins and the blocked layers; equal to the base's abstract but for the tool's stamp line, because the revision
+       moved no pin and changed no outline
+   * - Timing models
+     - ``qm_top_slow.lib``, ``qm_top_fast.lib``
+     - function mode at SS and at FF, each written in a session of its own
+   * - Parasitics
+     - ``qm_top.spef``
+     - the router's extraction of the revision, with the kit's via resistances
+   * - Constraints
+     - ``qm_top_func.sdc``, ``qm_top_shift.sdc``
+     - the revision's constraints of both modes as the timer holds them, with the port budgets written against a
+       register clock pin near the mean arrival; they source nothing
+
+Every view comes from the revision. The base's views are built beside them in ``build/pnr/views`` and stay with the
+base's sign-off as its record. No view of the base is handed over.
+
+The timing models describe the function mode only, at the slow and the fast corner. There is no typical model and no
+model of the shift mode, which the top times from ``qm_top_shift.sdc`` and the netlist. The models leave out the
+ports' driving cells, because the top's own drivers take their place, and they carry a transition limit of about
+90 ps on the inputs. Paths through the SRAMs rest on the kit's macro views, which have typical timing only and carry
+twice the cells' derate, so the figures of those paths are estimates. The models hold no crosstalk.
