@@ -56,7 +56,8 @@ for the legalizer, so no cell of the base moves. The clock nets and the cells th
      - 66 pins were over 84 ps on the base's extraction with the test mode input and the scan enable free. The
        drivers took a faster threshold of the same footprint where that was enough (32, all buffers and inverters,
        30 of them from RVT to LVT and two to SLVT), one inverter a larger drive where it fitted at its own
-       origin, and five nets driven by registers or long wires a buffer each.
+       origin, and five nets a buffer each: one driven by a pass-through register and four whose drivers no
+       swap or size in place could mend.
    * - Hold
      - 1,640 added
      - Every cell present was held, so that the repair only adds buffers: 1,617 ``BUFx2_ASAP7_75t_R`` and 23
