@@ -89,7 +89,7 @@ Each run is one ``+test`` with one ``+seed``. The seed sets the port, wheels and
    * - ``+test=single_port +seed=1``
      - One port alone with a weight-3 and a weight-1 wheel, each with one backlogged flow (3:1), then one flow served back to back. Both must reach 490 dequeues per 1,000 cycles. Then each of the other seven ports alone, with its own weight-3 and weight-1 wheels, must reach 490 over 2,000 cycles. Two rate slots are always held in the port's copies of closed entries, so no round change waits for a slot-list read. Last, the first port alone has one backlogged wheel on each of eight rate slots, with products 1 to 128 made by weights and by one, two or four members. Its ``FIGURE single_port_spread_per_kcycle`` over 6,282 cycles (nine repeats of its 128 steps) after 1,000 of warm-up must reach the 365 that the specification derives (section Eight rate slots on one port), and its shares are compared against the model.
    * - ``+test=shares +seed=2``
-     - A wheel with one of four members backlogged against one member of the same weight (1:1), weight 7 against weight 1 on a second port, four, one and two members at weights 2, 2 and 5 (8:2:10) with ring order, and a weight written in traffic (8:10:10). Then all eight ports at once, each with wheels of weights 1 (0 on the even ports), 3 and 8 on three rate slots (1:3:8), then weight 3 against weight 1 on every port (3:1) while a weight-8 wheel on the next faster slot joins and leaves with one cell at a time, whose last cell must leave once the other wheels have drained.
+     - A wheel with one of four members backlogged against one member of the same weight (1:1), weight 7 against weight 1 on a second port, four, one and two members at weights 2, 2 and 5 (8:2:10) with ring order, and a weight written in traffic (8:10:10). Then all eight ports at once, each with wheels of weights 1 (0 on the even ports), 3 and 8 on three rate slots (1:3:8), then weight 3 against weight 1 on every port (3:1) while a weight-8 wheel on the next faster slot joins and leaves with one cell at a time, whose last cell must leave once the other wheels have drained. Last, a weight-1 wheel beside a backlogged weight-64 wheel on the same port is given two cells, then weight 64 at one of 18 delays from 0 to 272 cycles after its first cell leaves, then one more cell, so that some writes land while the emptied wheel is still on its slot list. Both wheels are then kept backlogged (1:1), and the wheel is set back to weight 1 once it has drained.
    * - ``+test=single_cell +seed=3``
      - Six single-cell flows on one wheel, two of them moved there by ``FLOW_WHEEL``, at random refill rates and credit delays. Then a flow refilled after its last cell before the other flow is served, and one refilled after its wheel drained. Then the four-flow splice sequence (one flow backlogged, two join, a fourth joins after the splice). Then 512 single-cell flows on all ports, with the rate printed.
    * - ``+test=one_macro +seed=4``
@@ -175,7 +175,7 @@ The runs below were made by the sign-off command's bench check (Verilator 5.046,
    * - single_port
      - pass; 3:1 held, one port alone at 500 dequeues per 1,000 cycles, one flow back to back at 500, each of the other seven ports alone at 500
    * - shares
-     - pass; every share within tolerance, 1:3:8 on all ports, 3:1 held beside the joining wheels, and the last cell of each joining wheel leaves once the refills stop
+     - pass; every share within tolerance, 1:3:8 on all ports, 3:1 held beside the joining wheels, the last cell of each joining wheel leaves once the refills stop, and 1:1 after each of the 18 weight writes around the drop
    * - single_cell
      - pass; 500 and 500 per 1,000 cycles, the four-flow second-splice sequence drains
    * - one_macro
@@ -223,6 +223,40 @@ A ring reset of four ``clk`` cycles in function mode is shorter than one ``ring_
 With these phases the ring run takes 98,992 cycles at seed 8 (25,639 before), the ecc run 73,903 (60,267) and the resets run 29,525 (26,696), and the other nine Verilator logs are unchanged. ``make bench`` takes 10.2 s on a machine with a load average of 20, of which 9.6 s is Verilator time (1.9 s for the ring run, 1.4 s for the ecc run and 2.1 s for reset_sweep). In the four-state simulator all twelve runs were made at their bench seeds. The ring and ecc runs fail with the misses above, and the other ten pass. A first version of the bench kept the time of the last ``clk`` edge in an ``always`` block of its own, which changed the order of the bench's processes in the four-state simulator, so that the one_macro run read 488 stride dequeues per 1,000 cycles at seed 4 against 490 with the bench before and failed its bar of 490. The time is now kept in the block that counts the cycles, and the run reads 490 again. The sign-off command's coverage, mutants and gate-level checks were not run on this bench. Coverage and mutants judge only a bench whose runs all pass, and the ring and ecc runs fail on the present RTL.
 
 The steps of the ring run that follow the moves used to take their flows by number, as if every flow still sat on wheel f mod 256, and set the port check's wheel of those flows back to that wheel. This concerned the other flow kept backlogged on the wheel, the members of the waiting wheel, the flow that uses up the held port's credits and the flows of the idle wheel. The run failed at seeds 5, 12, 21, 24 and 39 of 1 to 40 in Verilator, and at seeds 8 and 10 in the four-state simulator. A moved flow was served on its new wheel's port while the bench expected the old one, a flow moved twice found no other flow on its new wheel, and at seed 12 the flow meant to use up port 7's credits had moved to a wheel of port 0, so the waiting wheel was served at once, its membership read 0 and its port write was taken. In each case the block did what the Interface document gives in section Requests that meet, because a flow joins its new wheel at its next enqueue and a port write is refused only while the wheel has members or is on a list. The steps now take the flows of a wheel from the model, and seeds 1 to 40 pass in both simulators. At the bench's own seeds all twelve logs are unchanged, and ``make bench`` takes 9.1 s of Verilator time (1.9 s for reset_sweep).
+
+Weight written before a drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shares run's last phase tests a weight write to a wheel whose membership is 0 while the wheel is still on its slot list. Such a write sets the wheel's rate slot for its next join (specification, section Rounds and list moves), but a join of a listed wheel pushes nothing, so a refill that comes before the drop leaves the wheel on its old slot. The slow wheel stands on rate slot 31 and the weight-64 wheel on slot 25, so slot 31 comes up once in 64 steps, about every 130 cycles. A trace of the serve engine, made with a monitor outside the project on the bench of this phase, placed the writes alike at seeds 1 to 8. Cycles are counted from the command of the first of the two cells, the flow empties at the visit of +129 and the walk drops the wheel at +251 where no refill has come first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 46 22
+
+   * - Delay
+     - Write lands
+     - Wheel at the write, and what follows
+     - Moved or pushed to slot 25
+   * - 0 to 96
+     - +19 to +119
+     - Membership 1. The next visit (+129 to +147) reads the new weight and marks the wheel moved, and the walk moves it
+     - +261 to +269
+   * - 112 to 192
+     - +131 to +213
+     - Listed with membership 0. The refill's join comes before the drop and pushes nothing
+     - +391 to +393
+   * - 208 and 224
+     - +227 to +247
+     - Listed with membership 0. The drop comes first and the join pushes the wheel to slot 25
+     - +262 to +286
+   * - 240 to 272
+     - +259 to +293
+     - Dropped. The join pushes the wheel to slot 25
+     - +294 to +332
+
+Six of the 18 writes at every seed therefore fall in the case in which the wheel was thought to stay on its old slot for good, and it does not. Its first visit after the refill, on slot 31, computes rate slot 25 from the new weight and one member, compares it with the slot of the round and marks the wheel moved, and the walk moves it at the next round of slot 31. The wheel reaches slot 25 about 130 cycles later than after a write that lands before the emptying visit. That follows the rules of the specification's section Rounds and list moves, which give no bound in cycles. In every window of 400 cycles, which starts 400 cycles after the refill, each wheel was served 100 times and the model's count was also 100, in all 144 windows at seeds 1 to 8 in Verilator (RTL of commit a8752c8). The shares run now takes 56,840 to 56,942 cycles over those seeds, 56,942 at its bench seed 2, and the twelve runs at their bench seeds pass in 9.6 s of Verilator time. The phase fails if no write was taken before the emptying, or if none was answered more than one slow round and 32 cycles after it, because a write lands up to about 32 cycles before its answer. The sweep must therefore reach past the drop.
+
+The share check was seen to fail on a copy of ``qm_serve.sv`` whose visits compare the new rate slot with the wheel's stored rate slot instead of the slot of the round (``tests/cases/bench/stored_slot.sed``). On that copy the weight write in the window leaves the wheel on slot 31 for good. It fails at seeds 1 to 8, each time at the first write in the window (seed 2: ``BENCH FAIL shares: weight written 112 cycles after the first of two cells: wheel 245 served 3 of 200, expected 100 (cycle 41941, 49323000)``, and the same against the model's 100). The earlier phases and the writes at delays 0 to 96 pass on that copy. A bench copy whose sweep stops at a delay of 112 cycles fails the span check (Verilator, seed 2: ``BENCH FAIL shares: weight in the drop window: writes do not span the drop (before the emptying 1, after 0) (cycle 42227, 49660000)``). Both copies were built in a scratch folder outside the repository. The phase was not run in the four-state simulator.
 
 Eight rate slots on one port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

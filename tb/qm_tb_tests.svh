@@ -289,7 +289,100 @@
     for (int p = 0; p < PORTS; p++)
       flows.push_back(p + 8 * 27);
     wait_empty(flows, 4000, "last cells of the joining wheels");
+
+    weight_in_drop_window(port);
     final_checks(1'b0);
+  endtask
+
+  // The weight is written at a swept delay after the first of two cells leaves, so that some writes land after the
+  // second empties the flow and before the walk drops the wheel. The slow wheel's slot comes up once in 64 steps,
+  // which leaves about 130 cycles between the two.
+  task automatic weight_in_drop_window(input int port);
+    int slow;
+    int fast;
+    int wheels[$];
+    int shares[$];
+    longint unsigned first_left;
+    longint unsigned answered;
+    bit before_emptying;
+    bit after_next_round;
+    // shared with the forked watcher
+    static longint unsigned emptied;
+    static bit watching;
+    slow = port + 8 * 30;
+    fast = port + 8 * 31;
+    wheels = '{slow, fast};
+    shares = '{64, 64};
+    set_weight(fast, 64);
+    lockstep = 1'b1;
+    gen_flows = '{fast};
+    gen_mode = GEN_BACKLOG;
+    wait_cycles(200);
+
+    for (int delay = 0; delay < 288; delay += 16) begin
+      send(slow, 2);
+      for (int n = 0; desc_pending[slow] != 0 || model.backlog(slow) > 1; n++) begin
+        if (n > 1000)
+          fail($sformatf("weight in the drop window: no cell of wheel %0d left within 1000 cycles", slow));
+        @(posedge clk);
+      end
+      first_left = cycle;
+
+      // emptying of the flow, seen from the commands
+      emptied = 0;
+      watching = 1'b1;
+      fork
+        while (watching) begin
+          if (emptied == 0 && model.backlog(slow) == 0)
+            emptied = cycle;
+          @(posedge clk);
+        end
+      join_none
+
+      wait_cycles(delay);
+      set_weight(slow, 64);
+      answered = cycle;
+      send(slow, 1);
+      for (int n = 0; desc_pending[slow] != 0; n++) begin
+        if (n > 100)
+          fail($sformatf("weight in the drop window: refill of wheel %0d not taken within 100 cycles", slow));
+        @(posedge clk);
+      end
+      watching = 1'b0;
+      if (emptied == 0) begin
+        before_emptying = 1'b1;
+        $display("weight in the drop window, delay %0d: answered at +%0d, flow not emptied before", delay,
+                 answered - first_left);
+      end else begin
+        if (answered - emptied > emptied - first_left + 32)
+          after_next_round = 1'b1;
+        $display("weight in the drop window, delay %0d: emptied at +%0d, answered at +%0d", delay,
+                 emptied - first_left, answered - first_left);
+      end
+
+      // both backlogged at the new weight
+      gen_flows = '{fast, slow};
+      wait_cycles(400);
+      start_window();
+      wait_cycles(400);
+      compare_shares($sformatf("weight written %0d cycles after the first of two cells", delay), wheels, shares);
+
+      // back to weight 1 once the wheel has dropped out
+      gen_flows = '{fast};
+      wait_empty('{slow}, 2000, "wheel of the weight written in the drop window");
+      wait_cycles(100);
+      set_weight(slow, 1);
+      wait_cycles(50);
+    end
+    lockstep = 1'b0;
+    gen_mode = GEN_OFF;
+    wait_empty('{fast}, 2000, "wheel beside the weight written in the drop window");
+
+    // The drop comes about one slow round after the emptying, and a write lands up to about 32 cycles before its
+    // answer, so the sweep must reach past both.
+    if (!before_emptying || !after_next_round)
+      fail($sformatf("weight in the drop window: writes do not span the drop (before the emptying %0d, after %0d)",
+                     before_emptying, after_next_round));
   endtask
 
   // sends count cells on a flow through the generator queue

@@ -1,0 +1,1 @@
+s/^      visit_slot = visit_slot | (round_slot\[p\] & {5{visit_select\[p\]}});$/      for (int b = 0; b < 5; b++)\n        visit_slot[b] = visit_slot[b] | (pick_bit(wheel_slot[b], cur_low[p], cur_high[p]) \& visit_select[p]);/

@@ -115,7 +115,7 @@ Layout
 | `macros/` | behavioural models of the four SRAM macros |
 | `tb/` | the top-level testbench and the reference model |
 | `tests/unit/` | unit benches of the core and the periphery |
-| `tests/cases/` | inputs of the project's own checks and the model checkers' counterexamples |
+| `tests/cases/` | inputs of the project's own checks, bad inputs of the bench and the model checkers' counterexamples |
 | `tests/gate/` | netlist testbenches of the own checks (scan shift, unknown outputs after reset) |
 | `murphi/` | the Murphi models of the list protocols and the flow-state pipeline |
 | `constraints/` | timing constraints by mode (`func`, `shift`), by clock and interface |
