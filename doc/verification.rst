@@ -214,13 +214,13 @@ The clear sweep of the ring run tests the rule of the Interface document, sectio
    BENCH FAIL ring: DESC_DROP_COUNT write cleared a drop in its own cycle, which a read in its place does not see (drop at edge 14 of the request, parity 1)
    BENCH FAIL ring: STATUS.descriptor_dropped write cleared a drop in its own cycle, which a read in its place does not see (drop at edge 14 of the request, parity 1)
 
-The register block takes a write to a counter or to ``STATUS`` in place of the events of that cycle, so the clear wins and the event is lost. This is a fault of the RTL, and the ring run stays failing as a listed miss. A copy of the register block in which the events of the cycle are added after the clear passes the ring run at seeds 1 to 8 in the four-state simulator and at seed 8 in Verilator.
+The register block took a write to a counter or to ``STATUS`` in place of the events of that cycle, so the clear won and the event was lost. This was a fault of the RTL. The register block now adds the events of the cycle after the clear (commit db9e718), and the ring run passes at seeds 1 to 8 in Verilator and in the sign-off bench check at commit 436350f.
 
-The ecc run's free-list link phase follows a core reset, after which the free list ends at pointer 4095. With returns held, 24 cells are queued and served, the ingress stops taking pointers and a double error is armed on link memory 9. The returns are then let out one at a time, and the first that finds the cache full (the 16th at seeds 1 to 9) takes the injection, because it is appended to the list by writing the link of pointer 4095. The ingress then takes every pointer it is offered until ``ing_free_valid`` has been low for 400 cycles. Exactly the pointers held by the block must come out, 4095 among them, less the returns from the 16th on. ``LOST_POINTER_COUNT`` and ``ECC_DOUBLE_COUNT`` must read 1, ``STATUS.ecc_double_seen`` 1 and ``ECC_FAIL_INFO`` memory id 9. A dropped descriptor and a returned pointer must then be handed out again, and 60 returns with the ingress stopped, 12 of them beyond the full cache, must all come out again. On the present RTL every figure holds except ``ECC_FAIL_INFO``, which names the free-pointer memory (id 13) rather than the link memory that held the bad word, at every seed from 1 to 8 and at the bench's seed 9: ``BENCH FAIL ecc: ECC_FAIL_INFO after a free-list link error: register 0006 reads 80680000, expected 80480000 under mask ffffffff``. The Interface document was written to name the memory that holds the bad word, as for every other double error, and the ecc run stays failing as a listed miss until the RTL follows it. A copy whose refill keeps the next pointer of the failed word fails the phase on pointer conservation (Verilator, seed 9: ``BENCH FAIL ecc: pointer 0 handed out while owner is 1 (cycle 59417, 69875000)``).
+The ecc run's free-list link phase follows a core reset, after which the free list ends at pointer 4095. With returns held, 24 cells are queued and served, the ingress stops taking pointers and a double error is armed on link memory 9. The returns are then let out one at a time, and the first that finds the cache full (the 16th at seeds 1 to 9) takes the injection, because it is appended to the list by writing the link of pointer 4095. The ingress then takes every pointer it is offered until ``ing_free_valid`` has been low for 400 cycles. Exactly the pointers held by the block must come out, 4095 among them, less the returns from the 16th on. ``LOST_POINTER_COUNT`` and ``ECC_DOUBLE_COUNT`` must read 1, ``STATUS.ecc_double_seen`` 1 and ``ECC_FAIL_INFO`` memory id 9. A dropped descriptor and a returned pointer must then be handed out again, and 60 returns with the ingress stopped, 12 of them beyond the full cache, must all come out again. On the RTL before commit db9e718 every figure held except ``ECC_FAIL_INFO``, which named the free-pointer memory (id 13) rather than the link memory that held the bad word, at every seed from 1 to 8 and at the bench's seed 9: ``BENCH FAIL ecc: ECC_FAIL_INFO after a free-list link error: register 0006 reads 80680000, expected 80480000 under mask ffffffff``. The Interface document names the memory that holds the bad word, as for every other double error. The free-pointer block now hands the register block the link memory's id (8 or 9) with a pointer lost to a link error, and 13 otherwise, and the ecc run passes at seeds 1 to 8 in Verilator and in the sign-off bench check at commit 436350f. A copy whose refill keeps the next pointer of the failed word fails the phase on pointer conservation (Verilator, seed 9: ``BENCH FAIL ecc: pointer 0 handed out while owner is 1 (cycle 59417, 69875000)``).
 
 A ring reset of four ``clk`` cycles in function mode is shorter than one ``ring_clk`` cycle and breaks the Interface document's minimum of four ``ring_clk`` edges, so the resets run gives the shortest ring reset in two forms. One holds ``ring_rst_n`` for four ``ring_clk`` edges. The other 16 hold it for exactly four ``clk`` cycles in test mode, with traffic running, asserted 0.3 of a period after an edge and released 0.3 of a period after the fourth. Those follow a ``WHEEL_CONFIG`` read by 1 to 16 cycles, so some cut it while the core's half waits for the table. All pass at seeds 1 to 8 in Verilator and at seed 10 in both simulators. On a copy in which the ring reset does not reach the core's half of the handshake, the stale answer of the cut read is given to the request in the first running cycle (Verilator, seed 10: ``BENCH FAIL resets: request in the first cycle after a ring reset of four clk cycles answered 1 op 10 data 00020001 (cycle 5440, 6398000)``). The longer ring resets of the same run pass on that copy, because the table access ends long before the node leaves its reset.
 
-With these phases the ring run takes 98,992 cycles at seed 8 (25,639 before), the ecc run 73,903 (60,267) and the resets run 29,525 (26,696), and the other nine Verilator logs are unchanged. ``make bench`` takes 10.2 s on a machine with a load average of 20, of which 9.6 s is Verilator time (1.9 s for the ring run, 1.4 s for the ecc run and 2.1 s for reset_sweep). In the four-state simulator all twelve runs were made at their bench seeds. The ring and ecc runs fail with the misses above, and the other ten pass. A first version of the bench kept the time of the last ``clk`` edge in an ``always`` block of its own, which changed the order of the bench's processes in the four-state simulator, so that the one_macro run read 488 stride dequeues per 1,000 cycles at seed 4 against 490 with the bench before and failed its bar of 490. The time is now kept in the block that counts the cycles, and the run reads 490 again. The sign-off command's coverage, mutants and gate-level checks were not run on this bench. Coverage and mutants judge only a bench whose runs all pass, and the ring and ecc runs fail on the present RTL.
+With these phases the ring run takes 98,992 cycles at seed 8 (25,639 before), the ecc run 73,903 (60,267) and the resets run 29,525 (26,696), and the other nine Verilator logs are unchanged. ``make bench`` takes 10.2 s on a machine with a load average of 20, of which 9.6 s is Verilator time (1.9 s for the ring run, 1.4 s for the ecc run and 2.1 s for reset_sweep). In the four-state simulator all twelve runs were made at their bench seeds. On the RTL of that time the ring and ecc runs failed with the misses above, and the other ten passed. A first version of the bench kept the time of the last ``clk`` edge in an ``always`` block of its own, which changed the order of the bench's processes in the four-state simulator, so that the one_macro run read 488 stride dequeues per 1,000 cycles at seed 4 against 490 with the bench before and failed its bar of 490. The time is now kept in the block that counts the cycles, and the run reads 490 again. The sign-off command's coverage, mutants and gate-level checks were not run on this bench. Coverage and mutants judge only a bench whose runs all pass, and the ring and ecc runs then failed. The whole sign-off runs on layout runs 28 and 29 (commit 436350f) ran them on the present RTL and bench.
 
 The steps of the ring run that follow the moves used to take their flows by number, as if every flow still sat on wheel f mod 256, and set the port check's wheel of those flows back to that wheel. This concerned the other flow kept backlogged on the wheel, the members of the waiting wheel, the flow that uses up the held port's credits and the flows of the idle wheel. The run failed at seeds 5, 12, 21, 24 and 39 of 1 to 40 in Verilator, and at seeds 8 and 10 in the four-state simulator. A moved flow was served on its new wheel's port while the bench expected the old one, a flow moved twice found no other flow on its new wheel, and at seed 12 the flow meant to use up port 7's credits had moved to a wheel of port 0, so the waiting wheel was served at once, its membership read 0 and its port write was taken. In each case the block did what the Interface document gives in section Requests that meet, because a flow joins its new wheel at its next enqueue and a port write is refused only while the wheel has members or is on a list. The steps now take the flows of a wheel from the model, and seeds 1 to 40 pass in both simulators. At the bench's own seeds all twelve logs are unchanged, and ``make bench`` takes 9.1 s of Verilator time (1.9 s for reset_sweep).
 
