@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed by reading the requirements and the architecture alone and working concrete cases through them. Findings R1 to R13 come from the review before design work, and S1 to S6 from a second reading of the same architecture. The requirements were not eased. The fix column gives the design's answer as the specification describes it, and the last column names the testbench run (Verification document), the Murphi model (Model checking document) or the layout run record that covers the case.
+The architecture was reviewed by reading the requirements and the architecture alone and working concrete cases through them. Findings R1 to R13 come from the review before design work, and S1 to S6 from a second reading of the same architecture. E1 and E2 come from a reading of a change that read the next round's slot-list entry early (run record of the early slot-list reads), which is not in the design. The requirements were not eased. The fix column gives the design's answer as the specification describes it, and the last column names the testbench run (Verification document), the Murphi model (Model checking document) or the layout run record that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,13 @@ The architecture was reviewed by reading the requirements and the architecture a
      - The asynchronous assertion of the core reset reached the handshake logic, which keeps running through a core reset, at different edges in different flops. The handshake could hang or acknowledge a lost write.
      - Each reset synchronizer's output passes through two plain flops before any synchronous logic uses it, so assertion is synchronous too. The ring reset enters the core the same way.
      - Run ``reset_sweep``. Crossing check of the sign-off.
+   * - E1
+     - critical
+     - With the next round's entry read early into the port's copies, an early read may go ahead of the port's own waiting write of the entry closed for the same slot. Where that slot's copy leaves the copies meanwhile and the write is made before the word arrives, a check made only at the word's arrival keeps the old word, and the next round on that slot starts without the wheels of the last close.
+     - The change is not in the design. A word read early would be kept only where its slot has, in the cycle of the read, no copy, no round handed out or in flight and no waiting write.
+     - Not covered: the change was left out, and the single_port goal on eight rate slots stays open.
+   * - E2
+     - major
+     - Found by reading the design while E1 was worked. A weight write to a wheel with membership 0 sets the rate slot for the wheel's next join, but a wheel still on its slot list when a refill joins is pushed nowhere, so it might stay on its old slot for good.
+     - No change. The wheel's next visit on the old slot compares the new rate slot with the slot of its round and marks the wheel moved, and the walk moves it one round of the old slot later. The specification, section Rounds and list moves, now says so.
+     - Run ``shares``, weight written at 18 delays around the drop, 1:1 in every window at seeds 1 to 8. Fails on a copy that compares with the stored slot (``tests/cases/bench/stored_slot.sed``).

@@ -458,7 +458,7 @@ Each port keeps copies of the slot-list entries of four of its slots, and writes
 
 The walk steps past a visited wheel in the cycle of its selection, so the next wheel is the port's current wheel in the phase A that follows. A wheel whose membership is 0, or that has failed, is dropped from its lists when the walk reaches it. The drop waits while a visit of the wheel is in flight, up to the cycle after that visit's modify stage, in which the membership is taken with that stage's result. A wheel whose rate slot changed at a visit is pushed to the new slot when the walk next reaches it, once no visit of it is in flight. One move is made per cycle, in phase B or in a phase A in which no join is applied, because a join may need the same push. A drop or move in phase A costs no decision. One in phase B takes the port's slot, which another port's visit fills.
 
-A weight write to a wheel with membership 0 also sets the wheel's rate slot to that of weight times one, where the wheel's next join pushes it.
+A weight write to a wheel with membership 0 also sets the wheel's rate slot to that of weight times one, where the wheel's next join pushes it. A wheel that is still on its slot list when that join comes is pushed nowhere. Its next visit, made on the old slot, finds the new rate slot different from the slot of its round and marks the wheel moved, and the walk moves it at the next round of the old slot.
 
 Skip credits
 ~~~~~~~~~~~~
