@@ -109,9 +109,13 @@ north and south pins are on M5.
 Clocks and resets at the pins
 -----------------------------
 
-The clock figures below come from the timing models of the revision (run 27). The pulse widths are the largest that
-the models require over their input transition table, and the insertion delay runs from the pin to the registers,
-earliest to latest.
+The clock figures below are those of the revision (run 29). The minimum pulse widths are the largest that the timing
+models' ``min_pulse_width`` groups require over their input transition table, the rise constraint giving the high
+pulse and the fall constraint the low one, rounded up to the next picosecond. The insertion delay of the rising edge
+runs from the pin to the clock pins of the registers and the SRAMs, earliest to latest. It was read in a timing
+session of the revision's routed database with its function-mode constraints and its extracted parasitics, one corner
+per session, so it contains the constraints' derates (0.95 early, 1.05 late) and the input transition that their
+``BUFx4_ASAP7_75t_R`` driver gives the pin, about 20 ps at SS and 10 ps at FF. The driver's own delay is not counted.
 
 .. list-table::
    :header-rows: 1
@@ -124,14 +128,14 @@ earliest to latest.
      - Insertion delay, SS and FF
    * - ``clk``
      - 1.176 ns (10 ns in shift mode)
-     - 135 ps, 127 ps
-     - 64 ps, 85 ps
-     - 290 to 330 ps, 178 to 207 ps
+     - 132 ps, 136 ps
+     - 65 ps, 81 ps
+     - 287 to 361 ps, 180 to 225 ps
    * - ``ring_clk``
      - 5.0 ns
-     - 93 ps, 101 ps
-     - 48 ps, 53 ps
-     - 129 to 145 ps, 77 to 86 ps
+     - 93 ps, 104 ps
+     - 49 ps, 53 ps
+     - 127 to 157 ps, 74 to 90 ps
    * - ``rst_n``
      - low for at least four ``clk`` cycles (4.704 ns at 850 MHz)
      -
@@ -143,8 +147,13 @@ earliest to latest.
      -
      -
 
-The models give ``clk`` a minimum period of 1.132 ns at SS and 0.804 ns at FF, and ``ring_clk`` one of 0.753 ns and
-0.388 ns, from the block's internal paths.
+The latest ``clk`` arrival is at an SRAM at both corners. The registers alone end at 354 ps at SS and 223 ps at FF.
+The models' own clock tree tables (``min_clock_tree_path`` and ``max_clock_tree_path``) agree with the session's
+figures with the derates taken out. At the same input transition they give 302 to 344 ps and 190 to 214 ps for
+``clk``, and 134 to 149 ps and 78 to 86 ps for ``ring_clk``.
+
+The models' ``minimum_period`` groups give ``clk`` a minimum period of 1.159 ns at SS and 0.777 ns at FF, and
+``ring_clk`` one of 0.677 ns and 0.341 ns, from the block's internal paths. These are rounded up as well.
 
 Port budgets
 ------------
@@ -198,10 +207,12 @@ Power
 
 The supply pins are the block's M9 straps, 18 for ``VDD`` and 18 for ``VSS``, each 1.6 um wide and running the full
 height of the core at a pitch of 10.8 um. Signals use M1 to M7, and M8 and M9 carry power only. The block's own grid
-is held to 3% static drop per rail from its M9 pins. The sign-off power and drop checks on the base (run 26) gave
-81.3 mW on the workload, 40.3 mW of it in the SRAMs, and 0.87% of drop. They have not run on the revision, whose hold
-and slew cells add 0.4% of cell area. The drop of the top-level grid up to the M9 pins adds to the block's own and
-must be budgeted at the top.
+is held to 3% static drop per rail from its M9 pins. The power and drop figures come from the base's sign-off. Those
+of run 26, the base of the previous revision, gave 81.3 mW on the workload, 40.3 mW of it in the SRAMs, and 0.87% of
+drop. They have not been read on run 28, the base of the present revision, nor on the revision itself. The
+revision's hold and slew cells add 0.4% to the cell area of run 28 (102.7 um2 of 27,404.6 um2, counted from the two
+routed layouts). The drop of the top-level grid up to the M9 pins adds to the block's own and must be budgeted at
+the top.
 
 Placement of the pass-through
 -----------------------------
@@ -215,9 +226,10 @@ whole block, so no top-level wire may cross it, and the bus is carried inside th
 Hand-off views
 --------------
 
-The views handed to the top level are those of the revision made after the clock-jitter and aging review (run 27,
-the run record of the revision). Its constraints time hold with 10 ps of clock uncertainty and hold data transition
-to 90 ps at every corner. ``make views`` builds the views in ``build/eco/handoff``.
+The views handed to the top level are those of the revision made after the clock-jitter and aging review (run 29, a
+revision of the base run 28, both built from commit 436350f). Its constraints time hold with 10 ps of clock
+uncertainty and hold data transition to 90 ps at every corner. ``make views`` builds the views in
+``build/eco/handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -235,8 +247,8 @@ to 90 ps at every corner. ``make views`` builds the views in ``build/eco/handoff
      - the routed revision, without taps and fill
    * - Abstract
      - ``qm_top.lef``
-     - pins and the blocked layers; equal to the base's abstract but for the tool's stamp line, because the revision
-       moved no pin and changed no outline
+     - pins and the blocked layers; identical to the base's abstract, because the revision moved no pin and changed
+       no outline
    * - Timing models
      - ``qm_top_slow.lib``, ``qm_top_fast.lib``
      - function mode at SS and at FF, each written in a session of its own
