@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed by reading the requirements and the architecture alone and working concrete cases through them. Findings R1 to R13 come from the review before design work, and S1 to S6 from a second reading of the same architecture. E1 and E2 come from a reading of a change that read the next round's slot-list entry early (run record of the early slot-list reads), which is not in the design. The requirements were not eased. The fix column gives the design's answer as the specification describes it, and the last column names the testbench run (Verification document), the Murphi model (Model checking document) or the layout run record that covers the case.
+The architecture was reviewed by reading the requirements and the architecture alone and working concrete cases through them. Findings R1 to R13 come from the review before design work, and S1 to S6 from a second reading of the same architecture. E1 and E2 come from a reading of a change that read the next round's slot-list entry early (run record of the early slot-list reads), which is not in the design. B1 to B6 and L1 to L9 come from readings of two changes for the workload's dequeue rate, the wheel backlog and the leave record, which are not in the design either (run records of the wheel backlog and of the leave record). For a change left out, the fix column gives the answer that the change took or that the reading proposed. The requirements were not eased. The fix column gives the design's answer as the specification describes it, and the last column names the testbench run (Verification document), the Murphi model (Model checking document) or the layout run record that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +117,78 @@ The architecture was reviewed by reading the requirements and the architecture a
      - Found by reading the design while E1 was worked. A weight write to a wheel with membership 0 sets the rate slot for the wheel's next join, but a wheel still on its slot list when a refill joins is pushed nowhere, so it might stay on its old slot for good.
      - No change. The wheel's next visit on the old slot compares the new rate slot with the slot of its round and marks the wheel moved, and the walk moves it one round of the old slot later. The specification, section Rounds and list moves, now says so.
      - Run ``shares``, weight written at 18 delays around the drop, 1:1 in every window at seeds 1 to 8. Fails on a copy that compares with the stored slot (``tests/cases/bench/stored_slot.sed``).
+   * - B1
+     - critical
+     - Wheel backlog: a ready bit recomputed only where a wheel's cell count changed stays clear after a pass, void, orphan or failed visit gives back its claim, so the port waits for good on a wheel with one cell left.
+     - The bit is recomputed in phase B for the wheel of every visit that ends, whatever its outcome.
+     - Not in the design. With the change, the pipeline model's invariant that the bit equals the count above the claims, and its counterexample with the recompute limited to served visits.
+   * - B2
+     - major
+     - Wheel backlog: a ``FLOW_WHEEL`` write accepted between a flow's first enqueue and its join would count the first cell on the old wheel and the later ones on the new.
+     - The write stays refused while the flow is linked, judged at the access's modify stage with the join of the cycle before as a bypass.
+     - Not in the design, and no directed case was written.
+   * - B3
+     - major
+     - Wheel backlog: the ready bit adds a per-wheel lookup to the selection loop.
+     - The bit is read through the one-hot selects of the port's current wheel, beside the membership bit.
+     - Not in the design. Synthesis of the change was not run.
+   * - B4
+     - minor
+     - Wheel backlog: phase A reads two counts, so the count port is two reads and a write, and its logic was not in the estimate.
+     - Two reads and one write in phase A, one of each in phase B.
+     - Not in the design. Synthesis of the change was not run.
+   * - B5
+     - minor
+     - Wheel backlog: a descriptor dropped for a double error in its flow's word could raise the count of the wheel named in the broken word.
+     - A cell counts only when the enqueue writes it into its flow's word.
+     - Not in the design. With the change, the pipeline model's counterexample; the ecc run's case did not run, because the run stopped earlier (run record of the wheel backlog).
+   * - B6
+     - minor
+     - Wheel backlog: a visit within eight cycles of a ring given up was taken to be void and held its wheel's claim.
+     - No change: that window bars a splice only.
+     - Not in the design. With the change, the pipeline model's configuration with the dissolve guards.
+   * - L1
+     - major
+     - Leave record: the record needs the emptying visit to be the last of its wheel in flight and a successor other than the flow itself, so it does not act on a ring of one or at back-to-back visits, which give most passes, and most of the workload's loss is slots without a visit. A traced copy moved the mean over seeds 1 to 24 from 498.54 to 498.58.
+     - Proposed: give a ring of one up at the visit that empties it also while its other members are on the pending chain (498.79 on a copy, not model-checked), and work on the slots without a visit.
+     - Not in the design.
+   * - L2
+     - major
+     - Leave record: a recorded flow that refills rejoins through the pending chain and loses the restart a refill into a drained wheel gets, two passes where the design has none, and a flow can be served twice in a row against the Interface document's ring order.
+     - Proposed: no record while an enqueue of the flow is in the enqueue pipeline, nor when the visit takes membership to 0.
+     - Not in the design.
+   * - L3
+     - major
+     - Leave record: an enqueue whose modify stage is in the cycle after the record must see the flow unlinked, or its cell is stranded (a copy without that bypass failed one_macro at seeds 1, 11 and 29).
+     - The bypass, written into the rule.
+     - Not in the design.
+   * - L4
+     - major
+     - Leave record: a cleared record must reach exactly the one visit issued one slot behind the clearing visit; passed on further it cuts a flow off (single_cell failed at 36 of 40 seeds on a copy).
+     - One hop, taken from that visit's history entry alone.
+     - Not in the design.
+   * - L5
+     - major
+     - Leave record: a flow whose successor is itself could be recorded at the visit that cleared a record, leaving an unlinked flow as the wheel's next flow, and a later join cuts another flow off.
+     - Never record a flow that is its own successor; such a ring of one is given up by the rule for rings of one.
+     - Not in the design.
+   * - L6
+     - minor
+     - Leave record: a leave dropped because its flow links to the recorded flow keeps a pass.
+     - Proposed: link the predecessor to the record's successor at that visit's modify stage.
+     - Not in the design.
+   * - L7
+     - minor
+     - Leave record: the rates table does not name the new passes (a splice held back by a record, a dropped leave, a recorded flow that refills).
+     - The table would list them.
+     - Not in the design.
+   * - L8
+     - minor
+     - Leave record: the new ``FLOW_WHEEL`` text promised a leave time that lazy leaves do not keep.
+     - "At the earliest at that service, and otherwise at a later service of the flow before it, which comes only while the wheel is visited."
+     - Not in the design.
+   * - L9
+     - minor
+     - Leave record: the record adds a compare and a multiplexer to the decode stage in the ring-advance loop.
+     - Compare the raw link in parallel, one multiplexer input more.
+     - Not in the design. No timing was read.
