@@ -7,7 +7,7 @@ are not read before them. Area is the area that synthesis reports, which include
 run 14 on, hold is the worst at either corner and the timing of routed runs is the router's own after extraction. The
 records behind the rows are ``placement_trial.rst`` (runs 1 to 11), ``power_grid_pitch.rst``, ``synthesis.rst``,
 ``first_full_pass.rst`` (runs 14 to 17), ``placement_repair.rst`` (runs 18 and 19), ``rate_changes.rst`` (runs 20 and 21)
-``test_mode_slew.rst`` (runs 22 and 23), ``port_buffers.rst`` (runs 24 and 25), ``tail_reset.rst`` (run 26) and ``eco.rst`` (run 27, the revision of run 26 after the jitter and aging review, whose hold uses 10 ps of uncertainty); ``whole_signoff.rst`` holds the whole sign-off runs on runs 22 and 25. From run 22 on, the routed timing is extracted with the kit's via resistances. From run 19 on, the placed
+``test_mode_slew.rst`` (runs 22 and 23), ``port_buffers.rst`` (runs 24 and 25), ``tail_reset.rst`` (run 26) and ``eco.rst`` (runs 27 and 29, the revisions of runs 26 and 28 after the jitter and aging review, whose hold uses 10 ps of uncertainty); ``whole_signoff.rst`` holds the whole sign-off runs on runs 22, 25, 28 and 29. Run 28 is the base of release 1.0 and run 29 its revision, both made by ``make signoff`` from a clean clone of commit 436350f. From run 22 on, the routed timing is extracted with the kit's via resistances. From run 19 on, the placed
 figure is the one after the setup repair that placement now makes; the figure before it is in the record.
 
 .. list-table::
@@ -204,6 +204,24 @@ figure is the one after the setup repair that placement now makes; the figure be
      - none
      - 0
      - 32,121
+   * - 28
+     - 138,719 (commit 436350f: RTL of db9e718, flow of 9ac8a9d on the fixed outline)
+     - GDS
+     - -77.9 placed before its repair, +32.7 after it; +18.1 routed
+     - -7.8 placed before its repair; 0 routed
+     - +9.7 ps (FF)
+     - none
+     - 0
+     - 32,158
+   * - 29
+     - 138,719 (run 28's layout with 1,398 cells added and 29 resized)
+     - GDS, as a revision of run 28's routed database
+     - +17.9 routed
+     - 0 routed
+     - +5.8 ps (FF, shift mode), with 10 ps of uncertainty
+     - none
+     - 0
+     - 32,158
 
 Run 12 is the continuous-integration flow on a clean checkout. Its core is 190.35 x 304.56 um at 51.6% utilization
 over the core less macros and halos, and 1,793 endpoints miss. The worst lie on the serve engine's selection
