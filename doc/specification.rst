@@ -604,6 +604,8 @@ The flow-state accesses per slot are at most five: two reads, two writes and one
 
 The round-change case misses the requirement that one port alone runs at one decision a slot when its wheels stand on more than four slots.
 
+The workload misses the requirement as well. Its window of 4,000 slots reads 496 to 499 dequeues per 1,000 cycles over seeds 1 to 24 (median 498), and with enqueues at one a slot every lost decision is lost for good, so 500 needs a window without one. Most of the losses are passes at a ring of one that a visit in flight has emptied, and the rest are slots in which no port selects a visit, because every port with a credit is between rounds, dropping or moving a wheel in phase B, or without a ready wheel. Three changes aimed at the passes were specified, reviewed, model-checked where the models reach them and measured, and none is in the design (run records of the rate changes, of the wheel backlog and of the leave record). Holding a wheel with one cell while a visit of it is in flight gave 499 alone and 498 with the other rate changes. Selecting a wheel only while it holds a cell beyond its visits in flight removes nearly all passes at emptied rings of one, and reads 498 to 499 (median 499), but it adds slots without a visit where every port waits on wheels whose cells are all claimed. Taking an emptied flow out of its ring at its own service, on top of that, removes most passes after a refused leave and at adjacent empty flows and leaves the figure as it is. The best figure is therefore 499 at half the seeds, and what limits it is the slots in which no port selects a visit, which the windows' 31 to 51 queued cells over 1,024 flows make common and none of the three changes acts on.
+
 Eight rate slots on one port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
