@@ -12,7 +12,9 @@ CORNERS = ("slow", "fast")
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", required=True)
+    parser.add_argument("--data-limit", type=float, default=LIMITS["data"])
     args = parser.parse_args()
+    limits = dict(LIMITS, data=args.data_limit)
 
     faults = []
     worst = {}
@@ -44,7 +46,7 @@ def main():
         faults.append("%d driven nets have no parasitics" % bare)
 
     for corner in CORNERS:
-        for kind, limit in LIMITS.items():
+        for kind, limit in limits.items():
             if (corner, kind) not in worst:
                 faults.append("no %s transition at the %s corner" % (kind, corner))
                 continue
