@@ -105,7 +105,7 @@ eco-checks-cases: $(ECO_DIR)/5_finish.odb scripts/check_eco_frozen.py scripts/ch
 
 # the project's checks of the routed design, on the revision
 eco-own-checks: $(ECO_DIR)/5_finish.odb
-	$(MAKE) --no-print-directory own-checks PNR_DIR=$(ECO_DIR)
+	$(MAKE) --no-print-directory own-checks PNR_DIR=$(ECO_DIR) DATA_SLEW_LIMIT=90
 
 # Hand-off views of the revision: the abstract and both modes' constraints in one session, and a timing model at
 # each corner in a session of its own. Netlist, parasitics and layout are linked beside them.
