@@ -22,15 +22,13 @@ name = "shift"
 sdc = ["eco/shift.sdc"]
 
 # The revision changes only the base's data paths: hold buffers, and cells resized or swapped to a faster
-# threshold for slew. The clock tree, the ports and pins, the outline and every cell of the base keep their places.
-# Filler cells are taken out for the new cells and put back after routing, so they are the only base cells that
-# may go.
+# threshold for slew. The clock tree, the ports and pins, the outline and every cell of the base keep their places,
+# and the layers above M7 carry only the supply grid. Filler cells are taken out and put back, and the check counts
+# no change among them.
 [frozen]
 start = "build/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["FILLER_*"]
-reason = "filler cells are removed before the new cells are placed and filled in again after routing"
 
 [[macro]]
 name = "fakeram_256x64"
