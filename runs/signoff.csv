@@ -9,18 +9,46 @@ qm,bench_one_macro_enqueue_per_kcycle,400
 qm,bench_single_cell_dequeue_per_kcycle,500
 qm,bench_single_cell_enqueue_per_kcycle,500
 qm,bench_single_port_dequeue_per_kcycle,500
+qm,bench_single_port_spread_per_kcycle,365
 qm,bench_stride_flows_dequeue_per_kcycle,493
 qm,bench_stride_flows_enqueue_per_kcycle,500
-qm,cell_area_um2,27307
-qm,core_area_um2,54730.4
-qm,die_area_um2,56340
-qm,excepted_endpoints,412
+qm,cell_area_um2,27404.6
+qm,core_area_um2,55532.3
+qm,die_area_um2,57153.6
+qm,excepted_endpoints,420
 qm,exceptions,10
-qm,hold_slack_ns,0.006897
+qm,hold_slack_ns,0.006712
 qm,max_delays_ns,1.176
 qm,period_ns,1.176
-qm,power_mw,83.2129
-qm,setup_slack_ns,0.017092
-qm,synth_cells,136808
-qm,timed_endpoints,126198
-qm,wire_length_um,1.49996e+06
+qm,power_mw,82.3161
+qm,setup_slack_ns,0.029717
+qm,synth_cells,138709
+qm,timed_endpoints,126182
+qm,wire_length_um,1.497e+06
+qm_eco,bench_back_to_back_dequeue_per_kcycle,500
+qm_eco,bench_credit_to_command_cycles,9
+qm_eco,bench_cycles,29787
+qm_eco,bench_dequeue_per_kcycle,498
+qm_eco,bench_enqueue_per_kcycle,500
+qm_eco,bench_one_macro_dequeue_per_kcycle,400
+qm_eco,bench_one_macro_enqueue_per_kcycle,400
+qm_eco,bench_single_cell_dequeue_per_kcycle,500
+qm_eco,bench_single_cell_enqueue_per_kcycle,500
+qm_eco,bench_single_port_dequeue_per_kcycle,500
+qm_eco,bench_single_port_spread_per_kcycle,365
+qm_eco,bench_stride_flows_dequeue_per_kcycle,493
+qm_eco,bench_stride_flows_enqueue_per_kcycle,500
+qm_eco,cell_area_um2,27507.3
+qm_eco,core_area_um2,55532.3
+qm_eco,die_area_um2,57153.6
+qm_eco,eco_cells_touched,1427
+qm_eco,excepted_endpoints,420
+qm_eco,exceptions,10
+qm_eco,hold_slack_ns,0.006353
+qm_eco,max_delays_ns,1.176
+qm_eco,period_ns,1.176
+qm_eco,power_mw,82.3712
+qm_eco,setup_slack_ns,0.029643
+qm_eco,synth_cells,138709
+qm_eco,timed_endpoints,126182
+qm_eco,wire_length_um,1.49886e+06
