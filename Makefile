@@ -39,12 +39,11 @@ ci-early: place
 # Everything from the sources to the GDS of the base and of its revision, both sign-off runs and the project's own
 # checks; a failing step does not hide the others.
 #
-# The timing audit of a whole run takes about three and a half hours a mode and sets the pace: the base's run on
-# run 25 took 5 h 6 min with -j10 alone. The two runs therefore go side by side, with seven cores each. The base's
-# starts as soon as its GDS is merged, and the revision's about a quarter of an hour later, once its stages (ten
-# minutes with 8 router threads on run 26) and views are done. Fourteen jobs leave one core to make. A timing session
-# may take 20 GB, though the slack and electrical sessions on run 27 took 4 to 6 GB each. The own checks of both
-# layouts follow both runs.
+# The timing audit of a whole run takes about two hours a mode and sets the pace. The two runs go side by side with
+# seven cores each: the base's starts as soon as its GDS is merged, the revision's about seven minutes later, once its
+# stages and views are done. From a clean clone of the release this took 4 h 9 min (base run 3 h 39 min, revision
+# 3 h 47 min). The two sign-off processes held up to 25 GB and 16 GB with their swap while the layout checks ran, and
+# about 32 GB of swap was in use at the peak: without that much swap, run them one after the other.
 SIGNOFF_JOBS ?= 7
 SIGNOFF_ECO_JOBS ?= 7
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from both runs (a release run; CI cannot record)
