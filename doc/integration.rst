@@ -207,11 +207,10 @@ Power
 
 The supply pins are the block's M9 straps, 18 for ``VDD`` and 18 for ``VSS``, each 1.6 um wide and running the full
 height of the core at a pitch of 10.8 um. Signals use M1 to M7, and M8 and M9 carry power only. The block's own grid
-is held to 3% static drop per rail from its M9 pins. The power and drop figures come from the base's sign-off. Those
-of run 26, the base of the previous revision, gave 81.3 mW on the workload, 40.3 mW of it in the SRAMs, and 0.87% of
-drop. They have not been read on run 28, the base of the present revision, nor on the revision itself. The
-revision's hold and slew cells add 0.4% to the cell area of run 28 (102.7 um2 of 27,404.6 um2, counted from the two
-routed layouts). The drop of the top-level grid up to the M9 pins adds to the block's own and must be budgeted at
+is held to 3% static drop per rail from its M9 pins. The whole sign-off run of the revision (run 29) gave 82.4 mW on the workload at TT, 40.3 mW of it in the SRAMs, and
+0.87% of static drop (6.1 mV) on ``VDD``; the base (run 28) gave 82.3 mW and the same drop. The SRAMs' power rests
+on their Liberty views only, so these figures are estimates. The revision's hold and slew cells add 0.4% to the cell
+area of run 28 (102.7 um2 of 27,404.6 um2, counted from the two routed layouts). The drop of the top-level grid up to the M9 pins adds to the block's own and must be budgeted at
 the top.
 
 Placement of the pass-through

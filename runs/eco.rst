@@ -11,6 +11,84 @@ The revision's constraints (``eco/func.sdc`` and ``eco/shift.sdc``) read the bas
 sign-off configuration ``signoff/qm_eco.toml`` includes ``signoff/qm_eco.limits.toml``, a full copy of the locked
 limits with only those two values changed, and freezes the base's layout in its ``[frozen]`` table.
 
+Run 29, the revision of release 1.0
+-----------------------------------
+
+Run 29 is the same revision, by the same stages and settings, on the routed database of run 28, the base of release
+1.0 on the fixed outline (commit 436350f), made by ``make signoff`` from a clean clone. The stages took 5 minutes 13
+seconds in all. The sections after this one are the record of run 27, on run 26.
+
+The base read under the new limits with the router's timer (``eco/setup.tcl``): no hold end below 0 with 10 ps of
+uncertainty in either mode or at either corner, and 15 pins over 90 ps, the worst ``rebuffer75334/A`` at 106.8 ps.
+Its 6,717 hold buffers take 585.8 um2 of 27,404.6 um2 of cell area, 2.14%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Stage
+     - Cells
+     - Change
+   * - Slew
+     - 29 resized, 3 added
+     - 57 pins were over the stage's aim of 84 ps. Faster thresholds and sizes in place left 4, and a buffer each
+       mended those.
+   * - Hold
+     - 1,395 added
+     - Hold buffers on the ends under 4 ps, with every present cell held.
+   * - Route
+     - none
+     - 2,841 nets routed incrementally, no router or antenna violation.
+   * - Finish
+     - fill
+     - Fill put back, the router's checker clean after fill, extraction.
+
+The revision added 1,398 cells and resized 29, 1,427 of the base's 190,313 cells (0.75% against 4%), and moved or
+removed none. Hold buffers of base and revision, 8,112, take 688.0 um2 of 27,507.3 um2, 2.50% against 8%. One clock
+net (``_032874_``) has its wiring changed by the router; its cells, pins and sinks are unchanged. ``make eco-checks``
+passes, and ``make eco-checks-cases`` shows each check failing on its spoiled input.
+
+Figures of the revision's whole sign-off run (``runs/whole_signoff.rst``), beside the base's run against the base's
+limits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (sign-off)
+     - Base (run 28), 5 ps hold uncertainty
+     - Revision (run 29), 10 ps
+     - Limit of the revision
+   * - Setup, func, SS, TT and FF
+     - +29.7, +242.9, +310.3 ps
+     - +29.6, +244.3, +310.7 ps
+     - 0
+   * - Setup, shift, SS, TT and FF
+     - +1,158.9, +1,165.6, +1,167.6 ps
+     - +1,158.7, +1,165.6, +1,167.5 ps
+     - 0
+   * - Hold, func, SS, TT and FF
+     - +22.4, +14.7, +9.8 ps
+     - +21.5, +12.5, +6.4 ps
+     - 0
+   * - Hold, shift, SS, TT and FF
+     - +22.4, +14.7, +6.7 ps
+     - +21.5, +12.5, +6.4 ps
+     - 0
+   * - Worst data transition, SS, TT and FF
+     - 104.8, 73.7, 62.9 ps
+     - 84.3, 66.9, 62.9 ps
+     - 90 ps
+   * - Power on the workload, IR drop
+     - 82.3 mW, 0.87%
+     - 82.4 mW, 0.87%
+     - 3% drop
+
+The revision lost 0.1 ps of setup in function mode at SS and 0.2 ps in shift mode at SS, and stays above 0 in every
+mode and corner. The base's own hold figures are with 5 ps of uncertainty; with 10 ps the router's timer found no
+miss on it, and the revision's hold buffers keep 6.4 ps at FF. Paths through the SRAMs rest on their typical-only
+views, so their figures are estimates.
+
 The base under the new limits
 -----------------------------
 
