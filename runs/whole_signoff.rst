@@ -1,6 +1,138 @@
 Whole sign-off runs
 ===================
 
+Runs 28 and 29, release 1.0
+---------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran once from a clean clone of commit 436350f, with nothing built, from 13:31
+to 17:40 UTC (4 hours 9 minutes of wall time, 29.9 hours of processor time). It synthesized the RTL, laid out the base (run 28) and its revision after
+the jitter and aging review (run 29), built the revision's hand-off views, ran both whole sign-off runs side by side
+with seven jobs each, and then the project's own checks of both layouts. The machine (15 cores, 47 GB of memory) had
+64 GB of swap behind it and no memory cap. It also carried the bench and model runs of the rate changes for most of
+the time, and a CI run of 19 minutes. The sign-off runs' two Python processes held 14 and 7 GB and up to 11 and 9 GB of
+swap while the layout checks ran, and 32 GB of swap were in use at the peak, so a machine with less swap should run the
+two sign-offs one after the other. ``runs/signoff.csv`` is the file that ``--record`` wrote in the two runs; it is
+generated and committed as written.
+
+The base's run (``signoff run signoff/qm.toml -j 7 --record``) took 3 hours 39 minutes, the timing audit of each mode
+about two hours of it. Lines from its report, with the N/A reasons as printed:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 74 s
+   PASS  bench        16 of 16 items passed, 139 s
+   PASS  coverage     3 of 3 items passed, 184 s
+   PASS  mutants      2 of 2 items passed, 7208 s
+   PASS  gatesim      24 of 24 items passed, 5844 s
+   PASS  size         2 of 2 items passed, 74 s
+   PASS  equiv        6 of 6 items passed, 572 s
+   PASS  rtl          7 of 7 items passed, 3339 s
+   PASS  structure    6 of 6 items passed, 172 s
+   PASS  crossings    7 of 7 items passed, 515 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  placement    4 of 4 items passed, 185 s
+   PASS  macros       19 of 19 items passed, 6345 s
+   PASS  grid         7 of 7 items passed, 3653 s
+   PASS  routing      6 of 6 items passed, 13137 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  power        4 of 4 items passed, 5250 s
+   PASS  ir           2 of 2 items passed, 6124 s
+   PASS  drc          3 of 3 items passed, 6653 s
+   PASS  lvs          7 of 7 items passed, 3246 s
+   PASS  corners      11 of 11 items passed, 4654 s
+   PASS  parasitics   3 of 3 items passed, 4628 s
+   PASS  slack        42 of 42 items passed, 4662 s
+   PASS  clocks       13 of 13 items passed, 12528 s
+   PASS  electrical   13 of 13 items passed, 4617 s
+   PASS  sdc          23 of 23 items passed, 12532 s
+   PASS  constrained  19 of 19 items passed, 12529 s
+   PASS  exceptions   3 of 3 items passed, 12528 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        2 of 4 items passed, 0 s
+           fail bench_dequeue_per_kcycle: 498 (at least 500)
+           fail bench_single_port_spread_per_kcycle: 365 (at least 500)
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       26 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN qm (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The only open check is ``goals``, on its two pending rows: the workload's dequeue rate and one port alone on eight rate
+slots. Every check that the pending list does not name passes.
+
+The revision's run (``signoff run signoff/qm_eco.toml -j 7 --record``) started seven minutes after the base's, once
+the revision's stages and views were built, and took 3 hours 47 minutes. Lines from its report:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 86 s
+   PASS  bench        16 of 16 items passed, 192 s
+   PASS  coverage     3 of 3 items passed, 295 s
+   PASS  mutants      2 of 2 items passed, 7219 s
+   PASS  gatesim      24 of 24 items passed, 6165 s
+   PASS  size         2 of 2 items passed, 90 s
+   PASS  equiv        6 of 6 items passed, 1107 s
+   PASS  rtl          7 of 7 items passed, 4703 s
+   PASS  structure    6 of 6 items passed, 246 s
+   PASS  crossings    7 of 7 items passed, 1258 s
+   FAIL  frozen       11 of 12 items passed, 2239 s
+           fail listed: 1 frozen.except names that match no change: FILLER_*
+   PASS  placement    4 of 4 items passed, 512 s
+   PASS  macros       19 of 19 items passed, 12568 s
+   PASS  grid         7 of 7 items passed, 3761 s
+   PASS  routing      6 of 6 items passed, 13341 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  power        4 of 4 items passed, 6511 s
+   PASS  ir           2 of 2 items passed, 12392 s
+   PASS  drc          3 of 3 items passed, 6817 s
+   PASS  lvs          7 of 7 items passed, 2768 s
+   PASS  corners      11 of 11 items passed, 4858 s
+   PASS  parasitics   3 of 3 items passed, 4836 s
+   PASS  slack        42 of 42 items passed, 4855 s
+   PASS  clocks       13 of 13 items passed, 13706 s
+   PASS  electrical   13 of 13 items passed, 4821 s
+   PASS  sdc          23 of 23 items passed, 13709 s
+   PASS  constrained  19 of 19 items passed, 13706 s
+   PASS  exceptions   3 of 3 items passed, 13703 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        4 of 6 items passed, 0 s
+           fail bench_dequeue_per_kcycle: 498 (at least 500)
+           fail bench_single_port_spread_per_kcycle: 365 (at least 500)
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       27 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL qm_eco (not signed off): 27 passed; failed: frozen; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Every check of the revision passes but two. ``goals`` is open on the base's two rates, which the revision inherits
+(pending rows ``qm_eco:goals:*``); its own goals, setup and hold slack at least 0, pass, and it records 1,427 cells
+touched. ``frozen`` failed on the configuration, not on the layout: its eleven items found no change in the ports,
+pins, pin order, outline, clock tree, logic, placement and the layers V7 to M9, and the twelfth item fails an
+exception that matches no change. The table excepted ``FILLER_*`` on the belief that the fill cells that the revision
+takes out and puts back would count as removed cells. They do not, so the exception was taken out of
+``signoff/qm_eco.toml`` (commit 1a3f945), and ``signoff run signoff/qm_eco.toml --only frozen`` on the same layout
+then gave, in 6.5 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed, 390 s
+           pass ports: 0 changes
+           pass pins: 0 changes
+           pass pin_order: 0 changes
+           pass outline: 0 changes
+           pass clock_tree: 0 changes
+           pass logic: 0 changes
+           pass placement: 0 changes
+           pass layer/V7: 0 changes
+           pass layer/M8: 0 changes
+           pass layer/V8: 0 changes
+           pass layer/M9: 0 changes
+   figures: cells_added=1398 cells_removed=0 cells_resized=29 cells_moved=0 nets_rerouted=3006
+   SIGNOFF PARTIAL qm_eco (not signed off): 1 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equ ...
+
+A whole run of the revision with that configuration has not been made. It takes about four hours, and it is the next
+run to make. Until then the revision's verdict of record is the FAIL above.
+
 Run 25
 ------
 
