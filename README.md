@@ -62,7 +62,7 @@ source.
 | Bench runs passing on the RTL | 12 of 12 | 12 of 12; one_macro misses its bar of 490 at 10 of seeds 1 to 24 (open, `bench_seeds`) | the same | sign-off bench check; `make bench-seeds` |
 | Coverage, lines and branches | 90% | pass, 99.28% (1,795 of 1,808) and 98.52% (730 of 741) | the same | sign-off coverage check |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass, 29 of 30 and 19 of 20; survivors 29 and 104; survivors argued in `doc/verification.rst` | the same | sign-off mutants check |
-| Cells at FLOWS = 1,024 | 140,000 planned (size check 1.5 times) | 138,719 synthesized; 190,313 placed and routed with buffers, taps excluded | 191,711 placed and routed | synthesis; sign-off size check; `make own-checks` |
+| Cells at FLOWS = 1,024 | 140,000 planned (size check 1.5 times) | 138,709 synthesized (137,220 logic cells in the size check); 190,313 placed and routed with buffers, taps and fill excluded | 191,711 placed and routed | synthesis; sign-off size check; `make own-checks` |
 | Placed worst setup slack, SS | no worse than about -59 ps | -77.9 ps before the placement stage's repair, +32.7 ps after it | (not placed again) | run 28 |
 | Routed setup at SS and hold at FF, extracted, router's timer | 0 or better | +18.1 ps, +9.7 ps (5 ps hold uncertainty) | +17.9 ps, +5.8 ps (10 ps) | runs 28 and 29 |
 | Sign-off setup slack, both modes, SS / TT / FF | 0 or better | func +29.7 / +242.9 / +310.3 ps; shift +1,158.9 / +1,165.6 / +1,167.6 ps | func +29.6 / +244.3 / +310.7 ps; shift +1,158.7 / +1,165.6 / +1,167.5 ps | sign-off slack check |
