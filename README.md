@@ -105,7 +105,7 @@ The test command is
 which runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, synthesis, the layout through
 detailed placement, an equivalence proof of the placed netlist against the RTL, the early sign-off of the placed
 design, and the floorplan and scan checks with their failing cases. The function checks and the layout run side by
-side. A run of `.ci/run` on a clean clone of commit 0deff66, with an empty home folder, passed in 19.0 minutes on this machine beside the two sign-off runs of release 1.0. It needs the installed tools that `tools/README.rst` names
+side. A run of `.ci/run` on a clean clone of commit f21b416, with an empty home folder, passed in 17.8 minutes on this machine (19.0 minutes at commit 0deff66, beside the two sign-off runs of release 1.0). It needs the installed tools that `tools/README.rst` names
 (synthesis, place and route, simulation and equivalence tools, OpenROAD, Verilator) and the sign-off command
 `signoff`, which is the project's sign-off: only SIGNOFF PASS is signed off. `.ci/run` installs the Debian packages
 the scripts use and calls `make ci`.
