@@ -223,3 +223,80 @@ proc hold_registers {} {
 proc save_eco_stage {name} {
   write_db [file join $::build_dir $name.odb]
 }
+
+# Every shape of a routed wire as {layer xMin yMin xMax yMax} or {via origin}, in the wire's order.
+proc wire_shapes {wire} {
+  set shapes {}
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} { set via [$shape getVia] }
+      set box [$via getBBox]
+      lappend shapes [list $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}]]
+    } else {
+      lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $shapes
+}
+
+# The router moves the wires of any net near a new one, and neither the FIXED wire type nor dont-touch stops it, but
+# it never routes a special net and takes its wires as fixed. So each clock net is made special for the route, with
+# a special copy of the metal of its wires and vias. The cuts are not copied, because the router's checker reads a
+# copied cut over the net's own cut as a cut short (98,975 of them on this design).
+proc hold_clock_wires {} {
+  set nets {}
+  dict for {name net} $::clock_nets { dict set nets $name [sta::sta_to_db_net $net] }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} { dict set nets [$net getName] $net }
+  }
+  set ::held_wires {}
+  set count 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    if {[$net isSpecial] || [llength [$net getSWires]]} {
+      utl::error ECO 2 "clock net $name already has special wiring"
+    }
+    set shapes [wire_shapes $wire]
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+      if {[llength $shape] == 5} {
+        odb::dbSBox_create $swire {*}$shape NONE
+        incr count
+        continue
+      }
+      lassign $shape via x y
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] eq "CUT"} continue
+        odb::dbSBox_create $swire $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] NONE
+        incr count
+      }
+    }
+    $net setSpecial
+    dict set ::held_wires $name $shapes
+  }
+  puts "clock wires: [dict size $::held_wires] nets held with $count special shapes"
+}
+
+# The copies go again, and a clock net whose own wiring changed all the same stops the run.
+proc release_clock_wires {} {
+  set block [ord::get_db_block]
+  set changed {}
+  dict for {name shapes} $::held_wires {
+    set net [$block findNet $name]
+    foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+    $net clearSpecial
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [wire_shapes $wire] ne $shapes} { lappend changed $name }
+  }
+  puts "clock wires: [dict size $::held_wires] nets released, [llength $changed] changed"
+  if {[llength $changed]} {
+    utl::error ECO 3 "the route changed the wiring of clock nets [lrange $changed 0 4]"
+  }
+}
