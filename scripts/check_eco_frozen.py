@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the revision's routed DEF to the base's register placement and power grid."""
+"""Holds the revision's routed DEF to the base's register placement, power grid and clock wiring."""
 
 import argparse
 import re
@@ -60,12 +60,26 @@ def compare_grid(base, eco, faults):
     print("supply pins: %d in the base, %d in the revision" % (len(base["pins"]), len(eco["pins"])))
 
 
-# The router may move a clock wire to make way for a new net, which leaves the tree's cells, pins and sinks as they
-# are; such nets are counted and named, not judged.
-def report_clock_wiring(base, eco):
-    moved = sorted(net for net, wiring in base.items() if eco.get(net) != wiring)
-    print("clock nets: %d in the base, %d with their wiring changed by the router%s" % (
-        len(base), len(moved), (", " + " ".join(moved[:5])) if moved else ""))
+def compare_clock_wiring(base, eco, faults):
+    changed = []
+    for net, wiring in sorted(base.items()):
+        other = eco.get(net)
+        if other is None:
+            faults.append("clock net %s of the base is missing or no longer a clock net" % net)
+        elif other != wiring:
+            gone = sorted(set(wiring) - set(other))
+            new = sorted(set(other) - set(wiring))
+            faults.append("clock net %s wiring differs: %d paths in the base, %d in the revision; first gone: %s; "
+                          "first new: %s" % (net, len(wiring), len(other), gone[0] if gone else "none",
+                                             new[0] if new else "none"))
+        else:
+            continue
+        changed.append(net)
+    added = sorted(set(eco) - set(base))
+    for net in added:
+        faults.append("clock net %s is new" % net)
+    print("clock nets: %d in the base compared, %d changed or missing%s, %d new" % (
+        len(base), len(changed), (" (" + " ".join(changed[:5]) + ")") if changed else "", len(added)))
 
 
 def read_layout(path):
@@ -90,11 +104,12 @@ def main():
         print("fault: %s" % error)
         print("check_eco_frozen: FAIL")
         return 1
-    if not base["wiring"] or not any(REGISTER.match(item[0]) for item in base["components"].values()):
-        faults.append("the base has no supply wiring or no registers to compare")
+    registers = any(REGISTER.match(item[0]) for item in base["components"].values())
+    if not base["wiring"] or not base["clocks"] or not registers:
+        faults.append("the base has no supply wiring, clock nets or registers to compare")
     compare_registers(base["components"], eco["components"], faults)
     compare_grid(base, eco, faults)
-    report_clock_wiring(base["clocks"], eco["clocks"])
+    compare_clock_wiring(base["clocks"], eco["clocks"], faults)
     for fault in faults[:20]:
         print("fault: %s" % fault)
     if len(faults) > 20:

@@ -1,4 +1,5 @@
-"""Reading of the parts of a routed DEF that the revision's checks compare: components, supply wiring and pins."""
+"""Reading of the parts of a routed DEF that the revision's checks compare: components, supply wiring and pins, and
+the wiring of the clock nets."""
 
 import glob
 import os
@@ -88,11 +89,13 @@ def supply_pins(statements):
 
 
 def clock_wiring(statements):
-    """clock net -> its routed wiring as written, for the nets that the DEF marks USE CLOCK"""
+    """clock net -> sorted list of its routed paths, one item for each ROUTED or NEW part, for the nets that the DEF
+    marks USE CLOCK"""
     nets = {}
     for item in statements:
         if "+ USE CLOCK" not in item:
             continue
-        parts = item.split("+ ROUTED ", 1)
-        nets[item.split()[1]] = parts[1] if len(parts) > 1 else ""
+        wiring = re.split(r"\s(?=\+ (?:ROUTED|FIXED|COVER|NOSHIELD) )", item.rstrip(" ;"), maxsplit=1)
+        parts = re.split(r"\s(?=NEW )", wiring[1]) if len(wiring) > 1 else []
+        nets[item.split()[1]] = sorted(part.strip() for part in parts)
     return nets
