@@ -11,6 +11,7 @@ Case                        Check                 Fault
 ``moved_register.sed``      frozen registers      the first scan flop moved far along x
 ``grid_strap.sed``          frozen power grid     the first M5 strap of the supply wiring taken out
 ``moved_tap.sed``           frozen power grid     the first tap cell moved far along x
+``moved_clock_via.sed``     frozen clock wiring   a via of the first clock net moved far along x
 ``resized_cells.sed``       4% budget             every OA332 and AO32 cell swapped to SLVT, about
                                                   19,000 cells
 ``large_hold_buffers.sed``  8% budget             every hold buffer made a BUFx24
