@@ -46,7 +46,9 @@ Its 6,717 hold buffers take 585.8 um2 of 27,404.6 um2 of cell area, 2.14%.
 The revision added 1,398 cells and resized 29, 1,427 of the base's 190,313 cells (0.75% against 4%), and moved or
 removed none. Hold buffers of base and revision, 8,112, take 688.0 um2 of 27,507.3 um2, 2.50% against 8%. One clock
 net (``_032874_``) has its wiring changed by the router; its cells, pins and sinks are unchanged. ``make eco-checks``
-passes, and ``make eco-checks-cases`` shows each check failing on its spoiled input.
+passes, and ``make eco-checks-cases`` shows each check failing on its spoiled input. The frozen check has since been
+made to judge the clock wiring, and it fails the same route of the present sources on ``_032874_``. Run 30 holds
+the clock wiring.
 
 Figures of the revision's whole sign-off run (``runs/whole_signoff.rst``), beside the base's run against the base's
 limits:
@@ -88,6 +90,69 @@ The revision lost 0.1 ps of setup in function mode at SS and 0.2 ps in shift mod
 mode and corner. The base's own hold figures are with 5 ps of uncertainty; with 10 ps the router's timer found no
 miss on it, and the revision's hold buffers keep 6.4 ps at FF. Paths through the SRAMs rest on their typical-only
 views, so their figures are estimates.
+
+Run 30, the clock wiring held
+-----------------------------
+
+The router moves the wires of any net near a new one, clock nets included, and ``set_dont_touch`` does not stop it.
+The route stage (``eco/route.tcl``) therefore makes each clock net special for the route, with a special copy of the
+metal of its wires and vias, and takes the copies and the flag off again afterwards. The router neither routes a
+special net nor moves its wires. The stage compares every clock net's shapes before and after and stops on a
+difference. The cuts are not copied, because the router's checker read each copied cut over the net's own cut as a
+cut short (98,975 of them in a trial that copied them). The frozen check (``scripts/check_eco_frozen.py``) compares
+the routed paths of every net that the base's DEF marks ``USE CLOCK`` and fails on any change.
+
+Run 30 is ``make eco`` on the present sources, after ``make synth`` and ``make gds`` rebuilt the base. Its first three
+stages give the same cells as run 29 (1,398 added, 29 resized). For the comparison, the same hold-stage database was
+also routed by the previous route stage and finished. Figures are the router's timer on each layout's own extraction
+(``eco/finish.tcl``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Previous route, same database
+     - Run 30
+   * - Clock nets compared, changed
+     - 4,841, 1 (``_032874_``)
+     - 4,841, 0
+   * - Router violations at the route's end, after fill; antenna violations
+     - 0, 0; 0
+     - 0, 0; 0
+   * - Setup, func, SS
+     - +17.9 ps
+     - +17.9 ps
+   * - Hold, func, SS and FF
+     - +21.4, +6.4 ps
+     - +21.4, +6.4 ps
+   * - Hold, shift, FF
+     - +5.8 ps
+     - +5.7 ps
+   * - Worst data transition (limit 90 ps)
+     - 86.2 ps
+     - 84.8 ps
+   * - Route stage
+     - 14.0 s
+     - 19.9 s
+
+``make eco-checks`` on run 30 passes: registers, taps, supply wiring and supply pins as in the base, 4,841 clock nets
+compared and none changed, 1,427 cells touched (0.75%), hold buffers 2.50% of the cell area. ``make
+eco-checks-cases`` shows each check failing on its spoiled input, the new ``moved_clock_via`` case included. The
+router's own wiring check found no open on either layout.
+
+The pass-through inputs crowd M6 at the west edge, and which base nets the router lengthens there follows its seed.
+With the clock held, seeds 0 and 2 left three and four pins over 90 ps (107.1 and 117.2 ps), and seeds 1 and 3 none.
+The previous route left four at seed 2 as well (117.25 ps), so the margin there is thin whichever way the clock is
+routed. The stage uses seed 1.
+
+Beside a held clock wire, the router keeps the rules' spacing but not the double spacing of the tree's non-default
+rule, which 19 root and trunk nets carry. In run 30 two new wires lie at 32 nm, where the rule asks for 64
+(``net31182`` beside ``clknet_4_6_0_clk`` on M6, ``net46703`` beside ``clknet_4_5__f_clk`` on M7), and the router
+warns of both. Routing obstructions with the rule's spacing on those nets removed both, but left 1,093
+violations between the obstructions and the clock's own wires in the router's count, so they were not kept.
+
+Not run on run 30: the sign-off command's checks and ``make eco-own-checks``.
 
 The base under the new limits
 -----------------------------
@@ -240,5 +305,5 @@ Not run
 The whole sign-off of the revision has not run. Of its checks only slack and electrical ran here. Frozen, placement,
 routing, DRC, LVS, power, IR drop, gate-level simulation and the timing audit are left to the whole run, and so is
 the goal on the dequeue rate, which the revision inherits from the base. The two clock leaf nets that the router
-moved are counted by ``check_eco_frozen.py`` and not judged. A route that holds every clock net in place, by writing
-them as special wires in a scratch session, was not tried.
+moved were counted by ``check_eco_frozen.py`` and not judged. The check now fails on such a change, and run 30 holds
+every clock net in place.

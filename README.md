@@ -38,13 +38,14 @@ any seed (`runs/rate_changes.rst`, `runs/rate_backlog.rst`, `runs/rate_leave_rec
 second reached 500 but was left out after its review found a critical case (`runs/round_read_ahead.rst`). The one_macro
 bench run also misses its own bar of 490 at some seeds of 1 to 24 (`make bench-seeds`, listed as `bench_seeds`).
 
-`runs/signoff.csv` holds the figures that `--record` wrote in these two runs. Commits after release 1.0 change no
-RTL, constraint or layout script. They take the exception out of the revision's frozen table (above), hold the
-revision to its 90 ps data limit in the own transition check, where it had held it to 120 ps (run 29's report passes
-at 86.18 ps), and add a phase to the bench's shares run that writes a weight around a wheel's drop (Verification
-document, section Weight written before a drop). That phase passes at seeds 1 to 8 in Verilator on the same RTL, and
-CI passed with it, but the whole sign-off runs did not include it. The rest are documents, run records and the
-pending list.
+`runs/signoff.csv` holds the figures that `--record` wrote in these two runs. Commits after release 1.0 change no RTL
+or constraint. The one layout script they change is the revision's route, which now holds every clock net's wiring as
+the base has it (run 30 in `runs/eco.rst`, not signed off). They also take the exception out of the revision's frozen
+table (above), hold the revision to its 90 ps data limit in the own transition check, where it had held it to 120 ps
+(run 29's report passes at 86.18 ps), and add a phase to the bench's shares run that writes a weight around a wheel's
+drop (Verification document, section Weight written before a drop). That phase passes at seeds 1 to 8 in Verilator on
+the same RTL, and CI passed with it, but the whole sign-off runs did not include it. The rest are documents, run
+records and the pending list.
 
 Targets
 -------
@@ -76,7 +77,7 @@ source.
 | Gate-level simulation, synthesized and routed netlists | every run passes | pass; every run on both netlists from three random starts and all ones | pass, as the base | sign-off gatesim check |
 | Power on the workload, IR drop | pass | 82.3 mW (40.3 mW in the SRAMs, an estimate), 0.87% (6.1 mV) | 82.4 mW (40.3 mW in the SRAMs, an estimate), 0.87% (6.1 mV) | sign-off power and ir checks |
 | Clocks, constraints, exceptions (timing audit) | pass | pass in both modes; 10 exceptions, 420 excepted of 126,182 timed endpoints | pass in both modes, as the base | sign-off |
-| Frozen clock tree, macros, pins, flop placement, power grid | unchanged | | 11 of 12 frozen items pass with no change; the whole run failed the twelfth, an exception that matched no change, since removed (see Release 1.0); `make eco-checks` passes | sign-off frozen check; `make eco-checks` |
+| Frozen clock tree, macros, pins, flop placement, power grid | unchanged | | 11 of 12 frozen items pass with no change; the whole run failed the twelfth, an exception that matched no change, since removed (see Release 1.0); the router moved clock net `_032874_`, which `make eco-checks` now fails (seen on the same route from the present sources); run 30 keeps the wiring of all 4,841 clock nets and passes | sign-off frozen check; `make eco-checks` |
 | Cells touched by the revision | at most 4% of the base's | | 1,427 of 190,313 (0.75%): 1,398 added, 29 resized, none moved | `make eco-checks` |
 | Hold buffers, share of cell area | under 8% | 2.14% (6,717) | 2.50% (8,112, the base's included) | `make eco-checks` |
 | Utilization over the core less macros and halos | 52% at the outline | 51.29% at the floorplan, 67.24% routed | 67.49% routed | `make own-checks`, `make eco-own-checks` |
@@ -114,7 +115,7 @@ Other targets: `make bench` (the twelve bench runs), `make synth`, `make cells` 
 `make place`, `make gds` (the layout to a merged GDS), `make layout-checks`, `make own-checks` and
 `make own-checks-cases` (the project's checks of the routed design, and their failing inputs), `make placed-image`,
 `make routed-image`, `make eco` (the revision of the routed layout, from a copy of its database), `make eco-checks`
-and `make eco-checks-cases` (the revision's frozen placement, power grid and budgets, and their failing inputs),
+and `make eco-checks-cases` (the revision's frozen placement, power grid, clock wiring and budgets, and their failing inputs),
 `make views` (the hand-off views of the revision in `build/eco/handoff`: abstract LEF, both modes' SDC, a timing model
 at each corner, netlist, parasitics and GDS; the base's views are built beside them), `make model` (the Murphi models;
 needs the Debian package rumur), and `make signoff`, which rebuilds the base and the revision from the sources to GDS,
