@@ -59,8 +59,8 @@ eco: $(ECO_DIR)/qm_top.gds
 eco-times:
 	@cat $(ECO_DIR)/logs/*.time
 
-# what the sign-off command's frozen check and goals cannot state: the registers and the power grid in place, at
-# most 4% of the base's cells touched and hold buffers under 8% of the cell area
+# what the sign-off command's frozen check and goals cannot state: the registers, the power grid and the clock
+# nets' wiring in place, at most 4% of the base's cells touched and hold buffers under 8% of the cell area
 eco-checks: $(ECO_DIR)/5_finish.odb scripts/check_eco_frozen.py scripts/check_eco_budget.py scripts/def_layout.py
 	@mkdir -p $(ECO_DIR)/checks
 	@status=0; \
@@ -88,7 +88,7 @@ endef
 
 eco-checks-cases: $(ECO_DIR)/5_finish.odb scripts/check_eco_frozen.py scripts/check_eco_budget.py scripts/def_layout.py
 	@rm -rf $(eco_cases) && mkdir -p $(eco_cases)
-	@for case in moved_register grid_strap moved_tap resized_cells large_hold_buffers; do \
+	@for case in moved_register grid_strap moved_tap moved_clock_via resized_cells large_hold_buffers; do \
 	  sed -f tests/cases/eco/$$case.sed $(ECO_DIR)/final.def > $(eco_cases)/$$case.def; \
 	done
 	@awk '/^END COMPONENTS/ { exit } { print }' $(ECO_DIR)/final.def > $(eco_cases)/cut.def
@@ -96,6 +96,7 @@ eco-checks-cases: $(ECO_DIR)/5_finish.odb scripts/check_eco_frozen.py scripts/ch
 	$(call eco_case,moved_register,$(PYTHON) scripts/check_eco_frozen.py --base $(PNR_DIR)/final.def --eco $(eco_cases)/moved_register.def,register .* moved); \
 	$(call eco_case,grid_strap,$(PYTHON) scripts/check_eco_frozen.py --base $(PNR_DIR)/final.def --eco $(eco_cases)/grid_strap.def,supply net VDD differs); \
 	$(call eco_case,moved_tap,$(PYTHON) scripts/check_eco_frozen.py --base $(PNR_DIR)/final.def --eco $(eco_cases)/moved_tap.def,tap .* moved); \
+	$(call eco_case,moved_clock_via,$(PYTHON) scripts/check_eco_frozen.py --base $(PNR_DIR)/final.def --eco $(eco_cases)/moved_clock_via.def,clock net .* wiring differs); \
 	$(call eco_case,cut_def,$(PYTHON) scripts/check_eco_frozen.py --base $(PNR_DIR)/final.def --eco $(eco_cases)/cut.def,ends inside its COMPONENTS); \
 	$(call eco_case,resized_cells,$(PYTHON) scripts/check_eco_budget.py --base $(PNR_DIR)/final.def --eco $(eco_cases)/resized_cells.def --lef-dir $(KIT_LEF_DIR),touched .* over 4); \
 	$(call eco_case,large_hold_buffers,$(PYTHON) scripts/check_eco_budget.py --base $(PNR_DIR)/final.def --eco $(eco_cases)/large_hold_buffers.def --lef-dir $(KIT_LEF_DIR),not under 8); \
