@@ -252,6 +252,11 @@ module qm_tb;
   // per-flow wheels the port check accepts
   int allowed_wheels[][$];
 
+  // the first cells of one flow, queued before its wheel's port change was answered, may leave on the former port
+  int former_port_flow = -1;
+  int former_port = -1;
+  int former_port_cells = 0;
+
   // error commands
   bit error_allowed = 1'b0;
   int error_port = -1;
@@ -514,6 +519,11 @@ module qm_tb;
           failed_wheel[wheel] = 1'b1;
         end else begin
           wheel = wheel_of_cell(flow, port);
+          if (flow == former_port_flow && former_port_cells > 0) begin
+            if (wheel < 0 && port == former_port)
+              wheel = allowed_wheels[flow][0];
+            former_port_cells--;
+          end
           if (wheel < 0)
             fail($sformatf("command for flow %0d on port %0d, which none of its wheels uses", flow, port));
           if (failed_wheel[wheel])

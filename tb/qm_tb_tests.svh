@@ -602,6 +602,197 @@
     wait_empty(flows, 2000, "four flows in turns");
   endtask
 
+  // ring edges of the port-change sweep stand this far after a clk edge, in ps
+  int port_sweep_offset_ps = -1;
+
+  // Drives a request at a ring edge of the sweep's phase whose clk edge count has the given parity, and returns the
+  // count of the last clk edge at or before the ring edge that samples the request.
+  task automatic request_at_phase(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                                  input int parity, output longint sample_edge);
+    localparam int LEAD = 4;
+    realtime ring_edge;
+    realtime since;
+    int clk_edges;
+    int offset_ps;
+    bit found;
+
+    found = 1'b0;
+    for (int n = 0; n < 800 && !found; n++) begin
+      @(negedge ring_master_clk);
+      ring_edge = $realtime + RING_PERIOD_NS * (LEAD + 1.5);
+      since = ring_edge - clk_edge_time;
+      clk_edges = $rtoi(since / period_ns);
+      offset_ps = $rtoi((since - clk_edges * period_ns) * 1000.0 + 0.5);
+      if (int'((clk_edge_count + clk_edges) % 2) == parity) begin
+        if (port_sweep_offset_ps < 0)
+          port_sweep_offset_ps = offset_ps;
+        found = (offset_ps == port_sweep_offset_ps);
+      end
+    end
+    if (!found)
+      fail($sformatf("port sweep: no ring edge %0d ps after a clk edge of parity %0d in 800 ring cycles",
+                     port_sweep_offset_ps, parity));
+    sample_edge = longint'(clk_edge_count) + clk_edges;
+    fork
+      begin
+        repeat (LEAD) @(negedge ring_master_clk);
+        ring_request(write, address, wdata);
+      end
+    join_none
+  endtask
+
+  // queues cells of a flow so that the first is accepted at the given clk edge
+  task automatic place_cells(input int flow, input int count, input longint target);
+    if (longint'(clk_edge_count) + 2 > target)
+      fail($sformatf("cells of flow %0d for edge %0d cannot be placed at edge %0d", flow, target, clk_edge_count));
+    while (longint'(clk_edge_count) + 2 < target)
+      @(negedge clk);
+    send(flow, count);
+  endtask
+
+  // edge at which the newest cell of a flow was accepted, once it has been
+  task automatic accepted_edge(input int flow, output longint accepted);
+    for (int n = 0; desc_pending[flow] != 0; n++) begin
+      if (n > 100)
+        fail($sformatf("cell of flow %0d not accepted within 100 cycles", flow));
+      @(negedge clk);
+    end
+    accepted = longint'(model.cells[flow][model.cells[flow].size() - 1] >> 13);
+  endtask
+
+  // gives a held port some of the credits due back to it
+  task automatic release_credits(input int port, input int count);
+    for (int n = 0; n < count && credit_due[port].size() != 0; n++) begin
+      void'(credit_due[port].pop_front());
+      credit_backlog[port]++;
+    end
+    while (credit_backlog[port] != 0)
+      @(posedge clk);
+    wait_cycles(4);
+  endtask
+
+  // A port change of an idle wheel meets the first cell of one of its flows, with no credits on either port until
+  // the answer. A write that is answered OK must take every cell accepted after the answer to the new port.
+  task automatic port_change_beside_join(input int busy_port);
+    localparam int DELAYS = 21;
+    int ports[2];
+    int helpers[2];
+    int from;
+    int to;
+    int wheel;
+    int flow;
+    longint sample_edge;
+    longint first_edge;
+    logic [1:0] op;
+    logic [31:0] data;
+    bit answered;
+    string outcome[2];
+
+    ports = '{(busy_port + 3) % PORTS, (busy_port + 6) % PORTS};
+    helpers = '{ports[0] + 8 * 31, ports[1] + 8 * 31};
+    port_sweep_offset_ps = -1;
+    for (int c = 0; c < 2; c++)
+      starve_port(ports[c], helpers[c]);
+
+    for (int c = 0; c < 2; c++) begin
+      outcome[c] = "";
+      from = ports[c];
+      to = ports[1 - c];
+      for (int d = 0; d < DELAYS; d++) begin
+        wheel = from + 8 * d;
+        flow = wheel + 256 * $urandom_range(3, 0);
+        request_at_phase(1'b1, REG_WHEEL_CONFIG + wheel, {13'd0, to[2:0], 5'd0, 11'd1}, c, sample_edge);
+        place_cells(flow, 8, sample_edge + d);
+        accepted_edge(flow, first_edge);
+        first_edge = longint'(model.cells[flow][0] >> 13);
+        if (first_edge != sample_edge + d)
+          fail($sformatf("port sweep: first cell of flow %0d accepted at edge %0d, placed for edge %0d", flow,
+                         first_edge, sample_edge + d));
+        ring_wait(REG_WHEEL_CONFIG + wheel, op, data, answered);
+        if (!answered)
+          fail($sformatf("port sweep: no answer to the port change of wheel %0d", wheel));
+        if (op == 2'b10) begin
+          $display("port change of wheel %0d from %0d to %0d answered OK, first cell of flow %0d at edge %0d of the write (parity %0d)",
+                   wheel, from, to, flow, d, c);
+          former_port_flow = flow;
+          former_port = from;
+          former_port_cells = model.backlog(flow);
+          model.set_port(wheel, to);
+          outcome[c] = {outcome[c], "A"};
+        end else if (op == 2'b11 && data == 32'd4) begin
+          outcome[c] = {outcome[c], "R"};
+        end else begin
+          fail($sformatf("port sweep: port change of wheel %0d answered op %b data %0d", wheel, op, data));
+        end
+
+        // eight more cells after the answer, then credits on both ports
+        send(flow, 8);
+        wait_empty_queue(200);
+        release_credits(from, 16);
+        release_credits(to, 16);
+        wait_empty('{flow}, 2000, $sformatf("port change of wheel %0d beside the join of flow %0d", wheel, flow));
+        former_port_flow = -1;
+        for (int i = 0; i < 2; i++)
+          starve_port(ports[i], helpers[i]);
+      end
+      $display("port change from %0d to %0d beside a first cell at edges 0 to %0d of the write (parity %0d, %0d ps): %s",
+               from, to, DELAYS - 1, c, port_sweep_offset_ps, outcome[c]);
+      if (outcome[c][0] != "R" || outcome[c][DELAYS - 1] != "A")
+        fail($sformatf("port sweep: parity %0d does not span the join (%s)", c, outcome[c]));
+    end
+    for (int c = 0; c < 2; c++)
+      credit_hold[ports[c]] = 1'b0;
+  endtask
+
+  // The only flow of a wheel gets two cells while the port holds two credits, so that two visits are in flight
+  // when its count-only join lands. Its last cell must unlink it.
+  task automatic last_cell_beside_second_visit(input int busy_port);
+    localparam int GAPS = 41;
+    int port;
+    int wheel;
+    int flow;
+    longint first;
+    longint first_edge;
+    longint second_edge;
+    logic [1:0] op;
+    logic [31:0] data;
+
+    port = (busy_port + 4) % PORTS;
+    wheel = port + 8 * $urandom_range(30, 0);
+    flow = wheel;
+    starve_port(port, port + 8 * 31);
+    for (int c = 0; c < 2; c++)
+      for (int gap = 1; gap <= GAPS; gap++) begin
+        release_credits(port, 2);
+        first = longint'(clk_edge_count) + 4;
+        if (int'(first % 2) != c)
+          first++;
+        place_cells(flow, 1, first);
+        if (gap >= 2) begin
+          accepted_edge(flow, first_edge);
+          place_cells(flow, 1, first + gap);
+        end else begin
+          send(flow, 1);
+        end
+        accepted_edge(flow, second_edge);
+        if (gap < 2)
+          first_edge = longint'(model.cells[flow][0] >> 13);
+        if (first_edge != first || second_edge != first + gap)
+          fail($sformatf("last cell sweep: cells of flow %0d accepted at edges %0d and %0d, placed for %0d and %0d",
+                         flow, first_edge, second_edge, first, first + gap));
+        wait_empty('{flow}, 1000, "last cell beside a second visit");
+        wait_cycles(40);
+        ring_access(1'b1, REG_FLOW_WHEEL + flow, wheel, op, data);
+        if (op != 2'b10)
+          fail($sformatf("FLOW_WHEEL write of flow %0d answered op %b data %0d 40 cycles after its last cell left (cells at edges a and a + %0d, a of parity %0d)",
+                         flow, op, data, gap, c));
+        wait_cycles(20);
+      end
+    $display("last cell beside a second visit: flow %0d unlinked after cells at edges a and a + 1 to %0d, both parities",
+             flow, GAPS);
+    credit_hold[port] = 1'b0;
+  endtask
+
   // wheel joins into a slot whose round is in flight
   task automatic test_wheel_join();
     int port;
@@ -651,6 +842,11 @@
     shares = '{1, 1};
     compare_shares("joined wheel against lone wheel", wheels, shares);
     lockstep = 1'b0;
+    gen_mode = GEN_OFF;
+    wait_empty('{lone, joiner}, 2000, "both wheels backlogged");
+
+    port_change_beside_join(port);
+    last_cell_beside_second_visit(port);
     final_checks(1'b0);
   endtask
 
