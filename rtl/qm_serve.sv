@@ -994,6 +994,14 @@ module qm_serve #(
   assign join_push = join_valid & ~listed[join_wheel_q] & ~failed[join_wheel_q]
                    & ~(push_ask & (push_ask_wheel == join_wheel_q)) & ~(push_any & (push_wheel == join_wheel_q));
 
+  // The port check of a table write misses a join raised in its own cycle,
+  // so the write is ordered first. That join lands while the port register
+  // is written and takes the new port from the write, as its push takes the
+  // slot written beside it.
+  logic [2:0]        join_port;
+
+  assign join_port = (cfg_port_write && (cfg_write_wheel == join_wheel_q)) ? cfg_write_port : port_table;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       push_ask <= 1'b0;
@@ -1005,7 +1013,7 @@ module qm_serve #(
     push_ask_wheel <= join_push ? join_wheel_q : move_wheel;
     push_ask_low <= join_push ? (16'd1 << join_wheel_q[3:0]) : move_low;
     push_ask_high <= join_push ? (16'd1 << join_wheel_q[7:4]) : move_high;
-    push_ask_port <= join_push ? port_table : move_port;
+    push_ask_port <= join_push ? join_port : move_port;
     push_wheel <= push_ask_wheel;
     push_entry <= {push_ask_port, push_ask_slot};
   end
@@ -1567,11 +1575,21 @@ module qm_serve #(
     end
   end
 
+  // A join that lands beside the modify stage is missing from members_dm.
+  // When it is the served flow's own count-only join, this visit took its
+  // cell through the enqueue bypass and leaves the flow empty, so the join
+  // does not keep the ring.
+  logic join_here;
+  logic own_join;
+
+  assign join_here = join_valid & (join_wheel_q == mw);
+  assign own_join = join_here & join_linked & (join_flow == dm_flow);
+
   // A ring kept for a later visit is given up by the last of them, which
   // finds its flow still empty and the wheel without members.
-  assign dissolve = dm_valid & ((dm_emptied & (members_dm == 12'd1)) | (dm_idle & (members_dm == '0)))
-                  & (dm_next == dm_flow) & ~dm_resume_valid & ~dm_splice
-                  & ~(join_valid & (join_wheel_q == mw)) & ~later_visit;
+  assign dissolve = dm_valid & (dm_next == dm_flow) & ~dm_resume_valid & ~dm_splice & ~later_visit
+                  & ((((dm_emptied & (members_dm == 12'd1)) | (dm_idle & (members_dm == '0))) & ~join_here)
+                     | (dm_emptied & own_join & (members_dm == '0)));
   assign dm_dissolve = dissolve;
 
   always_ff @(posedge clk) begin
@@ -1583,8 +1601,8 @@ module qm_serve #(
     late_wheel <= mw;
     late_flow <= dm_flow;
     late_emptied <= dm_emptied;
-    late_zeroing <= dm_emptied & (members_dm == 12'd1) & ~(join_valid & (join_wheel_q == mw));
-    members_late <= members_dm + {11'd0, join_valid & (join_wheel_q == mw)};
+    late_zeroing <= dm_emptied & (join_here ? (members_dm == '0) : (members_dm == 12'd1));
+    members_late <= members_dm + {11'd0, join_here};
     late_leave <= dm_leave;
     late_leave_flow <= dm_leave_flow;
     late_dissolve <= dissolve;
