@@ -18,6 +18,9 @@ off = -e 's/^  $(1): true;/  $(1): false;/'
 # the dissolve guards that the RTL keeps beside the rule of no later visit in flight
 RTL_GUARD := -e 's/^  DISSOLVE_GUARD: false;/  DISSOLVE_GUARD: true;/'
 
+# one flow alone on each wheel with three cells, the RTL's guards, and the check that the ring is given up
+GIVE_UP := -e 's/^  FLOWS: 3;/  FLOWS: 2;/' -e 's/^  CELLS: 2;/  CELLS: 3;/' $(RTL_GUARD) -e 's/^  GIVE_UP_CHECK: false;/  GIVE_UP_CHECK: true;/'
+
 .PHONY: model model-faults model-tool
 
 model-tool:
@@ -58,6 +61,7 @@ model: model-tool
 	$(call model_pass,pipeline,pipeline_one_wheel,$(ONE_WHEEL))
 	$(call model_pass,pipeline,pipeline_three_flows,$(THREE_FLOWS))
 	$(call model_pass,pipeline,pipeline_rtl_guard,$(ONE_WHEEL) $(RTL_GUARD))
+	$(call model_pass,pipeline,pipeline_give_up,$(GIVE_UP))
 
 model-faults: model-tool
 	$(call model_fault,messages,count_only_join,$(call off,COUNT_ONLY_JOIN),membership counts the backlogged flows)
@@ -77,6 +81,9 @@ model-faults: model-tool
 	$(call model_fault,pipeline,dissolve_alone,$(ONE_WHEEL) $(call off,DISSOLVE_ALONE),a linked flow is reachable)
 	$(call model_fault,pipeline,orphan_by_age,-e 's/^  CELLS: 2;/  CELLS: 3;/' $(call off,DROP_IN_PHASE_A) $(call off,ORPHAN_BY_AGE),a linked flow is reachable,--bound 30)
 	$(call model_fault,pipeline,dissolve_guard,$(TWO_ON_ONE) $(call off,DISSOLVE_ALONE) -e 's/^  DISSOLVE_GUARD: false;/  DISSOLVE_GUARD: true;/',a linked flow is reachable)
+	$(call model_fault,pipeline,own_join_dissolve,$(GIVE_UP) $(call off,OWN_JOIN_DISSOLVE),a ring of one empty flow is given up)
+	$(call model_fault,pipeline,late_dissolve,$(GIVE_UP) $(call off,LATE_DISSOLVE),a ring of one empty flow is given up)
 	$(call model_fault,pipeline,late_dissolve_last,$(call off,LATE_DISSOLVE_LAST),a linked flow is reachable)
 	$(call model_fault,pipeline,restart_keeps_flow,$(ONE_WHEEL) $(call off,RESTART_KEEPS_FLOW),a linked flow is reachable)
+	$(call model_fault,pipeline,orphan_keeps_ring,$(TWO_ON_ONE) $(RTL_GUARD) -e 's/^  GIVE_UP_CHECK: false;/  GIVE_UP_CHECK: true;/',a ring of one empty flow is given up)
 	$(call model_fault,pipeline,wait_limit,$(ONE_WHEEL) -e 's/^  WAIT_LIMIT: 3;/  WAIT_LIMIT: 2;/',backlogged flow waits too long)

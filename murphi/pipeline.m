@@ -37,8 +37,15 @@ const
 -- dissolve guards that the RTL keeps as well: none in the cycle of a join, no splice for eight cycles after one
   DISSOLVE_GUARD: false;
 
+-- the served flow's own count-only join, landing beside the visit that served its cell, does not keep the ring
+  OWN_JOIN_DISSOLVE: true;
+
 -- every flow on wheel 0, or the last flow alone on wheel 1
   ONE_WHEEL: false;
+
+-- check that a ring of one empty flow is given up once its wheel goes quiet. The design misses this
+-- when the last visit in flight is an orphan, so only the run with one flow on each wheel sets it
+  GIVE_UP_CHECK: false;
 
 -- count the visits a backlogged flow waits, up to the limit
   COUNT_WAITS: false;
@@ -251,6 +258,19 @@ begin
        | (dequeue_ld.valid & dequeue_ld.wheel = w);
 end;
 
+-- an empty flow alone in its ring, with no visit, join, enqueue or pending chain to come
+function stranded(f: flow_t): boolean;
+var w: wheel_t;
+    word: word_t;
+begin
+  w := wheel_of(f);
+  word := current(f);
+  if !linked[f] | word.count != 0 | isundefined(word.link) then return false; end;
+  return word.link = f & !ring_empty[w] & !visiting(w) & !(join.valid & join.wheel = w)
+         & !pending_valid[w] & !restart[w]
+         & !enqueue_d.valid & !enqueue_l.valid & !enqueue_ld.valid & !enqueue_m.valid;
+end;
+
 function queued(f: flow_t): count_t;
 var n: count_t;
 begin
@@ -430,6 +450,7 @@ var
   orphan: boolean;
   leave: boolean;
   dissolve: boolean;
+  own_join: boolean;
   successor: flow_t;
   pending_now: boolean;
   pending_now_head: flow_t;
@@ -740,10 +761,12 @@ begin
     end;
 
     -- engine: a ring of one given up by the visit that empties it, or by the last visit behind that one
+    own_join := join.valid & join.wheel = w & join.linked & join.flow = n;
     dissolve := successor = n & !dequeue_m.resume_valid & !dequeue_m.splice
-                & ((emptied & membership[w] = 1 & !(DISSOLVE_ALONE & later_visit(w)))
-                   | (LATE_DISSOLVE & idle & membership[w] = 0 & !(LATE_DISSOLVE_LAST & later_visit(w))))
-                & !(DISSOLVE_GUARD & join.valid & join.wheel = w);
+                & ((((emptied & membership[w] = 1 & !(DISSOLVE_ALONE & later_visit(w)))
+                     | (LATE_DISSOLVE & idle & membership[w] = 0 & !(LATE_DISSOLVE_LAST & later_visit(w))))
+                    & !(DISSOLVE_GUARD & join.valid & join.wheel = w))
+                   | (OWN_JOIN_DISSOLVE & emptied & own_join & membership[w] = 0 & !(DISSOLVE_ALONE & later_visit(w))));
     if emptied then
       dequeue_emptied_wheel := w;
     end;
@@ -982,6 +1005,11 @@ invariant "membership counts the backlogged flows"
 invariant "a linked flow is reachable between visits"
   forall f: flow_t do
     !linked[f] | visiting(wheel_of(f)) | reachable(f)
+  end;
+
+invariant "a ring of one empty flow is given up when its wheel goes quiet"
+  forall f: flow_t do
+    !GIVE_UP_CHECK | !stranded(f)
   end;
 
 invariant "a wheel with members is listed, joining or in a visit"
