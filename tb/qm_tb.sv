@@ -219,6 +219,11 @@ module qm_tb;
   longint unsigned enqueues = 0;
   longint unsigned drops_expected = 0;
   longint unsigned drop_accept_cycle = 0;
+  // acceptances and commands of one flow
+  int probe_flow = -1;
+  longint unsigned probe_accept = 0;
+  longint unsigned probe_command = 0;
+  int probe_depth = -1;
   bit flow_used[];
   longint unsigned pointers_taken = 0;
   longint unsigned last_ready_low = 0;
@@ -235,6 +240,7 @@ module qm_tb;
   bit advertise_pending = 1'b0;
   int advertise_edge = CREDIT_EDGE;
   bit overflow_expected = 1'b0;
+  int return_delay_min = 0;
   int return_delay_max = 4;
   int return_ptr_queue[$];
   // returns the reader may still make, or -1 for no limit
@@ -360,6 +366,30 @@ module qm_tb;
     model.reset();
   endtask
 
+  // Edges from a drop's acceptance to the edge from which DESC_DROP_COUNT holds it. The counter is read inside the
+  // block, because a ring access cannot be placed on one core cycle.
+  bit drop_count_probe = 1'b0;
+  longint unsigned drop_accepts[$];
+  int drop_counted = 0;
+  int drop_count_low = -1;
+  int drop_count_high = -1;
+  logic [15:0] drop_count_last = '0;
+
+  always @(negedge clk) begin
+    int edges;
+    if (drop_count_probe && dut.u_csr.drop_count != drop_count_last) begin
+      if (drop_counted >= drop_accepts.size())
+        fail("DESC_DROP_COUNT rose with no drop accepted");
+      edges = int'(clk_edge_count - drop_accepts[drop_counted]);
+      drop_counted++;
+      if (drop_count_low < 0 || edges < drop_count_low)
+        drop_count_low = edges;
+      if (edges > drop_count_high)
+        drop_count_high = edges;
+    end
+    drop_count_last = dut.u_csr.drop_count;
+  end
+
   // ingress side: free pointers and descriptors
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -389,6 +419,8 @@ module qm_tb;
           pointer_owner[desc_cell_now] = AT_BLOCK;
           drops_expected++;
           drop_accept_cycle = cycle;
+          if (drop_count_probe)
+            drop_accepts.push_back(cycle);
         end else if (desc_flow_now == dropped_flow) begin
           // the flow's word has a double error, so the descriptor and its cell are dropped
           pointer_owner[desc_cell_now] = LOST;
@@ -400,6 +432,8 @@ module qm_tb;
           flow_used[desc_flow_now] = 1'b1;
           model.enqueue(desc_flow_now, desc_cell_now, ing_desc_data[0], cycle);
           enqueues++;
+          if (desc_flow_now == probe_flow)
+            probe_accept = cycle;
         end
         ing_desc_valid <= 1'b0;
       end
@@ -525,11 +559,15 @@ module qm_tb;
             fail($sformatf("flow %0d served cell %0d last %0d, expected cell %0d last %0d", flow, pointer, last, expected_cell, expected_last));
           if (reported_depth < depth_low || reported_depth > depth_high)
             fail($sformatf("flow %0d cell %0d depth %0d, expected %0d to %0d", flow, pointer, reported_depth, depth_low, depth_high));
+          if (flow == probe_flow && probe_command == 0) begin
+            probe_command = cycle;
+            probe_depth = reported_depth;
+          end
           if (pointer_owner[pointer] != QUEUED)
             fail($sformatf("command names pointer %0d, owned by %0d", pointer, pointer_owner[pointer]));
           pointer_owner[pointer] = AT_READER;
           return_ptr_queue.push_back(pointer);
-          return_due.push_back(cycle + $urandom_range(return_delay_max, 0));
+          return_due.push_back(cycle + $urandom_range(return_delay_max, return_delay_min));
           // served by a newer wheel, so the older ones are done with
           while (allowed_wheels[flow].size() > 1 && allowed_wheels[flow][0] != wheel)
             void'(allowed_wheels[flow].pop_front());

@@ -654,6 +654,129 @@
     final_checks(1'b0);
   endtask
 
+  // The ingress takes 120 pointers and keeps them, then sends 100 descriptors of flows beyond FLOWS back to back.
+  // The block must take them at its descriptor rate, one every two cycles, whatever its cache holds.
+  task automatic drop_stall();
+    localparam int DROPS = 100;
+    int waited;
+    ingress_pool_limit = 120;
+    waited = 0;
+    while (ingress_pool.size() < 120 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (ingress_pool.size() < 120)
+      fail($sformatf("drop stall: the ingress got %0d pointers of 120", ingress_pool.size()));
+    free_ready_percent = 0;
+    wait_cycles(200);
+
+    drop_accepts.delete();
+    drop_counted = 0;
+    drop_count_probe = 1'b1;
+    for (int n = 0; n < DROPS; n++) begin
+      desc_flow.push_back(FLOWS + $urandom_range(FLOWS - 1, 0));
+      desc_last.push_back(1'b1);
+    end
+    waited = 0;
+    while (drop_accepts.size() < DROPS && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (drop_accepts.size() < DROPS)
+      fail($sformatf("drop stall: %0d of %0d dropped descriptors taken in %0d cycles, ing_desc_ready last low at cycle %0d",
+                     drop_accepts.size(), DROPS, waited, last_ready_low));
+    else if (drop_accepts[DROPS - 1] - drop_accepts[0] > 2 * (DROPS - 1))
+      fail($sformatf("drop stall: %0d dropped descriptors taken in %0d cycles, more than two cycles each", DROPS,
+                     drop_accepts[DROPS - 1] - drop_accepts[0] + 1));
+    else
+      $display("drop stall: %0d dropped descriptors taken in %0d cycles", DROPS,
+               drop_accepts[DROPS - 1] - drop_accepts[0] + 1);
+    wait_cycles(40);
+    drop_count_probe = 1'b0;
+    free_ready_percent = 100;
+    if (drop_count_low != drop_count_high)
+      fail($sformatf("drop stall: drops counted %0d to %0d edges after their acceptance", drop_count_low, drop_count_high));
+    else
+      $display("FIGURE drop_count_edges %0d", drop_count_high);
+  endtask
+
+  // Seven ports dequeue at the full rate from flows that the ingress keeps topped up, and pointers come back 2 to 24
+  // cycles after their commands. The eighth port has no credit and one cell of a flow queued. A dropped descriptor
+  // and right behind it a second cell of the flow are accepted, and one credit lets the first cell's command out
+  // 25 to 30 edges later. That command must count the second cell.
+  task automatic late_descriptor();
+    localparam int TRIALS = 16;
+    int port;
+    int flow;
+    int spare;
+    int flows[$];
+    longint unsigned accepted;
+    int waited;
+    drain(20000);
+    port = $urandom_range(PORTS - 1, 0);
+    flow = -1;
+    spare = -1;
+    for (int f = 0; f < FLOWS; f++)
+      if (model.port[model.flow_wheel[f]] != port) begin
+        if (f >= 64 && f < 96)
+          flows.push_back(f + PORTS * $urandom_range(FLOWS / PORTS - 13, 0));
+      end else if (flow < 0)
+        flow = f + PORTS * $urandom_range(15, 0);
+      else if (spare < 0 && f > flow)
+        spare = f;
+    flows = flows.unique();
+    gen_flows = flows;
+    gen_target = 8;
+    return_delay_min = 2;
+    return_delay_max = 24;
+    gen_mode = GEN_BACKLOG;
+    starve_port(port, spare);
+    send(flow, 1);
+    wait_cycles(100);
+
+    probe_flow = flow;
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      probe_accept = 0;
+      probe_command = 0;
+      desc_flow.push_back(FLOWS + $urandom_range(FLOWS - 1, 0));
+      desc_last.push_back(1'b1);
+      send(flow, 1);
+      waited = 0;
+      while (probe_accept == 0 && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (probe_accept == 0)
+        fail($sformatf("late descriptor: a cell of flow %0d not taken in 2000 cycles", flow));
+      accepted = probe_accept;
+      while (cycle < accepted + 13 + trial % 3)
+        @(posedge clk);
+      void'(credit_due[port].pop_front());
+      advertise(port, 1);
+      waited = 0;
+      while (probe_command == 0 && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (probe_command == 0)
+        fail($sformatf("late descriptor: no command of flow %0d within 200 cycles of its credit", flow));
+      else if (probe_command < accepted + DEPTH_SETTLE)
+        fail($sformatf("late descriptor: command %0d edges after the second cell, too early to place",
+                       probe_command - accepted));
+      else if (probe_depth != 1)
+        fail($sformatf("late descriptor: flow %0d cell behind a drop accepted at edge %0d, the command at edge %0d (+%0d) carries depth %0d, expected 1",
+                       flow, accepted, probe_command, probe_command - accepted, probe_depth));
+      else
+        $display("late descriptor: command %0d edges after the cell behind the drop, depth %0d", probe_command - accepted,
+                 probe_depth);
+      wait_cycles(60);
+    end
+    probe_flow = -1;
+    credit_hold[port] = 1'b0;
+    gen_mode = GEN_OFF;
+    return_delay_min = 0;
+  endtask
+
   // free-list spill and refill, returns into a full cache, drops
   task automatic test_free_list();
     int held;
@@ -661,6 +784,7 @@
       depth[p] = 32;
     boot(1'b0, CREDIT_EDGE + 2);
     enable_traffic();
+    drop_stall();
 
     // the ingress takes every pointer
     ingress_pool_limit = POINTERS + 1;
@@ -706,6 +830,7 @@
     end
     gen_drop_percent = 0;
     free_ready_percent = 100;
+    late_descriptor();
     final_checks(1'b1);
   endtask
 
