@@ -259,7 +259,7 @@ Descriptors
      - [0]
      - Last cell of its packet, passed to the command
 
-A descriptor appends its cell to the tail of its flow's list. Cells of one flow leave in the order of their descriptors. A descriptor whose flow is ``FLOWS`` or higher is dropped. Its cell pointer goes back to the free-pointer cache, ``DESC_DROP_COUNT`` counts it and ``STATUS.descriptor_dropped`` is set. The ingress must only send pointers that it has taken from ``ing_free_ptr`` and not yet used.
+A descriptor appends its cell to the tail of its flow's list. Cells of one flow leave in the order of their descriptors. A descriptor whose flow is ``FLOWS`` or higher is dropped. It takes the place of an enqueue, so drops are taken at the descriptor rate whatever the free-pointer cache and the return FIFO hold, and its cell pointer is appended to the tail of the free list in the link memory. A drop accepted at edge a is counted in ``DESC_DROP_COUNT`` and sets ``STATUS.descriptor_dropped`` at edge a + 2. A register access made in the core cycle that starts at that edge or later therefore sees it, or clears it, and one made in an earlier cycle does neither. The ingress must only send pointers that it has taken from ``ing_free_ptr`` and not yet used.
 
 ``ing_desc_ready`` and ``ing_free_valid`` are low while the core is in reset or init and while ``CONTROL.traffic_enable`` is 0. Clearing ``CONTROL.traffic_enable`` is the one case in which the block lowers ``ing_free_valid`` without a transfer. The pointer stays in the output register and is offered again when traffic is enabled. The order in which free pointers are handed out is not specified. A pointer is handed out again only after it has come back on ``ret_ptr`` or through the descriptor check.
 

@@ -373,7 +373,7 @@ Slot schedule
    * - Cell links, each bank
      - Dequeue read of the head's link
      - Enqueue write of the old tail's link
-     - Free-list spill writes and refill reads in any cycle that the bank's owners leave idle
+     - Free-list spill writes and refill reads in any cycle that the bank's owners leave idle. A dropped descriptor's pointer is appended in the phase B in which its enqueue would have written its link
    * - Free pointers
      - Pop for the ingress, before a push
      - Push of a returned or refilled pointer, before a pop

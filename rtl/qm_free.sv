@@ -57,6 +57,12 @@ module qm_free (
   logic        cache_room;
   logic        below_spill;
 
+  // dropped pointers on their way to the free list
+  logic        drop_taken;
+  logic        drop_due;
+  logic [11:0] drop_taken_ptr;
+  logic [11:0] drop_due_ptr;
+
   // free list in the link store
   logic [11:0] list_head;
   logic [11:0] list_tail;
@@ -90,7 +96,6 @@ module qm_free (
   logic        read_inflight;
   logic        write_hold;
   logic        write_return;
-  logic        write_drop;
   logic [11:0] write_ptr;
   logic [5:0]  macro_addr;
   logic [27:0] macro_wdata;
@@ -103,10 +108,12 @@ module qm_free (
   logic        read_double;
 
   logic        spill_want;
-  logic        spill_link;
+  logic        spill_grant;
+  logic        list_append;
+  logic        list_link;
+  logic [11:0] append_ptr;
   logic        refill_want;
   logic        refill_direct;
-  logic        list_write_grant;
   logic        list_read_grant;
   logic        open;
 
@@ -161,29 +168,58 @@ module qm_free (
     end
   end
 
+  // A drop is taken in phase B in place of an enqueue, and its pointer is
+  // appended to the free list two cycles later. That is the cycle of the
+  // enqueue's link write, which the core then leaves idle, so the append
+  // never waits and never holds the ingress.
+  assign drop_ready = phase_b;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drop_taken <= 1'b0;
+      drop_due <= 1'b0;
+    end else begin
+      drop_taken <= drop_valid & drop_ready;
+      drop_due <= drop_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drop_taken_ptr <= drop_ptr;
+    drop_due_ptr <= drop_taken_ptr;
+  end
+
   // Returns go to the cache below the spill level and straight to the tail
   // of the free list above it. A spill then needs no cache read.
   assign cache_room = (int'(cache_count) < CACHE_DEPTH);
   assign below_spill = (int'(cache_count) < SPILL_LEVEL);
-  assign spill_want = ret_head_valid & ~below_spill & ~refill_pending;
+  assign spill_want = ret_head_valid & ~below_spill & ~refill_pending & ~drop_due;
 
   // The next refill read leaves in the cycle its predecessor's link arrives,
   // which makes the chase two cycles a pointer.
   assign refill_arrive = fl_rsp_valid & refill_pending;
   assign head_now = refill_arrive ? fl_rsp_next : list_head;
   assign length_now = refill_arrive ? (fl_rsp_double ? 13'd0 : list_length - 13'd1) : list_length;
-  assign refill_want = ~init_active & ~spill_want & (length_now != '0) & (~refill_pending | refill_arrive)
+  // The last pointer is taken without a read, one cycle after its
+  // predecessor's link arrives. A read is therefore never made of the tail,
+  // whose link an append during the read would change.
+  assign refill_want = ~init_active & ~list_append & (length_now != '0) & (~refill_pending | refill_arrive)
+                     & ~(refill_arrive & (length_now == 13'd1))
                      & ((int'(cache_count) + int'(hold_count)) < REFILL_LEVEL)
                      & ((hold_count + {1'b0, refill_arrive}) < 2'd2);
-  assign refill_direct = refill_want & ~refill_arrive & (length_now == 13'd1);
+  assign refill_direct = refill_want & (length_now == 13'd1);
 
-  // an empty list takes the spilled pointer as head and tail with no link write
-  assign spill_link = spill_want & (list_length != '0);
-  assign fl_req_valid = spill_link | (refill_want & ~refill_direct);
-  assign fl_req_write = spill_want;
-  assign fl_req_ptr = spill_want ? list_tail : head_now;
-  assign fl_req_next = ret_head;
-  assign list_write_grant = spill_want & (fl_req_ready | ~spill_link);
+  // An empty list takes the appended pointer as head and tail with no link
+  // write. A list lost by the link arriving in this cycle leaves a write to
+  // its old tail, which nothing reads again.
+  assign list_append = drop_due | spill_want;
+  assign append_ptr = drop_due ? drop_due_ptr : ret_head;
+  assign list_link = list_append & (list_length != '0);
+  assign fl_req_valid = list_link | (refill_want & ~refill_direct);
+  assign fl_req_write = list_append;
+  assign fl_req_ptr = list_append ? list_tail : head_now;
+  assign fl_req_next = append_ptr;
+  assign spill_grant = spill_want & (fl_req_ready | ~list_link);
   assign list_read_grant = refill_want & ~refill_direct & fl_req_ready;
 
   always_ff @(posedge clk) begin
@@ -193,12 +229,10 @@ module qm_free (
       list_length <= 13'd4096;
       refill_pending <= 1'b0;
     end else begin
-      if (list_write_grant) begin
-        list_tail <= ret_head;
-        list_length <= list_length + 13'd1;
-        if (list_length == '0) begin
-          list_head <= ret_head;
-        end
+      if (drop_due || spill_grant) begin
+        list_tail <= append_ptr;
+        list_length <= length_now + 13'd1;
+        list_head <= (length_now == '0) ? append_ptr : head_now;
       end else if (refill_direct) begin
         list_length <= '0;
       end else begin
@@ -251,24 +285,14 @@ module qm_free (
 
   // cache port: phase A prefers the pop, phase B the push
   assign read_want = (cache_count != '0) && ((out_count + {1'b0, read_inflight}) < 2'd2);
-  assign write_want = cache_room & ~bypass & (hold_valid | (ret_head_valid & below_spill) | drop_valid);
+  assign write_want = cache_room & ~bypass & (hold_valid | (ret_head_valid & below_spill));
   assign read_grant = read_want & (~phase_b | ~write_want);
   assign write_grant = write_want & ~read_grant;
 
   assign write_hold = write_grant & hold_valid;
-  assign write_return = write_grant & ~hold_valid & ret_head_valid & below_spill;
-  assign write_drop = write_grant & ~hold_valid & ~(ret_head_valid & below_spill);
-  assign drop_ready = write_drop;
-  assign ret_pop = write_return | list_write_grant | bypass_return;
-
-  always_comb begin
-    write_ptr = drop_ptr;
-    if (hold_valid) begin
-      write_ptr = hold_word[0];
-    end else if (ret_head_valid && below_spill) begin
-      write_ptr = ret_head;
-    end
-  end
+  assign write_return = write_grant & ~hold_valid;
+  assign ret_pop = write_return | spill_grant | bypass_return;
+  assign write_ptr = hold_valid ? hold_word[0] : ret_head;
 
   qm_secded_enc #(.DATA_WIDTH(22)) u_encode (
     .data  ({10'd0, write_ptr}),

@@ -105,7 +105,15 @@ module qm_ingress #(
   assign enq_last = head[0];
   assign drop_valid = head_valid & ~head_legal;
   assign drop_ptr = head[12:1];
-  assign desc_drop_pulse = drop_valid & drop_ready;
+
+  // a drop counts one cycle after the input register, wherever it waits
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      desc_drop_pulse <= 1'b0;
+    end else begin
+      desc_drop_pulse <= in_valid & (int'(in_data[23:13]) >= FLOWS);
+    end
+  end
 
   // free-pointer output register with one spare entry
   assign free_take = ing_free_valid & ing_free_ready;

@@ -390,6 +390,11 @@ module qm_tb;
     drop_count_last = dut.u_csr.drop_count;
   end
 
+  // the core leaves the link-write cycle of a dropped descriptor idle for its pointer
+  always @(posedge clk)
+    if (dut.u_free.drop_due === 1'b1 && dut.u_free.list_link === 1'b1 && dut.fl_req_ready !== 1'b1)
+      fail("the free list refused the append of a dropped pointer");
+
   // ingress side: free pointers and descriptors
   always @(posedge clk) begin
     if (!rst_n) begin

@@ -702,8 +702,8 @@
 
   // Seven ports dequeue at the full rate from flows that the ingress keeps topped up, and pointers come back 2 to 24
   // cycles after their commands. The eighth port has no credit and one cell of a flow queued. A dropped descriptor
-  // and right behind it a second cell of the flow are accepted, and one credit lets the first cell's command out
-  // 25 to 30 edges later. That command must count the second cell.
+  // and right behind it a second cell of the flow are accepted, and a credit 13 to 15 edges later lets the first
+  // cell's command out. That command comes 16 or more edges after the second cell and must count it.
   task automatic late_descriptor();
     localparam int TRIALS = 16;
     int port;
@@ -1488,11 +1488,11 @@
     write_reg(REG_ECC_SINGLE, 32'd0);
     expect_reg(REG_ECC_SINGLE, 32'hffffffff, 32'd0, "ECC_SINGLE_COUNT after its clear");
 
-    // a double error in a free-pointer word loses that pointer only
+    // A double error in a free-pointer word loses that pointer only. The ingress takes 40 pointers, so the cache
+    // falls below its refill level and writes a refilled pointer.
     error_allowed = 1'b1;
     inject(13, 3, 17, 1'b1);
-    desc_flow.push_back(FLOWS + 5);
-    desc_last.push_back(1'b1);
+    ingress_pool_limit = ingress_pool.size() + 40;
     wait_injection("double error in a free-pointer word");
     lost_expected = 1;
     sweep_pointers();

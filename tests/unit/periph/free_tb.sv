@@ -103,7 +103,8 @@ module free_tb;
     busy_bank[1] = ($urandom_range(0, 99) < link_busy_pct);
   end
 
-  assign fl_req_ready = fl_req_valid & ~init_active & ~busy_bank[fl_req_ptr[0]];
+  // the core leaves the link-write cycle of a dropped descriptor idle
+  assign fl_req_ready = fl_req_valid & ~init_active & (~busy_bank[fl_req_ptr[0]] | u_dut.drop_due);
 
   always @(posedge clk) begin
     if (init_active) begin
@@ -167,6 +168,7 @@ module free_tb;
       if (lost_pointer_pulse) lost++;
       if (ecc_single_pulse) singles++;
       if (fl_req_ready && fl_req_write && held[fl_req_next]) fail($sformatf("held pointer %0d spilled", fl_req_next));
+      if (drop_valid && drop_ready && !phase_b) fail("drop taken outside phase B");
     end
   end
 
