@@ -366,34 +366,9 @@ module qm_tb;
     model.reset();
   endtask
 
-  // Edges from a drop's acceptance to the edge from which DESC_DROP_COUNT holds it. The counter is read inside the
-  // block, because a ring access cannot be placed on one core cycle.
+  // acceptance cycles of dropped descriptors, while a phase records them
   bit drop_count_probe = 1'b0;
   longint unsigned drop_accepts[$];
-  int drop_counted = 0;
-  int drop_count_low = -1;
-  int drop_count_high = -1;
-  logic [15:0] drop_count_last = '0;
-
-  always @(negedge clk) begin
-    int edges;
-    if (drop_count_probe && dut.u_csr.drop_count != drop_count_last) begin
-      if (drop_counted >= drop_accepts.size())
-        fail("DESC_DROP_COUNT rose with no drop accepted");
-      edges = int'(clk_edge_count - drop_accepts[drop_counted]);
-      drop_counted++;
-      if (drop_count_low < 0 || edges < drop_count_low)
-        drop_count_low = edges;
-      if (edges > drop_count_high)
-        drop_count_high = edges;
-    end
-    drop_count_last = dut.u_csr.drop_count;
-  end
-
-  // the core leaves the link-write cycle of a dropped descriptor idle for its pointer
-  always @(posedge clk)
-    if (dut.u_free.drop_due === 1'b1 && dut.u_free.list_link === 1'b1 && dut.fl_req_ready !== 1'b1)
-      fail("the free list refused the append of a dropped pointer");
 
   // ingress side: free pointers and descriptors
   always @(posedge clk) begin

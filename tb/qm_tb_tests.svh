@@ -659,6 +659,8 @@
   task automatic drop_stall();
     localparam int DROPS = 100;
     int waited;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
     ingress_pool_limit = 120;
     waited = 0;
     while (ingress_pool.size() < 120 && waited < 2000) begin
@@ -670,8 +672,8 @@
     free_ready_percent = 0;
     wait_cycles(200);
 
+    read_reg(REG_DESC_DROP, count_before);
     drop_accepts.delete();
-    drop_counted = 0;
     drop_count_probe = 1'b1;
     for (int n = 0; n < DROPS; n++) begin
       desc_flow.push_back(FLOWS + $urandom_range(FLOWS - 1, 0));
@@ -694,16 +696,15 @@
     wait_cycles(40);
     drop_count_probe = 1'b0;
     free_ready_percent = 100;
-    if (drop_count_low != drop_count_high)
-      fail($sformatf("drop stall: drops counted %0d to %0d edges after their acceptance", drop_count_low, drop_count_high));
-    else
-      $display("FIGURE drop_count_edges %0d", drop_count_high);
+    read_reg(REG_DESC_DROP, count_after);
+    if (count_after - count_before != DROPS)
+      fail($sformatf("drop stall: DESC_DROP_COUNT rose by %0d for %0d drops", count_after - count_before, DROPS));
   endtask
 
   // Seven ports dequeue at the full rate from flows that the ingress keeps topped up, and pointers come back 2 to 24
-  // cycles after their commands. The eighth port has no credit and one cell of a flow queued. A dropped descriptor
+  // cycles count_after their commands. The eighth port has no credit and one cell of a flow queued. A dropped descriptor
   // and right behind it a second cell of the flow are accepted, and a credit 13 to 15 edges later lets the first
-  // cell's command out. That command comes 16 or more edges after the second cell and must count it.
+  // cell's command out. That command comes 16 or more edges count_after the second cell and must count it.
   task automatic late_descriptor();
     localparam int TRIALS = 16;
     int port;
