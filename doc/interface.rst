@@ -237,7 +237,7 @@ The pass-through has no reset and keeps passing data through a core reset.
 Ring reset
 ~~~~~~~~~~
 
-The ring reset (``ring_rst_n``) clears the ring node and the core's half of the ring handshake. The core's traffic, its tables and the register state (``CONTROL``, status bits, counters) are not disturbed. Frames that reach ``ring_in`` from edge 3 of the assertion to edge 4 of the release are dropped and not forwarded, and ``ring_out_valid`` is low over the same edges. A request in progress when the ring reset asserts gets no response. A write in that request may or may not take effect, so the ring master must read the register back. After the release the node takes a request for itself no earlier than its first running edge and holds it until the core's acknowledge from before the reset has returned to 0. The request is then answered in the normal way.
+The ring reset (``ring_rst_n``) clears the ring node and the core's half of the ring handshake. The core's traffic, its tables and the register state (``CONTROL``, status bits, counters) are not disturbed. Frames sampled at ``ring_in`` from edge 1 of the assertion to the last edge at which the node is held in reset are lost, and ``ring_out_valid`` is low after edge 3 of the assertion until the first frame sampled after the release leaves. A request in progress when the ring reset asserts gets no response. A write in that request may or may not take effect, so the ring master must read the register back. After the release the node takes a request for itself no earlier than its first running edge and holds it until the core's acknowledge from before the reset has returned to 0. The request is then answered in the normal way.
 
 Descriptors
 -----------
@@ -310,7 +310,7 @@ The block accepts up to one descriptor and issues up to one command every two cy
 Pointer return
 --------------
 
-``ret_ptr`` returns a pointer after the buffer reader has read the cell. Returned pointers enter a four-entry return FIFO. From there they go into the free-pointer cache while it holds fewer than 48 pointers, and otherwise to the tail of the free list in the link memory, by one link write in a phase that the flows do not use. The cache refills from the head of the free list while it holds fewer than 32. ``ret_ready`` falls when the return FIFO has no room for one more transfer, and is low while the core is in reset or init and while ``CONTROL.traffic_enable`` is 0. A returned pointer is never lost or duplicated, except by a double error (section Registers). The buffer reader must return each pointer named by a command without the error bit once, and no other pointer.
+``ret_ptr`` returns a pointer after the buffer reader has read the cell. Returned pointers enter a four-entry return FIFO. From there they go into the free-pointer cache while it holds fewer than 48 pointers, and otherwise to the tail of the free list in the link memory, by one link write in a phase that the flows do not use. The cache refills from the head of the free list while it holds fewer than 32. ``ret_ready`` falls when the return FIFO has no room for one more transfer, and is low while the core is in reset or init and while ``CONTROL.traffic_enable`` is 0. While the cache holds 48 pointers or more, the FIFO drains only in cycles that the flows leave idle in the link bank that holds the free list's tail, so ``ret_ready`` can stay low for as long as the flows use every cycle of that bank. A returned pointer is never lost or duplicated, except by a double error (section Registers). The buffer reader must return each pointer named by a command without the error bit once, and no other pointer.
 
 Pass-through
 ------------
@@ -359,7 +359,7 @@ When the access completes, the response ``{op, ring_node_id, address, data}`` go
    * - 4
      - Refused write (``WHEEL_CONFIG``)
 
-A request crosses into ``clk`` and its response back into ``ring_clk`` by a four-phase handshake whose data is held stable while the synchronized request and acknowledge toggle. A register outside the tables answers 7 ring cycles after its request was on ``ring_in`` when the output slot is free, and later when frames of other nodes fill the slots. Table registers (``FLOW_WHEEL``, ``WHEEL_CONFIG``) add the core's access time. The ring master should allow 64 ring cycles for a response before it assumes the request was lost by a ring reset.
+A request crosses into ``clk`` and its response back into ``ring_clk`` by a four-phase handshake whose data is held stable while the synchronized request and acknowledge toggle. The answer of a register outside the tables is sampled by the next node 7 or 8 ring edges after the edge that sampled the request, by the phase of ``ring_clk`` against ``clk``, when the output slot is free, and later when frames of other nodes fill the slots. Table registers (``FLOW_WHEEL``, ``WHEEL_CONFIG``) add the core's access time. The ring master should allow 64 ring cycles for a response before it assumes the request was lost by a ring reset.
 
 Registers
 ---------
@@ -427,11 +427,11 @@ A write to a counter clears it, whatever the data. The counters stop at 0xFFFF. 
 
 A ring access to a register outside the tables is made in one core cycle. A read returns the value that the register holds at the start of that cycle, and a write takes effect at its end. An event in the cycle of a write wins over the clear. A ``STATUS`` bit that a write clears in the cycle in which a new event sets it reads 1 afterwards, and a counter written in the cycle of an event counts that event and reads 1. A read made in place of such a write therefore sees exactly the events that the write clears.
 
-A descriptor whose flow-state word reads back with a double error is dropped, and its cell pointer is lost with it. A double error in a free-pointer word loses that pointer. It counts in ``ECC_DOUBLE_COUNT`` as well as in ``LOST_POINTER_COUNT``, sets ``STATUS.ecc_double_seen`` and, if it is the first double error, is latched in ``ECC_FAIL_INFO`` with memory id 13 and flow and wheel 0.
+A descriptor whose flow-state word reads back with a double error is dropped, and its cell pointer is lost with it. For such an error, and for one found by a ``FLOW_WHEEL`` access, the wheel field of ``ECC_FAIL_INFO`` is undefined. A double error in a free-pointer word loses that pointer. It counts in ``ECC_DOUBLE_COUNT`` as well as in ``LOST_POINTER_COUNT``, sets ``STATUS.ecc_double_seen`` and, if it is the first double error, is latched in ``ECC_FAIL_INFO`` with memory id 13 and flow and wheel 0.
 
 A double error in a free-list link word is found when the cache refills from the pointer of that word. The pointer itself is still handed out, but every pointer behind it on the free list is lost until the next core reset, and the free list starts again empty. The error is reported once, whatever the number of pointers lost. ``STATUS.ecc_double_seen`` is set, ``ECC_DOUBLE_COUNT`` and ``LOST_POINTER_COUNT`` each count 1, and if it is the first double error ``ECC_FAIL_INFO`` latches the id of the link memory that holds the word (8 or 9) with flow and wheel 0. Once the cache has handed out its last pointer, ``ing_free_valid`` stays low until a pointer comes back on ``ret_ptr`` or through the descriptor check. Such pointers are handed out again, and returns beyond a full cache build a new free list as usual. Recovery from a lost pointer is a core reset.
 
-``ECC_INJECT`` flips bit a, and bit b when [16] is set, of the next word written to the chosen memory while [31] is set, and [31] then clears by itself. The bits index the stored word including its check bits (0 to 63 in a 256x64 memory, 0 to 38 in the link memories, 0 to 31 in the weights memory and 0 to 27 in the free-pointer memory). Flipping one bit gives a single error that is corrected, counted and written back on the next read. Flipping two gives a double error.
+``ECC_INJECT`` flips bit a, and bit b when [16] is set, of the next word written to the chosen memory while [31] is set, and [31] then clears by itself. The bits index the stored word including its check bits (0 to 63 in a 256x64 memory, 0 to 38 in the link memories, 0 to 31 in the weights memory and 0 to 27 in the free-pointer memory). Flipping one bit gives a single error, which is corrected and counted at every read until the word's owner next writes it (the host, for a weights word). Flipping two gives a double error. With bit b equal to bit a, one bit is flipped. A bit index beyond the chosen memory's word flips nothing, and [31] still clears.
 
 .. list-table::
    :header-rows: 1
@@ -458,7 +458,7 @@ A double error in a free-list link word is found when the cache refills from the
 
 To move a drained flow whose write was refused, the host sends one cell to that flow and repeats the write 16 or more cycles after the command of that cell has left. Each service of the flow takes the empty flow behind it out of the ring, and the flow leaves once it is the only one left. The write is therefore accepted after at most n + 1 such cells, where n is the number of other flows of the wheel that have held a cell since the last core reset. The bound holds while no descriptor of another flow whose state is in the same flow-state memory is accepted, because a leave read that meets such an enqueue as well as the next visit's read is cancelled (specification, section Leaves and passes). A core reset also unlinks every flow, and sets every table back to its default. A read or write whose flow-state word has a double error is also answered with error 4.
 
-``WHEEL_CONFIG`` holds the wheel's weight (0 acts as 1) and port. A new weight applies from the wheel's next visit. A write whose port field differs from the wheel's port is refused with error 4, and changes nothing, while the wheel's membership is above 0 or the wheel is on one of its slot lists. A write with the same port changes only the weight. Membership is the wheel's live number of backlogged flows and is read only.
+``WHEEL_CONFIG`` holds the wheel's weight (0 acts as 1) and port. A new weight applies from the wheel's next visit. A write whose port field differs from the wheel's port is refused with error 4, and changes nothing, while the wheel's membership is above 0 or the wheel is on one of its slot lists. A wheel whose membership has fallen to 0 stays on its list until its port's walk next reaches it in a round of its rate slot, and is dropped then (specification, section Rounds and list moves). The walk stops at each wheel of the port that has members until the port holds a credit and traffic is enabled, so the drop, and with it the port change, can wait for the port's next credit. A write with the same port changes only the weight. A ``WHEEL_CONFIG`` read of a weights word with a double error answers OK with an undefined weight. Membership is the wheel's live number of backlogged flows and is read only.
 
 Defaults after init
 ~~~~~~~~~~~~~~~~~~~
@@ -491,7 +491,7 @@ A testbench therefore needs to configure only what differs from these values.
 Service order
 -------------
 
-Cells of one flow leave in the order of their descriptors. A port is served only while it holds a credit, and each decision serves one wheel of the port. The wheels of a port are selected by the binary scheduling wheels method (specification, section Scheduling), so over a window a wheel's share of its port is in proportion to its weight, with membership the number of its backlogged flows. Within a wheel, backlogged flows are served one cell each in ring order. When more than one port holds a credit and has work, the serve engine takes them in round-robin order.
+Cells of one flow leave in the order of their descriptors. A port is served only while it holds a credit, and each decision serves one wheel of the port. The wheels of a port are selected by the binary scheduling wheels method (specification, section Scheduling), so over a window a wheel's share of its port is in proportion to its weight, with membership the number of its backlogged flows. A move of a wheel to another rate slot can give another wheel of its port one service beyond its share. Within a wheel, backlogged flows are served one cell each in ring order. When more than one port holds a credit and has work, the serve engine takes them in round-robin order.
 
 Requests that meet
 ------------------
