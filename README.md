@@ -58,7 +58,7 @@ source.
 | Enqueues per 1,000 cycles, workload | at least 500 | 500 | the same RTL and bench | sign-off bench check |
 | Dequeues per 1,000 cycles, workload | at least 500 | 498 (open); 496 to 499 over seeds 1 to 24, median 498; best of three changes 499 at half the seeds, none in the design | the same | sign-off bench check; `make bench-seeds`; `runs/rate_backlog.rst`, `runs/rate_leave_record.rst` |
 | Dequeues per 1,000 cycles, one port alone on eight rate slots | at least 500 | 365 (open); a change that reached 500 was left out | the same | sign-off bench check; `runs/round_read_ahead.rst` |
-| Decision to command | at most 9 cycles | 8 by design; 9 from credit pulse to command | 9 | `make own-checks`, `make eco-own-checks` |
+| Decision to command | at most 9 cycles | 8 by design; a port waiting only for credit has its command sampled 10 edges after the edge that samples the credit pulse (9 to the edge that loads the command) | the same | `make own-checks`, `make eco-own-checks` (credits run) |
 | Bench runs passing on the RTL | 12 of 12 | 12 of 12; one_macro misses its bar of 490 at 10 of seeds 1 to 24 (open, `bench_seeds`) | the same | sign-off bench check; `make bench-seeds` |
 | Coverage, lines and branches | 90% | pass, 99.28% (1,795 of 1,808) and 98.52% (730 of 741) | the same | sign-off coverage check |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass, 29 of 30 and 19 of 20; survivors 29 and 104; survivors argued in `doc/verification.rst` | the same | sign-off mutants check |
