@@ -563,7 +563,7 @@ The enqueue pipeline has the same stages: read in phase B, decode, link write, s
 Rates
 -----
 
-The block runs at one enqueue and one dequeue a slot when the ports that have work have wheels ready and the flows spread over the flow-state memories, which the hash gives for any numbering. The cases below run slower. A pair is one enqueue and one dequeue, and figures are per 1,000 cycles (500 slots) with both directions loaded. They are derived from the slot schedule. Measured figures are in the Verification document.
+The block runs at one enqueue and one dequeue a slot when the ports that have work have wheels ready and the flows spread over the flow-state memories, which the hash gives for any numbering. At 768 flows the write-back buffer holds enqueues back, so the enqueue rate falls below 500 (section Rates over FLOWS). The cases below run slower. A pair is one enqueue and one dequeue, and figures are per 1,000 cycles (500 slots) with both directions loaded. They are derived from the slot schedule. Measured figures are in the Verification document.
 
 The flow-state accesses per slot are at most five: two reads, two writes and one leave read. Against these stand 2 x ``FLOWS``/256 macro cycles per slot, eight at 1,024 flows and six at 768.
 
@@ -582,7 +582,7 @@ The flow-state accesses per slot are at most five: two reads, two writes and one
      - At least 200 and 200
    * - Single-cell flows spread over the memories
      - Five accesses against eight macro cycles at 1,024 flows
-     - 500 and 500, less the passes below
+     - 500 and 500, less the passes below. Measured figures for flows drawn over all flows are in section Rates over FLOWS.
    * - Wheel joins and count-only joins
      - Pushes go to registers in phase A, beside the visit
      - No decision is lost
@@ -605,6 +605,38 @@ The flow-state accesses per slot are at most five: two reads, two writes and one
 The round-change case misses the requirement that one port alone runs at one decision a slot when its wheels stand on more than four slots.
 
 The workload misses the requirement as well. Its window of 4,000 slots reads 496 to 499 dequeues per 1,000 cycles over seeds 1 to 24 (median 498), and with enqueues at one a slot every lost decision is lost for good, so 500 needs a window without one. Most of the losses are passes at a ring of one that a visit in flight has emptied, and the rest are slots in which no port selects a visit, because every port with a credit is between rounds, dropping or moving a wheel in phase B, or without a ready wheel. Three changes aimed at the passes were specified, reviewed, model-checked where the models reach them and measured, and none is in the design (run records of the rate changes, of the wheel backlog and of the leave record). Holding a wheel with one cell while a visit of it is in flight gave 499 alone and 498 with the other rate changes. Selecting a wheel only while it holds a cell beyond its visits in flight removes nearly all passes at emptied rings of one, and reads 498 to 499 (median 499), but it adds slots without a visit where every port waits on wheels whose cells are all claimed. Taking an emptied flow out of its ring at its own service, on top of that, removes most passes after a refused leave and at adjacent empty flows and leaves the figure as it is. The best figure is therefore 499 at half the seeds, and what limits it is the slots in which no port selects a visit, which the windows' 31 to 51 queued cells over 1,024 flows make common and none of the three changes acts on.
+
+Rates over FLOWS
+~~~~~~~~~~~~~~~~
+
+Two loads on flows drawn over all flows were measured at each supported ``FLOWS`` value, at seeds 1 to 8, with default wheels (weight 1), 32 credits a port and the egress and buffer reader returning at once (run record of the rates over ``FLOWS``). In the single-cell load one descriptor is offered every cycle, each for a flow drawn uniformly from those that hold no cell. In the backlog load 128 draws over all flows (113 to 126 distinct flows) are each kept at 16 cells. Each window is 8,000 cycles after 2,000 of warm-up, and figures are per 1,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - ``FLOWS``
+     - Single-cell enqueues
+     - Single-cell dequeues
+     - Backlog enqueues
+     - Backlog dequeues
+   * - 768
+     - 494.1 to 497.2
+     - 482.5 to 487.2
+     - 485.7 to 499.8
+     - 485.7 to 496.2
+   * - 1,024
+     - 499.5 to 500.0
+     - 473.2 to 485.5
+     - 498.7 to 500.0
+     - 494.0 to 499.8
+   * - 2,048
+     - 500.0
+     - 443.8 to 461.8
+     - 500.0
+     - 493.8 to 498.8
+
+The single-cell dequeues are short of the enqueues by passes, 71 to 99 of the window's 4,000 slots at 768 flows, 115 to 211 at 1,024 and 305 to 450 at 2,048. At 768 flows 22 to 47 slots without a visit add to them. Enqueues wait in the cycles in which the write-back buffer holds more than eight entries. At 768 flows, where five accesses a slot stand against six macro cycles, this takes 37 to 79 cycles a window in the single-cell load and 2 to 210 in the backlog, against at most 20 at 1,024 and none at 2,048.
 
 Eight rate slots on one port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
