@@ -296,7 +296,9 @@ Dequeue commands
 
 The block holds an 8-bit credit counter per port, readable as ``CREDIT[port]``. Every cycle in which bit p of ``egr_credit`` is high adds one credit to port p. A pulse that finds the counter at 255 leaves it at 255 and sets ``STATUS.credit_overflow``. The egress must therefore advertise no more than 255 credits per port. A port is scheduled only while its counter is above 0. The credit is taken from the counter when the port is selected for a decision. A decision that ends without a command gives its credit back, so credits held, commands outstanding and credits in return always add up to the depth the egress advertised.
 
-A command with the error bit set ends the service of a wheel that has just failed (section Registers). It uses a credit like any other command. Its port is the wheel's port, and its flow is the served flow, or 0 when the wheel's status or the flow's state had the double error. Its cell, last and depth fields are undefined. The egress must not read the buffer for it, and the buffer reader returns no pointer for it, so the pointer of a cell that the failed wheel still held stays lost until the next core reset.
+A command with the error bit set comes from a visit at which its wheel failed (section Registers). It uses a credit like any other command. Its port is the wheel's port, and its flow is the served flow, or 0 when the wheel's status or the flow's state had the double error. Its cell, last and depth fields are undefined. The egress must not read the buffer for it, and the buffer reader returns no pointer for it, so the pointer of a cell that the failed wheel still held stays lost until the next core reset.
+
+The first error command ends the selection of the wheel, but visits of it selected earlier, at most four, still end. Their commands are sampled at most eight edges after the first error command, and no command of the wheel follows them. Each of these visits that meets a word with a double error gives one more error command, so one failure gives one to five. After a double error in the served flow's state, these visits take the same flow again and end with an error command or with none. After one in a link word, a leave read or the wheel's status, they can also serve flows of the wheel with commands without the error bit.
 
 The depth counts the flow's cells after this one as the flow state holds them when the decision reads it. A descriptor of the flow accepted at an edge at least 16 edges before the edge at which the command is sampled is always counted. A descriptor accepted at or after that edge is never counted. Between the two the order is free.
 
