@@ -307,7 +307,7 @@ No decision is made while ``CONTROL.traffic_enable`` is 0, but commands of decis
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The block accepts up to one descriptor and issues up to one command every two cycles, sustained (500 of each per 1,000 cycles). A decision's command leaves at most nine cycles after the decision. With no other port contending, a port that waits only for credit issues its command at most 12 cycles after the edge that samples its credit pulse. The rates of the cases that run slower are given in the specification, section Rates.
+The block accepts up to one descriptor and issues up to one command every two cycles, sustained (500 of each per 1,000 cycles). A decision's command leaves at most nine cycles after the decision. With no other port contending, the command of a port that waits only for credit is sampled 10 or 11 edges after the edge that samples its credit pulse, by the phase of that edge in the block's two-cycle schedule. The credits run of the testbench measures 10 only, because all its pulses are sampled in the same phase. The rates of the cases that run slower are given in the specification, section Rates.
 
 Pointer return
 --------------
