@@ -307,7 +307,7 @@ def check_keepouts(design, settings, sizes, faults, report):
             master = design["components"][owner][0]
             if re.match(r"(SDF|DFF)", master) and pin == ("D" if forward else "QN"):
                 found.append(owner)
-            elif re.match(r"(BUF|INV|HB)", master) and pin == ("A" if forward else "Y"):
+            elif re.match(r"(CK)?(BUF|INV)|HB", master) and pin == ("A" if forward else "Y"):
                 found += registers(pin_net.get((owner, "Y" if forward else "A")), forward)
         return found
 
@@ -416,7 +416,7 @@ def check_chains(design, settings, faults, report):
             master = components.get(owner, ("",))[0]
             if master.startswith("SDFH") and pin == "SI":
                 flops.append(owner)
-            elif re.match(r"(BUF|INV|HB)", master) and pin == "A" and owner not in seen:
+            elif re.match(r"(CK)?(BUF|INV)|HB", master) and pin == "A" and owner not in seen:
                 seen.add(owner)
                 output = pin_net.get((owner, "Y"))
                 if output:
