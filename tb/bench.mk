@@ -51,6 +51,16 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%: bench-build
 
 bench: $(addprefix bench-,$(BENCH_RUNS))
 
+# Directed runs outside the sign-off list, each with its own seed
+BENCH_DIRECTED := orphan_ring
+BENCH_SEED_orphan_ring := 12
+
+.PHONY: $(addprefix bench-,$(BENCH_DIRECTED))
+
+$(addprefix bench-,$(BENCH_DIRECTED)): bench-%: bench-build
+	$(BENCH_DIR)/obj/V$(BENCH_TOP) +test=$* +seed=$(or $(BENCH_SEED),$(BENCH_SEED_$*)) +period_ns=$(BENCH_PERIOD) \
+	  > $(BENCH_DIR)/$*.log; tail -n 1 $(BENCH_DIR)/$*.log
+
 # Every run at seeds 1 to BENCH_SEED_COUNT, four at a time. A run that fails at any seed fails the target, and the
 # summary gives each run's lowest and highest figures.
 BENCH_SEED_COUNT ?= 24

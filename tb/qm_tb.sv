@@ -1166,6 +1166,7 @@ module qm_tb;
       "ecc": test_ecc();
       "resets": test_resets();
       "reset_sweep": test_reset_sweep();
+      "orphan_ring": test_orphan_ring();
       default: fail("unknown test");
     endcase
     $display("FIGURE cycles %0d", cycle);

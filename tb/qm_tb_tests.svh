@@ -2129,3 +2129,161 @@
     wait_cycles(1500);
     final_checks(1'b0);
   endtask
+
+  // serve edges of the two flows of an orphan point, counted from its first cell
+  int orphan_flows[2] = '{-1, -1};
+  longint orphan_base = 0;
+  string orphan_served = "";
+
+  always @(posedge clk)
+    if (egr_cmd_valid === 1'b1 && egr_cmd_data[8] == 1'b0)
+      for (int i = 0; i < 2; i++)
+        if (int'(egr_cmd_data[32:22]) == orphan_flows[i])
+          orphan_served = {orphan_served, $sformatf(" %s%0d", (i == 0) ? "a" : "b", longint'(cycle) - orphan_base)};
+
+  // hands a held port some of the credits due back to it, the first pulse at the given clk edge
+  task automatic credits_at(input int port, input int count, input longint target);
+    while (longint'(clk_edge_count) + 1 < target)
+      @(negedge clk);
+    for (int n = 0; n < count && credit_due[port].size() != 0; n++) begin
+      void'(credit_due[port].pop_front());
+      credit_backlog[port]++;
+    end
+  endtask
+
+  // Flow a gets two cells and flow b one on the same wheel of a starved port, then the port gets a few credits, so
+  // that several visits of the wheel are in flight while both flows empty. Once the wheel is quiet either both are
+  // unlinked or, after lazy leaves that did not happen, both stay linked. One flow left linked while the other has
+  // left is the only flow of its ring, which must have been given up.
+  task automatic orphan_point(input int port, input int helper, input int a, input int b, input int credits,
+                              input int parity, input int b_offset, input int credit_offset, output string outcome);
+    int flows[$];
+    int wheel;
+    int left;
+    longint base;
+    longint edges[3];
+    logic [1:0] op;
+    logic [31:0] data;
+    bit refused[2];
+
+    flows = '{a, b};
+    wheel = a % WHEELS;
+    base = longint'(clk_edge_count) + 6 + ((b_offset < 0) ? -b_offset : 0);
+    if (int'(base % 2) != parity)
+      base++;
+    orphan_base = base;
+    orphan_served = "";
+    orphan_flows = '{a, b};
+    fork
+      begin
+        place_cells(a, 1, base);
+        accepted_edge(a, edges[0]);
+        place_cells(a, 1, base + 2);
+        accepted_edge(a, edges[1]);
+      end
+      begin
+        place_cells(b, 1, base + b_offset);
+        accepted_edge(b, edges[2]);
+      end
+      credits_at(port, credits, base + credit_offset);
+    join
+    wait_empty(flows, 1000, "orphan sweep");
+    wait_cycles(40);
+
+    foreach (flows[i]) begin
+      ring_access(1'b1, REG_FLOW_WHEEL + flows[i], wheel, op, data);
+      refused[i] = (op == 2'b11 && data == 32'd4);
+      if (op != 2'b10 && !refused[i])
+        fail($sformatf("orphan sweep: FLOW_WHEEL write of flow %0d answered op %b data %0d", flows[i], op, data));
+    end
+    orphan_flows = '{-1, -1};
+    outcome = refused[0] ? (refused[1] ? "=" : "a") : (refused[1] ? "b" : ".");
+    if (refused[0] != refused[1])
+      $display("orphan sweep: FLOW_WHEEL write of flow %0d refused, of flow %0d taken, 40 cycles after the last cell (%0d credits, parity %0d, cells accepted at a%0d a%0d b%0d, credits from %0d, served at%s)",
+               flows[refused[0] ? 0 : 1], flows[refused[0] ? 1 : 0], credits, parity, edges[0] - base,
+               edges[1] - base, edges[2] - base, credit_offset, orphan_served);
+
+    // Flows left linked get one cell at a time, as the Interface document's way to move a drained flow.
+    for (int round = 0; round < 4 && (refused[0] || refused[1]); round++)
+      foreach (flows[i])
+        if (refused[i]) begin
+          release_credits(port, 1);
+          send(flows[i], 1);
+          wait_empty(flows, 1000, "orphan sweep, cell after a refusal");
+          wait_cycles(20);
+          foreach (flows[j])
+            if (refused[j]) begin
+              ring_access(1'b1, REG_FLOW_WHEEL + flows[j], wheel, op, data);
+              refused[j] = (op != 2'b10);
+            end
+        end
+    if (refused[0] || refused[1])
+      fail($sformatf("orphan sweep: flows %0d and %0d still refused %0d and %0d after cells of their own", a, b,
+                     refused[0], refused[1]));
+
+    // the port's own credits are spent again
+    left = int'(credits_given[port] - commands[port]);
+    if (left > 0) begin
+      send(helper, left);
+      wait_empty('{helper}, 2000, "orphan sweep, spending the credits");
+      wait_cycles(10);
+    end
+  endtask
+
+  // two flows of one wheel with their last cells beside later visits, alone on the slots or beside busy ports
+  task automatic test_orphan_ring();
+    localparam int OFFSET_LOW = -6;
+    localparam int OFFSET_HIGH = 16;
+    localparam int CREDIT_OFFSET = 6;
+    int port;
+    int helper;
+    int wheel;
+    int a;
+    int b;
+    int rival_ports[2];
+    int rivals[$];
+    int refusals;
+    string outcome;
+    string row;
+
+    port = (seed + 2) % PORTS;
+    helper = port + 8 * 31;
+    wheel = port + 8 * $urandom_range(30, 0);
+    a = wheel;
+    b = wheel + 256 * $urandom_range(3, 1);
+    rival_ports = '{(port + 3) % PORTS, (port + 5) % PORTS};
+    for (int p = 0; p < PORTS; p++)
+      depth[p] = 24;
+    boot(1'b0, CREDIT_EDGE);
+    enable_traffic();
+    starve_port(port, helper);
+
+    refusals = 0;
+    for (int load = 0; load <= 2; load++) begin
+      if (load > 0)
+        rivals.push_back(rival_ports[load - 1] + 8 * $urandom_range(30, 0));
+      for (int credits = 3; credits <= 6; credits++)
+        for (int parity = 0; parity < 2; parity++) begin
+          row = "";
+          for (int offset = OFFSET_LOW; offset <= OFFSET_HIGH; offset++) begin
+            if (offset == 0 || offset == 2)
+              continue;
+            foreach (rivals[i])
+              if (model.backlog(rivals[i]) + desc_pending[rivals[i]] < 60)
+                send(rivals[i], 60 - model.backlog(rivals[i]) - desc_pending[rivals[i]]);
+            wait_empty_queue(400);
+            orphan_point(port, helper, a, b, credits, parity, offset, CREDIT_OFFSET, outcome);
+            row = {row, outcome};
+            if (outcome == "a" || outcome == "b")
+              refusals++;
+          end
+          $display("orphan sweep: %0d busy ports, %0d credits, parity %0d, b at %0d to %0d but 0 and 2: %s", load,
+                   credits, parity, OFFSET_LOW, OFFSET_HIGH, row);
+        end
+    end
+    wait_empty(rivals, 2000, "rival wheels");
+    credit_hold[port] = 1'b0;
+    if (refusals != 0)
+      miss($sformatf("orphan sweep: %0d points left a flow linked after its last cell", refusals));
+    final_checks(1'b0);
+  endtask
