@@ -47,7 +47,8 @@ BENCH_SEED_reset_sweep := 11
 
 $(addprefix bench-,$(BENCH_RUNS)): bench-%: bench-build
 	$(BENCH_DIR)/obj/V$(BENCH_TOP) +test=$* +seed=$(or $(BENCH_SEED),$(BENCH_SEED_$*)) +period_ns=$(BENCH_PERIOD) \
-	  > $(BENCH_DIR)/$*.log; tail -n 1 $(BENCH_DIR)/$*.log
+	  > $(BENCH_DIR)/$*.log; grep -E 'BENCH (PASS|FAIL)' $(BENCH_DIR)/$*.log | tail -n 1; \
+	  grep -q '^BENCH PASS' $(BENCH_DIR)/$*.log && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$*.log
 
 bench: $(addprefix bench-,$(BENCH_RUNS))
 
@@ -59,7 +60,8 @@ BENCH_SEED_orphan_ring := 12
 
 $(addprefix bench-,$(BENCH_DIRECTED)): bench-%: bench-build
 	$(BENCH_DIR)/obj/V$(BENCH_TOP) +test=$* +seed=$(or $(BENCH_SEED),$(BENCH_SEED_$*)) +period_ns=$(BENCH_PERIOD) \
-	  > $(BENCH_DIR)/$*.log; tail -n 1 $(BENCH_DIR)/$*.log
+	  > $(BENCH_DIR)/$*.log; grep -E 'BENCH (PASS|FAIL)' $(BENCH_DIR)/$*.log | tail -n 1; \
+	  grep -q '^BENCH PASS' $(BENCH_DIR)/$*.log && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$*.log
 
 # Every run at seeds 1 to BENCH_SEED_COUNT, four at a time. A run that fails at any seed fails the target, and the
 # summary gives each run's lowest and highest figures.
