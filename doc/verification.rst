@@ -95,9 +95,9 @@ Each run is one ``+test`` with one ``+seed``. The seed sets the port, wheels and
    * - ``+test=one_macro +seed=4``
      - Flows 4k on ports 0 and 4, which fell into one memory before the hash, must reach 490 pairs per 1,000 cycles. Then all flows of one flow-state memory, with the rate printed and held to the specification's 250. Then, for each flow-state memory in turn, one of its flows on each of ports 0 to 3, enqueued in the order in which the ports serve them, at each of the four offsets of the enqueues against the dequeues. Over 600 cycles at each offset the four flows must reach 490 pairs per 1,000 cycles, and a single-bit injection armed for that memory must still be armed at the end, because no word may leave the buffer while every flow is read at least once in every seven cycles (specification, sections Slot schedule and Rates).
    * - ``+test=wheel_join +seed=5``
-     - Wheel joins into the slot of a lone wheel served back to back, a lone wheel whose only flow refills 0 to 13 cycles after the command that emptied it, and both wheels backlogged (1:1).
+     - Wheel joins into the slot of a lone wheel served back to back, a lone wheel whose only flow refills 0 to 13 cycles after the command that emptied it, and both wheels backlogged (1:1). Then a port write to an idle wheel with the first of eight cells of one of its flows accepted 0 to 20 ``clk`` edges after the ring edge that samples the write, at both ``clk`` parities of that edge, with no credit on either port until the answer: after an OK answer no cell accepted later may leave on the old port. Last, the only flow of a wheel gets two cells 1 to 41 edges apart at both slot phases with exactly two credits on its port, so that two visits are in flight, and a ``FLOW_WHEEL`` write 40 cycles after the last command must be taken.
    * - ``+test=free_list +seed=6``
-     - The ingress takes all 4,096 pointers, queues them with the credits held (300 on one flow, whose depth field saturates at 255), then all returns flood the cache while the ingress takes nothing (spill), then mixed traffic with dropped descriptors, a slow ingress and slow returns (refill).
+     - The ingress takes all 4,096 pointers, queues them with the credits held (300 on one flow, whose depth field saturates at 255), then all returns flood the cache while the ingress takes nothing (spill), then mixed traffic with dropped descriptors, a slow ingress and slow returns (refill). Then, with the cache full and the ingress taking no pointer, 100 back-to-back dropped descriptors must be taken at one every two cycles and counted in ``DESC_DROP_COUNT``, and in 16 trials a cell accepted right behind a drop, while seven ports dequeue at full rate, must be counted in its flow's command sampled 25 to 37 edges later.
    * - ``+test=credits +seed=7``
      - Pulses from the first counted edge (edge 4) on every port with depths of 1 to 255, one pulse beyond 255 (saturation and ``STATUS.credit_overflow``), one to three pulses to a held port (exactly as many commands, latency), one credit in circulation at full load, and single-cell flows on 24 wheels of a port with lost decisions.
    * - ``+test=ring +seed=8``
@@ -108,6 +108,8 @@ Each run is one ``+test`` with one ``+seed``. The seed sets the port, wheels and
      - Three ring resets alone in traffic, each with the request in flight lost and a request in the first running cycle answered. Then the shortest ring resets that the Interface document allows, in the same way: one of four ``ring_clk`` edges, and 16 of exactly four ``clk`` cycles in test mode, where the node runs from ``clk``, placed 1 to 16 cycles after a ``WHEEL_CONFIG`` read so that some of them cut it while the core waits for the table. Then a core reset alone in traffic with a request in flight and one in the first cycle after the release, defaults after init, credits counted from edge 4, and the first free pointer taken before the enable's response. Then two more core resets, one released after an even and one after an odd number of ``clk`` edges since the start, each followed by traffic, so that a slot phase counted from the start of the run rather than from the reset would break the slot phase check after one of them.
    * - ``+test=reset_sweep +seed=11``
      - The core reset asserted at every core cycle from the ring request to two cycles after its undisturbed response (50 cycles with the present node), so it meets every cycle after the acknowledge rises. Every answer must be the correct data or error 2. A wheel given another port and weight before the sweep must have its defaults after it, and every other wheel is then moved to another port and must serve one cell there.
+
+One directed run stands outside the twelve, because it fails on the present RTL. ``make bench-orphan_ring`` (``+test=orphan_ring +seed=12``) gives two flows of one wheel two cells and one, with 3 to 6 credits on a port that had none, at offsets of -6 to 16 edges between them, both slot phases and 0 to 2 other busy ports (504 points), and then writes ``FLOW_WHEEL`` to both flows 40 cycles after the last cell. One flow refused beside one taken is a flow left alone in its ring and still linked. It fails at 84 points, the open item ``bench_orphan_ring``.
 
 Review findings
 ---------------
@@ -181,9 +183,9 @@ The runs below were made by the sign-off command's bench check (Verilator 5.046,
    * - one_macro
      - pass; stride flows on two ports at 500 enqueues and 493 dequeues per 1,000 cycles, one macro at 400 and 400, four flows of each macro in turn at 498 to 500 with the injection unused in all 16 windows (commit ddcd562)
    * - wheel_join
-     - pass; shares and drains held
+     - pass; shares and drains held (the port-write and second-visit phases were added at commit d792614)
    * - free_list
-     - pass; spill, refill and the sweep held
+     - pass; spill, refill and the sweep held (the drop phases were added at commit 3772805)
    * - credits
      - pass; credit pulse to command at most 9 cycles, saturation and conservation held
    * - ring
