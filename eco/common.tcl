@@ -300,3 +300,186 @@ proc release_clock_wires {} {
     utl::error ECO 3 "the route changed the wiring of clock nets [lrange $changed 0 4]"
   }
 }
+
+# Threshold flavours from slow to fast; a swap between them keeps the footprint.
+set flavours {R L SL}
+
+proc drive_value {text} {
+  if {[string index $text 0] eq "p"} { set text 0$text }
+  string map {p .} $text
+}
+
+proc master_parts {name} {
+  if {![regexp {^(.+?)x(\d+p\d+|p\d+|\d+)(f?)_ASAP7_75t_(R|L|SL)$} $name -> family drive fast flavour]} { return {} }
+  list $family [drive_value $drive] $fast $flavour
+}
+
+proc usable {name} {
+  foreach pattern $::dont_use_cells {
+    if {[string match $pattern $name]} { return 0 }
+  }
+  return 1
+}
+
+# usable masters by family: {drive flavour width master}
+proc load_masters {} {
+  set ::families {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] ne "CORE" || ![usable [$master getName]]} continue
+      set parts [master_parts [$master getName]]
+      if {![llength $parts]} continue
+      lassign $parts family drive fast flavour
+      dict lappend ::families $family [list $drive $flavour [$master getWidth] $master]
+    }
+  }
+}
+
+# Faster cells of the same function for a driver, cheapest first: a faster threshold of the same size, then the
+# larger drives in the same threshold or a faster one.
+proc faster_masters {master} {
+  set parts [master_parts [$master getName]]
+  if {![llength $parts]} { return {} }
+  lassign $parts family drive fast flavour
+  if {![dict exists $::families $family]} { return {} }
+  set rank [lsearch $::flavours $flavour]
+  set swaps {}
+  set sizes {}
+  foreach item [dict get $::families $family] {
+    lassign $item other_drive other_flavour width other
+    if {$other eq $master || [lsearch $::flavours $other_flavour] < $rank} continue
+    if {$other_drive == $drive && $width == [$master getWidth]} {
+      lappend swaps [list [lsearch $::flavours $other_flavour] $other]
+    } elseif {$other_drive > $drive} {
+      lappend sizes [list $other_drive [lsearch $::flavours $other_flavour] $other]
+    }
+  }
+  concat [lmap item [lsort -integer -index 0 $swaps] { lindex $item 1 }] \
+    [lmap item [lsort -real -index 0 [lsort -integer -index 1 $sizes]] { lindex $item 2 }]
+}
+
+# Taken sites of each row, from the cells, taps and macros with their halos. A larger cell is only taken where it
+# fits at its own origin, so that no cell of the base moves.
+proc map_sites {} {
+  set block [ord::get_db_block]
+  set halo [dbu $::macro_halo]
+  set ::taken {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+      foreach row [$block getRows] {
+        set y [lindex [$row getOrigin] 1]
+        if {$y + [[$row getSite] getHeight] > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+          dict lappend ::taken $y [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}] ""]
+        }
+      }
+      continue
+    }
+    dict lappend ::taken [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+  }
+  set ::row_spans {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend ::row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+proc fits {inst} {
+  set box [$inst getBBox]
+  set y [$box yMin]
+  set inside 0
+  foreach span [dict get $::row_spans $y] {
+    lassign $span low high
+    if {[$box xMin] >= $low && [$box xMax] <= $high} { set inside 1 }
+  }
+  if {!$inside} { return 0 }
+  set name [$inst getName]
+  foreach item [dict get $::taken $y] {
+    lassign $item low high other
+    if {$other ne $name && $low < [$box xMax] && $high > [$box xMin]} { return 0 }
+  }
+  return 1
+}
+
+proc occupy {inst} {
+  set box [$inst getBBox]
+  set y [$box yMin]
+  set name [$inst getName]
+  set items [lmap item [dict get $::taken $y] { expr {[lindex $item 2] eq $name ? [list [$box xMin] [$box xMax] $name] : $item} }]
+  dict set ::taken $y $items
+}
+
+# A flipped cell keeps its right edge in a swap, so its origin is put back, also where it is locked.
+proc place_at {inst location} {
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setLocation {*}$location
+  $inst setPlacementStatus $status
+}
+
+proc net_violations {net} {
+  with_output_to_variable log { report_check_types -max_slew -violators -net $net -scenes $::scenes -digits 2 }
+  regexp -all -line {\(VIOLATED\)$} $log
+}
+
+# Drivers of the pins over the limit resized in place, a few rounds, since a larger cell loads the net before it.
+# Returns the resized cells with their new masters, and the pins still over.
+proc resize_drivers {stage violations} {
+  set resized {}
+  for {set round 1} {$round <= 4 && [llength $violations]} {incr round} {
+    set drivers {}
+    foreach item $violations {
+      set pin [pin_named [lindex $item 0]]
+      if {$pin eq ""} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "NULL"} { set net "" }
+      set driver [expr {$net eq "" ? "" : [get_pins -quiet -of_objects $net -filter "direction == output"]}]
+      if {[llength $driver] != 1} continue
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      dict set drivers [$inst getName] [list $inst $net]
+    }
+    dict for {name item} $drivers {
+      lassign $item inst net
+      if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+      set original [$inst getMaster]
+      set location [$inst getLocation]
+      set mended 0
+      foreach candidate [faster_masters $original] {
+        $inst swapMaster $candidate
+        place_at $inst $location
+        if {![fits $inst]} continue
+        if {[net_violations $net] == 0} {
+          set mended 1
+          occupy $inst
+          dict set resized $name [$candidate getName]
+          break
+        }
+      }
+      if {!$mended} {
+        $inst swapMaster $original
+        place_at $inst $location
+      }
+    }
+    set violations [slew_violations $::scenes]
+    puts "$stage, round $round: [dict size $resized] cells resized so far, [llength $violations] pins over the limit"
+  }
+  list $resized $violations
+}
+
+# Only the nets without wires are routed; the router may still move the wires of other signal nets to make way.
+proc route_changed_nets {stage drc_report} {
+  hold_clock_wires
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unrouted }
+  }
+  puts "$stage: $unrouted nets to route"
+
+  # The pass-through inputs crowd M6 at the west edge, where a detour of a base net by the router can take a pin
+  # over the 90 ps transition limit. Which nets detour there follows the router's seed: on the hold stage's
+  # database, seeds 0 and 2 left up to four pins over (117 ps at seed 2, with or without the clock held), seeds 1
+  # and 3 none. The reslew stage mends what detours all the same.
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1 -or_seed 1
+  release_clock_wires
+}
