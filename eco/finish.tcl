@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-open_eco_stage [file join $build_dir 4_route.odb] {func shift free}
+open_eco_stage [file join $build_dir 5_reslew.odb] {func shift free}
 
 # fill and the final checks
 filler_placement $filler_cells
@@ -16,7 +16,7 @@ puts "finish: $markers router violations after fill"
 if {$markers} { utl::warn ECO 10 "$markers router violations after fill, see $drc_report" }
 check_slvt_share "finish"
 
-save_eco_stage 5_finish
+save_eco_stage 6_finish
 write_def [file join $build_dir final.def]
 write_verilog -remove_cells [concat $tap_cell $filler_cells] [file join $build_dir final.v]
 

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 set view $::env(VIEW)
 set views [file join $build_dir handoff]
 file mkdir $views
-set database [file join $build_dir 5_finish.odb]
+set database [file join $build_dir 6_finish.odb]
 set spef [file join $build_dir final.spef]
 
 switch $view {
