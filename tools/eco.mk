@@ -37,20 +37,23 @@ $(ECO_DIR)/3_hold.odb: $(ECO_DIR)/2_slew.odb eco/hold.tcl
 $(ECO_DIR)/4_route.odb: $(ECO_DIR)/3_hold.odb eco/route.tcl
 	$(call eco_stage,4_route,eco/route.tcl)
 
+$(ECO_DIR)/5_reslew.odb: $(ECO_DIR)/4_route.odb eco/reslew.tcl
+	$(call eco_stage,5_reslew,eco/reslew.tcl)
+
 # The project's checks of a routed design open 12_detailed_route.odb, so the finished database is also linked
 # under that name, and make own-checks PNR_DIR=$(ECO_DIR) runs them on the revision.
-$(ECO_DIR)/5_finish.odb: $(ECO_DIR)/4_route.odb eco/finish.tcl
-	$(call eco_stage,5_finish,eco/finish.tcl)
+$(ECO_DIR)/6_finish.odb: $(ECO_DIR)/5_reslew.odb eco/finish.tcl
+	$(call eco_stage,6_finish,eco/finish.tcl)
 	ln -f $@ $(ECO_DIR)/12_detailed_route.odb
 
-$(ECO_DIR)/qm_top.gds: $(ECO_DIR)/5_finish.odb flow/gds_merge.py
+$(ECO_DIR)/qm_top.gds: $(ECO_DIR)/6_finish.odb flow/gds_merge.py
 	@sed 's|^$(PNR_DIR)/final.def$$|$(ECO_DIR)/final.def|' $(PNR_DIR)/stream.args > $(ECO_DIR)/stream.args
 	@grep -qx '$(ECO_DIR)/final.def' $(ECO_DIR)/stream.args || { echo "no layout of the base in $(PNR_DIR)/stream.args"; exit 1; }
 	@start=$$(date +%s.%N); \
-	$(GDS_PYTHON) flow/gds_merge.py @$(ECO_DIR)/stream.args --output $@ > $(ECO_DIR)/logs/6_gds.log 2>&1; \
+	$(GDS_PYTHON) flow/gds_merge.py @$(ECO_DIR)/stream.args --output $@ > $(ECO_DIR)/logs/7_gds.log 2>&1; \
 	status=$$?; end=$$(date +%s.%N); \
-	printf '%-16s %7.1f s  exit %s\n' 6_gds $$(echo "$$end - $$start" | bc) $$status > $(ECO_DIR)/logs/6_gds.time; \
-	grep 'gds merge' $(ECO_DIR)/logs/6_gds.log; \
+	printf '%-16s %7.1f s  exit %s\n' 7_gds $$(echo "$$end - $$start" | bc) $$status > $(ECO_DIR)/logs/7_gds.time; \
+	grep 'gds merge' $(ECO_DIR)/logs/7_gds.log; \
 	if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
 
 eco: $(ECO_DIR)/qm_top.gds
@@ -61,7 +64,7 @@ eco-times:
 
 # what the sign-off command's frozen check and goals cannot state: the registers, the power grid and the clock
 # nets' wiring in place, at most 4% of the base's cells touched and hold buffers under 8% of the cell area
-eco-checks: $(ECO_DIR)/5_finish.odb scripts/check_eco_frozen.py scripts/check_eco_budget.py scripts/def_layout.py
+eco-checks: $(ECO_DIR)/6_finish.odb scripts/check_eco_frozen.py scripts/check_eco_budget.py scripts/def_layout.py
 	@mkdir -p $(ECO_DIR)/checks
 	@status=0; \
 	$(PYTHON) scripts/check_eco_frozen.py --base $(PNR_DIR)/final.def --eco $(ECO_DIR)/final.def \
@@ -86,7 +89,7 @@ define eco_case
 	fi
 endef
 
-eco-checks-cases: $(ECO_DIR)/5_finish.odb scripts/check_eco_frozen.py scripts/check_eco_budget.py scripts/def_layout.py
+eco-checks-cases: $(ECO_DIR)/6_finish.odb scripts/check_eco_frozen.py scripts/check_eco_budget.py scripts/def_layout.py
 	@rm -rf $(eco_cases) && mkdir -p $(eco_cases)
 	@for case in moved_register grid_strap moved_tap moved_clock_via resized_cells large_hold_buffers; do \
 	  sed -f tests/cases/eco/$$case.sed $(ECO_DIR)/final.def > $(eco_cases)/$$case.def; \
@@ -105,7 +108,7 @@ eco-checks-cases: $(ECO_DIR)/5_finish.odb scripts/check_eco_frozen.py scripts/ch
 	echo "eco-checks-cases: every spoiled input failed its check"
 
 # the project's checks of the routed design, on the revision
-eco-own-checks: $(ECO_DIR)/5_finish.odb
+eco-own-checks: $(ECO_DIR)/6_finish.odb
 	$(MAKE) --no-print-directory own-checks PNR_DIR=$(ECO_DIR) DATA_SLEW_LIMIT=90
 
 # Hand-off views of the revision: the abstract and both modes' constraints in one session, and a timing model at
@@ -123,13 +126,13 @@ define eco_view
 	fi
 endef
 
-$(ECO_VIEWS_DIR)/qm_top.lef $(ECO_VIEWS_DIR)/qm_top_func.sdc $(ECO_VIEWS_DIR)/qm_top_shift.sdc &: $(ECO_DIR)/5_finish.odb eco/views.tcl
+$(ECO_VIEWS_DIR)/qm_top.lef $(ECO_VIEWS_DIR)/qm_top_func.sdc $(ECO_VIEWS_DIR)/qm_top_shift.sdc &: $(ECO_DIR)/6_finish.odb eco/views.tcl
 	$(call eco_view,abstract)
 
-$(ECO_VIEWS_DIR)/qm_top_%.lib: $(ECO_DIR)/5_finish.odb eco/views.tcl
+$(ECO_VIEWS_DIR)/qm_top_%.lib: $(ECO_DIR)/6_finish.odb eco/views.tcl
 	$(call eco_view,$*)
 
-$(ECO_VIEWS_DIR)/qm_top.v $(ECO_VIEWS_DIR)/qm_top.spef: $(ECO_VIEWS_DIR)/qm_top.%: $(ECO_DIR)/5_finish.odb
+$(ECO_VIEWS_DIR)/qm_top.v $(ECO_VIEWS_DIR)/qm_top.spef: $(ECO_VIEWS_DIR)/qm_top.%: $(ECO_DIR)/6_finish.odb
 	@mkdir -p $(ECO_VIEWS_DIR)
 	cp -l -f $(ECO_DIR)/final.$* $@
 
