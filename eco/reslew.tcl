@@ -7,11 +7,6 @@ hold_clock_tree
 hold_registers
 load_masters
 
-# The route lengthens some nets beyond what the slew stage saw on the base's extraction, so the routed layout is
-# extracted and mended to the same aim of 84 ps, and the changed nets routed again. A new route can lengthen other
-# nets, hence the rounds.
-set_max_transition 84 [current_design]
-
 # wire length by layer, driver and loads of the net at a pin, for the log
 proc describe_pin {pin} {
   set found [pin_named $pin]
@@ -36,6 +31,14 @@ proc describe_pin {pin} {
   set loads [expr {[llength [$db_net getITerms]] + [llength [$db_net getBTerms]] - [llength $drivers]}]
   format "%s: net %s, driver %s, %d loads, wire um %s" $pin [$db_net getName] [concat $drivers $ports] $loads [join $layers {, }]
 }
+
+# The route lengthens some nets beyond what the slew stage saw on the base's extraction, so the routed layout is
+# extracted and mended to the same aim of 84 ps, and the changed nets routed again. A new route can lengthen other
+# nets, hence the rounds. The aim is set in the free mode, whose scenes the repairs read; a limit set in another
+# mode would leave them at 90 ps.
+set_mode free
+set_max_transition 84 [current_design]
+
 set spef [file join $build_dir reslew.spef]
 set before [snapshot]
 set resized_all {}
@@ -70,10 +73,14 @@ for {set round 1} {1} {incr round} {
   }
 
   legalize $state [dict keys $resized]
-  report_changes "reslew $round" $state
+  set changed [report_changes "reslew $round" $state]
   set nets [touched_nets $state]
   puts "reslew $round: wires of [destroy_wires $nets] of [llength $nets] touched nets taken out"
   global_route -end_incremental
+  if {![llength [dict get $changed added]] && ![llength [dict get $changed resized]]} {
+    puts "reslew $round: no repair left to try"
+    break
+  }
   route_changed_nets "reslew $round" [file join $reports eco_reslew_drc.rpt]
 }
 
@@ -86,7 +93,7 @@ set file [open [file join $reports reslew_resized.rpt] w]
 dict for {name master} $resized_all { puts $file "$name $master" }
 close $file
 if {[llength $over]} {
-  utl::error ECO 30 "[llength $over] pins over 90 ps after [expr {$round - 1}] rounds, worst [lindex $over 0]"
+  utl::error ECO 30 "[llength $over] pins over 90 ps after the repairs, worst [lindex $over 0]"
 }
 if {[llength $violations]} { utl::warn ECO 31 "[llength $violations] pins between 84 and 90 ps, see reslew_left.rpt" }
 
