@@ -154,6 +154,115 @@ violations between the obstructions and the clock's own wires in the router's co
 
 Not run on run 30: the sign-off command's checks and ``make eco-own-checks``.
 
+Transition after the route
+--------------------------
+
+On the present sources the route stage, at seed 1, leaves 11 pins over 90 ps on the revision's own extraction, the
+worst ``load_slew81482/A`` at 137.3 ps, and the sign-off run of that layout failed its electrical check on them. All
+of them lie on five nets at the west edge, each a small buffer or an input port driving one or two loads. In the base
+each of these nets runs mostly on M6, 27 to 40 um long, and stays under 65 ps. No stage changes their drivers or
+loads, but the router rips them up to make way for the new nets and routes them back with detours on M3, M5 and M7,
+two to four times as long. Wire lengths are summed over the routed segments of each layer. The slew stage saw none of this, because it works on the base's extraction before the route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 12 12 12 12
+
+   * - Net (driver)
+     - Worst pin
+     - Base wire
+     - Routed wire
+     - Base slew
+     - Routed slew
+   * - ``port_net_632`` (``BUFx2_ASAP7_75t_R``)
+     - ``load_slew81482/A``
+     - 27.2 um
+     - 78.9 um
+     - 55.6 ps
+     - 137.3 ps
+   * - ``port_net_571`` (``BUFx2_ASAP7_75t_R``)
+     - ``hold80326/A``
+     - 38.0 um
+     - 73.9 um
+     - 64.7 ps
+     - 116.6 ps
+   * - ``net56163`` (``BUFx3_ASAP7_75t_R``)
+     - ``rebuffer43152/A``
+     - 39.9 um
+     - 88.6 um
+     - 57.2 ps
+     - 112.3 ps
+   * - ``net78756`` (``BUFx2_ASAP7_75t_R``)
+     - ``hold80310/A``
+     - 27.7 um
+     - 74.5 um
+     - 48.2 ps
+     - 108.3 ps
+   * - ``pt_in_data[478]`` (input port)
+     - ``port_buffer_489/A``
+     - 31.7 um
+     - 120.0 um
+     - 39.6 ps
+     - 106.3 ps
+
+A reslew stage (``eco/reslew.tcl``) now stands between the route and the finish. It extracts the routed layout, mends
+every pin over 84 ps with the slew stage's procedures (a faster threshold or a larger drive in place, then buffers
+with every present cell held), routes the changed nets again with the clock wires held, and extracts once more. It
+repeats this at most three times, ends early when a round has nothing left to try, and stops with an error if a pin
+stays over 90 ps. The finish stage is now ``6_finish``.
+
+On this layout no resize in place mended a net, because the wire dominates the transition at the far load and the
+larger drives do not fit at their origins. The first round added 10 buffers on 8 nets (17 pins were over 84 ps), and
+the second added one more. One pin stays between 84 and 90 ps: ``rebuffer8451/A`` at 84.5 ps, on a net driven by a
+held register (``u_pass.g_group[6].first_word[54]$_DFF_P_/QN``), where the repair finds no buffering that helps.
+Each reroute reported no router violation, and DRT-9933 once (one place beside a held clock wire where the
+non-default rule's spacing is not kept).
+
+Figures are the router's timer on each layout's own extraction, before (the route stage's database) and after (the
+finish stage):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - After the route
+     - After the reslew stage
+   * - Pins over 90 ps, worst data transition
+     - 11, 137.3 ps
+     - 0, 84.5 ps
+   * - Pins over 84 ps
+     - 17
+     - 1
+   * - Setup, func, SS
+     - +36.5 ps
+     - +36.5 ps
+   * - Hold, func, SS and FF
+     - +25.4, +8.4 ps
+     - +25.4, +8.4 ps
+   * - Hold, shift, SS and FF
+     - +25.4, +8.4 ps
+     - +25.4, +8.4 ps
+
+The whole revision added 1,318 cells (3 by the slew stage, 1,304 hold buffers, 11 by the reslew stage) and resized 32,
+1,350 of the base's 189,195 cells (0.71%), and moved or removed none. Hold buffers of base and revision take 2.67% of
+the cell area. ``make eco-checks`` passes with 4,835 clock nets compared and none changed, and ``make
+eco-checks-cases`` shows each check failing on its spoiled input. ``make eco`` ran with 4 threads, the first four
+stages in one call and the rest in a later one on the same sources:
+
+.. code-block:: text
+
+   1_setup             67.0 s  exit 0
+   2_slew              19.6 s  exit 0
+   3_hold              73.7 s  exit 0
+   4_route             26.0 s  exit 0
+   5_reslew           130.2 s  exit 0
+   6_finish            63.1 s  exit 0
+   7_gds               20.3 s  exit 0
+
+Not run on this layout: the sign-off command's checks. The margin of 5.5 ps at ``rebuffer8451/A`` is about what the
+sign-off timer read over the router's timer on the base.
+
 The base under the new limits
 -----------------------------
 

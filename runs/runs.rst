@@ -7,7 +7,7 @@ are not read before them. Area is the area that synthesis reports, which include
 run 14 on, hold is the worst at either corner and the timing of routed runs is the router's own after extraction. The
 records behind the rows are ``placement_trial.rst`` (runs 1 to 11), ``power_grid_pitch.rst``, ``synthesis.rst``,
 ``first_full_pass.rst`` (runs 14 to 17), ``placement_repair.rst`` (runs 18 and 19), ``rate_changes.rst`` (runs 20 and 21)
-``test_mode_slew.rst`` (runs 22 and 23), ``port_buffers.rst`` (runs 24 and 25), ``tail_reset.rst`` (run 26) and ``eco.rst`` (runs 27 and 29, the revisions of runs 26 and 28 after the jitter and aging review, whose hold uses 10 ps of uncertainty, and run 30, run 29's revision with the clock wiring held); ``whole_signoff.rst`` holds the whole sign-off runs on runs 22, 25, 28 and 29. Run 28 is the base of release 1.0 and run 29 its revision, both made by ``make signoff`` from a clean clone of commit 436350f. From run 22 on, the routed timing is extracted with the kit's via resistances. From run 19 on, the placed
+``test_mode_slew.rst`` (runs 22 and 23), ``port_buffers.rst`` (runs 24 and 25), ``tail_reset.rst`` (run 26) and ``eco.rst`` (runs 27 and 29, the revisions of runs 26 and 28 after the jitter and aging review, whose hold uses 10 ps of uncertainty, run 30, run 29's revision with the clock wiring held, and the revision of the present sources with the transition mended after the route); ``whole_signoff.rst`` holds the whole sign-off runs on runs 22, 25, 28 and 29. Run 28 is the base of release 1.0 and run 29 its revision, both made by ``make signoff`` from a clean clone of commit 436350f. From run 22 on, the routed timing is extracted with the kit's via resistances. From run 19 on, the placed
 figure is the one after the setup repair that placement now makes; the figure before it is in the record.
 
 .. list-table::
