@@ -209,7 +209,9 @@ A reslew stage (``eco/reslew.tcl``) now stands between the route and the finish.
 every pin over 84 ps with the slew stage's procedures (a faster threshold or a larger drive in place, then buffers
 with every present cell held), routes the changed nets again with the clock wires held, and extracts once more. It
 repeats this at most three times, ends early when a round has nothing left to try, and stops with an error if a pin
-stays over 90 ps. The finish stage is now ``6_finish``.
+stays over 90 ps. The finish stage is now ``6_finish``. A copy of the stage with no rounds, run by hand on the route
+stage's database, stopped on that error (``[ERROR ECO-0030] 11 pins over 90 ps after the repairs, worst
+load_slew81482/A 137.27``) and wrote no database.
 
 On this layout no resize in place mended a net, because the wire dominates the transition at the far load and the
 larger drives do not fit at their origins. The first round added 10 buffers on 8 nets (17 pins were over 84 ps), and
