@@ -157,7 +157,7 @@ Not run on run 30: the sign-off command's checks and ``make eco-own-checks``.
 Transition after the route
 --------------------------
 
-On the present sources the route stage, at seed 1, leaves 11 pins over 90 ps on the revision's own extraction, the
+On run 31's base the route stage, at seed 1, leaves 11 pins over 90 ps (run 32) on the revision's own extraction, the
 worst ``load_slew81482/A`` at 137.3 ps, and the sign-off run of that layout failed its electrical check on them. All
 of them lie on five nets at the west edge, each a small buffer or an input port driving one or two loads. In the base
 each of these nets runs mostly on M6, 27 to 40 um long, and stays under 65 ps. No stage changes their drivers or
@@ -228,8 +228,8 @@ finish stage):
    :widths: 44 28 28
 
    * - Figure
-     - After the route
-     - After the reslew stage
+     - Run 32, after the route
+     - Run 33, after the reslew stage
    * - Pins over 90 ps, worst data transition
      - 11, 137.3 ps
      - 0, 84.5 ps
@@ -262,7 +262,7 @@ stages in one call and the rest in a later one on the same sources:
    6_finish            63.1 s  exit 0
    7_gds               20.3 s  exit 0
 
-Not run on this layout: the sign-off command's checks. The margin of 5.5 ps at ``rebuffer8451/A`` is about what the
+The sign-off command's frozen, electrical and slack checks pass on run 33 (worst transition 83.5 ps at SS, setup +44.7 ps, hold +7.9 ps at FF), and its whole run is in the record of whole sign-off runs. The margin of 5.5 ps at ``rebuffer8451/A`` is about what the
 sign-off timer read over the router's timer on the base.
 
 The base under the new limits

@@ -95,7 +95,28 @@ found none changed, with no router or antenna violation and the same slack as be
 Layout and sign-off
 -------------------
 
-(the figures of runs 31 and 32 follow their runs)
+Run 31 is the repaired RTL (commit a116ffb) through synthesis and every layout stage, on the fixed outline, with
+the flow unchanged since release 1.0. Runs 32 and 33 are its revision at the 10 ps hold uncertainty and the 90 ps
+transition limit. Run 33 adds the reslew stage, which mends the pins that run 32's route left over 90 ps (run record
+of the revision, section Transition after the route). The whole sign-off runs are in their own record.
+
+==============================================  ==============  ==============  ==============
+Figure                                          Run 28 (1.0)    Run 31          Run 33
+==============================================  ==============  ==============  ==============
+Synthesized cells                               138,709         137,222
+Placed setup, SS, before its repair             -77.9 ps        -126.4 ps
+Placed setup, SS, after its repair              +32.7 ps        +91.4 ps
+Routed setup, SS, router's timer                +18.1 ps        +36.5 ps        +36.5 ps
+Routed hold, FF, router's timer                 +9.7 ps         +5.7 ps         +8.4 ps
+Sign-off setup, func, SS                        +29.7 ps        +44.8 ps        +44.7 ps
+Sign-off hold, FF, worst mode                   +6.7 ps         +5.9 ps         +7.9 ps
+Worst data transition, sign-off, SS             104.8 ps        102.9 ps        83.5 ps
+Cells placed and routed                         190,313         189,195         +1,318 added, 32 resized
+Utilization, core less macros and halos         67.24%          67.07%
+Power on the workload, IR drop                  82.3 mW, 0.87%  83.3 mW, 0.87%
+==============================================  ==============  ==============  ==============
+
+Run 28's hold uncertainty is 5 ps like run 31's, and run 33's is 10 ps.
 
 Not checked
 -----------

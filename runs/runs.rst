@@ -222,6 +222,33 @@ figure is the one after the setup repair that placement now makes; the figure be
      - none
      - 0
      - 32,158
+   * - 31
+     - 137,222 (commit a116ffb: the repaired RTL, flow of 9ac8a9d)
+     - GDS
+     - -126.4 placed before its repair, +91.4 after it; +36.5 routed
+     - 0 routed
+     - +5.7 ps (FF)
+     - none
+     - 0
+     - 27,336 of standard cells (189,195 cells, 67.07% of the core less macros and halos)
+   * - 32
+     - 137,222 (run 31's layout, revision stages of a116ffb)
+     - GDS, as a revision of run 31's routed database
+     - +36.5 routed
+     - 0 routed
+     - +8.4 ps (FF), with 10 ps of uncertainty
+     - none
+     - 0; 11 pins over the 90 ps transition limit
+     - 1,339 cells added or resized
+   * - 33
+     - 137,222 (run 32 with the reslew stage, commit 20c7167)
+     - GDS, as a revision of run 31's routed database
+     - +36.5 routed
+     - 0 routed
+     - +8.4 ps (FF), with 10 ps of uncertainty
+     - none
+     - 0
+     - 1,350 cells added or resized
 
 Run 12 is the continuous-integration flow on a clean checkout. Its core is 190.35 x 304.56 um at 51.6% utilization
 over the core less macros and halos, and 1,793 endpoints miss. The worst lie on the serve engine's selection

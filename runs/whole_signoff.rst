@@ -1,6 +1,111 @@
 Whole sign-off runs
 ===================
 
+Runs 31 to 33, the repaired RTL
+-------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of commit a116ffb from 02:16 UTC, with nothing built.
+It synthesized the RTL (137,222 cells) and laid out the base (run 31) and its revision (run 32), each in about ten
+minutes. It then started both whole sign-off runs side by side with seven jobs each, the base's at 02:22 and the
+revision's at 02:28. At 05:00 a restart of the shell that had started them stopped every process of the session. So
+neither run printed a verdict or wrote its report or ``runs/signoff.csv``, and the project's own checks had not started.
+The checks that had ended were printed to the log. The last writes in each run's folder show which run each line
+belongs to, and the lines are quoted here.
+
+Base, run 31, every check that ended (seconds from the run's start):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 63 s
+   PASS  size         2 of 2 items passed, 64 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    6 of 6 items passed, 148 s
+   PASS  equiv        6 of 6 items passed, 374 s
+   PASS  placement    4 of 4 items passed, 374 s
+   PASS  coverage     3 of 3 items passed, 577 s
+   PASS  bench        16 of 16 items passed, 580 s
+   PASS  crossings    7 of 7 items passed, 2052 s
+   PASS  grid         7 of 7 items passed, 2306 s
+   PASS  rtl          7 of 7 items passed, 3007 s
+   PASS  electrical   13 of 13 items passed, 3197 s
+   PASS  parasitics   3 of 3 items passed, 3197 s
+   PASS  slack        42 of 42 items passed, 3212 s
+   PASS  corners      11 of 11 items passed, 3213 s
+   PASS  power        4 of 4 items passed, 3290 s
+   PASS  gatesim      24 of 24 items passed, 3948 s
+   PASS  ir           2 of 2 items passed, 4411 s
+   PASS  drc          3 of 3 items passed, 4458 s
+   PASS  macros       19 of 19 items passed, 4462 s
+   PASS  mutants      2 of 2 items passed, 5047 s
+   PASS  exceptions   3 of 3 items passed, 8910 s
+   PASS  clocks       13 of 13 items passed, 8911 s
+   PASS  constrained  19 of 19 items passed, 8911 s
+   PASS  sdc          23 of 23 items passed, 8915 s
+
+``lvs`` passed in both runs, at 1,445 and 2,917 s, but the log does not tell which line belongs to which run. Only
+``routing`` was still running, with 21 of its tiles done, and ``goals`` comes last.
+
+Figures from the reports in the run's folder:
+
+- Setup slack in function mode: +44.8, +199.6 and +277.5 ps at SS, TT and FF.
+- Hold slack, with 5 ps of uncertainty: +13.9, +9.5 and +5.9 ps, and +5.9 ps in shift mode at FF.
+- Worst data transition: 102.9 ps (``rebuffer63636/A``, limit 120 ps).
+- Power on the workload: 83.3 mW. IR drop: 0.87% (6.06 mV).
+
+@@BASEREST@@
+
+Revision, run 32, every check that ended:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 85 s
+   PASS  size         2 of 2 items passed, 85 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    6 of 6 items passed, 247 s
+   PASS  equiv        6 of 6 items passed, 749 s
+   PASS  coverage     3 of 3 items passed, 1037 s
+   PASS  frozen       11 of 11 items passed, 1163 s
+   PASS  bench        16 of 16 items passed, 1164 s
+   PASS  placement    4 of 4 items passed, 1771 s
+   PASS  rtl          7 of 7 items passed, 2929 s
+   PASS  crossings    7 of 7 items passed, 3266 s
+   PASS  gatesim      24 of 24 items passed, 3700 s
+   PASS  parasitics   3 of 3 items passed, 3874 s
+   FAIL  electrical   9 of 13 items passed, 3875 s
+           fail slew/func/SS: 11 pins over; worst load_slew81482/A 0.132 ns (at most 0.09), port_buffer_632/Y 0.1228 ns (at most 0.09)
+           fail slew/func/TT: 1 pins over; worst load_slew81482/A 0.09186 ns (at most 0.09)
+           fail slew/shift/SS: 11 pins over; worst load_slew81482/A 0.132 ns (at most 0.09), port_buffer_632/Y 0.1228 ns (at most 0.09)
+   PASS  slack        42 of 42 items passed, 3889 s
+   PASS  corners      11 of 11 items passed, 3892 s
+   PASS  grid         7 of 7 items passed, 4130 s
+   PASS  power        4 of 4 items passed, 4135 s
+   PASS  drc          3 of 3 items passed, 4259 s
+   PASS  mutants      2 of 2 items passed, 4812 s
+
+Four checks had not ended: the timing audit (``clocks``, ``sdc``, ``constrained``, ``exceptions``), ``ir``, ``macros``
+and ``routing``. The electrical failure comes from the route's detours at the west edge (run record of the revision,
+section Transition after the route). The reslew stage now mends it. Slack in both modes is setup +44.9 ps and hold
++7.9 ps at FF, with 10 ps of uncertainty.
+
+Run 33 is the revision with the reslew stage (commit 20c7167, on run 31's base). Before the stop, ``signoff run
+signoff/qm_eco.toml --only electrical,slack,frozen -j 3`` gave these lines in 27 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed, 325 s
+   PASS  electrical   13 of 13 items passed, 1590 s
+   PASS  slack        42 of 42 items passed, 1596 s
+   figures: period_ns=1.176 setup_slack_ns=0.044748 hold_slack_ns=0.00793
+
+The worst data transition is 83.5 ps (``rebuffer8269/A``, SS) against a limit of 90 ps.
+
+@@RUN33@@
+
 Runs 28 and 29, release 1.0
 ---------------------------
 
