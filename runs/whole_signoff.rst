@@ -55,7 +55,21 @@ Figures from the reports in the run's folder:
 - Worst data transition: 102.9 ps (``rebuffer63636/A``, limit 120 ps).
 - Power on the workload: 83.3 mW. IR drop: 0.87% (6.06 mV).
 
-@@BASEREST@@
+The checks that had not ended were then run on the same layout and folder, each in a run of its own:
+``signoff run signoff/qm.toml --only bench,routing,goals -j 5`` from 05:01 and ``--only bench,placement,goals -j 3``
+from 05:31. The first run's ``goals`` could not read the die area, because ``placement`` measures it.
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 1239 s
+   PASS  bench        16 of 16 items passed, 295 s
+   PASS  placement    4 of 4 items passed, 300 s
+   OPEN  goals        2 of 4 items passed, 0 s
+           fail bench_dequeue_per_kcycle: 498 (at least 500) [open: ...]
+           fail bench_single_port_spread_per_kcycle: 365 (at least 500) [open: ...]
+
+``routing`` found 0 of 191,758 signal nets open, no short, no rule violation and 1,504,770 um of wire. Every check of
+run 31 has therefore passed but the two pending goals. That is the verdict SIGNOFF OPEN, but no single run printed it.
 
 Revision, run 32, every check that ended:
 
