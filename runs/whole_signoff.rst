@@ -118,7 +118,7 @@ signoff/qm_eco.toml --only electrical,slack,frozen -j 3`` gave these lines in 27
 
 The worst data transition is 83.5 ps (``rebuffer8269/A``, SS) against a limit of 90 ps.
 
-@@RUN33@@
+A whole run of run 33 was started at 05:01 with nine jobs (``signoff run signoff/qm_eco.toml -j 9 --record``).
 
 Runs 28 and 29, release 1.0
 ---------------------------
