@@ -22,8 +22,9 @@ release 1.0: a port change accepted beside a join of the wheel, dropped descript
 of a wheel left linked beside a second visit, and the revision's route moving clock wires
 (`runs/interface_repairs.rst`). From a clean clone of that commit, `make signoff SIGNOFF_FLAGS=--record` rebuilt the
 base (layout run 31) and its revision (run 32) and ran both whole sign-off runs side by side. Both were stopped
-at 05:00 UTC, after about two and a half hours, when the shell that had started them was restarted. By then every check of the base but `routing` and `goals`, and every
-check of the revision but the timing audit, `ir`, `macros` and `routing`, already printed (`runs/whole_signoff.rst`):
+at 05:00 UTC, after about two and a half hours, when the shell that had started them was restarted. By then every
+check of the base but `routing` and `goals`, and every check of the revision but the timing audit, `ir`, `macros` and
+`routing`, had printed its line (`runs/whole_signoff.rst`):
 
 - base, run 31: every printed check passed. `routing`, `bench`, `placement` and `goals` were then run on the same layout with
   `--only`. `routing` passed (0 of 191,758 signal nets open, no short, no router violation), and `goals` is open on
