@@ -118,7 +118,38 @@ signoff/qm_eco.toml --only electrical,slack,frozen -j 3`` gave these lines in 27
 
 The worst data transition is 83.5 ps (``rebuffer8269/A``, SS) against a limit of 90 ps.
 
-A whole run of run 33 was started at 05:01 with nine jobs (``signoff run signoff/qm_eco.toml -j 9 --record``).
+A whole run of run 33 was started at 05:01 with nine jobs (``signoff run signoff/qm_eco.toml -j 9 --record``). When
+the project's files were last written, at 06:33, it had printed these lines:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  size         2 of 2 items passed, 58 s
+   PASS  design       14 of 14 items passed, 59 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    6 of 6 items passed, 168 s
+   PASS  bench        16 of 16 items passed, 324 s
+   PASS  placement    4 of 4 items passed, 352 s
+   PASS  coverage     3 of 3 items passed, 392 s
+   PASS  equiv        6 of 6 items passed, 547 s
+   PASS  frozen       11 of 11 items passed, 835 s
+   PASS  lvs          7 of 7 items passed, 1584 s
+   PASS  grid         7 of 7 items passed, 1696 s
+   PASS  rtl          7 of 7 items passed, 2861 s
+   PASS  gatesim      24 of 24 items passed, 2895 s
+   PASS  crossings    7 of 7 items passed, 2973 s
+   PASS  drc          3 of 3 items passed, 3167 s
+   PASS  parasitics   3 of 3 items passed, 3619 s
+   PASS  electrical   13 of 13 items passed, 3620 s
+   PASS  slack        42 of 42 items passed, 3630 s
+   PASS  corners      11 of 11 items passed, 3632 s
+   PASS  mutants      2 of 2 items passed, 3651 s
+   PASS  power        4 of 4 items passed, 3664 s
+
+The timing audit (``clocks``, ``sdc``, ``constrained``, ``exceptions``), ``macros``, ``ir``, ``routing`` and
+``goals`` had not ended. The audit of each mode was about halfway through its endpoints. That run is not recorded
+here, and it writes ``runs/signoff.csv`` only in its own checkout, so the revision's verdict is still open.
 
 Runs 28 and 29, release 1.0
 ---------------------------

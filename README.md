@@ -34,7 +34,9 @@ check of the base but `routing` and `goals`, and every check of the revision but
   132 ps). The router had lengthened five nets at the west edge while it routed around the held clock wires.
 
 The revision now has a post-route stage (`eco/reslew.tcl`) that mends such pins and routes the changed nets again with
-the clock wires held. Its layout, run 33 (commit 20c7167, the same base), leaves no pin over 90 ps. Its sign-off so far: `frozen`, `electrical` (worst 83.5 ps) and `slack` pass in a run with `--only`, and a whole run of it was still going when this was written (`runs/whole_signoff.rst`).
+the clock wires held. Its layout, run 33 (commit 20c7167, the same base), leaves no pin over 90 ps. Its whole sign-off run had passed
+every check that had ended when these files were written, frozen, electrical (worst 83.5 ps), slack, drc, lvs, gatesim and mutants among
+them. The timing audit, `macros`, `ir`, `routing` and `goals` had not ended, so the revision has no verdict yet.
 
 The design is **not signed off**. The open items are on the pending list (`signoff/pending`): the workload's dequeue
 rate, 498 against 500 per 1,000 cycles, and the rate of one port alone on eight rate slots, 365 against 500, both
@@ -72,10 +74,10 @@ reports in the record of whole sign-off runs, unless the last column names anoth
 | Data transition, every corner | at most 120 ps (base), 90 ps (revision) | 102.9 ps at SS (`rebuffer63636/A`) | 83.5 / 72.0 / 68.3 ps at SS / TT / FF (`rebuffer8269/A` at SS); run 32, without the reslew stage, failed with 11 pins over (132 ps) | sign-off electrical check |
 | Clock transition, every corner | at most 80 ps | 62.7 ps SS, 53.0 ps FF | 62.7 ps SS, 52.9 ps FF | `make own-checks`, `make eco-own-checks` |
 | Overflow, router and antenna violations | none | none | none | runs 31 and 33 |
-| DRC, LVS, placement, grid, macros, routing | pass | pass; `routing` in its own run: 0 of 191,758 nets open, no short | whole run not finished | sign-off |
-| Equivalence, crossings, structure, RTL match, gate-level simulation | pass | pass | whole run not finished | sign-off |
-| Power on the workload, IR drop | pass | 83.3 mW, 0.87% (6.06 mV) | whole run not finished | sign-off power and ir checks |
-| Clocks, constraints, exceptions (timing audit) | pass | pass in both modes | whole run not finished | sign-off |
+| DRC, LVS, placement, grid, macros, routing | pass | pass; `routing` in its own run: 0 of 191,758 nets open, no short | pass, but `macros` and `routing` not finished | sign-off |
+| Equivalence, crossings, structure, RTL match, gate-level simulation | pass | pass | pass | sign-off |
+| Power on the workload, IR drop | pass | 83.3 mW, 0.87% (6.06 mV) | power passes; `ir` not finished | sign-off power and ir checks |
+| Clocks, constraints, exceptions (timing audit) | pass | pass in both modes | not finished (about half of the endpoints searched) | sign-off |
 | Frozen clock tree and its wiring, macros, pins, flop placement, power grid | unchanged | | 11 of 11 frozen items pass; 4,835 clock nets compared by `make eco-checks`, none changed | sign-off frozen check; `make eco-checks` |
 | Cells touched by the revision | at most 4% of the base's | | 1,350 of 189,195 (0.71%): 1,318 added, 32 resized, none moved | `make eco-checks` |
 | Hold buffers, share of cell area | under 8% | 2.34% (7,564) | 2.67% (8,868, the base's included) | `make eco-checks` |
@@ -85,7 +87,7 @@ reports in the record of whole sign-off runs, unless the last column names anoth
 | No unknown control output after each reset, four states | none | none | none | the same |
 | SLVT share | at most 28% | 4.18% | 4.15% | the same |
 | Murphi models of the list protocols and the flow-state pipeline | run, no error | six runs pass; each planted fault gives its counterexample | | `make model`, `make model-faults` |
-| Full sign-off | SIGNOFF PASS | every check passes but `goals`, open on the two pending rates, over the stopped whole run and two runs with `--only`; no single run printed the verdict | whole run not finished | record of whole sign-off runs |
+| Full sign-off | SIGNOFF PASS | every check passes but `goals`, open on the two pending rates, over the stopped whole run and two runs with `--only`; no single run printed the verdict | no verdict: every check that ended passed; the audit, `macros`, `ir`, `routing` and `goals` had not ended | record of whole sign-off runs |
 
 Synthesis turns register enables into clock gates, which took the netlist from 155,568 to 133,032 cells and the
 placed miss from -205.6 to -82.2 ps (`runs/first_full_pass.rst`). `FLOWS` stays at 1,024, which gives the required
