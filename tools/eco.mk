@@ -147,3 +147,33 @@ eco-views: $(addprefix $(ECO_VIEWS_DIR)/qm_top,.lef _func.sdc _shift.sdc _slow.l
 
 # the hand-off views are the revision's; the base's are still built beside them, for the record
 views: eco-views
+
+# Clock figures of the integration notes: the revision's rising clock arrivals in one timing session a corner, then
+# the hand-off timing models' pulse widths, minimum periods and clock tree tables.
+.PHONY: eco-clock-figures eco-clock-figures-cases
+$(ECO_DIR)/reports/clock_figures_%.txt: $(ECO_DIR)/6_finish.odb eco/clock_figures.tcl eco/func.sdc
+	@mkdir -p $(ECO_DIR)/logs
+	@CORNER=$* $(eco_env) $(PNR_EXE) -threads $(ECO_THREADS) -no_splash -exit eco/clock_figures.tcl \
+	  > $(ECO_DIR)/logs/clock_figures_$*.log 2>&1; \
+	if [ $$? -ne 0 ] || grep -q '^\[ERROR' $(ECO_DIR)/logs/clock_figures_$*.log; then \
+	  grep -E '^\[ERROR|^Error' $(ECO_DIR)/logs/clock_figures_$*.log | head -5; rm -f $@; \
+	  echo "clock figures at $* failed, see $(ECO_DIR)/logs/clock_figures_$*.log"; exit 1; \
+	fi
+
+clock_figure_inputs = --slow-lib $(ECO_VIEWS_DIR)/qm_top_slow.lib --fast-lib $(ECO_VIEWS_DIR)/qm_top_fast.lib \
+  --slow-report $(ECO_DIR)/reports/clock_figures_slow.txt --fast-report $(ECO_DIR)/reports/clock_figures_fast.txt
+
+eco-clock-figures: $(ECO_DIR)/reports/clock_figures_slow.txt $(ECO_DIR)/reports/clock_figures_fast.txt \
+  $(ECO_VIEWS_DIR)/qm_top_slow.lib $(ECO_VIEWS_DIR)/qm_top_fast.lib scripts/clock_figures.py
+	$(PYTHON) scripts/clock_figures.py $(clock_figure_inputs)
+
+# a report with a line that the script cannot read, and a model without the ring clock's pin, must both fail
+eco-clock-figures-cases: eco-clock-figures
+	@rm -rf $(eco_cases)/clock && mkdir -p $(eco_cases)/clock
+	@cat $(ECO_DIR)/reports/clock_figures_slow.txt tests/cases/eco/clock_report_extra.txt > $(eco_cases)/clock/slow.txt
+	@sed 's/pin("ring_clk")/pin("ring_clk_renamed")/' $(ECO_VIEWS_DIR)/qm_top_fast.lib > $(eco_cases)/clock/fast.lib
+	@failed=""; \
+	$(call eco_case,clock/unparsed_line,$(PYTHON) scripts/clock_figures.py $(clock_figure_inputs) --slow-report $(eco_cases)/clock/slow.txt,unparsed line); \
+	$(call eco_case,clock/no_ring_clock,$(PYTHON) scripts/clock_figures.py $(clock_figure_inputs) --fast-lib $(eco_cases)/clock/fast.lib,no pin ring_clk); \
+	if [ -n "$$failed" ]; then echo "eco-clock-figures-cases: passed:$$failed"; exit 1; fi; \
+	echo "eco-clock-figures-cases: every spoiled input failed"
