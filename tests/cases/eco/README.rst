@@ -19,3 +19,7 @@ Case                        Check                 Fault
 
 The same target also runs the checks on inputs that cannot be read in full: a revision DEF cut off inside its
 components and a base DEF that is missing.
+
+``make eco-clock-figures-cases`` spoils the inputs of the integration notes' clock figures (``scripts/clock_figures.py``):
+``clock_report_extra.txt`` is appended to the slow corner's clock report as a line that the script cannot read, and
+a copy of the fast timing model has its ``ring_clk`` pin renamed. The script must fail on each.
