@@ -40,6 +40,13 @@ foreach key [lsort [dict keys $found]] {
   set late [tcl::mathfunc::max {*}[lmap a $arrivals {lindex $a 1}]]
   puts $out [format "%s %s %d sinks, earliest %.1f ps, latest %.1f ps" $corner $key [llength $arrivals] $early $late]
 }
+# the input transition that the constraints' driving cell gives each clock port, and the port's own arrival, which
+# holds the driver's delay if the timer counts it
+foreach clock {clk ring_clk} {
+  set port [get_ports $clock]
+  puts $out [format "%s %s port transition %.1f ps, arrival %.1f ps" $corner $clock \
+               [get_property $port slew_max_rise] [get_property $port arrival_max_rise]]
+}
 close $out
 foreach clock {clk ring_clk} {
   if {![dict exists $found "$clock register"]} { utl::error ECO 33 "no register clocked by $clock" }

@@ -4,8 +4,9 @@
 From each timing model (slow and fast): the minimum pulse widths, high and low, as the largest value of the clock
 pin's min_pulse_width rise and fall constraints over the table, rounded up to the next picosecond; the minimum period
 of the minimum_period group, rounded up to the next picosecond; and the earliest and latest insertion delay of the
-min_clock_tree_path and max_clock_tree_path rise tables at a given input transition. From the timing sessions' clock
-reports (one corner each): the rising arrival at the registers' and the SRAMs' clock pins.
+min_clock_tree_path and max_clock_tree_path rise tables at the input transition that the timing session gave the
+clock port. From the timing sessions' clock reports (one corner each): the rising arrival at the registers' and the
+SRAMs' clock pins, and each clock port's transition and arrival.
 
 A clock pin, a group or a report line that is missing is a fault, and the script then fails.
 """
@@ -19,6 +20,7 @@ CLOCKS = ("clk", "ring_clk")
 GROUPS = ("min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path")
 REPORT_LINE = re.compile(
     r"^(slow|fast) (\S+) (register|sram) (\d+) sinks, earliest (-?[\d.]+) ps, latest (-?[\d.]+) ps$")
+PORT_LINE = re.compile(r"^(slow|fast) (\S+) port transition ([\d.]+) ps, arrival (-?[\d.]+) ps$")
 
 
 class FigureError(Exception):
@@ -89,7 +91,7 @@ def interpolate(points, values, x):
     raise FigureError("transition %.1f ps is beyond the table" % x)
 
 
-def model_figures(path, transition):
+def model_figures(path, transitions):
     with open(path) as handle:
         text = handle.read()
     if not re.search(r"time_unit\s*:\s*\"1ps\"", text):
@@ -109,7 +111,7 @@ def model_figures(path, transition):
             if "cell_rise" not in groups[group]:
                 raise FigureError("pin %s of %s has no cell_rise in %s" % (clock, path, group))
             template, values = groups[group]["cell_rise"]
-            tree.append(interpolate(template_index(text, template), values, transition))
+            tree.append(interpolate(template_index(text, template), values, transitions[clock]))
         figures[clock] = {
             "high": math.ceil(max(pulse["rise_constraint"][1])),
             "low": math.ceil(max(pulse["fall_constraint"][1])),
@@ -127,14 +129,21 @@ def report_figures(path, corner):
             if not line:
                 continue
             match = REPORT_LINE.match(line)
-            if not match:
+            port = PORT_LINE.match(line)
+            if match:
+                if match.group(1) != corner:
+                    raise FigureError("%s holds a line of corner %s" % (path, match.group(1)))
+                figures[(match.group(2), match.group(3))] = (float(match.group(5)), float(match.group(6)))
+            elif port:
+                if port.group(1) != corner:
+                    raise FigureError("%s holds a line of corner %s" % (path, port.group(1)))
+                figures[(port.group(2), "port")] = (float(port.group(3)), float(port.group(4)))
+            else:
                 raise FigureError("unparsed line in %s: %s" % (path, line))
-            if match.group(1) != corner:
-                raise FigureError("%s holds a line of corner %s" % (path, match.group(1)))
-            figures[(match.group(2), match.group(3))] = (float(match.group(5)), float(match.group(6)))
     for clock in CLOCKS:
-        if (clock, "register") not in figures:
-            raise FigureError("%s gives no register arrivals of %s" % (path, clock))
+        for kind in ("register", "port"):
+            if (clock, kind) not in figures:
+                raise FigureError("%s gives no %s line of %s" % (path, kind, clock))
     return figures
 
 
@@ -144,16 +153,16 @@ def main():
     parser.add_argument("--fast-lib", required=True)
     parser.add_argument("--slow-report", required=True)
     parser.add_argument("--fast-report", required=True)
-    parser.add_argument("--slow-transition", type=float, default=20.0,
-                        help="input transition at the clock pins in ps, as the constraints' driver gives it at SS")
-    parser.add_argument("--fast-transition", type=float, default=10.0)
     args = parser.parse_args()
 
     try:
-        models = {"slow": model_figures(args.slow_lib, args.slow_transition),
-                  "fast": model_figures(args.fast_lib, args.fast_transition)}
         reports = {"slow": report_figures(args.slow_report, "slow"),
                    "fast": report_figures(args.fast_report, "fast")}
+        # the models' tree tables are read at the input transition that the session gave each clock port
+        models = {}
+        for corner, path in (("slow", args.slow_lib), ("fast", args.fast_lib)):
+            transitions = {clock: reports[corner][(clock, "port")][0] for clock in CLOCKS}
+            models[corner] = model_figures(path, transitions)
     except (OSError, ValueError, IndexError, FigureError) as error:
         print("fault: %s" % error)
         print("clock_figures: FAIL")
@@ -164,12 +173,14 @@ def main():
         for corner in ("slow", "fast"):
             model = models[corner][clock]
             arrivals = reports[corner]
-            sinks = [value for key, value in arrivals.items() if key[0] == clock]
+            sinks = [value for key, value in arrivals.items() if key[0] == clock and key[1] != "port"]
+            port = arrivals[(clock, "port")]
             early = min(value[0] for value in sinks)
             late = max(value[1] for value in sinks)
             registers = arrivals[(clock, "register")]
             print("  %s: minimum pulse %d ps high, %d ps low; minimum period %d ps" %
                   (corner, model["high"], model["low"], model["period"]))
+            print("  %s: port transition %.1f ps, port arrival %.1f ps" % (corner, port[0], port[1]))
             print("  %s: insertion %.0f to %.0f ps (registers %.0f to %.0f ps); model tree tables %.0f to %.0f ps"
                   % (corner, early, late, registers[0], registers[1], model["tree"][0], model["tree"][1]))
     print("clock_figures: done")
