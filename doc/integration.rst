@@ -109,13 +109,14 @@ north and south pins are on M5.
 Clocks and resets at the pins
 -----------------------------
 
-The clock figures below are those of the revision (run 29). The minimum pulse widths are the largest that the timing
+The clock figures below are those of the revision (run 35), as ``make eco-clock-figures`` prints them. The minimum pulse widths are the largest that the timing
 models' ``min_pulse_width`` groups require over their input transition table, the rise constraint giving the high
 pulse and the fall constraint the low one, rounded up to the next picosecond. The insertion delay of the rising edge
 runs from the pin to the clock pins of the registers and the SRAMs, earliest to latest. It was read in a timing
 session of the revision's routed database with its function-mode constraints and its extracted parasitics, one corner
 per session, so it contains the constraints' derates (0.95 early, 1.05 late) and the input transition that their
-``BUFx4_ASAP7_75t_R`` driver gives the pin, about 20 ps at SS and 10 ps at FF. The driver's own delay is not counted.
+``BUFx4_ASAP7_75t_R`` driver gives the pin: 28 ps at SS and 14 ps at FF on ``clk``, 19 ps and 10 ps on
+``ring_clk``. The driver's own delay is not counted (the ports' arrival is 0).
 
 .. list-table::
    :header-rows: 1
@@ -128,14 +129,14 @@ per session, so it contains the constraints' derates (0.95 early, 1.05 late) and
      - Insertion delay, SS and FF
    * - ``clk``
      - 1.176 ns (10 ns in shift mode)
-     - 132 ps, 136 ps
-     - 65 ps, 81 ps
-     - 287 to 361 ps, 180 to 225 ps
+     - 137 ps, 126 ps
+     - 64 ps, 76 ps
+     - 286 to 363 ps, 173 to 223 ps
    * - ``ring_clk``
      - 5.0 ns
-     - 93 ps, 104 ps
-     - 49 ps, 53 ps
-     - 127 to 157 ps, 74 to 90 ps
+     - 95 ps, 105 ps
+     - 49 ps, 55 ps
+     - 144 to 178 ps, 83 to 103 ps
    * - ``rst_n``
      - low for at least four ``clk`` cycles (4.704 ns at 850 MHz)
      -
@@ -147,13 +148,14 @@ per session, so it contains the constraints' derates (0.95 early, 1.05 late) and
      -
      -
 
-The latest ``clk`` arrival is at an SRAM at both corners. The registers alone end at 354 ps at SS and 223 ps at FF.
-The models' own clock tree tables (``min_clock_tree_path`` and ``max_clock_tree_path``) agree with the session's
-figures with the derates taken out. At the same input transition they give 302 to 344 ps and 190 to 214 ps for
-``clk``, and 134 to 149 ps and 78 to 86 ps for ``ring_clk``.
+The latest ``clk`` arrival is at an SRAM at both corners. The registers alone end at 353 ps at SS and 216 ps at FF.
+The models' own clock tree tables (``min_clock_tree_path`` and ``max_clock_tree_path``, rising edge) give 294 to
+337 ps at SS and 178 to 209 ps at FF for ``clk``, and 149 to 164 ps and 86 to 95 ps for ``ring_clk``, at the same
+input transitions. The session's figures carry the constraints' derates, and the models are written from
+constraints without the ports' driving cells; how far each of these accounts for the difference was not measured.
 
-The models' ``minimum_period`` groups give ``clk`` a minimum period of 1.159 ns at SS and 0.777 ns at FF, and
-``ring_clk`` one of 0.677 ns and 0.341 ns, from the block's internal paths. These are rounded up as well.
+The models' ``minimum_period`` groups give ``clk`` a minimum period of 1.140 ns at SS and 0.792 ns at FF, and
+``ring_clk`` one of 0.618 ns and 0.313 ns, from the block's internal paths. These are rounded up as well.
 
 Port budgets
 ------------
@@ -207,10 +209,10 @@ Power
 
 The supply pins are the block's M9 straps, 18 for ``VDD`` and 18 for ``VSS``, each 1.6 um wide and running the full
 height of the core at a pitch of 10.8 um. Signals use M1 to M7, and M8 and M9 carry power only. The block's own grid
-is held to 3% static drop per rail from its M9 pins. The whole sign-off run of the revision (run 29) gave 82.4 mW on the workload at TT, 40.3 mW of it in the SRAMs, and
-0.87% of static drop (6.1 mV) on ``VDD``; the base (run 28) gave 82.3 mW and the same drop. The SRAMs' power rests
-on their Liberty views only, so these figures are estimates. The revision's hold and slew cells add 0.4% to the cell
-area of run 28 (102.7 um2 of 27,404.6 um2, counted from the two routed layouts). The drop of the top-level grid up to the M9 pins adds to the block's own and must be budgeted at
+is held to 3% static drop per rail from its M9 pins. The whole sign-off run of the revision (run 35) gave 83.4 mW on the workload at TT and
+0.87% of static drop (6.1 mV) on ``VDD``; the base (run 34) gave 83.3 mW and the same drop. The SRAMs' power rests
+on their Liberty views only, so these figures are estimates. The revision's cells add 0.35% to the base's cell area
+(27,432 um2 against 27,335.3 um2, the two sign-off runs' figures). The drop of the top-level grid up to the M9 pins adds to the block's own and must be budgeted at
 the top.
 
 Placement of the pass-through
@@ -225,8 +227,8 @@ whole block, so no top-level wire may cross it, and the bus is carried inside th
 Hand-off views
 --------------
 
-The views handed to the top level are those of the revision made after the clock-jitter and aging review (run 29, a
-revision of the base run 28, both built from commit 436350f). Its constraints time hold with 10 ps of clock
+The views handed to the top level are those of the revision (run 35, a revision of the base run 34, both built from
+commit 93913fb). Its constraints time hold with 10 ps of clock
 uncertainty and hold data transition to 90 ps at every corner. ``make views`` builds the views in
 ``build/eco/handoff``.
 

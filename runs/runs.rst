@@ -249,6 +249,24 @@ figure is the one after the setup repair that placement now makes; the figure be
      - none
      - 0
      - 1,350 cells added or resized
+   * - 34
+     - 137,222 (commit 93913fb: the inputs of runs 31 and 33, from a clean clone)
+     - GDS; whole sign-off SIGNOFF OPEN on the two pending rates
+     - +36.5 routed
+     - 0 routed
+     - +5.9 ps (FF, sign-off)
+     - none
+     - 0
+     - 27,335 of standard cells (189,195 cells, 67.07%)
+   * - 35
+     - 137,222 (revision of run 34, commit 93913fb)
+     - GDS, as a revision of run 34; whole sign-off SIGNOFF OPEN on the two pending rates
+     - +36.5 routed
+     - 0 routed
+     - +7.9 ps (FF, sign-off), with 10 ps of uncertainty
+     - none
+     - 0
+     - 1,350 cells added or resized
 
 Run 12 is the continuous-integration flow on a clean checkout. Its core is 190.35 x 304.56 um at 51.6% utilization
 over the core less macros and halos, and 1,793 endpoints miss. The worst lie on the serve engine's selection

@@ -1,7 +1,7 @@
 name,figure,value
 qm,bench_back_to_back_dequeue_per_kcycle,500
 qm,bench_credit_to_command_cycles,9
-qm,bench_cycles,29787
+qm,bench_cycles,29804
 qm,bench_dequeue_per_kcycle,498
 qm,bench_enqueue_per_kcycle,500
 qm,bench_one_macro_dequeue_per_kcycle,400
@@ -12,22 +12,22 @@ qm,bench_single_port_dequeue_per_kcycle,500
 qm,bench_single_port_spread_per_kcycle,365
 qm,bench_stride_flows_dequeue_per_kcycle,493
 qm,bench_stride_flows_enqueue_per_kcycle,500
-qm,cell_area_um2,27404.6
+qm,cell_area_um2,27335.3
 qm,core_area_um2,55532.3
 qm,die_area_um2,57153.6
-qm,excepted_endpoints,420
+qm,excepted_endpoints,304
 qm,exceptions,10
-qm,hold_slack_ns,0.006712
+qm,hold_slack_ns,0.005899
 qm,max_delays_ns,1.176
 qm,period_ns,1.176
-qm,power_mw,82.3161
-qm,setup_slack_ns,0.029717
-qm,synth_cells,138709
-qm,timed_endpoints,126182
-qm,wire_length_um,1.497e+06
+qm,power_mw,83.3054
+qm,setup_slack_ns,0.044797
+qm,synth_cells,137212
+qm,timed_endpoints,126296
+qm,wire_length_um,1.50477e+06
 qm_eco,bench_back_to_back_dequeue_per_kcycle,500
 qm_eco,bench_credit_to_command_cycles,9
-qm_eco,bench_cycles,29787
+qm_eco,bench_cycles,29804
 qm_eco,bench_dequeue_per_kcycle,498
 qm_eco,bench_enqueue_per_kcycle,500
 qm_eco,bench_one_macro_dequeue_per_kcycle,400
@@ -38,17 +38,17 @@ qm_eco,bench_single_port_dequeue_per_kcycle,500
 qm_eco,bench_single_port_spread_per_kcycle,365
 qm_eco,bench_stride_flows_dequeue_per_kcycle,493
 qm_eco,bench_stride_flows_enqueue_per_kcycle,500
-qm_eco,cell_area_um2,27507.3
+qm_eco,cell_area_um2,27432.1
 qm_eco,core_area_um2,55532.3
 qm_eco,die_area_um2,57153.6
-qm_eco,eco_cells_touched,1427
-qm_eco,excepted_endpoints,420
+qm_eco,eco_cells_touched,1350
+qm_eco,excepted_endpoints,304
 qm_eco,exceptions,10
-qm_eco,hold_slack_ns,0.006353
+qm_eco,hold_slack_ns,0.00793
 qm_eco,max_delays_ns,1.176
 qm_eco,period_ns,1.176
-qm_eco,power_mw,82.3712
-qm_eco,setup_slack_ns,0.029643
-qm_eco,synth_cells,138709
-qm_eco,timed_endpoints,126182
-qm_eco,wire_length_um,1.49886e+06
+qm_eco,power_mw,83.382
+qm_eco,setup_slack_ns,0.044748
+qm_eco,synth_cells,137212
+qm_eco,timed_endpoints,126296
+qm_eco,wire_length_um,1.50601e+06

@@ -1,6 +1,76 @@
 Whole sign-off runs
 ===================
 
+Runs 34 and 35, the release run of the repaired RTL
+---------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of commit 93913fb, with nothing built, from 09:17 UTC
+on 15 cores with 47 GB of memory and 56 GB of swap. The RTL, bench, constraints and flow are those of runs 31 and 33
+(the base of commit a116ffb and the revision's stages of commit 20c7167). It synthesized the RTL, laid out the base
+(run 34) and its revision (run 35), and ran both whole sign-off runs side by side with seven jobs each, then the
+project's own checks. Both runs printed a verdict and wrote their figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN qm (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN qm_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+In both, ``goals`` is open on the two pending rates alone: ``bench_dequeue_per_kcycle`` 498 (at least 500) and
+``bench_single_port_spread_per_kcycle`` 365 (at least 500). Every other check passed. The base's run took 16,009 s
+(routing last), the revision's 17,735 s (routing last; the timing audit ended at 17,263 s).
+
+Each check's seconds from its run's start (from each run's ``report.json``):
+
+==============  ======  ======  ==============  ======  ======
+Check           Base    Rev.    Check           Base    Rev.
+==============  ======  ======  ==============  ======  ======
+lock            0       0       drc             9,647   8,990
+design          79      84      lvs             5,155   2,113
+size            79      86      grid            5,398   1,321
+structure       216     291     macros          9,765   9,027
+equiv           1,162   808     placement       682     8,165
+bench           4,450   1,568   power           6,759   7,701
+coverage        2,408   3,385   ir              9,737   16,635
+mutants         10,337  9,640   corners         6,652   8,924
+gatesim         9,457   8,683   parasitics      6,634   8,903
+rtl             4,662   5,306   slack           6,646   8,920
+crossings       6,868   9,037   electrical      6,629   8,904
+frozen          n/a     1,762   clocks          15,843  17,259
+routing         16,009  17,735  sdc             15,847  17,263
+goals (open)    0       0       constrained     15,843  17,259
+..              ..      ..      exceptions      15,841  17,257
+==============  ======  ======  ==============  ======  ======
+
+Figures
+~~~~~~~
+
+==============================================  ==========================================  ==========================================
+Figure (sign-off report)                        Base, run 34                                Revision, run 35
+==============================================  ==========================================  ==========================================
+Setup slack, function mode, SS / TT / FF        +44.8 / +199.6 / +277.5 ps                  +44.7 / +200.1 / +277.7 ps
+Hold slack, worst mode, SS / TT / FF            +13.9 / +9.5 / +5.9 ps (5 ps uncertainty)   +25.4 / +14.1 / +7.9 ps (10 ps)
+Worst data transition, SS / TT / FF             102.9 / 72.0 / 68.3 ps (limit 120)          83.5 / 72.0 / 68.3 ps (limit 90)
+Power on the workload at TT, IR drop VDD / VSS  83.31 mW, 0.87% / 0.85% (6.06 / 5.98 mV)    83.38 mW, 0.87% / 0.85%
+Routing                                         0 of 191,758 signal nets open, no short     0 of 193,076 open, no short
+Frozen items (revision)                         n/a                                         11 of 11, 0 changes each
+Cells touched by the revision                   n/a                                         1,350
+Coverage, lines and branches                    99.4% (1,808 of 1,819), 98.8% (739 of 748)  the same
+Mutants caught, all and control                 30 of 30, 19 of 20 (mutant 103 survives)    the same
+Cell area, wire length                          27,335.3 um2, 1,504,770 um                  27,432 um2, 1.506e6 um                    
+Timed endpoints, exceptions, excepted ends      126,296, 10, 304                            126,300, 10, 304
+==============================================  ==========================================  ==========================================
+
+These are the figures of runs 31 and 33 where those runs printed them (setup, hold, transition, power, IR, routing,
+cells touched), so the release run rebuilt the same layouts from the same inputs.
+
+The surviving control mutant, 103, is ``rtl/qm_csr.sv:119: 'state == IDLE && req_sync' stuck at 1 as the condition of
+'if (state == IDLE && req_sync) begin', in the logic of u_csr.access_wdata``. No bench run catches it. It was not
+analysed whether it can change the ports' behaviour, and no test was added for it; it stays a listed miss.
+
+Own checks, from the same make run: ``make own-checks``, ``own-checks-cases``, ``eco-own-checks``, ``eco-checks``
+and ``eco-checks-cases`` all passed, and the make run exited 0 (scan shift of 16 chains, x check, utilization
+67.07%, SLVT 4.18%, every spoiled input failed its check).
+
 Runs 31 to 33, the repaired RTL
 -------------------------------
 

@@ -10,9 +10,10 @@ module `qm_top`), in ASAP7 at 850 MHz at the slow corner, with ten SRAM macros.
 <img src="doc/images/routed.png" width="280" alt="routed layout of the revision">
 
 The picture is the routed layout of run 33, the revision of the present base, drawn by `make routed-image
-PNR_DIR=build/eco`. The integration notes and their hand-off views are still those of release 1.0's revision (run 29),
-because run 33's views have not been built. The sign-off command and its open items are described
-in `signoff/`, and the tools and which of them runs each step in `tools/README.rst`.
+PNR_DIR=build/eco`; run 35 rebuilt that layout from the same inputs with the same figures. The integration notes give
+the clock, power and hand-off figures of runs 34 and 35 (`make eco-clock-figures` prints the clock table). The
+sign-off command and its open items are described in `signoff/`, and the tools and which of them runs each step in
+`tools/README.rst`.
 
 Present layout
 --------------
@@ -20,23 +21,18 @@ Present layout
 The design, bench and constraints of commit a116ffb repair four departures from the Interface document found on
 release 1.0: a port change accepted beside a join of the wheel, dropped descriptors that held the ingress, the only flow
 of a wheel left linked beside a second visit, and the revision's route moving clock wires
-(`runs/interface_repairs.rst`). From a clean clone of that commit, `make signoff SIGNOFF_FLAGS=--record` rebuilt the
-base (layout run 31) and its revision (run 32) and ran both whole sign-off runs side by side. Both were stopped
-at 05:00 UTC, after about two and a half hours, when the shell that had started them was restarted. By then every
-check of the base but `routing` and `goals`, and every check of the revision but the timing audit, `ir`, `macros` and
-`routing`, had printed its line (`runs/whole_signoff.rst`):
+(`runs/interface_repairs.rst`). The revision has a post-route stage (`eco/reslew.tcl`) that mends pins over 90 ps
+with the clock wires held (commit 20c7167).
 
-- base, run 31: every printed check passed. `routing`, `bench`, `placement` and `goals` were then run on the same layout with
-  `--only`. `routing` passed (0 of 191,758 signal nets open, no short, no router violation), and `goals` is open on
-  the two pending rates alone. Every check of the base has therefore passed but those two goals. No single run
-  printed that verdict, which would be SIGNOFF OPEN.
-- revision, run 32: every printed check passed but `electrical`, with 11 pins over the revision's 90 ps limit (worst
-  132 ps). The router had lengthened five nets at the west edge while it routed around the held clock wires.
+From a clean clone of commit 93913fb, `make signoff SIGNOFF_FLAGS=--record` rebuilt the base (layout run 34) and its
+revision (run 35), ran both whole sign-off runs side by side and then the project's own checks, which all passed
+(`runs/whole_signoff.rst`, `runs/signoff.csv`):
 
-The revision now has a post-route stage (`eco/reslew.tcl`) that mends such pins and routes the changed nets again with
-the clock wires held. Its layout, run 33 (commit 20c7167, the same base), leaves no pin over 90 ps. Its whole sign-off run had passed
-every check that had ended when these files were written, frozen, electrical (worst 83.5 ps), slack, drc, lvs, gatesim and mutants among
-them. The timing audit, `macros`, `ir`, `routing` and `goals` had not ended, so the revision has no verdict yet.
+- base, run 34: **SIGNOFF OPEN** (27 passed; open: goals, on the two pending rates alone).
+- revision, run 35: **SIGNOFF OPEN** (28 passed; open: goals, on the same two rates). Frozen passes with 0 changes
+  in each of its 11 items, electrical with a worst data transition of 83.5 ps against 90 ps.
+
+Runs 31 to 33 (commits a116ffb and 20c7167) built the same layouts; their runs were stopped before a verdict.
 
 The design is **not signed off**. The open items are on the pending list (`signoff/pending`): the workload's dequeue
 rate, 498 against 500 per 1,000 cycles, and the rate of one port alone on eight rate slots, 365 against 500, both
@@ -45,20 +41,18 @@ aimed at the first have been made and measured, and none reaches 500 at any seed
 `runs/rate_backlog.rst`, `runs/rate_leave_record.rst`); a change aimed at the second reached 500 but was left out after
 its review found a critical case (`runs/round_read_ahead.rst`). The one_macro bench run misses its own bar of 490 at
 some seeds of 1 to 24 (`bench_seeds`). The directed bench run `orphan_ring`, outside the twelve of the sign-off, fails
-at 84 of 504 points: a flow left alone in its ring beside an orphan visit stays linked (`bench_orphan_ring`).
-
-Release 1.0 (commit 436350f, layout runs 28 and 29) remains the last layout with both whole runs complete: the base
-SIGNOFF OPEN on the two rates, the revision SIGNOFF FAIL on an exception of its frozen table that matched no change,
-since removed. `runs/signoff.csv` holds the figures that `--record` wrote for release 1.0's runs 28 and 29.
+at 84 of 504 points: a flow left alone in its ring beside an orphan visit stays linked (`bench_orphan_ring`). The
+mutants check passes with 19 of 20 control mutants caught; mutant 103 (`rtl/qm_csr.sv:119`, the IDLE request
+condition of `access_wdata` stuck at 1) survives and has no test yet, a listed miss.
 
 Targets
 -------
 
-The base is layout run 31 and the revision is run 33, both on the RTL of commit a116ffb. The base's flow is that of
+The base is layout run 34 and the revision is run 35, both built from commit 93913fb (the RTL of commit a116ffb). The base's flow is that of
 release 1.0, and the revision's stages are those of commit 20c7167. Figures come from the sign-off command's lines and
 reports in the record of whole sign-off runs, unless the last column names another source.
 
-| Target | Specification | Base (run 31) | Revision (run 33) | Source |
+| Target | Specification | Base (run 34) | Revision (run 35) | Source |
 |---|---|---|---|---|
 | Enqueues per 1,000 cycles, workload | at least 500 | 500 | the same RTL and bench | bench (`make bench`) |
 | Dequeues per 1,000 cycles, workload | at least 500 | 498 (open); 496 to 499 over seeds 1 to 24 at release 1.0, median 498; best of three changes 499 at half the seeds, none in the design | the same | `make bench`; `runs/rate_backlog.rst`, `runs/rate_leave_record.rst` |
@@ -74,10 +68,10 @@ reports in the record of whole sign-off runs, unless the last column names anoth
 | Data transition, every corner | at most 120 ps (base), 90 ps (revision) | 102.9 ps at SS (`rebuffer63636/A`) | 83.5 / 72.0 / 68.3 ps at SS / TT / FF (`rebuffer8269/A` at SS); run 32, without the reslew stage, failed with 11 pins over (132 ps) | sign-off electrical check |
 | Clock transition, every corner | at most 80 ps | 62.7 ps SS, 53.0 ps FF | 62.7 ps SS, 52.9 ps FF | `make own-checks`, `make eco-own-checks` |
 | Overflow, router and antenna violations | none | none | none | runs 31 and 33 |
-| DRC, LVS, placement, grid, macros, routing | pass | pass; `routing` in its own run: 0 of 191,758 nets open, no short | pass, but `macros` and `routing` not finished | sign-off |
+| DRC, LVS, placement, grid, macros, routing | pass | pass; `routing` in its own run: 0 of 191,758 nets open, no short | pass; `routing`: 0 of 193,076 nets open, no short | sign-off |
 | Equivalence, crossings, structure, RTL match, gate-level simulation | pass | pass | pass | sign-off |
-| Power on the workload, IR drop | pass | 83.3 mW, 0.87% (6.06 mV) | power passes; `ir` not finished | sign-off power and ir checks |
-| Clocks, constraints, exceptions (timing audit) | pass | pass in both modes | not finished (about half of the endpoints searched) | sign-off |
+| Power on the workload, IR drop | pass | 83.3 mW, 0.87% (6.06 mV) | 83.4 mW, 0.87% (6.06 mV) | sign-off power and ir checks |
+| Clocks, constraints, exceptions (timing audit) | pass | pass in both modes | pass in both modes | sign-off |
 | Frozen clock tree and its wiring, macros, pins, flop placement, power grid | unchanged | | 11 of 11 frozen items pass; 4,835 clock nets compared by `make eco-checks`, none changed | sign-off frozen check; `make eco-checks` |
 | Cells touched by the revision | at most 4% of the base's | | 1,350 of 189,195 (0.71%): 1,318 added, 32 resized, none moved | `make eco-checks` |
 | Hold buffers, share of cell area | under 8% | 2.34% (7,564) | 2.67% (8,868, the base's included) | `make eco-checks` |
