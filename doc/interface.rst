@@ -493,7 +493,9 @@ A testbench therefore needs to configure only what differs from these values.
 Service order
 -------------
 
-Cells of one flow leave in the order of their descriptors. A port is served only while it holds a credit, and each decision serves one wheel of the port. The wheels of a port are selected by the binary scheduling wheels method (specification, section Scheduling), so over a window a wheel's share of its port is in proportion to its weight, with membership the number of its backlogged flows. A move of a wheel to another rate slot can give another wheel of its port one service beyond its share. Within a wheel, backlogged flows are served one cell each in ring order. When more than one port holds a credit and has work, the serve engine takes them in round-robin order.
+Cells of one flow leave in the order of their descriptors. A port is served only while it holds a credit, and each decision serves one wheel of the port. The wheels of a port are selected by the binary scheduling wheels method (specification, section Scheduling method), so over a window a wheel's share of its port is in proportion to its product, its weight times its membership (the number of its backlogged flows). The wheel stands on the rate slot of its product rounded up to a power of two, and a rate slot of binary product 2^b comes up about once in S / 2^b commands of the port, where S is the sum of the products of the port's backlogged wheels. Within a wheel, backlogged flows are served one cell each in ring order. When more than one port holds a credit and has work, the serve engine takes them in round-robin order.
+
+A wheel changes its rate slot only through its visits (specification, sections Rounds and list moves and Skip credits). After a change of its membership or of its weight, the wheel's first visit that serves a cell finds the new rate slot, and the walk moves the wheel to it, in place of a visit, at the next round of the old slot that reaches the wheel. The wheel is first served on the new slot at that slot's next round. The move is therefore made no later than the second round of the old slot that starts after the change, and one round later for each round that the wheel sits out on its skip credit or whose visit serves no cell. Where the wheel is visited back to back, up to four visits selected before that first visit completes are still made on the old slot. Until its first service on the new slot, the wheel's share and the shares of the other wheels of its port follow the old product, and the round that moves the wheel gives its service to another wheel. Services missed or gained meanwhile are not made up later.
 
 Requests that meet
 ------------------
