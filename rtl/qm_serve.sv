@@ -1564,16 +1564,25 @@ module qm_serve #(
 
   // Not while a later visit of the wheel is in flight, because that visit
   // may splice a pending chain into the flow given up here.
+  logic [5:0] later_stage;
   logic later_visit;
+  logic later_orphan;
 
   always_comb begin
-    later_visit = 1'b0;
     for (int s = 0; s < 6; s++) begin
-      if (flight_valid[s] && (flight_wheel[s] == mw)) begin
-        later_visit = 1'b1;
-      end
+      later_stage[s] = flight_valid[s] & (flight_wheel[s] == mw);
     end
   end
+
+  assign later_visit = |later_stage;
+
+  // A ring of one left by this visit's leave is given up beside one later
+  // visit, when that visit is two or four cycles behind (issue or link
+  // stage). It took the leaving flow from this visit's own history entry,
+  // so it will be an orphan, and the entry's leave flag kept it from a
+  // splice. A visit further behind takes the corrected entry and gives the
+  // ring up itself.
+  assign later_orphan = dm_leave & ((later_stage == 6'b010000) | (later_stage == 6'b000100));
 
   // A join that lands beside the modify stage is missing from members_dm.
   // When it is the served flow's own count-only join, this visit took its
@@ -1587,7 +1596,7 @@ module qm_serve #(
 
   // A ring kept for a later visit is given up by the last of them, which
   // finds its flow still empty and the wheel without members.
-  assign dissolve = dm_valid & (dm_next == dm_flow) & ~dm_resume_valid & ~dm_splice & ~later_visit
+  assign dissolve = dm_valid & (dm_next == dm_flow) & ~dm_resume_valid & ~dm_splice & (~later_visit | later_orphan)
                   & ((((dm_emptied & (members_dm == 12'd1)) | (dm_idle & (members_dm == '0))) & ~join_here)
                      | (dm_emptied & own_join & (members_dm == '0)));
   assign dm_dissolve = dissolve;
