@@ -1458,8 +1458,11 @@
         refused_flows.push_back(wheel_flows[i]);
     end
     $display("quiet wheel %0d: %0d of %0d drained flows refused the move", wheel, refused_flows.size(), wheel_flows.size());
-    if (refused_flows.size() == 0)
-      miss($sformatf("no drained flow of quiet wheel %0d refused a FLOW_WHEEL write", wheel));
+
+    // The visits in flight behind the last cell may take more empty flows out, so any number of the flows may stay
+    // linked but one. A flow left linked alone is an empty ring of one, which must have been given up.
+    if (refused_flows.size() == 1)
+      miss($sformatf("drained flow %0d alone on quiet wheel %0d refused a FLOW_WHEEL write", refused_flows[0], wheel));
     foreach (refused_flows[i]) begin
       flow = refused_flows[i];
       cells_allowed = 1;
