@@ -1177,6 +1177,7 @@ module qm_tb;
       "shares": test_shares();
       "single_cell": test_single_cell();
       "one_macro": test_one_macro();
+      "enqueue_rate": test_enqueue_rate();
       "wheel_join": test_wheel_join();
       "free_list": test_free_list();
       "credits": test_credits();

@@ -602,6 +602,153 @@
     wait_empty(flows, 2000, "four flows in turns");
   endtask
 
+  // descriptors at the port while a window of the enqueue_rate run is open
+  bit offer_window = 1'b0;
+  longint unsigned offer_taken = 0;
+  longint unsigned offer_missing = 0;
+  longint unsigned offer_lost_slots = 0;
+  longint unsigned offer_last_taken = 0;
+
+  // A slot runs two cycles, so a descriptor taken more than two cycles after the one before marks a slot in which
+  // the block refused it.
+  always @(posedge clk)
+    if (offer_window) begin
+      if (ing_desc_valid !== 1'b1)
+        offer_missing++;
+      if (ing_desc_valid && ing_desc_ready === 1'b1) begin
+        if (offer_taken != 0 && cycle - offer_last_taken > 2)
+          offer_lost_slots += (cycle - offer_last_taken - 1) / 2;
+        offer_taken++;
+        offer_last_taken = cycle;
+      end
+    end
+
+  // one single-cell descriptor a cycle, each for a flow drawn over all flows
+  bit uniform_feed = 1'b0;
+
+  always @(posedge clk)
+    if (uniform_feed)
+      for (int n = 0; n < 2 && desc_flow.size() < 6; n++) begin
+        int f;
+        f = $urandom_range(FLOWS - 1, 0);
+        desc_flow.push_back(f);
+        desc_last.push_back(1'b1);
+        desc_pending[f]++;
+      end
+
+  // pointers of the other link bank, kept out of the ingress pool
+  bit bank_filter = 1'b0;
+  int bank_kept = 0;
+  int bank_reserve[$];
+
+  always @(negedge clk)
+    if (bank_filter)
+      for (int i = ingress_pool.size() - 1; i >= 0; i--)
+        if ((ingress_pool[i] & 1) != bank_kept) begin
+          bank_reserve.push_back(ingress_pool[i]);
+          ingress_pool.delete(i);
+        end
+
+  // Every slot of the window must take the offered descriptor. The dequeues are printed only, since passes cost
+  // dequeues in these loads.
+  task automatic rate_window(input string load, input int window);
+    longint unsigned dequeue_start;
+    int enqueue_rate;
+    int dequeue_rate;
+    dequeue_start = dequeues;
+    offer_taken = 0;
+    offer_missing = 0;
+    offer_lost_slots = 0;
+    offer_window = 1'b1;
+    wait_cycles(window);
+    offer_window = 1'b0;
+    enqueue_rate = int'(offer_taken * 10000 / window);
+    dequeue_rate = int'((dequeues - dequeue_start) * 10000 / window);
+    $display("FIGURE rate_%s_enqueue_per_kcycle %0d.%0d", load, enqueue_rate / 10, enqueue_rate % 10);
+    $display("FIGURE rate_%s_dequeue_per_kcycle %0d.%0d", load, dequeue_rate / 10, dequeue_rate % 10);
+    $display("FIGURE rate_%s_lost_slots %0d", load, offer_lost_slots);
+    if (offer_missing != 0)
+      fail($sformatf("%s: no descriptor offered in %0d cycles of the window", load, offer_missing));
+    if (offer_taken != window / 2 || offer_lost_slots != 0)
+      miss($sformatf("%s: %0d descriptors taken in %0d cycles, %0d slots refused", load, offer_taken, window,
+                     offer_lost_slots));
+  endtask
+
+  // one descriptor offered every cycle: single cells over all flows, a backlog on 128 flows, and single cells whose
+  // pointers are all in one link bank
+  task automatic test_enqueue_rate();
+    int flows[$];
+    int waited;
+    for (int p = 0; p < PORTS; p++)
+      depth[p] = 32;
+    boot(1'b0, CREDIT_EDGE);
+    enable_traffic();
+    credit_return_delay = 0;
+    return_delay_min = 2;
+    return_delay_max = 30;
+    ingress_pool_limit = 48;
+
+    uniform_feed = 1'b1;
+    wait_cycles(2000);
+    rate_window("spread", 8000);
+    uniform_feed = 1'b0;
+    drain(20000);
+
+    // 128 flows held at about 20 cells, each refilled below 40 so that a descriptor is always due
+    for (int f = 0; f < FLOWS; f++)
+      flows.push_back(f);
+    flows.shuffle();
+    flows = flows[0:127];
+    for (int p = 0; p < PORTS; p++)
+      credit_hold[p] = 1'b1;
+    gen_flows = flows;
+    gen_target = 20;
+    gen_mode = GEN_BACKLOG;
+    waited = 0;
+    while (backlog_total() < 20 * flows.size()) begin
+      wait_cycles(100);
+      waited += 100;
+      if (waited > 8000)
+        fail($sformatf("backlog of %0d cells after %0d cycles of prefill", backlog_total(), waited));
+    end
+    for (int p = 0; p < PORTS; p++)
+      credit_hold[p] = 1'b0;
+    gen_target = 40;
+    wait_cycles(2000);
+    rate_window("backlog", 8000);
+    $display("backlog: %0d cells on %0d flows at the end of the window", backlog_total(), flows.size());
+    drain(20000);
+
+    // the ingress takes every pointer and keeps those of one link bank for descriptors
+    bank_kept = seed & 1;
+    ingress_pool_limit = POINTERS + 1;
+    waited = 0;
+    while (pointers_at_block() != 0) begin
+      wait_cycles(100);
+      waited += 100;
+      if (waited > 20000)
+        fail($sformatf("%0d pointers still at the block after %0d cycles", pointers_at_block(), waited));
+    end
+    bank_filter = 1'b1;
+    ingress_pool_limit = 48;
+    uniform_feed = 1'b1;
+    waited = 0;
+    while (ingress_pool.size() > 48) begin
+      wait_cycles(100);
+      waited += 100;
+      if (waited > 8000)
+        fail($sformatf("ingress pool still holds %0d pointers after %0d cycles", ingress_pool.size(), waited));
+    end
+    wait_cycles(2000);
+    rate_window("one_bank", 8000);
+    uniform_feed = 1'b0;
+    bank_filter = 1'b0;
+    foreach (bank_reserve[i])
+      ingress_pool.push_back(bank_reserve[i]);
+    bank_reserve.delete();
+    final_checks(1'b1);
+  endtask
+
   // ring edges of the port-change sweep stand this far after a clk edge, in ps
   int port_sweep_offset_ps = -1;
 
