@@ -1,6 +1,6 @@
 module qm_flow_store #(
   parameter int FLOWS = 1024,
-  parameter int DEPTH = 16
+  parameter int DEPTH = (FLOWS <= 768) ? 32 : (FLOWS <= 1024) ? 24 : 16
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -280,7 +280,10 @@ module qm_flow_store #(
 
   // Drain one entry per idle macro. The entry is chosen two cycles ahead from
   // the flows then in flight and its coded word one cycle ahead; the flows
-  // issued since are checked when the write goes out.
+  // issued since are checked when the write goes out. A macro with no other
+  // entry takes the chosen one again, so that a drain refused for a busy
+  // macro is tried in the next cycle and not three cycles later. A copy that
+  // follows a drain finds its entry gone and is dropped.
   logic [MACROS-1:0]      macro_busy;
   logic [MACROS-1:0]      pick_valid;
   logic [EW-1:0]          pick_entry [MACROS];
@@ -295,6 +298,8 @@ module qm_flow_store #(
   logic [63:0]            drain_next_word [MACROS];
   logic [MACROS-1:0]      drain_valid;
   logic [DEPTH-1:0]       drained;
+  logic [MACROS-1:0]      chosen_flow_hit;
+  logic [MACROS-1:0]      chosen_entry_gone;
 
   always_comb begin
     for (int m = 0; m < MACROS; m++) begin
@@ -307,6 +312,10 @@ module qm_flow_store #(
           pick_valid[m] = 1'b1;
           pick_entry[m] = EW'(e);
         end
+      end
+      if (!pick_valid[m] && chosen_valid[m] && !chosen_entry_gone[m] && !flight_pinned[chosen_entry[m]]) begin
+        pick_valid[m] = 1'b1;
+        pick_entry[m] = chosen_entry[m];
       end
       pick_data[m] = entry_data[chosen_entry[m]];
     end
@@ -325,9 +334,6 @@ module qm_flow_store #(
   end
 
   // the chosen entry must still hold its flow and not meet the newest issue
-  logic [MACROS-1:0]      chosen_flow_hit;
-  logic [MACROS-1:0]      chosen_entry_gone;
-
   always_comb begin
     for (int m = 0; m < MACROS; m++) begin
       chosen_flow_hit[m] = (flight_flow[0] == chosen_flow[m]);
@@ -404,7 +410,11 @@ module qm_flow_store #(
     end
   end
 
-  // admission leaves room for every op already in flight
+  // Admission leaves room for every op that can still write. At a phase B
+  // these are the five ops issued before it and the enqueue and the visit
+  // admitted with it, at most seven new entries.
+  localparam int IN_FLIGHT = 7;
+
   logic [EW:0]            occupancy;
 
   always_comb begin
@@ -414,7 +424,7 @@ module qm_flow_store #(
     end
   end
 
-  assign room = (occupancy <= (EW+1)'(DEPTH - 8));
+  assign room = (occupancy <= (EW+1)'(DEPTH - IN_FLIGHT));
 
   // macros
   logic [56:0] init_word;
