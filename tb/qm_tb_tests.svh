@@ -746,7 +746,14 @@
     foreach (bank_reserve[i])
       ingress_pool.push_back(bank_reserve[i]);
     bank_reserve.delete();
-    final_checks(1'b1);
+
+    // the sweep gives the pool back by dropped descriptors, which need flow numbers from FLOWS up
+    if (FLOWS < 2048) begin
+      final_checks(1'b1);
+    end else begin
+      miss("pointer sweep not run: no flow number is left for a dropped descriptor at 2,048 flows");
+      final_checks(1'b0);
+    end
   endtask
 
   // ring edges of the port-change sweep stand this far after a clk edge, in ps
