@@ -391,7 +391,30 @@ Slot schedule
      - The same
      - One access a cycle, the lowest port first
 
-A read that hits the write-back buffer does not use the macro. The buffer holds sixteen words, merges writes to one flow and drains one word per idle macro per cycle, choosing the entry two cycles ahead and coding the word one cycle ahead. A word whose flow still has an operation in flight is not drained. An entry is chosen only when its flow has had no read in the four cycles before, and its drain is dropped when the flow is read in the cycle of the choice or in either of the two cycles after it. A word therefore leaves the buffer only after seven cycles in a row without a read of its flow, the cycle of the drain included. Enqueues and visit selection wait while more than eight entries are occupied, which leaves room for every operation already in flight.
+A read that hits the write-back buffer does not use the macro. The buffer merges writes to one flow and drains one word per idle macro per cycle, choosing the entry two cycles ahead and coding the word one cycle ahead. A macro that has no other entry to choose takes its chosen entry again, so a drain refused because the macro is busy is tried again in the next cycle. A word whose flow still has an operation in flight is not drained. An entry is chosen only when its flow has had no read in the four cycles before, and its drain is dropped when the flow is read in the cycle of the choice or in either of the two cycles after it. A word therefore leaves the buffer only after seven cycles in a row without a read of its flow, the cycle of the drain included.
+
+Enqueues and visit selection wait while more than the depth less seven entries are occupied. In a phase B at most seven operations can still add an entry, the five issued before it and the enqueue and visit admitted in it, so a write always finds a free entry. The depth grows as the macro cycles to spare shrink:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``FLOWS``
+     - Macro cycles a slot
+     - Depth (words)
+     - Admission up to
+   * - 768
+     - 6
+     - 32
+     - 25 entries
+   * - 1,024
+     - 8
+     - 24
+     - 17 entries
+   * - 2,048
+     - 16
+     - 16
+     - 9 entries
 
 Ring and list maintenance
 -------------------------
@@ -563,7 +586,7 @@ The enqueue pipeline has the same stages: read in phase B, decode, link write, s
 Rates
 -----
 
-The block runs at one enqueue and one dequeue a slot when the ports that have work have wheels ready and the flows spread over the flow-state memories, which the hash gives for any numbering. At 768 flows the write-back buffer holds enqueues back, so the enqueue rate falls below 500 (section Rates over FLOWS). The cases below run slower. A pair is one enqueue and one dequeue, and figures are per 1,000 cycles (500 slots) with both directions loaded. They are derived from the slot schedule. Measured figures are in the Verification document.
+The block runs at one enqueue and one dequeue a slot when the ports that have work have wheels ready and the flows spread over the flow-state memories, which the hash gives for any numbering. The cases below run slower. A pair is one enqueue and one dequeue, and figures are per 1,000 cycles (500 slots) with both directions loaded. They are derived from the slot schedule. Measured figures are in the Verification document.
 
 The flow-state accesses per slot are at most five: two reads, two writes and one leave read. Against these stand 2 x ``FLOWS``/256 macro cycles per slot, eight at 1,024 flows and six at 768.
 
@@ -609,7 +632,7 @@ The workload misses the requirement as well. Its window of 4,000 slots reads 496
 Rates over FLOWS
 ~~~~~~~~~~~~~~~~
 
-Two loads on flows drawn over all flows were measured at each supported ``FLOWS`` value, at seeds 1 to 8, with default wheels (weight 1), 32 credits a port and the egress and buffer reader returning at once (run record of the rates over ``FLOWS``). In the single-cell load one descriptor is offered every cycle, each for a flow drawn uniformly from those that hold no cell. In the backlog load 128 draws over all flows (113 to 126 distinct flows) are each kept at 16 cells. Each window is 8,000 cycles after 2,000 of warm-up, and figures are per 1,000 cycles.
+Two loads on flows drawn over all flows were measured at each supported ``FLOWS`` value, at seeds 1 to 8, with default wheels (weight 1), 32 credits a port and the egress and buffer reader returning at once (run record of the write-back buffer). In the single-cell load one descriptor is offered every cycle, each for a flow drawn uniformly from those that hold no cell. In the backlog load 128 draws over all flows (115 to 126 distinct flows) are each kept at 16 cells. Each window is 8,000 cycles after 2,000 of warm-up, and figures are per 1,000 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -621,22 +644,22 @@ Two loads on flows drawn over all flows were measured at each supported ``FLOWS`
      - Backlog enqueues
      - Backlog dequeues
    * - 768
-     - 494.1 to 497.2
-     - 482.5 to 487.2
-     - 485.7 to 499.8
-     - 485.7 to 496.2
+     - 500.0
+     - 483.3 to 490.7
+     - 500.0
+     - 494.7 to 500.0
    * - 1,024
-     - 499.5 to 500.0
-     - 473.2 to 485.5
-     - 498.7 to 500.0
-     - 494.0 to 499.8
+     - 500.0
+     - 470.6 to 484.2
+     - 500.0
+     - 497.3 to 500.0
    * - 2,048
      - 500.0
      - 443.8 to 461.8
      - 500.0
      - 493.8 to 498.8
 
-The single-cell dequeues are short of the enqueues by passes, 71 to 99 of the window's 4,000 slots at 768 flows, 115 to 211 at 1,024 and 305 to 450 at 2,048. At 768 flows 22 to 47 slots without a visit add to them. Enqueues wait in the cycles in which the write-back buffer holds more than eight entries. At 768 flows, where five accesses a slot stand against six macro cycles, this takes 37 to 79 cycles a window in the single-cell load and 2 to 210 in the backlog, against at most 20 at 1,024 and none at 2,048.
+The single-cell dequeues are short of the enqueues by passes, 74 to 133 of the window's 4,000 slots at 768 flows, 127 to 235 at 1,024 and 305 to 450 at 2,048. No enqueue waits for the write-back buffer in these loads, nor in the three loads of the testbench's enqueue_rate run, which returns pointers 2 to 30 cycles after their commands and adds cells whose pointers all lie in one link bank. With admission left open, the buffer held at most 18 entries at a phase B at 768 flows, 12 at 1,024 and 7 at 2,048 in those three loads over seeds 1 to 24, against admission levels of 25, 17 and 9 (section Slot schedule). At 768 flows the highest figures come from bursts in which one memory takes most of the reads and writes for some tens of cycles.
 
 Eight rate slots on one port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -856,7 +879,7 @@ Sizes and margins
      - Section Decision pipeline
      - 8 cycles, limit 9
 
-The flop estimate at 1,024 flows is the per-wheel registers (256 x 47 = 12,032), the pushed chains (2,304), the flow bits (2,048), the pass-through (2,176), the selectors (8 x 161 = 1,288), the round state and copies of the eight ports (about 2,400), the write-back buffer (16 x 71 = 1,136) and about 2,500 for the pipelines with their history, the port registers, the credit counters and the register block, about 25,900 in all. At 0.36 um2 per scan flop the flops alone take about 9,300 um2, so the cell area is well above the planning estimate of 6,000 um2 and the outline grows with it. The synthesis record gives 24,386 flops and 166,582 cells at 1,024 flows for an earlier netlist, more than three times the planned 50,000 cells, because the per-wheel arrays with several read and write ports need wide multiplexers (synthesis record, sections First full synthesis and Flow count). Every kit flop also needs a multiplexer to hold its value under an enable, so synthesis turns register enables into clock gates, whose test enables the scan swap connects to ``scan_en``. That took the netlist to 133,032 cells (run record First full pass to GDS and sign-off, run 15).
+The flop estimate at 1,024 flows is the per-wheel registers (256 x 47 = 12,032), the pushed chains (2,304), the flow bits (2,048), the pass-through (2,176), the selectors (8 x 161 = 1,288), the round state and copies of the eight ports (about 2,400), the write-back buffer (24 x 71 = 1,704) and about 2,500 for the pipelines with their history, the port registers, the credit counters and the register block, about 26,500 in all. At 0.36 um2 per scan flop the flops alone take about 9,500 um2, so the cell area is well above the planning estimate of 6,000 um2 and the outline grows with it. The synthesis record gives 24,386 flops and 166,582 cells at 1,024 flows for an earlier netlist, more than three times the planned 50,000 cells, because the per-wheel arrays with several read and write ports need wide multiplexers (synthesis record, sections First full synthesis and Flow count). Every kit flop also needs a multiplexer to hold its value under an enable, so synthesis turns register enables into clock gates, whose test enables the scan swap connects to ``scan_en``. That took the netlist to 133,032 cells (run record First full pass to GDS and sign-off, run 15).
 
 Rules from model checking
 -------------------------

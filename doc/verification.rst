@@ -94,6 +94,8 @@ Each run is one ``+test`` with one ``+seed``. The seed sets the port, wheels and
      - Six single-cell flows on one wheel, two of them moved there by ``FLOW_WHEEL``, at random refill rates and credit delays. Then a flow refilled after its last cell before the other flow is served, and one refilled after its wheel drained. Then the four-flow splice sequence (one flow backlogged, two join, a fourth joins after the splice). Then 512 single-cell flows on all ports, with the rate printed.
    * - ``+test=one_macro +seed=4``
      - Flows 4k on ports 0 and 4, which fell into one memory before the hash, must reach 490 pairs per 1,000 cycles. Then all flows of one flow-state memory, with the rate printed and held to the specification's 250. Then, for each flow-state memory in turn, one of its flows on each of ports 0 to 3, enqueued in the order in which the ports serve them, at each of the four offsets of the enqueues against the dequeues. Over 600 cycles at each offset the four flows must reach 490 pairs per 1,000 cycles, and a single-bit injection armed for that memory must still be armed at the end, because no word may leave the buffer while every flow is read at least once in every seven cycles (specification, sections Slot schedule and Rates).
+   * - ``+test=enqueue_rate +seed=13``
+     - One single-cell descriptor offered in every cycle, with 32 credits a port returned at once, each pointer returned 2 to 30 cycles after its command and an ingress pool of 48. Three loads of 8,000 cycles after 2,000 of warm-up: flows drawn uniformly over all flows, 128 distinct flows held at about 20 cells (filled with the credits held), and flows drawn over all flows with every pointer in one link bank, for which the ingress first takes all 4,096 pointers and keeps those of the other bank. Each window must take exactly 4,000 descriptors, and a descriptor taken more than two cycles after the one before counts as a refused slot and fails the run, as does a cycle without a descriptor offered. Prints ``FIGURE rate_LOAD_enqueue_per_kcycle``, ``rate_LOAD_dequeue_per_kcycle`` and ``rate_LOAD_lost_slots`` for the loads ``spread``, ``backlog`` and ``one_bank``, then drains and sweeps the free list. Built with ``FLOWS`` at 2,048, where no flow number is left for a dropped descriptor, the run fails with the sweep listed as not run.
    * - ``+test=wheel_join +seed=5``
      - Wheel joins into the slot of a lone wheel served back to back, a lone wheel whose only flow refills 0 to 13 cycles after the command that emptied it, and both wheels backlogged (1:1). Then a port write to an idle wheel with the first of eight cells of one of its flows accepted 0 to 20 ``clk`` edges after the ring edge that samples the write, at both ``clk`` parities of that edge, with no credit on either port until the answer: after an OK answer no cell accepted later may leave on the old port. Last, the only flow of a wheel gets two cells 1 to 41 edges apart at both slot phases with exactly two credits on its port, so that two visits are in flight, and a ``FLOW_WHEEL`` write 40 cycles after the last command must be taken.
    * - ``+test=free_list +seed=6``
