@@ -72,3 +72,7 @@ it happened at seed 8 of the backlog (20 cycles, 498.7 enqueues) and in a few cy
 
 Not checked: seeds beyond 8, a backlog of exactly 128 distinct flows (the draws repeat), flows numbered other than
 uniformly, and any netlist. The variant has no bar and is not part of ``make bench``.
+
+These figures are those of the RTL before the write-back buffer was deepened and its drains retried (commit
+296707a). The run record of the write-back buffer gives the figures of the present RTL, with the enqueues at 500.0
+at every value.
