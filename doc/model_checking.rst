@@ -92,7 +92,7 @@ The pipeline model steps one core cycle at a time, alternating phase A and phase
      - The serve engine applies the join: backlogged, membership, pending chain or restart, and a push of an unlisted wheel
      - 
 
-The model holds every table that these stages read or write: one flow-state word per flow (head, tail, count, ring link, wheel) split into the macro word and a write-back buffer entry, the link word of every cell, the free cells, the flow bits (backlogged, linked), the pending chains, the ring-empty and restart flags, membership, the listed flags, the history, the flows recently taken out of a ring, and each wheel's next flow and resume flow. A write at M goes into the flow's buffer entry, merging with the entry already there. A read at I that hits an entry does not read the macro, and D takes the entry when one is present, else the macro word read at I. In every cycle each macro that is not read drains one entry whose flow is not pinned, and a flow is pinned from its read at I through its M. In either phase the walk drops every listed wheel without members and without a visit in flight, judging by membership at the start of the cycle. It leaves a wheel listed in a phase A in which a join of that wheel is applied. A visit that empties the last backlogged flow of a ring of one gives the ring up (dissolve). This includes a visit that serves the cell of its flow's own count-only join, which is applied in the same cycle and not yet counted in membership, when membership before that join is 0. While a later visit of the wheel is in flight the ring is kept, and the last of those visits gives it up when it finds the same flow still empty and not an orphan, the ring still of one, no resume flow, no splice and membership 0 (late dissolve). A count-only join into a wheel with no members, no pending chain and no visit in flight makes the refilled flow the first one served (restart). A visit that took its flow from the history, when that flow has been taken out of its ring by a leave or a dissolve since the history entry was made, serves nothing and writes no flow word (orphan pass). A served cell is free again in the cycle of its command, which is the shortest possible return.
+The model holds every table that these stages read or write: one flow-state word per flow (head, tail, count, ring link, wheel) split into the macro word and a write-back buffer entry, the link word of every cell, the free cells, the flow bits (backlogged, linked), the pending chains, the ring-empty and restart flags, membership, the listed flags, the history, the flows recently taken out of a ring, and each wheel's next flow and resume flow. A write at M goes into the flow's buffer entry, merging with the entry already there. A read at I that hits an entry does not read the macro, and D takes the entry when one is present, else the macro word read at I. In every cycle each macro that is not read drains one entry whose flow is not pinned, and a flow is pinned from its read at I through its M. In either phase the walk drops every listed wheel without members and without a visit in flight, judging by membership at the start of the cycle. It leaves a wheel listed in a phase A in which a join of that wheel is applied. A visit that empties the last backlogged flow of a ring of one gives the ring up (dissolve). This includes a visit that serves the cell of its flow's own count-only join, which is applied in the same cycle and not yet counted in membership, when membership before that join is 0. While a later visit of the wheel is in flight the ring is kept, and the last of those visits gives it up when it finds the same flow still empty and not an orphan, the ring still of one, no resume flow, no splice and membership 0 (late dissolve). A visit whose leave leaves its flow alone in the ring gives the ring up also while later visits are in flight, when every one of them has taken the leaving flow from the history, because each will be an orphan of that leave. A count-only join into a wheel with no members, no pending chain and no visit in flight makes the refilled flow the first one served (restart). A visit that took its flow from the history, when that flow has been taken out of its ring by a leave or a dissolve since the history entry was made, serves nothing and writes no flow word (orphan pass). A served cell is free again in the cycle of its command, which is the shortest possible return.
 
 .. list-table::
    :header-rows: 1
@@ -117,14 +117,16 @@ The model holds every table that these stages read or write: one flow-state word
    * - Waiting
      - A backlogged flow waits at most three visits of its wheel, passes included, before it is served (counted in the one-wheel configuration only)
    * - Giving up
-     - No flow is linked, empty and alone in its ring while its wheel has no visit in flight, no join on its way, no pending chain and no restart and no enqueue is in flight (``GIVE_UP_CHECK``, checked only with one flow on each wheel)
+     - No flow is linked, empty and alone in its ring while its wheel has no visit in flight, no join on its way, no pending chain and no restart and no enqueue is in flight (``GIVE_UP_CHECK``, checked in the two give-up runs)
+   * - Orphans by place
+     - At every leave with a later visit of the wheel in flight, all later visits have taken the leaving flow from the history exactly when the only one is two or four cycles behind, which is how the RTL finds them
 
 The pipeline model has no liveness property. With one, rumur's proof over four million states ran at about 2,400 states a second and was stopped. Progress is checked by the bound on waiting instead. In the one-wheel configuration each flow counts the visits of its wheel that end without serving it while it holds cells, and the count is reset when the flow is served or empties. The count never exceeds three, so a backlogged flow is served at the latest at the fourth visit of its wheel. With the limit set to two the run stops (``wait_limit`` below), so the bound is exact at this size. In the configuration with two wheels the ring and listed invariants stand for progress, and that every flow can drain from every state is checked at the level of messages by the message model's liveness property.
 
 Sizes, runs and results
 -----------------------
 
-``make model`` runs six configurations. The message model runs at one port, two wheels, three flows and four pointers. The pipeline model runs at two wheels, three flows (flows 0 and 1 on wheel 0 and flow 2 on wheel 1) and two macros (flows 0 and 2 in macro 0) with two cells, at two flows on one wheel with three cells, where the waits are counted, and at three flows on one wheel with two cells. The fifth run repeats the second size with ``DISSOLVE_GUARD`` set to true, the dissolve guards that the RTL keeps beside rule 13: no dissolve in the cycle in which a join of the wheel lands, unless it is the served flow's own count-only join, and no splice by a visit issued within eight cycles after a dissolve. Only this run keeps a ring for a join in the dissolve cycle, as the RTL does. The sixth run, ``pipeline_give_up``, has the same guards, one flow on each wheel and three cells, and is the only one that checks that a ring of one empty flow is given up. With two flows on one wheel the design fails that check (``orphan_keeps_ring`` below). With back-to-back visits up to four visits of one wheel are in flight, and larger sizes ran past five minutes without finishing: two wheels, three flows and three cells (7.7 million states after five minutes), and three flows on one wheel with three cells (8 million states after five minutes, and unfinished also with the depth bounded to 30 cycles). Four cells were checked only in the first version of the pipeline model, with the wheel interlock and no back-to-back visits, at two wheels, three flows and four cells (4,072,602 states, no error). The counterexamples below reach the larger sizes where they need them, because a run stops at its first error. The figures below are from one run of ``make model`` on the project machine, with two threads.
+``make model`` runs seven configurations. The message model runs at one port, two wheels, three flows and four pointers. The pipeline model runs at two wheels, three flows (flows 0 and 1 on wheel 0 and flow 2 on wheel 1) and two macros (flows 0 and 2 in macro 0) with two cells, at two flows on one wheel with three cells, where the waits are counted, and at three flows on one wheel with two cells. The fifth run repeats the second size with ``DISSOLVE_GUARD`` set to true, the dissolve guards that the RTL keeps beside rule 13: no dissolve in the cycle in which a join of the wheel lands, unless it is the served flow's own count-only join, and no splice by a visit issued within eight cycles after a dissolve. Only this run keeps a ring for a join in the dissolve cycle, as the RTL does. The sixth run, ``pipeline_give_up``, has the same guards, one flow on each wheel and three cells, and the seventh, ``pipeline_give_up_one_wheel``, the same guards with two flows on one wheel and three cells. Only these two check that a ring of one empty flow is given up. With back-to-back visits up to four visits of one wheel are in flight, and larger sizes ran past five minutes without finishing: two wheels, three flows and three cells (7.7 million states after five minutes), and three flows on one wheel with three cells (8 million states after five minutes, and unfinished also with the depth bounded to 30 cycles). Four cells were checked only in the first version of the pipeline model, with the wheel interlock and no back-to-back visits, at two wheels, three flows and four cells (4,072,602 states, no error). The counterexamples below reach the larger sizes where they need them, because a run stops at its first error. The figures below are from one run of ``make model`` on the project machine, with two threads.
 
 .. list-table::
    :header-rows: 1
@@ -139,39 +141,44 @@ Sizes, runs and results
      - 1 port, 2 wheels, 2 rate slots, 3 flows, 4 cells, cache 2, return FIFO 1, 2 credits
      - 1,401,307
      - 7,602,967
-     - 114
+     - 120
    * - ``pipeline``
      - 2 wheels, 3 flows, 2 macros, 2 cells
-     - 892,923
-     - 1,846,489
-     - 17
+     - 799,286
+     - 1,650,864
+     - 15
    * - ``pipeline_one_wheel``
      - 2 flows on one wheel, 2 macros, 3 cells, waits counted
-     - 1,845,032
-     - 5,064,642
-     - 47
+     - 1,721,160
+     - 4,714,826
+     - 43
    * - ``pipeline_three_flows``
      - 3 flows on one wheel, 2 macros, 2 cells
-     - 1,717,422
-     - 3,524,729
-     - 32
+     - 1,569,748
+     - 3,217,754
+     - 27
    * - ``pipeline_rtl_guard``
      - 2 flows on one wheel, 2 macros, 3 cells, waits counted, ``DISSOLVE_GUARD``
-     - 1,674,420
-     - 4,609,306
+     - 1,668,056
+     - 4,583,976
      - 43
    * - ``pipeline_give_up``
      - 2 wheels, 1 flow on each, 2 macros, 3 cells, ``DISSOLVE_GUARD``, ``GIVE_UP_CHECK``
      - 896,598
      - 2,586,170
-     - 25
+     - 24
+   * - ``pipeline_give_up_one_wheel``
+     - 2 flows on one wheel, 2 macros, 3 cells, ``DISSOLVE_GUARD``, ``GIVE_UP_CHECK``
+     - 1,183,354
+     - 3,250,228
+     - 31
 
-No run found an error with the rules of the design and the three rules that the model adds to it (rules 13 to 15 below). ``make model`` took 6 minutes 9 seconds in all, including generation and compilation, beside other runs on the machine. Against the model without the late dissolve the pipeline runs change by -6, +0.7 and +0.6% in states (948,262, 1,832,506 and 1,707,373 states in the same order). Runs at the size of ``pipeline_rtl_guard`` with an assertion on each case stopped after 21 steps on a late dissolve, 15 steps on a ring kept for a join of another flow and 17 steps on a ring given up beside the flow's own count-only join, so all three cases are reached.
+No run found an error with the rules of the design and the three rules that the model adds to it (rules 13 to 15 below). ``make model`` took 6 minutes 30 seconds in all, including generation and compilation, beside other runs on the machine. With the ring given up beside the orphans of a leave (rule 13), the first four pipeline runs reach 10.5, 6.7, 8.6 and 0.4% fewer states than the model of commit 855fd86 before that rule (892,923, 1,845,032, 1,717,422 and 1,674,420 states), and ``pipeline_give_up`` is unchanged. Against the model without the late dissolve the pipeline runs change by -6, +0.7 and +0.6% in states (948,262, 1,832,506 and 1,707,373 states in the same order). Runs at the size of ``pipeline_rtl_guard`` with an assertion on each case stopped after 21 steps on a late dissolve, 15 steps on a ring kept for a join of another flow and 17 steps on a ring given up beside the flow's own count-only join, so all three cases are reached.
 
 Counterexamples and bench cases
 -------------------------------
 
-Every rule that a counterexample below depends on is a constant in its model, true for the design. ``make model-faults`` builds the model with one constant set to false and passes when the run stops on the expected property. The ``orphan_keeps_ring`` run sets no rule to false. It stops because the design fails the give-up check, and it is listed until the design gives such a ring up. One counterexample of each fault is written out as a bench case in ``tests/cases/murphi``. With two threads the search order varies, so a rerun can report another trace of the same fault, of similar length.
+Every rule that a counterexample below depends on is a constant in its model, true for the design. ``make model-faults`` builds the model with one constant set to false and passes when the run stops on the expected property. One counterexample of each fault is written out as a bench case in ``tests/cases/murphi``. With two threads the search order varies, so a rerun can report another trace of the same fault, of similar length.
 
 .. list-table::
    :header-rows: 1
@@ -262,13 +269,13 @@ Every rule that a counterexample below depends on is a constant in its model, tr
      - A linked flow is reachable between visits
      - A ring of one kept for later visits is given up by one of them while another is still in flight, and that one splices the pending chain into the flow given up
    * - ``restart_keeps_flow``
-     - ``RESTART_KEEPS_FLOW`` (pipeline, one wheel)
+     - ``RESTART_KEEPS_FLOW`` (pipeline, three flows on one wheel)
      - A linked flow is reachable between visits
      - A new flow that joins in the cycle of a restarted wheel's status read is served as the restart flow, and the refilled flow is lost
    * - ``orphan_keeps_ring``
-     - None (pipeline, one wheel, ``DISSOLVE_GUARD`` and ``GIVE_UP_CHECK`` set to true)
+     - ``DISSOLVE_BESIDE_ORPHAN`` (pipeline, one wheel, ``DISSOLVE_GUARD`` and ``GIVE_UP_CHECK`` set to true)
      - A ring of one empty flow is given up when its wheel goes quiet
-     - Open in the design. A visit serves the last cell of one flow and leaves the other, empty flow, while the last visit in flight has taken the leaving flow from the history. That visit is an orphan and gives nothing up, so the remaining flow stays linked with no cell and no visit to come
+     - A visit serves the last cell of one flow and leaves the other, empty flow, while the only later visit in flight has taken the leaving flow from the history. The ring is kept for that visit, which is an orphan and gives nothing up, so the remaining flow stays linked with no cell and no visit to come
    * - (none)
      - ``WAIT_LIMIT`` set to 2 (pipeline, one wheel)
      - A backlogged flow waits at most the limit
@@ -277,6 +284,8 @@ Every rule that a counterexample below depends on is a constant in its model, tr
 Two constants of the pipeline model produce no counterexample at these sizes when set to false. Without ``LINK_CHASE`` a second dequeue of one flow two cycles behind the first reads the link of the old head, and the head check turns it into a pass, so the link chase saves decisions but is not needed for correctness. ``SPLICE_WAITS_FOR_LEAVE`` (no splice from a history entry that may still leave its flow) is not needed with two flows on a wheel. Three flows on one wheel, where it may matter, did not finish.
 
 In the ``late_dissolve_last`` counterexample flow 0 is alone on wheel 0 with two cells, and wheel 0 is selected in cycles 7, 11, 13, 15 and 17. The second visit empties flow 0 at 18 and keeps the ring for the three visits behind it. The third finds flow 0 still empty at 20 and gives the ring up while two visits are in flight, in the cycle in which the join of flow 1 lands. In the same cycle the fifth visit issues with flow 0 from the history, sees the chain of flow 1 through the join bypass and splices it. At its modify stage (24) it is an orphan and writes nothing, so flow 1 is linked and unreachable. The rule is needed only without ``DISSOLVE_GUARD``. With ``DISSOLVE_GUARD`` set to true, as in the RTL, the run without the rule passed at the sizes of ``pipeline`` (1,321,510 states) and of ``pipeline_one_wheel`` without counting waits (1,331,840 states), because no visit splices within eight cycles after a dissolve.
+
+At two flows on one wheel the ``restart_keeps_flow`` counterexample needs a flow left linked alone on a quiet wheel, which the design now gives up. With the rule removed that size passes (1,721,160 states), and with ``DISSOLVE_BESIDE_ORPHAN`` set to false as well it stops after 33 steps. At three flows on one wheel it stops after 39 steps. Flows 0 and 1 are left empty in a ring of two, flow 0 refills into the quiet wheel and is marked for a restart, and flow 2 joins as a new flow in the cycle of the restarted visit's wheel-status read.
 
 The ``orphan_by_age`` run is bounded to a depth of 30 cycles. Its counterexample is 29 cycles long and needs three cells, and without the bound the search order of two threads found it in one run (after 5.2 million states, 184 seconds) and missed it within five minutes in another. The run keeps the walk's drops to phase B (``DROP_IN_PHASE_A`` set to false), as the walk made them when the rule was found. With drops in both phases the bounded search had not found the counterexample after 438 seconds and 11 million states, past the run's time limit.
 
@@ -302,7 +311,7 @@ The models depend on the following rules. Each is needed, because the run with t
 
 The model adds three rules to the back-to-back visits. Each stops its run with the counterexample named when it is removed.
 
-13. A ring of one is given up (dissolved) only when no other visit of its wheel is in flight (``dissolve_alone``). A weaker guard, with no dissolve in the cycle of a join and no splice for eight cycles after a dissolve, is not enough (``dissolve_guard``). The same holds for a ring kept for later visits, which only the last of them gives up (``late_dissolve_last``), and the last of them must give it up when it finds the flow still empty (``late_dissolve``). A visit that empties its flow by serving the cell of the flow's own count-only join, applied in the same cycle, gives the ring up when membership before that join is 0 (``own_join_dissolve``).
+13. A ring of one is given up (dissolved) only when no other visit of its wheel is in flight (``dissolve_alone``). A weaker guard, with no dissolve in the cycle of a join and no splice for eight cycles after a dissolve, is not enough (``dissolve_guard``). The same holds for a ring kept for later visits, which only the last of them gives up (``late_dissolve_last``), and the last of them must give it up when it finds the flow still empty (``late_dissolve``). A visit that empties its flow by serving the cell of the flow's own count-only join, applied in the same cycle, gives the ring up when membership before that join is 0 (``own_join_dissolve``). A visit whose leave leaves its flow alone in the ring gives the ring up beside later visits in flight when all of them have taken the leaving flow from the history, because each of them is an orphan and none can give it up (``orphan_keeps_ring``).
 14. A visit is an orphan only for a removal after its history entry was made, that is within 4 + e cycles before its modify stage, where e (0, 2 or 4) is the entry's age in cycles past decode at the visit's issue. A fixed window of eight cycles also catches a flow that was taken out and spliced back before the entry was made (``orphan_by_age``).
 15. The join of the wheel-status read cycle is passed on as the visit's flow only for a new ring. A restarted wheel serves its refilled flow, which is still in the pending-flow register in that cycle (``restart_keeps_flow``).
 

@@ -18,8 +18,14 @@ off = -e 's/^  $(1): true;/  $(1): false;/'
 # the dissolve guards that the RTL keeps beside the rule of no later visit in flight
 RTL_GUARD := -e 's/^  DISSOLVE_GUARD: false;/  DISSOLVE_GUARD: true;/'
 
-# one flow alone on each wheel with three cells, the RTL's guards, and the check that the ring is given up
-GIVE_UP := -e 's/^  FLOWS: 3;/  FLOWS: 2;/' -e 's/^  CELLS: 2;/  CELLS: 3;/' $(RTL_GUARD) -e 's/^  GIVE_UP_CHECK: false;/  GIVE_UP_CHECK: true;/'
+# the check that a ring of one empty flow is given up
+GIVE_UP_CHECK := -e 's/^  GIVE_UP_CHECK: false;/  GIVE_UP_CHECK: true;/'
+
+# one flow alone on each wheel with three cells, the RTL's guards and the give-up check
+GIVE_UP := -e 's/^  FLOWS: 3;/  FLOWS: 2;/' -e 's/^  CELLS: 2;/  CELLS: 3;/' $(RTL_GUARD) $(GIVE_UP_CHECK)
+
+# two flows on one wheel with three cells, the RTL's guards and the give-up check
+GIVE_UP_ONE_WHEEL := $(TWO_ON_ONE) $(RTL_GUARD) $(GIVE_UP_CHECK)
 
 .PHONY: model model-faults model-tool
 
@@ -62,6 +68,7 @@ model: model-tool
 	$(call model_pass,pipeline,pipeline_three_flows,$(THREE_FLOWS))
 	$(call model_pass,pipeline,pipeline_rtl_guard,$(ONE_WHEEL) $(RTL_GUARD))
 	$(call model_pass,pipeline,pipeline_give_up,$(GIVE_UP))
+	$(call model_pass,pipeline,pipeline_give_up_one_wheel,$(GIVE_UP_ONE_WHEEL))
 
 model-faults: model-tool
 	$(call model_fault,messages,count_only_join,$(call off,COUNT_ONLY_JOIN),membership counts the backlogged flows)
@@ -84,6 +91,6 @@ model-faults: model-tool
 	$(call model_fault,pipeline,own_join_dissolve,$(GIVE_UP) $(call off,OWN_JOIN_DISSOLVE),a ring of one empty flow is given up)
 	$(call model_fault,pipeline,late_dissolve,$(GIVE_UP) $(call off,LATE_DISSOLVE),a ring of one empty flow is given up)
 	$(call model_fault,pipeline,late_dissolve_last,$(call off,LATE_DISSOLVE_LAST),a linked flow is reachable)
-	$(call model_fault,pipeline,restart_keeps_flow,$(ONE_WHEEL) $(call off,RESTART_KEEPS_FLOW),a linked flow is reachable)
-	$(call model_fault,pipeline,orphan_keeps_ring,$(TWO_ON_ONE) $(RTL_GUARD) -e 's/^  GIVE_UP_CHECK: false;/  GIVE_UP_CHECK: true;/',a ring of one empty flow is given up)
+	$(call model_fault,pipeline,restart_keeps_flow,$(THREE_FLOWS) $(call off,RESTART_KEEPS_FLOW),a linked flow is reachable)
+	$(call model_fault,pipeline,orphan_keeps_ring,$(GIVE_UP_ONE_WHEEL) $(call off,DISSOLVE_BESIDE_ORPHAN),a ring of one empty flow is given up)
 	$(call model_fault,pipeline,wait_limit,$(ONE_WHEEL) -e 's/^  WAIT_LIMIT: 3;/  WAIT_LIMIT: 2;/',backlogged flow waits too long)

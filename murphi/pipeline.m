@@ -34,6 +34,9 @@ const
   LATE_DISSOLVE: true;
   LATE_DISSOLVE_LAST: true;
 
+-- a ring of one left by a leave is given up beside later visits that all took the leaving flow from the history
+  DISSOLVE_BESIDE_ORPHAN: true;
+
 -- dissolve guards that the RTL keeps as well: none in the cycle of a join, no splice for eight cycles after one
   DISSOLVE_GUARD: false;
 
@@ -43,8 +46,7 @@ const
 -- every flow on wheel 0, or the last flow alone on wheel 1
   ONE_WHEEL: false;
 
--- check that a ring of one empty flow is given up once its wheel goes quiet. The design misses this
--- when the last visit in flight is an orphan, so only the run with one flow on each wheel sets it
+-- check that a ring of one empty flow is given up once its wheel goes quiet
   GIVE_UP_CHECK: false;
 
 -- count the visits a backlogged flow waits, up to the limit
@@ -258,6 +260,31 @@ begin
        | (dequeue_ld.valid & dequeue_ld.wheel = w);
 end;
 
+-- Every later visit of the wheel in flight has taken flow f from the history. The visit at issue is passed in,
+-- because it is formed in the same cycle.
+function orphans_behind(w: wheel_t; f: flow_t; issue: dequeue_t): boolean;
+begin
+  if (selected.valid & selected.wheel = w) | (status_read.valid & status_read.wheel = w) then return false; end;
+  if issue.valid & issue.wheel = w & !(issue.from_history & issue.flow = f) then return false; end;
+  if dequeue_d.valid & dequeue_d.wheel = w & !(dequeue_d.from_history & dequeue_d.flow = f) then return false; end;
+  if dequeue_l.valid & dequeue_l.wheel = w & !(dequeue_l.from_history & dequeue_l.flow = f) then return false; end;
+  if dequeue_ld.valid & dequeue_ld.wheel = w & !(dequeue_ld.from_history & dequeue_ld.flow = f) then return false; end;
+  return true;
+end;
+
+-- one later visit of the wheel in flight, two or four cycles behind, as the RTL finds the visits above
+function one_behind(w: wheel_t): boolean;
+var s1, s2, s3, s4, s5, s6: boolean;
+begin
+  s1 := selected.valid & selected.wheel = w;
+  s2 := status_read.valid & status_read.wheel = w;
+  s3 := decoded.valid & decoded.wheel = w;
+  s4 := dequeue_d.valid & dequeue_d.wheel = w;
+  s5 := dequeue_l.valid & dequeue_l.wheel = w;
+  s6 := dequeue_ld.valid & dequeue_ld.wheel = w;
+  return !s1 & !s2 & !s4 & !s6 & (s3 != s5);
+end;
+
 -- an empty flow alone in its ring, with no visit, join, enqueue or pending chain to come
 function stranded(f: flow_t): boolean;
 var w: wheel_t;
@@ -451,6 +478,7 @@ var
   leave: boolean;
   dissolve: boolean;
   own_join: boolean;
+  beside_orphan: boolean;
   successor: flow_t;
   pending_now: boolean;
   pending_now_head: flow_t;
@@ -760,13 +788,20 @@ begin
       post(n, word);
     end;
 
-    -- engine: a ring of one given up by the visit that empties it, or by the last visit behind that one
+    -- engine: a ring of one given up by the visit that empties it, or by the last visit behind that one, or
+    -- by the visit whose leave makes it a ring of one when the visits behind it are orphans of that leave
     own_join := join.valid & join.wheel = w & join.linked & join.flow = n;
+    beside_orphan := DISSOLVE_BESIDE_ORPHAN & leave & orphans_behind(w, dequeue_m.successor, issue_dequeue);
+    if DISSOLVE_BESIDE_ORPHAN & leave & later_visit(w) then
+      assert beside_orphan = one_behind(w) "orphans behind a leave found by their place";
+    end;
     dissolve := successor = n & !dequeue_m.resume_valid & !dequeue_m.splice
-                & ((((emptied & membership[w] = 1 & !(DISSOLVE_ALONE & later_visit(w)))
-                     | (LATE_DISSOLVE & idle & membership[w] = 0 & !(LATE_DISSOLVE_LAST & later_visit(w))))
+                & ((((emptied & membership[w] = 1 & !(DISSOLVE_ALONE & later_visit(w) & !beside_orphan))
+                     | (LATE_DISSOLVE & idle & membership[w] = 0
+                        & !(LATE_DISSOLVE_LAST & later_visit(w) & !beside_orphan)))
                     & !(DISSOLVE_GUARD & join.valid & join.wheel = w))
-                   | (OWN_JOIN_DISSOLVE & emptied & own_join & membership[w] = 0 & !(DISSOLVE_ALONE & later_visit(w))));
+                   | (OWN_JOIN_DISSOLVE & emptied & own_join & membership[w] = 0
+                      & !(DISSOLVE_ALONE & later_visit(w) & !beside_orphan)));
     if emptied then
       dequeue_emptied_wheel := w;
     end;
