@@ -440,7 +440,7 @@ A leave is lazy. A flow that empties at its service stays linked, and membership
 
 A visit whose flow is empty is a pass. It makes no command, its credit is refunded, and the ring still advances. A visit whose flow an earlier visit of the same wheel has just taken out of the ring (by a leave or by giving the ring up, remembered for eight cycles) also serves nothing, writes nothing and counts as a pass.
 
-Two rules keep passes rare. A visit that empties the only flow of a ring of one gives the ring up: the flow is unlinked and the wheel marked as having no ring, so the next join starts a new ring. This is done only when no other visit of the wheel is in flight and no join of the wheel lands in that cycle, and a visit issued within eight cycles after it does not splice. The served flow's own count-only join is the exception. When it lands in that cycle, the visit has served its cell through the enqueue bypass and membership does not count it yet, so the ring is given up when membership before that join is 0. A ring of one whose only flow is still empty is also given up by the last visit of the wheel in flight, when no resume flow is held, no splice is made and membership is 0, so that a later join does not cost a visit to the empty flow. A count-only join into a wheel whose membership is 0, with no pending chain and no visit in flight, marks the refilled flow to be served first at the wheel's next visit. A visit to a wheel with no ring and nothing pending is void: it makes no access and no command, and its credit is refunded.
+Two rules keep passes rare. A visit that empties the only flow of a ring of one gives the ring up: the flow is unlinked and the wheel marked as having no ring, so the next join starts a new ring. This is done only when no other visit of the wheel is in flight and no join of the wheel lands in that cycle, and a visit issued within eight cycles after it does not splice. The served flow's own count-only join is the exception. When it lands in that cycle, the visit has served its cell through the enqueue bypass and membership does not count it yet, so the ring is given up when membership before that join is 0. A ring of one whose only flow is still empty is also given up by the last visit of the wheel in flight, when no resume flow is held, no splice is made and membership is 0, so that a later join does not cost a visit to the empty flow. The last visit in flight cannot do this when it is an orphan of the leave that made the ring one of one. The visit whose leave takes out the empty flow behind its own flow, and so leaves that flow alone in the ring, therefore gives the ring up also when the only other visit of the wheel in flight is two or four cycles behind it. Such a visit took the leaving flow from this visit's history entry, and the entry's leave flag has kept it from a splice. A visit further behind takes the corrected entry and finds the remaining flow itself. A count-only join into a wheel whose membership is 0, with no pending chain and no visit in flight, marks the refilled flow to be served first at the wheel's next visit. A visit to a wheel with no ring and nothing pending is void: it makes no access and no command, and its credit is refunded.
 
 Refills
 ~~~~~~~
@@ -875,7 +875,7 @@ The Murphi models (Model checking document) found that the rules below are each 
 10. A visit issued before the wheel-status write of an earlier visit of its wheel takes its next flow and resume flow from the newest such visit past its decode.
 11. A cell is served only when it is the flow's last, or when the link read was made for the head that is present at the modify stage. A visit whose head has moved since its link read is a pass.
 12. A visit that took its flow from the history serves nothing and writes no flow word when that flow has been taken out of its ring since the history entry was made.
-13. A ring of one is given up only when no other visit of its wheel is in flight. This holds also for a ring kept for later visits, which the last of them gives up (section Leaves and passes). A visit that empties its flow by serving the cell of that flow's own count-only join, which lands in the same cycle, gives the ring up when membership before the join is 0.
+13. A ring of one is given up only when no other visit of its wheel is in flight, or when the only one is an orphan of the leave that made the ring one of one (section Leaves and passes). This holds also for a ring kept for later visits, which the last of them gives up. A visit that empties its flow by serving the cell of that flow's own count-only join, which lands in the same cycle, gives the ring up when membership before the join is 0.
 14. A visit counts as an orphan only for a removal made after its history entry, that is within 4 + e cycles before its modify stage, where e (0, 2 or 4) is the entry's age in cycles past decode when the visit issues. A fixed window of eight cycles also catches a flow that was taken out and spliced back before the entry was made.
 15. The join applied in the cycle of a visit's wheel-status read is passed on as the visit's flow only for a new ring. A restarted wheel serves its refilled flow.
 
