@@ -101,7 +101,7 @@ Each run is one ``+test`` with one ``+seed``. The seed sets the port, wheels and
    * - ``+test=credits +seed=7``
      - Pulses from the first counted edge (edge 4) on every port with depths of 1 to 255, one pulse beyond 255 (saturation and ``STATUS.credit_overflow``), one to three pulses to a held port (exactly as many commands, latency), one credit in circulation at full load, and single-cell flows on 24 wheels of a port with lost decisions.
    * - ``+test=ring +seed=8``
-     - Unmapped addresses, a write to ``ID``, ``ECC_INJECT`` read-back, defaults of ``WHEEL_CONFIG`` and ``FLOW_WHEEL``, a busy request, then in traffic: flows moved to wheels of other ports, weights written, membership of a waiting wheel, a refused port write and its read-back, a port write to an idle wheel, and a move off a quiet wheel (all its flows drained, at least one write refused, then one cell of the refused flow at a time until the write is taken, within the Interface document's bound, and its next cells on the new port). Counters and write-one-to-clear bits follow, then the clear sweep (``DESC_DROP_COUNT`` and ``STATUS.descriptor_dropped`` read and written beside a dropped descriptor placed at each of seven cycles around the write's cycle, for both slot phases), then traffic disabled and enabled. Then traffic is disabled again with flows backlogged on every port and their credits held by the egress, the credits are returned while it is off, and no command may follow until it is enabled, while ``CREDIT`` must count them. Last, the ring node runs in test mode from ``clk`` with ``ring_clk`` stopped, forwards frames and answers reads of ``ID`` and ``CONTROL``, and is returned to function mode. Random frames for other nodes pass through the whole run.
+     - Unmapped addresses, a write to ``ID``, ``ECC_INJECT`` read-back, defaults of ``WHEEL_CONFIG`` and ``FLOW_WHEEL``, a busy request, then in traffic: flows moved to wheels of other ports, weights written, membership of a waiting wheel, a refused port write and its read-back, a port write to an idle wheel, and a move off a quiet wheel (all its flows drained and written, never exactly one write refused, then one cell of each refused flow at a time until the write is taken, within the Interface document's bound, and its next cells on the new port). Counters and write-one-to-clear bits follow, then the clear sweep (``DESC_DROP_COUNT`` and ``STATUS.descriptor_dropped`` read and written beside a dropped descriptor placed at each of seven cycles around the write's cycle, for both slot phases), then traffic disabled and enabled. Then traffic is disabled again with flows backlogged on every port and their credits held by the egress, the credits are returned while it is off, and no command may follow until it is enabled, while ``CREDIT`` must count them. Last, the ring node runs in test mode from ``clk`` with ``ring_clk`` stopped, forwards frames and answers reads of ``ID`` and ``CONTROL``, and is returned to function mode. Random frames for other nodes pass through the whole run.
    * - ``+test=ecc +seed=9``
      - A single error in each memory in traffic, then a double error in a free-pointer word (``LOST_POINTER_COUNT``, one pointer fewer in the sweep, counters cleared by writes), a double error in a flow-state word (error command, failed wheel, ``ECC_FAIL_INFO``), and a double error in a link word. Then, each after a core reset, double errors in a wheel status word (error command with flow 0, failed wheel), in a flow-state word read by the next enqueue (descriptor and cell dropped), in the word of an emptied flow read by the leave at its predecessor's service (error command with the served flow), in a weight word (every visit counts it and uses weight 1, checked as 1:1 against a weight-1 wheel), in a slot-list entry (its wheels stay out of service) and in the free list's tail link, written by the first spill after init (pointer 4095 still handed out, the pointers spilled behind it lost, the counters, ``STATUS`` and ``ECC_FAIL_INFO``, ``ing_free_valid`` low once the cache is dry, pointers given back handed out again, and a new free list).
    * - ``+test=resets +seed=10``
@@ -109,7 +109,7 @@ Each run is one ``+test`` with one ``+seed``. The seed sets the port, wheels and
    * - ``+test=reset_sweep +seed=11``
      - The core reset asserted at every core cycle from the ring request to two cycles after its undisturbed response (50 cycles with the present node), so it meets every cycle after the acknowledge rises. Every answer must be the correct data or error 2. A wheel given another port and weight before the sweep must have its defaults after it, and every other wheel is then moved to another port and must serve one cell there.
 
-One directed run stands outside the twelve, because it fails on the present RTL. ``make bench-orphan_ring`` (``+test=orphan_ring +seed=12``) gives two flows of one wheel two cells and one, with 3 to 6 credits on a port that had none, at offsets of -6 to 16 edges between them, both slot phases and 0 to 2 other busy ports (504 points), and then writes ``FLOW_WHEEL`` to both flows 40 cycles after the last cell. One flow refused beside one taken is a flow left alone in its ring and still linked. It fails at 84 points, the open item ``bench_orphan_ring``.
+One directed run stands outside the twelve, because the sign-off bench check takes twelve runs at most. ``make bench-orphan_ring`` (``+test=orphan_ring +seed=12``) gives two flows of one wheel two cells and one, with 3 to 6 credits on a port that had none, at offsets of -6 to 16 edges between them, both slot phases and 0 to 2 other busy ports (504 points), and then writes ``FLOW_WHEEL`` to both flows 40 cycles after the last cell. One flow refused beside one taken is a flow left alone in its ring and still linked. The points include cells at edges 0, 2 and 16 with four credit pulses from edge 6 on a port with no other work. The run passes at all 504 points at seeds 1 to 24 on the RTL of commit 6e58746, in 1.5 s of Verilator time, and failed at 84 points at seeds 1 to 12 before that commit (run record of the lone flow beside an orphan visit).
 
 Review findings
 ---------------
@@ -205,7 +205,7 @@ The one_macro stride figure has little margin. At seeds 1 to 24 it read 486 to 4
 
 The port check was seen to fail on a spoiled design (a mutant in which one wheel keeps its port after a port write), in the reset_sweep run. The check that a flow moved by ``FLOW_WHEEL`` leaves on the new port fails the ring run on a copy whose enqueue takes the wheel of every join and pending chain from the flow number (f mod 256) rather than from the flow's word. At seed 8 Verilator gives ``BENCH FAIL ring: command for flow 193 on port 1, which none of its wheels uses (cycle 5292, 6224000)`` and the four-state simulator ``BENCH FAIL ring: command for flow 784 on port 0, which none of its wheels uses (cycle 5310, 6245000)``, both in the first moves of the run.
 
-A drained flow that shares its ring stays linked until the flow before it is served (Interface document, section Registers), so the first moves of the ring run keep another flow of the wheel backlogged while they repeat the write. The move off a quiet wheel then checks the host's own way out. Three to five flows of one wheel are filled with three cells each while their port has no credit, so that every flow is served once per turn of the ring, and are drained. Each is written, at least one write must be refused, and for each refused flow one cell at a time is sent and the write repeated 16 cycles after its command, until it is taken within the bound of n + 1 cells. Its next cells must then leave on the new wheel's port. At seeds 1 to 8 in Verilator two of the four drained flows refused the write (f and f + 512 of wheel f), and each was taken after one cell, so the ring never held more than two drained flows and the bound was never tight. On a copy whose serve engine never gives up a ring of one, the phase fails (Verilator, seed 8: ``BENCH FAIL ring: FLOW_WHEEL write of drained flow 136 on quiet wheel 136 refused after 2 of its own cells``).
+A drained flow that shares its ring stays linked until the flow before it is served (Interface document, section Registers), so the first moves of the ring run keep another flow of the wheel backlogged while they repeat the write. The move off a quiet wheel then checks the host's own way out. Three to five flows of one wheel are filled with three cells each while their port has no credit, so that every flow is served once per turn of the ring, and are drained. Each is written. The last cells and the visits in flight behind them may take any of the empty flows out, but a flow left linked alone is an empty ring of one, which must have been given up, so exactly one refused write fails the phase. For each refused flow one cell at a time is sent and the write repeated 16 cycles after its command, until it is taken within the bound of n + 1 cells. Its next cells must then leave on the new wheel's port. At seeds 1 to 24 in Verilator (RTL of commit 6e58746) two of the four drained flows refused the write (f and f + 512 of wheel f), three of five at seed 18 and none of three at seeds 11 and 15, and each refused flow was taken after one cell, so the bound was never tight. On a copy whose serve engine never gives up a ring of one, the phase fails at every seed of 1 to 40 that reaches it, at seeds 6 and 33 because one of three flows is left linked (``BENCH FAIL ring: drained flow 710 alone on quiet wheel 198 refused a FLOW_WHEEL write``) and at the others on the bound (seed 8: ``BENCH FAIL ring: FLOW_WHEEL write of drained flow 136 on quiet wheel 136 refused after 2 of its own cells``).
 
 The clear sweep of the ring run tests the rule of the Interface document, section Registers, that an event wins over a clear in its cycle. The ring-to-core latency of a request depends only on the phase of ``ring_clk`` against ``clk``, which recurs every 147 ring cycles at the bench's periods, each time with the other slot phase. Every access of the sweep is therefore driven at a ring edge of one chosen phase, and the dropped descriptor is placed in ``clk`` edges counted from the first edge behind it. A read is made in the cycle in which a write would take effect, so reads of ``DESC_DROP_COUNT`` find, by bisection, the first placement whose drop a read no longer sees. Reads and writes of ``DESC_DROP_COUNT`` and of ``STATUS.descriptor_dropped`` follow at the seven placements around it, and every write must keep exactly the drop that the read at the same placement misses. The phase fails if the phase of the clocks does not recur within 800 ring cycles, if a descriptor is not taken at its edge, or if the reads do not step once inside the window. On the present RTL it fails at every seed from 1 to 8 in Verilator. At seed 8 a read misses drops from edge 14 in both slot phases, and the write beside the drop at edge 14 clears it:
 
