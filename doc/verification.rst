@@ -91,13 +91,11 @@ Each run is one ``+test`` with one ``+seed``. The seed sets the port, wheels and
    * - ``+test=shares +seed=2``
      - A wheel with one of four members backlogged against one member of the same weight (1:1), weight 7 against weight 1 on a second port, four, one and two members at weights 2, 2 and 5 (8:2:10) with ring order, and a weight written in traffic (8:10:10). Then all eight ports at once, each with wheels of weights 1 (0 on the even ports), 3 and 8 on three rate slots (1:3:8), then weight 3 against weight 1 on every port (3:1) while a weight-8 wheel on the next faster slot joins and leaves with one cell at a time, whose last cell must leave once the other wheels have drained. Last, a weight-1 wheel beside a backlogged weight-64 wheel on the same port is given two cells, then weight 64 at one of 18 delays from 0 to 272 cycles after its first cell leaves, then one more cell, so that some writes land while the emptied wheel is still on its slot list. Both wheels are then kept backlogged (1:1), and the wheel is set back to weight 1 once it has drained.
    * - ``+test=single_cell +seed=3``
-     - Six single-cell flows on one wheel, two of them moved there by ``FLOW_WHEEL``, at random refill rates and credit delays. Then a flow refilled after its last cell before the other flow is served, and one refilled after its wheel drained. Then the four-flow splice sequence (one flow backlogged, two join, a fourth joins after the splice). Then 512 single-cell flows on all ports, with the rate printed.
+     - Six single-cell flows on one wheel, two of them moved there by ``FLOW_WHEEL``, at random refill rates and credit delays. Then a flow refilled after its last cell before the other flow is served, and one refilled after its wheel drained. Then the four-flow splice sequence (one flow backlogged, two join, a fourth joins after the splice). Then 512 single-cell flows on all ports, with the rate printed. After a core reset, the enqueue rate: one single-cell descriptor offered in every cycle, with 32 credits a port returned at once, each pointer returned 2 to 30 cycles after its command and an ingress pool of 48. Three loads of 8,000 cycles after 2,000 of warm-up: flows drawn uniformly over all flows, 128 distinct flows held at about 20 cells (filled with the credits held), and flows drawn over all flows with every pointer in one link bank, for which the ingress first takes all 4,096 pointers and keeps those of the other bank. Each window must take exactly 4,000 descriptors, and a descriptor taken more than two cycles after the one before counts as a refused slot and fails the run, as does a cycle without a descriptor offered. Prints ``FIGURE rate_LOAD_enqueue_per_kcycle``, ``rate_LOAD_dequeue_per_kcycle`` and ``rate_LOAD_lost_slots`` for the loads ``spread``, ``backlog`` and ``one_bank``, then drains and sweeps the free list. Built with ``FLOWS`` at 2,048, where no flow number is left for a dropped descriptor, the run fails with the sweep listed as not run.
    * - ``+test=one_macro +seed=4``
      - Flows 4k on ports 0 and 4, which fell into one memory before the hash, must reach 490 pairs per 1,000 cycles. Then all flows of one flow-state memory, with the rate printed and held to the specification's 250. Then, for each flow-state memory in turn, one of its flows on each of ports 0 to 3, enqueued in the order in which the ports serve them, at each of the four offsets of the enqueues against the dequeues. Over 600 cycles at each offset the four flows must reach 490 pairs per 1,000 cycles, and a single-bit injection armed for that memory must still be armed at the end, because no word may leave the buffer while every flow is read at least once in every seven cycles (specification, sections Slot schedule and Rates).
-   * - ``+test=enqueue_rate +seed=13``
-     - One single-cell descriptor offered in every cycle, with 32 credits a port returned at once, each pointer returned 2 to 30 cycles after its command and an ingress pool of 48. Three loads of 8,000 cycles after 2,000 of warm-up: flows drawn uniformly over all flows, 128 distinct flows held at about 20 cells (filled with the credits held), and flows drawn over all flows with every pointer in one link bank, for which the ingress first takes all 4,096 pointers and keeps those of the other bank. Each window must take exactly 4,000 descriptors, and a descriptor taken more than two cycles after the one before counts as a refused slot and fails the run, as does a cycle without a descriptor offered. Prints ``FIGURE rate_LOAD_enqueue_per_kcycle``, ``rate_LOAD_dequeue_per_kcycle`` and ``rate_LOAD_lost_slots`` for the loads ``spread``, ``backlog`` and ``one_bank``, then drains and sweeps the free list. Built with ``FLOWS`` at 2,048, where no flow number is left for a dropped descriptor, the run fails with the sweep listed as not run.
    * - ``+test=wheel_join +seed=5``
-     - Wheel joins into the slot of a lone wheel served back to back, a lone wheel whose only flow refills 0 to 13 cycles after the command that emptied it, and both wheels backlogged (1:1). Then a port write to an idle wheel with the first of eight cells of one of its flows accepted 0 to 20 ``clk`` edges after the ring edge that samples the write, at both ``clk`` parities of that edge, with no credit on either port until the answer: after an OK answer no cell accepted later may leave on the old port. Last, the only flow of a wheel gets two cells 1 to 41 edges apart at both slot phases with exactly two credits on its port, so that two visits are in flight, and a ``FLOW_WHEEL`` write 40 cycles after the last command must be taken.
+     - Wheel joins into the slot of a lone wheel served back to back, a lone wheel whose only flow refills 0 to 13 cycles after the command that emptied it, and both wheels backlogged (1:1). Then a port write to an idle wheel with the first of eight cells of one of its flows accepted 0 to 20 ``clk`` edges after the ring edge that samples the write, at both ``clk`` parities of that edge, with no credit on either port until the answer: after an OK answer no cell accepted later may leave on the old port. Last, the only flow of a wheel gets two cells 1 to 41 edges apart at both slot phases with exactly two credits on its port, so that two visits are in flight, and a ``FLOW_WHEEL`` write 40 cycles after the last command must be taken. After a core reset, the orphan sweep of the directed run below follows.
    * - ``+test=free_list +seed=6``
      - The ingress takes all 4,096 pointers, queues them with the credits held (300 on one flow, whose depth field saturates at 255), then all returns flood the cache while the ingress takes nothing (spill), then mixed traffic with dropped descriptors, a slow ingress and slow returns (refill). Then, with the cache full and the ingress taking no pointer, 100 back-to-back dropped descriptors must be taken at one every two cycles and counted in ``DESC_DROP_COUNT``, and in 16 trials a cell accepted right behind a drop, while seven ports dequeue at full rate, must be counted in its flow's command sampled 25 to 37 edges later.
    * - ``+test=credits +seed=7``
@@ -111,7 +109,7 @@ Each run is one ``+test`` with one ``+seed``. The seed sets the port, wheels and
    * - ``+test=reset_sweep +seed=11``
      - The core reset asserted at every core cycle from the ring request to two cycles after its undisturbed response (50 cycles with the present node), so it meets every cycle after the acknowledge rises. Every answer must be the correct data or error 2. A wheel given another port and weight before the sweep must have its defaults after it, and every other wheel is then moved to another port and must serve one cell there.
 
-One directed run stands outside the twelve, because the sign-off bench check takes twelve runs at most. ``make bench-orphan_ring`` (``+test=orphan_ring +seed=12``) gives two flows of one wheel two cells and one, with 3 to 6 credits on a port that had none, at offsets of -6 to 16 edges between them, both slot phases and 0 to 2 other busy ports (504 points), and then writes ``FLOW_WHEEL`` to both flows 40 cycles after the last cell. One flow refused beside one taken is a flow left alone in its ring and still linked. The points include cells at edges 0, 2 and 16 with four credit pulses from edge 6 on a port with no other work. The run passes at all 504 points at seeds 1 to 24 on the RTL of commit 6e58746, in 1.5 s of Verilator time, and failed at 84 points at seeds 1 to 12 before that commit (run record of the lone flow beside an orphan visit).
+Two directed runs repeat phases of the twelve on their own, so that each can be run and seeded alone, because the sign-off bench check takes twelve runs at most. ``make bench-enqueue_rate`` (``+test=enqueue_rate +seed=13``) is the enqueue rate phase of the single_cell run. ``make bench-orphan_ring`` (``+test=orphan_ring +seed=12``), the orphan sweep of the wheel_join run, gives two flows of one wheel two cells and one, with 3 to 6 credits on a port that had none, at offsets of -6 to 16 edges between them, both slot phases and 0 to 2 other busy ports (504 points), and then writes ``FLOW_WHEEL`` to both flows 40 cycles after the last cell. One flow refused beside one taken is a flow left alone in its ring and still linked, and fails the run. The points include cells at edges 0, 2 and 16 with four credit pulses from edge 6 on a port with no other work. On the RTL of commit 855fd86 the single_cell run at seed 3 fails on the enqueue rate (``backlog: 3995 descriptors taken in 8000 cycles, 5 slots refused`` and ``one_bank: 3997 descriptors taken in 8000 cycles, 3 slots refused``) and the wheel_join run at seed 5 on the orphan sweep (``84 points left a flow linked after its last cell``). Both pass at seeds 1 to 24 on the RTL of this release (run records of the write-back buffer and of the lone flow beside an orphan visit).
 
 Review findings
 ---------------
@@ -166,7 +164,7 @@ Review findings
 Results
 -------
 
-The runs below were made by the sign-off command's bench check (Verilator 5.046, ``signoff run signoff/qm.toml --only bench,coverage,mutants``) on the RTL of commit a255ed4, with the seeds listed above, which are also those of ``make bench`` (``tb/bench.mk``). The twelve runs take a few seconds together once built. With the phases added for the survivors of the mutants check (section Coverage and mutants), ``make bench`` on the same RTL passes all twelve runs in 9.2 s of Verilator time (2.3 s for reset_sweep, the longest), and the workload run still prints ``FIGURE enqueue_per_kcycle 500`` and ``FIGURE dequeue_per_kcycle 498``. The runs without added phases print the same lines as before. The one_macro run's phase of four flows in turn was added at commit ddcd562. There ``make bench`` passes all twelve runs in 10.7 s of Verilator time (0.9 s for one_macro), the other eleven logs are the same as those of the sign-off bench check at commit 1a1e045, and the phase passes at seeds 1 to 8 in Verilator and in the four-state simulator, where at seeds 1, 7 and 8 the run still misses its stride bar (see below). The shares run failed in its last sequence until its joining flag was made static: Verilator gives a process forked with ``join_none`` its own copy of an automatic variable, so the refill loop never saw the flag cleared and kept one cell queued.
+The runs below were made by the sign-off command's bench check (Verilator 5.046, ``signoff run signoff/qm.toml --only bench,coverage,mutants``) on the RTL of commit a255ed4, with the seeds listed above, which are also those of ``make bench`` (``tb/bench.mk``). The twelve runs take a few seconds together once built. With the phases added for the survivors of the mutants check (section Coverage and mutants), ``make bench`` on the same RTL passes all twelve runs in 9.2 s of Verilator time (2.3 s for reset_sweep, the longest), and the workload run still prints ``FIGURE enqueue_per_kcycle 500`` and ``FIGURE dequeue_per_kcycle 498``. The runs without added phases print the same lines as before. The one_macro run's phase of four flows in turn was added at commit ddcd562. There ``make bench`` passes all twelve runs in 10.7 s of Verilator time (0.9 s for one_macro), the other eleven logs are the same as those of the sign-off bench check at commit 1a1e045, and the phase passes at seeds 1 to 8 in Verilator and in the four-state simulator, where at seeds 1, 7 and 8 the run still misses its stride bar (see below). With the enqueue rate folded into single_cell and the orphan sweep into wheel_join, ``make bench`` on the RTL of commit 296707a with the serve engine of commit 6e58746 passes all twelve runs in 8.8 s of Verilator time (2.1 s for wheel_join, the longest). The shares run failed in its last sequence until its joining flag was made static: Verilator gives a process forked with ``join_none`` its own copy of an automatic variable, so the refill loop never saw the flag cleared and kept one cell queued.
 
 .. list-table::
    :header-rows: 1
@@ -181,11 +179,11 @@ The runs below were made by the sign-off command's bench check (Verilator 5.046,
    * - shares
      - pass; every share within tolerance, 1:3:8 on all ports, 3:1 held beside the joining wheels, the last cell of each joining wheel leaves once the refills stop, and 1:1 after each of the 18 weight writes around the drop
    * - single_cell
-     - pass; 500 and 500 per 1,000 cycles, the four-flow second-splice sequence drains
+     - pass; 500 and 500 per 1,000 cycles, the four-flow second-splice sequence drains; enqueue rate 500.0 in each of the three loads with no refused slot (dequeues 485.6, 500.0 and 474.1)
    * - one_macro
-     - pass; stride flows on two ports at 500 enqueues and 493 dequeues per 1,000 cycles, one macro at 400 and 400, four flows of each macro in turn at 498 to 500 with the injection unused in all 16 windows (commit ddcd562)
+     - pass; stride flows on two ports at 500 enqueues and 493 dequeues per 1,000 cycles, one macro at 400 and 400 (420 and 420 with the write-back buffer of commit 296707a), four flows of each macro in turn at 498 to 500 with the injection unused in all 16 windows (commit ddcd562)
    * - wheel_join
-     - pass; shares and drains held (the port-write and second-visit phases were added at commit d792614)
+     - pass; shares and drains held (the port-write and second-visit phases were added at commit d792614); no flow left linked at any of the 504 points of the orphan sweep
    * - free_list
      - pass; spill, refill and the sweep held (the drop phases were added at commit 3772805)
    * - credits

@@ -2,7 +2,7 @@ BENCH_DIR ?= $(BUILD)/bench
 BENCH_TOP := qm_tb
 BENCH_FILES := tb/qm_model.sv tb/qm_tb.sv
 BENCH_RTL ?= $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard macros/*.sv))
-BENCH_RUNS := workload single_port shares single_cell one_macro enqueue_rate wheel_join free_list credits ring ecc resets reset_sweep
+BENCH_RUNS := workload single_port shares single_cell one_macro wheel_join free_list credits ring ecc resets reset_sweep
 BENCH_SEED ?=
 BENCH_PERIOD ?= 1.176
 
@@ -44,7 +44,6 @@ BENCH_SEED_ring := 8
 BENCH_SEED_ecc := 9
 BENCH_SEED_resets := 10
 BENCH_SEED_reset_sweep := 11
-BENCH_SEED_enqueue_rate := 13
 
 $(addprefix bench-,$(BENCH_RUNS)): bench-%: bench-build
 	$(BENCH_DIR)/obj/V$(BENCH_TOP) +test=$* +seed=$(or $(BENCH_SEED),$(BENCH_SEED_$*)) +period_ns=$(BENCH_PERIOD) \
@@ -54,7 +53,8 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%: bench-build
 bench: $(addprefix bench-,$(BENCH_RUNS))
 
 # Directed runs outside the sign-off list, each with its own seed
-BENCH_DIRECTED := orphan_ring
+BENCH_DIRECTED := enqueue_rate orphan_ring
+BENCH_SEED_enqueue_rate := 13
 BENCH_SEED_orphan_ring := 12
 
 .PHONY: $(addprefix bench-,$(BENCH_DIRECTED))

@@ -1175,10 +1175,16 @@ module qm_tb;
       "workload": test_workload();
       "single_port": test_single_port();
       "shares": test_shares();
-      "single_cell": test_single_cell();
+      "single_cell": begin
+        test_single_cell();
+        test_enqueue_rate();
+      end
       "one_macro": test_one_macro();
       "enqueue_rate": test_enqueue_rate();
-      "wheel_join": test_wheel_join();
+      "wheel_join": begin
+        test_wheel_join();
+        test_orphan_ring();
+      end
       "free_list": test_free_list();
       "credits": test_credits();
       "ring": test_ring();
