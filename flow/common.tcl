@@ -136,6 +136,14 @@ proc buffer_bare_ports {cell} {
       $buffer_in connect $inner
       $buffer_out connect $net
     }
+    # A buffer of a pass-through port joins the fence of the port's registers. Outside it, legalization puts the
+    # buffer across the link bank, and the bit then crosses the bank three times on M6, the only free layer there.
+    set group NULL
+    foreach iterm $iterms {
+      if {[[$iterm getInst] getGroup] ne "NULL"} { set group [[$iterm getInst] getGroup] }
+    }
+    if {$group ne "NULL"} { $group addInst $inst }
+
     # at the pin, inside the core; detailed placement makes the place legal
     set pin [$bterm getBBox]
     set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - $width)}]
