@@ -44,7 +44,9 @@ set link_cell fakeram7_2048x39
 set flow_state_pattern {*flow*}
 set flow_state_column_limit 4
 set channel_mouth_depth 4.0
-set pass_column_density 0.45
+# The pass-through columns are sized by their registers and clock gates alone. The port buffers join them, and the
+# hold and slew buffers of the later repairs go beside them, so the density leaves room for both.
+set pass_column_density 0.36
 set side_column_order {*free* *list* *status* *weight*}
 
 # pins: the west and east edges alternate M4 and M6, the layers on which the pass-through bus runs east
