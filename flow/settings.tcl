@@ -45,8 +45,9 @@ set flow_state_pattern {*flow*}
 set flow_state_column_limit 4
 set channel_mouth_depth 4.0
 # The pass-through columns are sized by their registers and clock gates alone. The port buffers join them, and the
-# hold and slew buffers of the later repairs go beside them, so the density leaves room for both.
-set pass_column_density 0.36
+# hold and slew buffers of the later repairs and of the revision must stand beside the registers, whose outputs cross
+# the link banks on M6, so the density leaves room for all of them.
+set pass_column_density 0.30
 set side_column_order {*free* *list* *status* *weight*}
 
 # pins: the west and east edges alternate M4 and M6, the layers on which the pass-through bus runs east
