@@ -786,9 +786,9 @@ The arrangement follows the data flow from west to east.
 3. The flow-state macros form one column in the centre (two columns above 1,024 flows). The wheel-status, slot-list-heads, weights and free-pointer macros form a second centre column. Their pins face the logic channels between them and the link macros.
 4. The enqueue and dequeue pipelines sit in the west channel beside the flow-state pins, and the serve engine and selectors in the east channel.
 
-At the planned outline the link macros with halos take 2 x 24.3 um of the width and the two centre columns 2 x 20.7 um, which leaves 38.1 um for the two pass-through columns and the two logic channels. A pass-through column holds 1,088 flops of 1.35 x 0.27 um after the scan swap in 760 rows, two flops a row, about 3 um wide. Macros are placed on the placement grid with halos, and soft blockages close the channel mouths. Rows beside macros keep a tap within 30 um.
+At the planned outline the link macros with halos take 2 x 24.3 um of the width and the two centre columns 2 x 20.7 um, which leaves 38.1 um for the two pass-through columns and the two logic channels. A pass-through column holds 1,088 flops of 1.35 x 0.27 um after the scan swap in 760 rows, two flops a row, about 3 um wide. The layout sizes each column at 30% density over its registers and clock gates, 5.02 um at the fixed outline, because the pass-through ports' buffers join the column and the hold and slew buffers of the repairs and of the revision must stand beside the registers. Macros are placed on the placement grid with halos, and soft blockages close the channel mouths. Rows beside macros keep a tap within 30 um.
 
-The macros block M1 to M4. The pass-through crosses on M4 and M6 in the channels and on M6 over the macros, where it takes 1,088 of the 3,206 M6 tracks of a 205 um core height (34%), and about a quarter more go to the power straps.
+The macros block M1 to M4. The pass-through crosses on M4 and M6 in the channels and on M6 over the macros, where it takes 1,088 of the 3,206 M6 tracks of a 205 um core height (34%), and about a quarter more go to the power straps. A cell of a west bit that is legalized on the far side of the west link macro makes that bit cross the macro three times, and with about 300 such bits the crossings reach the free M6 tracks over the macro and the router detours them around its ends.
 
 Pins
 ~~~~

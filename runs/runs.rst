@@ -7,7 +7,7 @@ are not read before them. Area is the area that synthesis reports, which include
 run 14 on, hold is the worst at either corner and the timing of routed runs is the router's own after extraction. The
 records behind the rows are ``placement_trial.rst`` (runs 1 to 11), ``power_grid_pitch.rst``, ``synthesis.rst``,
 ``first_full_pass.rst`` (runs 14 to 17), ``placement_repair.rst`` (runs 18 and 19), ``rate_changes.rst`` (runs 20 and 21)
-``test_mode_slew.rst`` (runs 22 and 23), ``port_buffers.rst`` (runs 24 and 25), ``tail_reset.rst`` (run 26) and ``eco.rst`` (runs 27 and 29, the revisions of runs 26 and 28 after the jitter and aging review, whose hold uses 10 ps of uncertainty, run 30, run 29's revision with the clock wiring held, and the revision of the present sources with the transition mended after the route); ``whole_signoff.rst`` holds the whole sign-off runs on runs 22, 25, 28 and 29. Run 28 is the base of release 1.0 and run 29 its revision, both made by ``make signoff`` from a clean clone of commit 436350f. From run 22 on, the routed timing is extracted with the kit's via resistances. From run 19 on, the placed
+``test_mode_slew.rst`` (runs 22 and 23), ``port_buffers.rst`` (runs 24 and 25), ``tail_reset.rst`` (run 26) and ``eco.rst`` (runs 27 and 29, the revisions of runs 26 and 28 after the jitter and aging review, whose hold uses 10 ps of uncertainty, run 30, run 29's revision with the clock wiring held, and the revision of the present sources with the transition mended after the route); ``pass_column.rst`` (runs 36 to 42, the layout of the mends of the orphan visit and the write-back buffer); ``whole_signoff.rst`` holds the whole sign-off runs on runs 22, 25, 28 and 29. Run 28 is the base of release 1.0 and run 29 its revision, both made by ``make signoff`` from a clean clone of commit 436350f. From run 22 on, the routed timing is extracted with the kit's via resistances. From run 19 on, the placed
 figure is the one after the setup repair that placement now makes; the figure before it is in the record.
 
 .. list-table::
@@ -279,3 +279,57 @@ Run 13 is the same flow after the back-to-back visits took the pipeline model's 
 size at 51.5% utilization, and 3,765 endpoints miss. The worst now lie on the ring-link bits of the write-back buffer's
 data (``u_flow_store.entry_data[*][53]``, -206 ps), whose merge at the dequeue's modify stage gained the orphan test by
 entry age. The static drop estimate at default activity read 2.7% on VDD and 2.3% on VSS.
+   * - 36
+     - 142,755 (the mends of the lone flow beside an orphan visit and of the write-back buffer, flow of release 1.0)
+     - GDS; 489 pins over the 120 ps transition limit; the revision's route left 2,539 router violations
+     - +12.2 routed
+     - 0 routed
+     - +8.5 ps (FF)
+     - none
+     - 0
+     - not read
+   * - 37
+     - 142,755 (run 36 with rounds of slew repair and rerouting after global routing, dropped)
+     - GDS; 445 pins over 120 ps
+     - 0.0 routed
+     - 0 routed
+     - not read
+     - none
+     - 0
+     - not read
+   * - 38
+     - 142,755 (port buffers in the pass-through fences)
+     - GDS; 21 pins over 120 ps
+     - +19.6 routed
+     - 0 routed
+     - +9.6 ps (FF)
+     - none
+     - 0
+     - not read
+   * - 39
+     - 142,755 (pass-through columns at 36% density, 4.21 um)
+     - GDS; no pin over 120 ps; its revision (run 40) stopped in the reslew stage with 10 pins over 90 ps
+     - +16.3 routed
+     - 0 routed
+     - +9.3 ps (FF)
+     - none
+     - 0
+     - not read
+   * - 41
+     - 142,755 (pass-through columns at 30% density, 5.02 um, commit 122c320)
+     - GDS; no pin over 120 ps
+     - +34.7 routed
+     - 0 routed
+     - +9.7 ps (FF)
+     - none
+     - 0
+     - not read
+   * - 42
+     - 142,755 (revision of run 41, commit 122c320)
+     - GDS, as a revision of run 41; no pin over 84 ps
+     - +33.5 routed
+     - 0 routed
+     - +8.2 ps (FF), with 10 ps of uncertainty
+     - none
+     - 0
+     - 1,600 cells added or resized
