@@ -1,1 +1,4 @@
-s/^ assign scan_out\[15\] = .*;/ assign scan_out[15] = scan_in[15];/
+s/^ assign scan_out\[15\] = .*;//
+s/(scan_out\[15\]))/(chain_bypass_open))/
+/^endmodule/i\
+ assign scan_out[15] = scan_in[15];
