@@ -550,8 +550,20 @@
       miss($sformatf("flows of one macro reached %0d enqueues and %0d dequeues per 1,000 cycles, the specification gives 250",
                      enqueue_rate, dequeue_rate));
 
-    // four flows of each macro in turn
+    // One cell in every flow of the macro, so that nearly every read misses the write-back buffer and the macro has
+    // no cycle to drain it. The buffer then fills past its admission level to its top entries.
     gen_mode = GEN_OFF;
+    drain(20000);
+    gen_refill_percent = 100;
+    gen_mode = GEN_SINGLE;
+    wait_cycles(1000);
+    measure(3000, enqueue_rate, dequeue_rate);
+    $display("FIGURE one_macro_single_enqueue_per_kcycle %0d", enqueue_rate);
+    $display("FIGURE one_macro_single_dequeue_per_kcycle %0d", dequeue_rate);
+    gen_mode = GEN_OFF;
+    wait_empty(gen_flows, 3000, "one cell in every flow of one macro");
+
+    // four flows of each macro in turn
     drain(20000);
     for (int memory = 0; memory < FLOWS / 256; memory++)
       flows_in_turns(memory);
