@@ -93,7 +93,7 @@ Each run is one ``+test`` with one ``+seed``. The seed sets the port, wheels and
    * - ``+test=single_cell +seed=3``
      - Six single-cell flows on one wheel, two of them moved there by ``FLOW_WHEEL``, at random refill rates and credit delays. Then a flow refilled after its last cell before the other flow is served, and one refilled after its wheel drained. Then the four-flow splice sequence (one flow backlogged, two join, a fourth joins after the splice). Then 512 single-cell flows on all ports, with the rate printed. After a core reset, the enqueue rate: one single-cell descriptor offered in every cycle, with 32 credits a port returned at once, each pointer returned 2 to 30 cycles after its command and an ingress pool of 48. Three loads of 8,000 cycles after 2,000 of warm-up: flows drawn uniformly over all flows, 128 distinct flows held at about 20 cells (filled with the credits held), and flows drawn over all flows with every pointer in one link bank, for which the ingress first takes all 4,096 pointers and keeps those of the other bank. Each window must take exactly 4,000 descriptors, and a descriptor taken more than two cycles after the one before counts as a refused slot and fails the run, as does a cycle without a descriptor offered. Prints ``FIGURE rate_LOAD_enqueue_per_kcycle``, ``rate_LOAD_dequeue_per_kcycle`` and ``rate_LOAD_lost_slots`` for the loads ``spread``, ``backlog`` and ``one_bank``, then drains and sweeps the free list. Built with ``FLOWS`` at 2,048, where no flow number is left for a dropped descriptor, the run fails with the sweep listed as not run.
    * - ``+test=one_macro +seed=4``
-     - Flows 4k on ports 0 and 4, which fell into one memory before the hash, must reach 490 pairs per 1,000 cycles. Then all flows of one flow-state memory, with the rate printed and held to the specification's 250. Then, for each flow-state memory in turn, one of its flows on each of ports 0 to 3, enqueued in the order in which the ports serve them, at each of the four offsets of the enqueues against the dequeues. Over 600 cycles at each offset the four flows must reach 490 pairs per 1,000 cycles, and a single-bit injection armed for that memory must still be armed at the end, because no word may leave the buffer while every flow is read at least once in every seven cycles (specification, sections Slot schedule and Rates).
+     - Flows 4k on ports 0 and 4, which fell into one memory before the hash, must reach 490 pairs per 1,000 cycles. Then all flows of one flow-state memory, with the rate printed and held to the specification's 250. Then every flow of that memory kept at one cell for 4,000 cycles, with the rate printed, so that nearly every read misses the write-back buffer and the buffer fills to its top entries, and all of them must drain within 3,000 cycles. Then, for each flow-state memory in turn, one of its flows on each of ports 0 to 3, enqueued in the order in which the ports serve them, at each of the four offsets of the enqueues against the dequeues. Over 600 cycles at each offset the four flows must reach 490 pairs per 1,000 cycles, and a single-bit injection armed for that memory must still be armed at the end, because no word may leave the buffer while every flow is read at least once in every seven cycles (specification, sections Slot schedule and Rates).
    * - ``+test=wheel_join +seed=5``
      - Wheel joins into the slot of a lone wheel served back to back, a lone wheel whose only flow refills 0 to 13 cycles after the command that emptied it, and both wheels backlogged (1:1). Then a port write to an idle wheel with the first of eight cells of one of its flows accepted 0 to 20 ``clk`` edges after the ring edge that samples the write, at both ``clk`` parities of that edge, with no credit on either port until the answer: after an OK answer no cell accepted later may leave on the old port. Last, the only flow of a wheel gets two cells 1 to 41 edges apart at both slot phases with exactly two credits on its port, so that two visits are in flight, and a ``FLOW_WHEEL`` write 40 cycles after the last command must be taken. After a core reset, the orphan sweep of the directed run below follows.
    * - ``+test=free_list +seed=6``
@@ -181,7 +181,7 @@ The runs below were made by the sign-off command's bench check (Verilator 5.046,
    * - single_cell
      - pass; 500 and 500 per 1,000 cycles, the four-flow second-splice sequence drains; enqueue rate 500.0 in each of the three loads with no refused slot (dequeues 485.6, 500.0 and 474.1)
    * - one_macro
-     - pass; stride flows on two ports at 500 enqueues and 493 dequeues per 1,000 cycles, one macro at 400 and 400 (420 and 420 with the write-back buffer of commit 296707a), four flows of each macro in turn at 498 to 500 with the injection unused in all 16 windows (commit ddcd562)
+     - pass; stride flows on two ports at 500 enqueues and 493 dequeues per 1,000 cycles, one macro at 400 and 400 (420 and 420 with the write-back buffer of commit 296707a), one cell in every flow of one macro at 266 and 267 (RTL of commit 122c320), four flows of each macro in turn at 498 to 500 with the injection unused in all 16 windows (commit ddcd562)
    * - wheel_join
      - pass; shares and drains held (the port-write and second-visit phases were added at commit d792614); no flow left linked at any of the 504 points of the orphan sweep
    * - free_list
@@ -363,9 +363,11 @@ The left column comes from a scratch copy of the frozen project whose bench list
      - Caught by the slot phase check. The first command after the first release already stands in the wrong phase in the workload, single_port, ring and resets runs, and the two resets added to the resets run give a mismatch whatever the start value.
    * - 104
      - The register block loads the ring node's write data in every cycle, not only when it takes a request.
-     - Equivalent. The node loads its request registers only when it takes a request in IDLE and holds them until it sees the synchronized acknowledge, and the core reads ``access_wdata`` only in ACCESS and CFG_WAIT, before it raises that acknowledge. A ring reset clears the core's half at edge 3 of ``clk``, long before the node. The node's data registers have no reset, it takes no new request before its own release at least eight ``ring_clk`` edges later, and the serve engine ends a table access begun before the reset within a few cycles. In test mode both halves are reset and released at the same ``clk`` edges. So no port stimulus changes the data while the core reads it.
+     - Not equivalent, and not caught. The node loads its request registers only when it takes a request in IDLE and holds them until it sees the synchronized acknowledge, and the core reads ``access_wdata`` only in ACCESS and CFG_WAIT, before it raises that acknowledge. A ring reset clears the core's half at edge 3 of ``clk``, but the serve engine keeps a table request it has started, and a ``FLOW_WHEEL`` write waits there until the enqueue admits it. In function mode the node takes no new request before its own release at least eight ``ring_clk`` edges later, more than 30 ``clk`` cycles, and the bench's loads never keep admission closed that long. In test mode, with a ring reset of four ``clk`` cycles, the node takes its first request at edge 10 and the core loads its data at edge 15, so a cut ``FLOW_WHEEL`` write that admission has held from edge 4 to edge 11 takes the next request's data bits [7:0] as its wheel on the mutant. The one_macro run closes admission for at most 9 cycles in a row, and no run places a ring reset inside such a closure (run record of the survivors at commit 122c320).
 
-The draw on the RTL of commit b9b230c, which resets the serve engine's list tails, keeps survivors 2 and 104 and adds survivor 29. The sign-off command's mutants check passed there with 28 of 30 caught over all logic and 19 of 20 in control logic (sign-off run at commit d4e8560, and CI at commit 3089766), and again on the same RTL and bench at commit 1a1e045 (``signoff run signoff/qm.toml --only bench,mutants -j 4``, 21 minutes for the mutants), whose ``mutants.csv`` gives the changes in the table above. With the one_macro run's four flows in turn, the same command at commit ddcd562 catches mutant 2 in that run at its bench seed and passes with 29 of 30 caught over all logic and 19 of 20 in control logic (21 minutes for the mutants). The draw is unchanged, and survivors 29 and 104 remain, both equivalent. The coverage check was not run on that bench. A copy of the RTL in which ``temp_tail`` is written 0 in every cycle fails three runs at their bench seeds (shares: ``wheel 5 served 0 of 1000, expected 286``; free_list: ``command for flow 542 on port 0, which none of its wheels uses``; one_macro: ``flow 0 still holds 18 cells after 20000 cycles``), because it also clears the tail that a skipped visit has just written. That copy is not the command's mutant 29.
+The draw on the RTL of commit b9b230c, which resets the serve engine's list tails, keeps survivors 2 and 104 and adds survivor 29. The sign-off command's mutants check passed there with 28 of 30 caught over all logic and 19 of 20 in control logic (sign-off run at commit d4e8560, and CI at commit 3089766), and again on the same RTL and bench at commit 1a1e045 (``signoff run signoff/qm.toml --only bench,mutants -j 4``, 21 minutes for the mutants), whose ``mutants.csv`` gives the changes in the table above. With the one_macro run's four flows in turn, the same command at commit ddcd562 catches mutant 2 in that run at its bench seed and passes with 29 of 30 caught over all logic and 19 of 20 in control logic (21 minutes for the mutants). The draw is unchanged, and survivors 29 and 104 remain. The coverage check was not run on that bench. A copy of the RTL in which ``temp_tail`` is written 0 in every cycle fails three runs at their bench seeds (shares: ``wheel 5 served 0 of 1000, expected 286``; free_list: ``command for flow 542 on port 0, which none of its wheels uses``; one_macro: ``flow 0 still holds 18 cells after 20000 cycles``), because it also clears the tail that a skipped visit has just written. That copy is not the command's mutant 29.
+
+On the RTL of commit 122c320 the check caught 29 of 30 mutants over all logic and 19 of 20 in control logic. Mutant 1 of that draw keeps entry 20 of the write-back buffer from loading the flow, memory and word of a write while its valid bit still sets. It survived because no run wrote entry 20 at its bench seed, as a copy of the bench with a probe on the buffer showed. The one_macro run's phase with one cell in every flow of one memory writes entry 20 9 to 22 times at each of seeds 1 to 8, and with ``+signoff_mutant=1`` the command's mutated netlist fails the run at seed 4 (``BENCH FAIL one_macro: one cell in every flow of one macro: cells left after 3000 cycles (cycle 23992, 28214000)``) and at seeds 1 to 8. Mutant 103 of the control draw is the change listed as 104 above and survives. With the phase, ``make bench`` passes all twelve runs in 11.4 s of Verilator time (0.7 s for one_macro). The mutants check itself was not run on this bench.
 
 Each answer was seen on a mutated copy of the one RTL file, made outside the repository and built with the present bench (``make bench-build BENCH_DIR=... BENCH_RTL=...`` with the copy in place of the file, and the compiler at ``-O0`` to shorten the build). The copies of mutants 2 and 29 were built by the bench's Verilator command with its output split and the compiler at ``-O1``, and run in the four-state simulator from the bench's file list with the copy in place of the file. The same bench built on the unchanged RTL passes all twelve runs.
 
