@@ -91,7 +91,8 @@ cycles in a row, so the case is reachable in principle. In function mode the nod
 ``ring_clk`` edges after its own release, more than 30 ``clk`` cycles at the bench's periods, and no such closure
 was seen.
 
-The mutant is therefore not equivalent, and no run catches it. No check was added, because hitting the eight-cycle
+The mutant is therefore not equivalent, and no run catches it. On the mutated netlist with ``+signoff_mutant=103``
+all twelve runs of the new bench pass at their bench seeds. No check was added, because hitting the eight-cycle
 window needs a ring reset placed inside a closure of admission that the ports do not show. The statement that the
 serve engine ends a table access begun before the reset within a few cycles, made for the same change (mutant 104)
 in earlier draws, does not hold for a ``FLOW_WHEEL`` write that waits for admission.
