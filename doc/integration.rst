@@ -109,13 +109,13 @@ north and south pins are on M5.
 Clocks and resets at the pins
 -----------------------------
 
-The clock figures below are those of the revision (run 35), as ``make eco-clock-figures`` prints them. The minimum pulse widths are the largest that the timing
+The clock figures below are those of the revision (run 42), as ``make eco-clock-figures`` prints them. The minimum pulse widths are the largest that the timing
 models' ``min_pulse_width`` groups require over their input transition table, the rise constraint giving the high
 pulse and the fall constraint the low one, rounded up to the next picosecond. The insertion delay of the rising edge
 runs from the pin to the clock pins of the registers and the SRAMs, earliest to latest. It was read in a timing
 session of the revision's routed database with its function-mode constraints and its extracted parasitics, one corner
 per session, so it contains the constraints' derates (0.95 early, 1.05 late) and the input transition that their
-``BUFx4_ASAP7_75t_R`` driver gives the pin: 28 ps at SS and 14 ps at FF on ``clk``, 19 ps and 10 ps on
+``BUFx4_ASAP7_75t_R`` driver gives the pin: 20 ps at SS and 10 ps at FF on ``clk``, 19 ps and 10 ps on
 ``ring_clk``. The driver's own delay is not counted (the ports' arrival is 0).
 
 .. list-table::
@@ -129,14 +129,14 @@ per session, so it contains the constraints' derates (0.95 early, 1.05 late) and
      - Insertion delay, SS and FF
    * - ``clk``
      - 1.176 ns (10 ns in shift mode)
-     - 137 ps, 126 ps
-     - 64 ps, 76 ps
-     - 286 to 363 ps, 173 to 223 ps
+     - 138 ps, 133 ps
+     - 66 ps, 84 ps
+     - 304 to 390 ps, 186 to 235 ps
    * - ``ring_clk``
      - 5.0 ns
-     - 95 ps, 105 ps
-     - 49 ps, 55 ps
-     - 144 to 178 ps, 83 to 103 ps
+     - 95 ps, 106 ps
+     - 48 ps, 58 ps
+     - 126 to 160 ps, 74 to 94 ps
    * - ``rst_n``
      - low for at least four ``clk`` cycles (4.704 ns at 850 MHz)
      -
@@ -148,14 +148,14 @@ per session, so it contains the constraints' derates (0.95 early, 1.05 late) and
      -
      -
 
-The latest ``clk`` arrival is at an SRAM at both corners. The registers alone end at 353 ps at SS and 216 ps at FF.
-The models' own clock tree tables (``min_clock_tree_path`` and ``max_clock_tree_path``, rising edge) give 294 to
-337 ps at SS and 178 to 209 ps at FF for ``clk``, and 149 to 164 ps and 86 to 95 ps for ``ring_clk``, at the same
+The latest ``clk`` arrival is at an SRAM at both corners. The registers alone end at 380 ps at SS and 231 ps at FF.
+The models' own clock tree tables (``min_clock_tree_path`` and ``max_clock_tree_path``, rising edge) give 317 to
+366 ps at SS and 194 to 221 ps at FF for ``clk``, and 129 to 148 ps and 76 to 87 ps for ``ring_clk``, at the same
 input transitions. The session's figures carry the constraints' derates, and the models are written from
 constraints without the ports' driving cells; how far each of these accounts for the difference was not measured.
 
-The models' ``minimum_period`` groups give ``clk`` a minimum period of 1.140 ns at SS and 0.792 ns at FF, and
-``ring_clk`` one of 0.618 ns and 0.313 ns, from the block's internal paths. These are rounded up as well.
+The models' ``minimum_period`` groups give ``clk`` a minimum period of 1.143 ns at SS and 0.769 ns at FF, and
+``ring_clk`` one of 0.864 ns and 0.436 ns, from the block's internal paths. These are rounded up as well.
 
 Port budgets
 ------------
@@ -209,10 +209,7 @@ Power
 
 The supply pins are the block's M9 straps, 18 for ``VDD`` and 18 for ``VSS``, each 1.6 um wide and running the full
 height of the core at a pitch of 10.8 um. Signals use M1 to M7, and M8 and M9 carry power only. The block's own grid
-is held to 3% static drop per rail from its M9 pins. The whole sign-off run of the revision (run 35) gave 83.4 mW on the workload at TT and
-0.87% of static drop (6.1 mV) on ``VDD``; the base (run 34) gave 83.3 mW and the same drop. The SRAMs' power rests
-on their Liberty views only, so these figures are estimates. The revision's cells add 0.35% to the base's cell area
-(27,432 um2 against 27,335.3 um2, the two sign-off runs' figures). The drop of the top-level grid up to the M9 pins adds to the block's own and must be budgeted at
+is held to 3% static drop per rail from its M9 pins. The base's sign-off run (run 43, commit 122c320) gave 81.7 mW on the workload at TT and 0.86% of static drop (6.0 mV) on ``VDD`` and 0.85% on ``VSS``. The revision's power check passed as well, and its drop was still being computed when these notes were written. The SRAMs' power rests on their Liberty views only, so these figures are estimates. The drop of the top-level grid up to the M9 pins adds to the block's own and must be budgeted at
 the top.
 
 Placement of the pass-through
@@ -227,8 +224,8 @@ whole block, so no top-level wire may cross it, and the bus is carried inside th
 Hand-off views
 --------------
 
-The views handed to the top level are those of the revision (run 35, a revision of the base run 34, both built from
-commit 93913fb). Its constraints time hold with 10 ps of clock
+The views handed to the top level are those of the revision (run 42, a revision of the base run 41, both built from
+commit 122c320). Its constraints time hold with 10 ps of clock
 uncertainty and hold data transition to 90 ps at every corner. ``make views`` builds the views in
 ``build/eco/handoff``.
 
