@@ -62,6 +62,6 @@ Run    Change                           Setup (ps)   Hold (ps)   Transition     
 Crossings are nets with pins on both sides of the west link macro within its height, at detailed placement. Run 36's
 revision did not finish either: its route stage left 2,539 router violations (1,432 shorts on M6), and the reslew
 stage stopped on the extraction's faults. Run 41 has no router violation, and its utilization over the core less
-macros and halos reads 72% in the router's area report. Run 42 added 1,577 cells and resized 23, of which 1,561 are
+macros and halos is 69.44% (``make own-checks``, limit 70%), 69.72% for run 42. Run 42 added 1,577 cells and resized 23, of which 1,561 are
 hold buffers. Runs 41 and 42 are the inputs of commit 122c320. Their sign-off runs are in the record of whole
 sign-off runs.

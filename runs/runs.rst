@@ -333,3 +333,21 @@ entry age. The static drop estimate at default activity read 2.7% on VDD and 2.3
      - none
      - 0
      - 1,600 cells added or resized
+   * - 43
+     - 142,755 (commit 122c320: the inputs of runs 41 and 42, from a clean clone)
+     - GDS, the same DEF as run 41; whole sign-off SIGNOFF OPEN on the two pending rates
+     - +34.7 routed
+     - 0 routed
+     - +7.0 ps (FF, sign-off)
+     - none
+     - 0
+     - not read
+   * - 44
+     - 142,755 (revision of run 43, commit 122c320)
+     - GDS, the same DEF as run 42; whole sign-off run without a verdict (audit, ir and routing not ended)
+     - +33.5 routed
+     - 0 routed
+     - +7.8 ps (FF, sign-off), with 10 ps of uncertainty
+     - none
+     - 0
+     - 1,600 cells added or resized

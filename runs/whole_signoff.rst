@@ -1,6 +1,90 @@
 Whole sign-off runs
 ===================
 
+Runs 43 and 44, the mends of the orphan visit and the write-back buffer
+-----------------------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of commit 122c320 from 19:37 UTC, on 15 cores with
+47 GB of memory and 56 GB of swap, with nothing built. It synthesized the RTL (142,755 cells) and laid out the base
+(run 43) and its revision (run 44), whose DEF files equal those of runs 41 and 42. The base's whole sign-off run
+started at 19:42 and the revision's at 19:47, side by side with seven jobs each. The base's run ended after 9,554 s
+(2 h 39 min) and wrote its rows of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN qm (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``goals`` is open on the two pending rates alone: ``bench_dequeue_per_kcycle`` 498 and
+``bench_single_port_spread_per_kcycle`` 365 (at least 500 each); enqueues read 500 and the die area 57,154 um2.
+The revision's run had not ended at 22:40 UTC, when this record was written, and the end of the session stops it:
+its timing audit, ``ir`` and ``routing`` were still running, so it has no verdict, and the ``qm_eco`` rows of
+``runs/signoff.csv`` are still those of run 35. The project's own checks of the make run had not started either.
+They were run on the identical layouts in a worktree of the same commit instead (below).
+
+The revision's lines are told from the base's by the base's ``report.json``, since the log gives each line the
+seconds from its own run's start and not the run's name.
+
+==============  ======================  ======================
+Check           Base, s                 Revision, s
+==============  ======================  ======================
+lock            pass, 0                 pass, 0
+design          pass, 46                pass, 110
+size            pass, 45                pass, 55
+structure       pass, 115               pass, 135
+equiv           pass, 356               pass, 454
+placement       pass, 358               pass, 1,484
+lvs             pass, 614               pass, 3,689
+grid            pass, 802               pass, 639
+bench           pass, 1,524             pass, 641
+coverage        pass, 2,382             pass, 1,809
+crossings       pass, 1,778             pass, 3,559
+rtl             pass, 2,940             pass, 2,729
+electrical      pass, 3,102             pass, 4,600
+parasitics      pass, 3,114             pass, 4,605
+slack           pass, 3,146             pass, 4,614
+corners         pass, 3,146             pass, 4,617
+power           pass, 3,148             pass, 4,714
+gatesim         pass, 4,338             pass, 3,745
+ir              pass, 4,134             not ended
+macros          pass, 4,137             pass, 4,716
+drc             pass, 4,508             pass, 4,133
+mutants         pass, 5,220             pass, 4,728
+frozen          n/a                     pass, 920
+exceptions      pass, 9,326             not ended
+constrained     pass, 9,327             not ended
+clocks          pass, 9,327             not ended
+sdc             pass, 9,329             not ended
+routing         pass, 9,554             not ended
+goals           open, 0                 not ended
+==============  ======================  ======================
+
+``routing`` found 0 of 197,652 signal nets of the base open, no short and no rule violation. The base's IR drop
+peaks at the free-pointer SRAM (0.86% on ``VDD``, 6.04 mV).
+
+Figures (the base's from its report and ``runs/signoff.csv``; the revision's read from the reports of its checks that
+passed, since it printed no figures line):
+
+==============================================  ========================================  ========================================
+Figure (sign-off report)                        Base, run 43                              Revision, run 44
+==============================================  ========================================  ========================================
+Setup slack, function mode, SS / TT / FF        +41.5 / +205.8 / +280.5 ps                +41.5 / +205.9 / +280.4 ps
+Hold slack, worst mode, SS / TT / FF            +22.7 / +12.9 / +7.0 ps (5 ps)            +25.4 / +15.0 / +7.8 ps (10 ps)
+Worst transition, SS / TT / FF                  103.7 / 91.3 / 85.6 ps (limit 120)        82.2 / 70.6 / 66.2 ps (limit 90)
+Power on the workload at TT, IR drop            81.7 mW, 0.86% / 0.85% (6.04 / 5.97 mV)   power check passed; drop not ended
+==============================================  ========================================  ========================================
+
+Setup and hold at TT and FF, and every revision figure, are the lowest slacks in ``timing/MODE/CORNER/setup.rpt`` and
+``hold.rpt`` of each run and the worst pin of ``max_slew.rpt``. The base's SS setup (+41.5 ps) and FF hold (+7.0 ps)
+are also its recorded ``setup_slack_ns`` and ``hold_slack_ns``, and its power 81.67 mW its ``power_mw``.
+
+Own checks, on the layouts of runs 41 and 42 (the same DEF files) at commit 122c320: ``make own-checks``,
+``eco-own-checks``, ``eco-checks`` and ``eco-checks-cases`` passed (scan shift of 16 chains in 1,911 cycles, x check,
+utilization 69.44% and 69.72% against 70%, SLVT 3.69% and 3.66%, worst data transition 100.2 ps and 83.7 ps at SS
+by the own check, 1,600 cells touched, hold buffers 2.28%). ``own-checks-cases`` failed: the case ``chain_bypass``
+spoiled nothing on the new netlist, which drives ``scan_out[15]`` from a cell pin. Its sed was mended at commit
+874f967, after which every case failed on its bad input. The function checks of commit ac987c4 (``signoff run
+signoff/qm.toml --only lock,design,bench,coverage,mutants``) passed with 30 of 30 and 19 of 20 mutants caught.
+
 Runs 34 and 35, the release run of the repaired RTL
 ---------------------------------------------------
 
