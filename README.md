@@ -9,79 +9,89 @@ module `qm_top`), in ASAP7 at 850 MHz at the slow corner, with ten SRAM macros.
 
 <img src="doc/images/routed.png" width="280" alt="routed layout of the revision">
 
-The picture is the routed layout of run 33, the revision of the present base, drawn by `make routed-image
-PNR_DIR=build/eco`; run 35 rebuilt that layout from the same inputs with the same figures. The integration notes give
-the clock, power and hand-off figures of runs 34 and 35 (`make eco-clock-figures` prints the clock table). The
-sign-off command and its open items are described in `signoff/`, and the tools and which of them runs each step in
-`tools/README.rst`.
+The picture is the routed layout of run 42, the revision of the present base (commit 122c320), drawn by `make
+routed-image PNR_DIR=build/eco`. The integration notes give the clock and hand-off figures of run 42 (`make
+eco-clock-figures` prints the clock table) and the power of run 43. The sign-off command and its open items are
+described in `signoff/`, and the tools and which of them runs each step in `tools/README.rst`.
 
 Present layout
 --------------
 
-The design, bench and constraints of commit a116ffb repair four departures from the Interface document found on
-release 1.0: a port change accepted beside a join of the wheel, dropped descriptors that held the ingress, the only flow
-of a wheel left linked beside a second visit, and the revision's route moving clock wires
-(`runs/interface_repairs.rst`). The revision has a post-route stage (`eco/reslew.tcl`) that mends pins over 90 ps
-with the clock wires held (commit 20c7167).
+The RTL mends two departures from the Interface document found on the RTL of commit a116ffb:
 
-From a clean clone of commit 93913fb, `make signoff SIGNOFF_FLAGS=--record` rebuilt the base (layout run 34) and its
-revision (run 35), ran both whole sign-off runs side by side and then the project's own checks, which all passed
-(`runs/whole_signoff.rst`, `runs/signoff.csv`):
+- a flow left alone in its ring beside an orphan visit of its wheel stayed linked and refused `FLOW_WHEEL` writes
+  (commit 6e58746, `runs/orphan_ring.rst`);
+- the flow-state write-back buffer held enqueues back, so fewer than 500 descriptors per 1,000 cycles were taken at
+  768 and 1,024 flows. The buffer is now 24 words deep at 1,024 flows (32 at 768, 16 at 2,048) and admits at the
+  exact bound (commit 296707a, `runs/write_back_buffer.rst`).
 
-- base, run 34: **SIGNOFF OPEN** (27 passed; open: goals, on the two pending rates alone).
-- revision, run 35: **SIGNOFF OPEN** (28 passed; open: goals, on the same two rates). Frozen passes with 0 changes
-  in each of its 11 items, electrical with a worst data transition of 83.5 ps against 90 ps.
+The single_cell bench run now ends with the enqueue-rate phase and wheel_join with the orphan sweep. Both failed on the
+old RTL and pass at seeds 1 to 24. The netlist grew from 137,222 to 142,755 cells. Release 1.0's flow then broke the
+transition limit at 489 pins, where nets of the west pass-through column detoured around the west link macro. The
+pass-through ports' buffers now join the fences of their registers, and the columns are sized at 30% density, 5.02 um
+(`runs/pass_column.rst`). The base is layout run 41 and its revision run 42, whose stages are those of commit 20c7167
+and all still run. Run 41 routes with no transition violation, and run 42 has no pin over 84 ps.
 
-Runs 31 to 33 (commits a116ffb and 20c7167) built the same layouts; their runs were stopped before a verdict.
+A release run, `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit 122c320, rebuilt both layouts
+with the same DEF files (runs 43 and 44) and started both whole sign-off runs side by side at 19:42 and 19:47 UTC.
+The base's run ended with **SIGNOFF OPEN** (27 passed; open: goals, on the two pending rates alone) after 2 h 39 min.
+The revision's run had every check that ended pass (22 of them, frozen with 0 changes) but had not ended its timing
+audit, `ir` and `routing` when this session's results were recorded, so it has no verdict (`runs/whole_signoff.rst`).
+The project's own checks passed on the same layouts (the bad inputs' checks once the case `chain_bypass` was mended,
+below), with utilization at 69.44% and 69.72% against the own limit of
+70%.
 
-The design is **not signed off**. The open items are on the pending list (`signoff/pending`): the workload's dequeue
-rate, 498 against 500 per 1,000 cycles, and the rate of one port alone on eight rate slots, 365 against 500, both
-losses of the serve engine's decision slots that the specification's section Rates derives. Three different changes
-aimed at the first have been made and measured, and none reaches 500 at any seed (`runs/rate_changes.rst`,
-`runs/rate_backlog.rst`, `runs/rate_leave_record.rst`); a change aimed at the second reached 500 but was left out after
-its review found a critical case (`runs/round_read_ahead.rst`). The one_macro bench run misses its own bar of 490 at
-some seeds of 1 to 24 (`bench_seeds`). The directed bench run `orphan_ring`, outside the twelve of the sign-off, fails
-at 84 of 504 points: a flow left alone in its ring beside an orphan visit stays linked (`bench_orphan_ring`). The
-mutants check passes with 19 of 20 control mutants caught; mutant 103 (`rtl/qm_csr.sv:119`, the IDLE request
-condition of `access_wdata` stuck at 1) survives and has no test yet, a listed miss.
+The design is **not signed off**. Besides the checks that had not ended, the open items are on the pending list
+(`signoff/pending`): the workload's dequeue rate, 498 against 500 per 1,000 cycles, and the rate of one port alone on
+eight rate slots, 365 against 500, both losses of the serve engine's decision slots that the specification's section
+Rates derives. Three different changes aimed at the first have been made and measured, and none reaches 500 at any
+seed (`runs/rate_changes.rst`, `runs/rate_backlog.rst`, `runs/rate_leave_record.rst`); a change aimed at the second
+reached 500 but was left out after its review found a critical case (`runs/round_read_ahead.rst`). The one_macro bench
+run misses its own bar of 490 at 7 of seeds 1 to 24 (`bench_seeds`).
+
+After commit 122c320 the one_macro run gained a phase that fills the write-back buffer to its top entries, which
+catches mutant 1 of the present draw (a lost write of entry 20), and the own-check case `chain_bypass` was mended for
+the new netlist. Neither changes the layout. Mutant 103 (`rtl/qm_csr.sv:119`, the IDLE request condition of
+`access_wdata` stuck at 1) survives. It is not equivalent, since it can change a `FLOW_WHEEL` write cut by a ring
+reset, but no bench run reaches that window (`runs/mutant_survivors.rst`), a listed miss.
 
 Targets
 -------
 
-The base is layout run 34 and the revision is run 35, both built from commit 93913fb (the RTL of commit a116ffb). The base's flow is that of
-release 1.0, and the revision's stages are those of commit 20c7167. Figures come from the sign-off command's lines and
-reports in the record of whole sign-off runs, unless the last column names another source.
+The base is layout run 41 and the revision run 42, both built from commit 122c320 and rebuilt unchanged as runs 43
+and 44 by the release run. Figures come from the sign-off command's reports in the record of whole sign-off runs,
+unless the last column names another source.
 
-| Target | Specification | Base (run 34) | Revision (run 35) | Source |
+| Target | Specification | Base (runs 41, 43) | Revision (runs 42, 44) | Source |
 |---|---|---|---|---|
-| Enqueues per 1,000 cycles, workload | at least 500 | 500 | the same RTL and bench | bench (`make bench`) |
-| Dequeues per 1,000 cycles, workload | at least 500 | 498 (open); 496 to 499 over seeds 1 to 24 at release 1.0, median 498; best of three changes 499 at half the seeds, none in the design | the same | `make bench`; `runs/rate_backlog.rst`, `runs/rate_leave_record.rst` |
-| Dequeues per 1,000 cycles, one port alone on eight rate slots | at least 500 | 365 (open); a change that reached 500 was left out | the same | `make bench`; `runs/round_read_ahead.rst` |
+| Enqueues per 1,000 cycles, workload and enqueue rate | at least 500 | 500; 500.0 in each of the single_cell run's three rate loads with no refused slot, at seeds 1 to 24 | the same RTL and bench | sign-off bench check; `make bench-seeds` |
+| Dequeues per 1,000 cycles, workload | at least 500 | 498 (open); 496 to 499 over seeds 1 to 24, median 498 | the same | sign-off bench check; `make bench-seeds` |
+| Dequeues per 1,000 cycles, one port alone on eight rate slots | at least 500 | 365 (open); a change that reached 500 was left out | the same | sign-off bench check; `runs/round_read_ahead.rst` |
 | Decision to command | at most 9 cycles | 8 by design. A port that waits only for credit has its command sampled 10 or 11 edges after the edge that samples the pulse, and the credits run measures 10 (9 to the edge that loads the command) | the same | `make own-checks` (credits run) |
-| Bench runs passing on the RTL | 12 of 12 | 12 of 12, with the new phases of wheel_join and free_list; one_macro misses its bar of 490 at some seeds of 1 to 24 (open, `bench_seeds`); the directed orphan_ring run fails (open, `bench_orphan_ring`) | the same | sign-off bench check; `make bench-seeds`; `make bench-orphan_ring` |
-| Coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 in control | pass | pass | sign-off coverage and mutants checks |
-| Cells at FLOWS = 1,024 | 140,000 planned (size check 1.5 times) | 137,222 synthesized; 189,195 placed and routed with buffers, taps and fill excluded | 1,318 added, 32 resized | synthesis; `make own-checks`; `make eco-checks` |
-| Placed worst setup slack, SS | no worse than about -59 ps | -126.4 ps before the placement stage's repair, +91.4 ps after it | (not placed again) | run 31 |
-| Routed setup at SS and hold at FF, extracted, router's timer | 0 or better | +36.5 ps, +5.7 ps (5 ps hold uncertainty) | +36.5 ps, +8.4 ps (10 ps) | runs 31 and 33 |
-| Sign-off setup slack, function mode, SS / TT / FF | 0 or better | +44.8 / +199.6 / +277.5 ps | +44.7 / +200.1 / +277.7 ps | sign-off slack check |
-| Sign-off hold slack, SS / TT / FF, worst mode | 0 or better, with 5 ps (base) or 10 ps (revision) of uncertainty | +13.9 / +9.5 / +5.9 ps | +25.4 / +14.1 / +7.9 ps | sign-off slack check |
-| Data transition, every corner | at most 120 ps (base), 90 ps (revision) | 102.9 ps at SS (`rebuffer63636/A`) | 83.5 / 72.0 / 68.3 ps at SS / TT / FF (`rebuffer8269/A` at SS); run 32, without the reslew stage, failed with 11 pins over (132 ps) | sign-off electrical check |
-| Clock transition, every corner | at most 80 ps | 62.7 ps SS, 53.0 ps FF | 62.7 ps SS, 52.9 ps FF | `make own-checks`, `make eco-own-checks` |
-| Overflow, router and antenna violations | none | none | none | runs 31 and 33 |
-| DRC, LVS, placement, grid, macros, routing | pass | pass; `routing` in its own run: 0 of 191,758 nets open, no short | pass; `routing`: 0 of 193,076 nets open, no short | sign-off |
+| Bench runs passing on the RTL | 12 of 12 | 12 of 12; one_macro misses its bar of 490 at 7 of seeds 1 to 24 (open, `bench_seeds`) | the same | sign-off bench check; `make bench-seeds` |
+| Coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 in control | pass; lines 99.4% (1,809 of 1,820), branches 98.8% (739 of 748); mutants 29 of 30 and 19 of 20 on the bench of commit 122c320, 30 of 30 and 19 of 20 on the bench of commit ac987c4 (mutant 103 survives) | pass | sign-off coverage and mutants checks |
+| Cells at FLOWS = 1,024 | 140,000 planned (size check 1.5 times) | 142,755 synthesized; 195,099 placed and routed with buffers, taps and fill excluded | 1,577 added, 23 resized | synthesis; `make own-checks`; `make eco-checks` |
+| Routed setup at SS and hold at FF, extracted, router's timer | 0 or better | +34.7 ps, +9.7 ps (5 ps hold uncertainty) | +33.5 ps, +8.2 ps (10 ps) | runs 41 and 42 |
+| Sign-off setup slack, function mode, SS / TT / FF | 0 or better | +41.5 / +205.8 / +280.5 ps | +41.5 / +205.9 / +280.4 ps | sign-off slack check (passed), its setup reports |
+| Sign-off hold slack, SS / TT / FF, worst mode | 0 or better, with 5 ps (base) or 10 ps (revision) of uncertainty | +22.7 / +12.9 / +7.0 ps | +25.4 / +15.0 / +7.8 ps | sign-off slack check (passed), its hold reports |
+| Data transition, every corner | at most 120 ps (base), 90 ps (revision) | 103.7 / 91.3 / 85.6 ps at SS / TT / FF (`load_slew87700/A`) | 82.2 / 70.6 / 66.2 ps | sign-off electrical check (passed), its reports |
+| Clock transition, every corner | at most 80 ps | 59.5 ps SS, 42.3 ps FF | the same | `make own-checks`, `make eco-own-checks` |
+| Overflow, router and antenna violations | none | none | none | runs 41 and 42 |
+| DRC, LVS, placement, grid, macros | pass | pass | pass | sign-off |
+| Routing (every net connected, no short) | pass | pass; 0 of 197,652 nets open, no short | not ended | sign-off routing check |
 | Equivalence, crossings, structure, RTL match, gate-level simulation | pass | pass | pass | sign-off |
-| Power on the workload, IR drop | pass | 83.3 mW, 0.87% (6.06 mV) | 83.4 mW, 0.87% (6.06 mV) | sign-off power and ir checks |
-| Clocks, constraints, exceptions (timing audit) | pass | pass in both modes | pass in both modes | sign-off |
-| Frozen clock tree and its wiring, macros, pins, flop placement, power grid | unchanged | | 11 of 11 frozen items pass; 4,835 clock nets compared by `make eco-checks`, none changed | sign-off frozen check; `make eco-checks` |
-| Cells touched by the revision | at most 4% of the base's | | 1,350 of 189,195 (0.71%): 1,318 added, 32 resized, none moved | `make eco-checks` |
-| Hold buffers, share of cell area | under 8% | 2.34% (7,564) | 2.67% (8,868, the base's included) | `make eco-checks` |
-| Utilization over the core less macros and halos | 52% at the outline | 50.94% at the floorplan, 67.07% routed | 67.31% routed | check_floorplan; `make own-checks`, `make eco-own-checks` |
+| Power on the workload, IR drop | pass | 81.7 mW, 0.86% (6.0 mV) on VDD, 0.85% on VSS | power passed; IR not ended | sign-off power and ir checks |
+| Clocks, constraints, exceptions (timing audit) | pass | pass in both modes | not ended | sign-off |
+| Frozen clock tree and its wiring, macros, pins, flop placement, power grid | unchanged | | 11 of 11 frozen items pass; 4,794 clock nets compared by `make eco-checks`, none changed | sign-off frozen check; `make eco-checks` |
+| Cells touched by the revision | at most 4% of the base's | | 1,600 (0.82%): 1,577 added, 23 resized, none moved | `make eco-checks` |
+| Hold buffers, share of cell area | under 8% | 1.88% (6,154) | 2.28% (7,715, the base's included) | `make eco-checks` |
+| Utilization over the core less macros and halos | 52% at the outline; at most 70% routed (own check) | 52.90% at the floorplan, 69.44% routed | 69.72% routed | check_floorplan; `make own-checks`, `make eco-own-checks` |
 | Outline | die 189.00 x 302.40 um (57,154 um2) at most | 189.00 x 302.40 um | the same | check_floorplan |
-| Scan chains | 16, lengths within one flop, every chain shifts | 16 chains of 1,810 and 1,811 flops, every chain shifts (1,875 shift cycles) | the same chains, every chain shifts (1,875 shift cycles) | `make own-checks`, `make eco-own-checks` |
+| Scan chains | 16, lengths within one flop, every chain shifts | 16 chains of 1,846 and 1,847 flops, every chain shifts (1,911 shift cycles) | the same | `make own-checks`, `make eco-own-checks` |
 | No unknown control output after each reset, four states | none | none | none | the same |
-| SLVT share | at most 28% | 4.18% | 4.15% | the same |
-| Murphi models of the list protocols and the flow-state pipeline | run, no error | six runs pass; each planted fault gives its counterexample | | `make model`, `make model-faults` |
-| Full sign-off | SIGNOFF PASS | every check passes but `goals`, open on the two pending rates, over the stopped whole run and two runs with `--only`; no single run printed the verdict | no verdict: every check that ended passed; the audit, `macros`, `ir`, `routing` and `goals` had not ended | record of whole sign-off runs |
+| SLVT share | at most 28% | 3.69% | 3.66% | the same |
+| Murphi models of the list protocols and the flow-state pipeline | run, no error | seven runs pass; each planted fault gives its counterexample | | `make model`, `make model-faults` |
+| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN on the two pending rates alone (run 43) | no verdict: 22 checks passed; the audit, `ir` and `routing` had not ended (run 44) | record of whole sign-off runs |
 
 Synthesis turns register enables into clock gates, which took the netlist from 155,568 to 133,032 cells and the
 placed miss from -205.6 to -82.2 ps (`runs/first_full_pass.rst`). `FLOWS` stays at 1,024, which gives the required
@@ -115,7 +125,7 @@ and `make eco-checks-cases` (the revision's frozen placement, power grid, clock 
 at each corner, netlist, parasitics and GDS; the base's views are built beside them), `make model` (the Murphi models;
 needs the Debian package rumur), and `make signoff`, which rebuilds the base and the revision from the sources to GDS,
 runs both sign-offs side by side (seven jobs each) and the own checks of both layouts; with
-`SIGNOFF_FLAGS=--record` it renews `runs/signoff.csv`. It took 4 hours 9 minutes from a clean clone of release 1.0 (`runs/whole_signoff.rst`); its run on commit a116ffb was stopped before its end.
+`SIGNOFF_FLAGS=--record` it renews `runs/signoff.csv`. From a clean clone it took 4 hours 9 minutes at release 1.0 and about 6 hours at commit 93913fb (runs 34 and 35, `runs/whole_signoff.rst`).
 
 Layout
 ------
