@@ -68,10 +68,26 @@ module qm_flow_store_tb;
     eq_wr_valid = 1'b0;
   endtask
 
+  // the k-th flow above 0 that the flow store keeps in macro 0 (four macros
+  // at 1,024 flows): bits 10:8 plus the fold of bits 7:0, modulo 4
+  function automatic logic [10:0] macro_zero_flow(input int k);
+    int found;
+    logic [2:0] fold;
+    found = 0;
+    for (int f = 1; f < FLOWS; f++) begin
+      fold = 3'(f) ^ 3'(f >> 3) ^ {1'b0, 2'(f >> 6)};
+      if (((4'(f >> 8) & 4'd7) + {1'b0, fold}) % 4 == 0) begin
+        if (found == k) return 11'(f);
+        found++;
+      end
+    end
+    return '0;
+  endfunction
+
   function automatic int unsigned occupancy();
     int unsigned n;
     n = 0;
-    for (int e = 0; e < 16; e++) begin
+    for (int e = 0; e < dut.DEPTH; e++) begin
       n += dut.entry_valid[e];
     end
     return n;
@@ -129,41 +145,47 @@ module qm_flow_store_tb;
       errors++;
     end
 
-    // Flows 0, 9, 18 ... share macro 0. With that macro read every cycle,
-    // nothing drains and admission closes at nine entries.
-    for (int k = 0; k < 10; k++) begin
+    // Flow 0 and the flows that macro_zero_flow lists share macro 0. With
+    // that macro read every cycle, nothing drains, and admission stays open up to DEPTH - 7 entries
+    // (17 of 24 at 1,024 flows) and closes at the next.
+    for (int k = 0; k < 18; k++) begin
       dq_rd_valid = 1'b1;
       dq_rd_flow = 11'd0;
       eq_wr_valid = 1'b1;
-      eq_wr_flow = 11'(9 * (k + 1));
+      eq_wr_flow = macro_zero_flow(k);
       eq_wr_data = 57'(k + 1);
       @(negedge clk);
+      #1;
+      if (k == 16 && (!room || occupancy() != 17)) begin
+        $display("ERROR: with 17 entries held room is %0d, occupancy %0d", room, occupancy());
+        errors++;
+      end
     end
     eq_wr_valid = 1'b0;
     #1;
-    if (room || occupancy() != 10) begin
-      $display("ERROR: with 10 entries held room is %0d, occupancy %0d", room, occupancy());
+    if (room || occupancy() != 18) begin
+      $display("ERROR: with 18 entries held room is %0d, occupancy %0d", room, occupancy());
       errors++;
     end
     dq_rd_valid = 1'b0;
-    repeat (14) @(negedge clk);
+    repeat (22) @(negedge clk);
     if (!room || occupancy() != 0) begin
       $display("ERROR: after the macro is free room is %0d, occupancy %0d", room, occupancy());
       errors++;
     end
-    for (int k = 0; k < 10; k++) begin
-      read(9 * (k + 1), word);
+    for (int k = 0; k < 18; k++) begin
+      read(macro_zero_flow(k), word);
       if (word != 57'(k + 1)) begin
-        $display("ERROR: flow %0d reads %h after drain", 9 * (k + 1), word);
+        $display("ERROR: flow %0d reads %h after drain", macro_zero_flow(k), word);
         errors++;
       end
     end
 
     // a leave read of the flow the primary read fetches takes its data
     dq_rd_valid = 1'b1;
-    dq_rd_flow = 11'd27;
+    dq_rd_flow = macro_zero_flow(2);
     lv_valid = 1'b1;
-    lv_flow = 11'd27;
+    lv_flow = macro_zero_flow(2);
     #1;
     if (!lv_grant) begin
       $display("ERROR: leave read of the flow being read not granted");
