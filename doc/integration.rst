@@ -209,7 +209,7 @@ Power
 
 The supply pins are the block's M9 straps, 18 for ``VDD`` and 18 for ``VSS``, each 1.6 um wide and running the full
 height of the core at a pitch of 10.8 um. Signals use M1 to M7, and M8 and M9 carry power only. The block's own grid
-is held to 3% static drop per rail from its M9 pins. The base's sign-off run (run 43, commit 122c320) gave 81.7 mW on the workload at TT and 0.86% of static drop (6.0 mV) on ``VDD`` and 0.85% on ``VSS``. The revision's power check passed as well, and its drop was still being computed when these notes were written. The SRAMs' power rests on their Liberty views only, so these figures are estimates. The drop of the top-level grid up to the M9 pins adds to the block's own and must be budgeted at
+is held to 3% static drop per rail from its M9 pins. The revision's sign-off run (run 46, commit 0255da0, the layout of run 42 rebuilt) gave 81.9 mW on the workload at TT and 0.86% of static drop (6.04 mV) on ``VDD`` and 0.85% (5.97 mV) on ``VSS``, both at the free-pointer SRAM. The base's run (run 45) gave 81.7 mW and the same drop. The SRAMs' power rests on their Liberty views only, so these figures are estimates. The drop of the top-level grid up to the M9 pins adds to the block's own and must be budgeted at
 the top.
 
 Placement of the pass-through

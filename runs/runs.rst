@@ -7,7 +7,7 @@ are not read before them. Area is the area that synthesis reports, which include
 run 14 on, hold is the worst at either corner and the timing of routed runs is the router's own after extraction. The
 records behind the rows are ``placement_trial.rst`` (runs 1 to 11), ``power_grid_pitch.rst``, ``synthesis.rst``,
 ``first_full_pass.rst`` (runs 14 to 17), ``placement_repair.rst`` (runs 18 and 19), ``rate_changes.rst`` (runs 20 and 21)
-``test_mode_slew.rst`` (runs 22 and 23), ``port_buffers.rst`` (runs 24 and 25), ``tail_reset.rst`` (run 26) and ``eco.rst`` (runs 27 and 29, the revisions of runs 26 and 28 after the jitter and aging review, whose hold uses 10 ps of uncertainty, run 30, run 29's revision with the clock wiring held, and the revision of the present sources with the transition mended after the route); ``pass_column.rst`` (runs 36 to 42, the layout of the mends of the orphan visit and the write-back buffer); ``whole_signoff.rst`` holds the whole sign-off runs on runs 22, 25, 28 and 29. Run 28 is the base of release 1.0 and run 29 its revision, both made by ``make signoff`` from a clean clone of commit 436350f. From run 22 on, the routed timing is extracted with the kit's via resistances. From run 19 on, the placed
+``test_mode_slew.rst`` (runs 22 and 23), ``port_buffers.rst`` (runs 24 and 25), ``tail_reset.rst`` (run 26) and ``eco.rst`` (runs 27 and 29, the revisions of runs 26 and 28 after the jitter and aging review, whose hold uses 10 ps of uncertainty, run 30, run 29's revision with the clock wiring held, and the revision of the present sources with the transition mended after the route); ``pass_column.rst`` (runs 36 to 42, the layout of the mends of the orphan visit and the write-back buffer); ``whole_signoff.rst`` holds the whole sign-off runs on runs 22, 25, 28, 29, 34, 35 and 43 to 46. Run 28 is the base of release 1.0 and run 29 its revision, both made by ``make signoff`` from a clean clone of commit 436350f. From run 22 on, the routed timing is extracted with the kit's via resistances. From run 19 on, the placed
 figure is the one after the setup repair that placement now makes; the figure before it is in the record.
 
 .. list-table::
@@ -345,6 +345,24 @@ entry age. The static drop estimate at default activity read 2.7% on VDD and 2.3
    * - 44
      - 142,755 (revision of run 43, commit 122c320)
      - GDS, the same DEF as run 42; whole sign-off run without a verdict (audit, ir and routing not ended)
+     - +33.5 routed
+     - 0 routed
+     - +7.8 ps (FF, sign-off), with 10 ps of uncertainty
+     - none
+     - 0
+     - 1,600 cells added or resized
+   * - 45
+     - 142,755 (commit 0255da0: the RTL, constraints and flow of runs 41 to 44, from a clean clone)
+     - GDS, router timing and own-check figures equal to run 41's; whole sign-off SIGNOFF OPEN on the two pending rates
+     - +34.7 routed
+     - 0 routed
+     - +7.0 ps (FF, sign-off)
+     - none
+     - 0
+     - not read
+   * - 46
+     - 142,755 (revision of run 45, commit 0255da0)
+     - GDS, router timing and own-check figures equal to run 42's; whole sign-off SIGNOFF OPEN on the two pending rates
      - +33.5 routed
      - 0 routed
      - +7.8 ps (FF, sign-off), with 10 ps of uncertainty

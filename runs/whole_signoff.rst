@@ -1,6 +1,88 @@
 Whole sign-off runs
 ===================
 
+Runs 45 and 46, the release run of the mends
+--------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of commit 0255da0 from 23:04 UTC on 22 December 2026, on 15 cores with
+47 GB of memory, with nothing built. Its RTL, constraints and flow are those of commit 122c320 (runs 41 to 44); its
+bench adds the one_macro phase of commit 20c624b. It synthesized the RTL and laid out the base (run 45) and its
+revision (run 46) with its views in ten minutes. The router's timing of both equals that of runs 41 and 42 (base +34.7 ps setup at SS and +9.7 ps
+hold at FF; revision +33.5 ps and +8.2 ps), and so do the own checks' figures below. The DEF files' SHA-256 digests
+begin ``676f5577`` (base) and ``60899d48`` (revision); those of runs 41 to 44 were not recorded.
+
+The two whole sign-off runs started side by side with seven jobs each. The machine's swap had not been switched on,
+and at 23:21 the kernel's out-of-memory killer stopped the base's sign-off process (15.5 GB resident), about
+eleven minutes into its run; the make run went on with the revision. Swap (56 GB) was switched on at 23:53, and the base's
+run was started again alone, ``make signoff-base SIGNOFF_FLAGS=--record`` in the same clone and on the same build,
+at 01:23 UTC. The make run exited 1 for the killed base run alone.
+
+Revision, run 46, from 23:14 UTC, 9,753 s (2 h 43 min, ``routing`` last):
+
+.. code-block:: text
+
+   SIGNOFF OPEN qm_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Base, run 45, from 01:23 UTC, alone, 8,750 s (2 h 26 min, ``routing`` last):
+
+.. code-block:: text
+
+   SIGNOFF OPEN qm (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+In both, ``goals`` is open on the two pending rates alone: ``bench_dequeue_per_kcycle`` 498 and
+``bench_single_port_spread_per_kcycle`` 365 (at least 500 each). Every other check passed. Both runs wrote their rows
+of ``runs/signoff.csv``.
+
+Each check's seconds from its run's start (from each run's ``report.json``):
+
+==============  ======  ======  ==============  ======  ======
+Check           Base    Rev.    Check           Base    Rev.
+==============  ======  ======  ==============  ======  ======
+lock            0       0       drc             3,502   3,510
+design          93      87      lvs             580     2,566
+size            44      85      grid            1,313   3,022
+structure       104     153     macros          8,088   3,660
+equiv           332     433     placement       281     460
+bench           471     470     power           2,715   3,524
+coverage        1,711   572     ir              3,253   3,768
+mutants         4,137   4,143   corners         3,076   3,784
+gatesim         3,147   3,045   parasitics      3,068   3,777
+rtl             3,729   2,171   slack           3,076   3,784
+crossings       1,492   2,495   electrical      3,064   3,774
+frozen          n/a     686     clocks          8,521   9,614
+routing         8,750   9,753   sdc             8,523   9,617
+goals (open)    0       0       constrained     8,520   9,615
+..              ..      ..      exceptions      8,519   9,614
+==============  ======  ======  ==============  ======  ======
+
+The base's figures equal those of run 43 in every row below. Coverage is 99.4% of lines (1,809 of 1,820) and 98.8%
+of branches (739 of 748) in both runs, and the mutants check caught 30 of 30 and 19 of 20 in control in both; the
+survivor is mutant 103 (``runs/mutant_survivors.rst``).
+
+Figures (from each run's report; setup and hold at TT and FF are the lowest slacks of the ``slack`` check's items):
+
+==============================================  ==========================================  ==========================================
+Figure (sign-off report)                        Base, run 45                                Revision, run 46
+==============================================  ==========================================  ==========================================
+Setup slack, function mode, SS / TT / FF        +41.5 / +205.8 / +280.5 ps                 +41.5 / +205.9 / +280.4 ps
+Hold slack, worst mode, SS / TT / FF            +22.7 / +12.9 / +7.0 ps (5 ps)             +25.4 / +15.0 / +7.8 ps (10 ps)
+Worst data transition, SS / TT / FF             103.7 / 91.3 / 85.6 ps (limit 120)         82.2 / 70.6 / 66.2 ps (limit 90)
+Power on the workload at TT, IR drop VDD / VSS  81.67 mW, 0.86% / 0.85% (6.04 / 5.97 mV)   81.89 mW, 0.86% / 0.85% (6.04 / 5.97 mV)
+Routing                                         0 of 197,652 signal nets open, no short    0 of 199,229 signal nets open, no short
+Frozen items (revision)                         n/a                                         11 of 11, 0 changes each
+Cells touched by the revision                   n/a                                         1,600
+Cell area, wire length                          28,299.9 um2, 1,512,500 um                 28,415.6 um2, 1,518,030 um
+Timed endpoints, exceptions, excepted ends      128,760, 10, 468                           128,760, 10, 468
+==============================================  ==========================================  ==========================================
+
+Own checks, from the make run, on the layouts of runs 45 and 46: ``make own-checks``, ``own-checks-cases``,
+``eco-own-checks``, ``eco-checks`` and ``eco-checks-cases`` all passed: 16 chains of 1,846 and 1,847 flops shift
+in 1,911 cycles, no unknown output after reset, utilization 69.44% and 69.72% (limit 70%), SLVT 3.69% and 3.66%,
+worst data transition at SS 100.15 ps and 83.72 ps by the own check (limits 120 and 90), credit to command 9
+cycles, 0 of 33,038 registers and 4,794 clock nets changed, 1,600 cells touched (0.82%), hold buffers 2.28% of the
+cell area; every spoiled input failed its check. The unit bench of the flow-state memories (``core-flowstore``) was
+run on its own at commit 7c2ec20 and passed.
+
 Runs 43 and 44, the mends of the orphan visit and the write-back buffer
 -----------------------------------------------------------------------
 

@@ -10,8 +10,8 @@ module `qm_top`), in ASAP7 at 850 MHz at the slow corner, with ten SRAM macros.
 <img src="doc/images/routed.png" width="280" alt="routed layout of the revision">
 
 The picture is the routed layout of run 42, the revision of the present base (commit 122c320), drawn by `make
-routed-image PNR_DIR=build/eco`. The integration notes give the clock and hand-off figures of run 42 (`make
-eco-clock-figures` prints the clock table) and the power of run 43. The sign-off command and its open items are
+routed-image PNR_DIR=build/eco`; the release run rebuilt it as run 46. The integration notes give the clock and
+hand-off figures of run 42 (`make eco-clock-figures` prints the clock table) and the power of runs 45 and 46. The sign-off command and its open items are
 described in `signoff/`, and the tools and which of them runs each step in `tools/README.rst`.
 
 Present layout
@@ -32,16 +32,16 @@ pass-through ports' buffers now join the fences of their registers, and the colu
 (`runs/pass_column.rst`). The base is layout run 41 and its revision run 42, whose stages are those of commit 20c7167
 and all still run. Run 41 routes with no transition violation, and run 42 has no pin over 84 ps.
 
-A release run, `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit 122c320, rebuilt both layouts
-with the same DEF files (runs 43 and 44) and started both whole sign-off runs side by side at 19:42 and 19:47 UTC.
-The base's run ended with **SIGNOFF OPEN** (27 passed; open: goals, on the two pending rates alone) after 2 h 39 min.
-The revision's run had every check that ended pass (22 of them, frozen with 0 changes) but had not ended its timing
-audit, `ir` and `routing` when this session's results were recorded, so it has no verdict (`runs/whole_signoff.rst`).
-The project's own checks passed on the same layouts (the bad inputs' checks once the case `chain_bypass` was mended,
-below), with utilization at 69.44% and 69.72% against the own limit of
+A release run, `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit 0255da0 (the RTL, constraints
+and flow of commit 122c320 and the present bench), rebuilt both layouts as runs 45 and 46, with the router's timing
+and the own checks' figures of runs 41 and 42, and ran both whole sign-off runs. The revision's run ended with
+**SIGNOFF OPEN** (28 passed; open: goals, on the two pending rates alone) after 2 h 43 min. The base's run was killed
+for want of memory eleven minutes in, since the machine's swap was not yet on, and was run again alone on the same
+build, and ended with **SIGNOFF OPEN** on the same two rates (27 passed) after 2 h 26 min. The project's own checks of both layouts passed in the same make run, and every
+spoiled input failed its check (`runs/whole_signoff.rst`). Utilization is 69.44% and 69.72% against the own limit of
 70%.
 
-The design is **not signed off**. Besides the checks that had not ended, the open items are on the pending list
+The design is **not signed off**. The open items are on the pending list
 (`signoff/pending`): the workload's dequeue rate, 498 against 500 per 1,000 cycles, and the rate of one port alone on
 eight rate slots, 365 against 500, both losses of the serve engine's decision slots that the specification's section
 Rates derives. Three different changes aimed at the first have been made and measured, and none reaches 500 at any
@@ -51,37 +51,37 @@ run misses its own bar of 490 at 7 of seeds 1 to 24 (`bench_seeds`).
 
 After commit 122c320 the one_macro run gained a phase that fills the write-back buffer to its top entries, which
 catches mutant 1 of the present draw (a lost write of entry 20), and the own-check case `chain_bypass` was mended for
-the new netlist. Neither changes the layout. Mutant 103 (`rtl/qm_csr.sv:119`, the IDLE request condition of
+the new netlist. Neither changes the layout; both are in the release run's inputs. Mutant 103 (`rtl/qm_csr.sv:119`, the IDLE request condition of
 `access_wdata` stuck at 1) survives. It is not equivalent, since it can change a `FLOW_WHEEL` write cut by a ring
 reset, but no bench run reaches that window (`runs/mutant_survivors.rst`), a listed miss.
 
 Targets
 -------
 
-The base is layout run 41 and the revision run 42, both built from commit 122c320 and rebuilt unchanged as runs 43
-and 44 by the release run. Figures come from the sign-off command's reports in the record of whole sign-off runs,
+The base is layout run 41 and the revision run 42, both built from commit 122c320 and rebuilt with the same figures
+as runs 45 and 46 by the release run of commit 0255da0. Figures come from the sign-off command's reports in the record of whole sign-off runs,
 unless the last column names another source.
 
-| Target | Specification | Base (runs 41, 43) | Revision (runs 42, 44) | Source |
+| Target | Specification | Base (runs 41, 45) | Revision (runs 42, 46) | Source |
 |---|---|---|---|---|
 | Enqueues per 1,000 cycles, workload and enqueue rate | at least 500 | 500; 500.0 in each of the single_cell run's three rate loads with no refused slot, at seeds 1 to 24 | the same RTL and bench | sign-off bench check; `make bench-seeds` |
 | Dequeues per 1,000 cycles, workload | at least 500 | 498 (open); 496 to 499 over seeds 1 to 24, median 498 | the same | sign-off bench check; `make bench-seeds` |
 | Dequeues per 1,000 cycles, one port alone on eight rate slots | at least 500 | 365 (open); a change that reached 500 was left out | the same | sign-off bench check; `runs/round_read_ahead.rst` |
 | Decision to command | at most 9 cycles | 8 by design. A port that waits only for credit has its command sampled 10 or 11 edges after the edge that samples the pulse, and the credits run measures 10 (9 to the edge that loads the command) | the same | `make own-checks` (credits run) |
 | Bench runs passing on the RTL | 12 of 12 | 12 of 12; one_macro misses its bar of 490 at 7 of seeds 1 to 24 (open, `bench_seeds`) | the same | sign-off bench check; `make bench-seeds` |
-| Coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 in control | pass; lines 99.4% (1,809 of 1,820), branches 98.8% (739 of 748); mutants 29 of 30 and 19 of 20 on the bench of commit 122c320, 30 of 30 and 19 of 20 on the bench of commit ac987c4 (mutant 103 survives) | pass | sign-off coverage and mutants checks |
+| Coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 in control | pass; lines 99.4% (1,809 of 1,820), branches 98.8% (739 of 748); mutants 30 of 30 and 19 of 20 (mutant 103 survives) | the same | sign-off coverage and mutants checks (runs 45 and 46) |
 | Cells at FLOWS = 1,024 | 140,000 planned (size check 1.5 times) | 142,755 synthesized; 195,099 placed and routed with buffers, taps and fill excluded | 1,577 added, 23 resized | synthesis; `make own-checks`; `make eco-checks` |
 | Routed setup at SS and hold at FF, extracted, router's timer | 0 or better | +34.7 ps, +9.7 ps (5 ps hold uncertainty) | +33.5 ps, +8.2 ps (10 ps) | runs 41 and 42 |
-| Sign-off setup slack, function mode, SS / TT / FF | 0 or better | +41.5 / +205.8 / +280.5 ps | +41.5 / +205.9 / +280.4 ps | sign-off slack check (passed), its setup reports |
-| Sign-off hold slack, SS / TT / FF, worst mode | 0 or better, with 5 ps (base) or 10 ps (revision) of uncertainty | +22.7 / +12.9 / +7.0 ps | +25.4 / +15.0 / +7.8 ps | sign-off slack check (passed), its hold reports |
+| Sign-off setup slack, function mode, SS / TT / FF | 0 or better | +41.5 / +205.8 / +280.5 ps | +41.5 / +205.9 / +280.4 ps | sign-off slack check (passed), its items |
+| Sign-off hold slack, SS / TT / FF, worst mode | 0 or better, with 5 ps (base) or 10 ps (revision) of uncertainty | +22.7 / +12.9 / +7.0 ps | +25.4 / +15.0 / +7.8 ps | sign-off slack check (passed), its items |
 | Data transition, every corner | at most 120 ps (base), 90 ps (revision) | 103.7 / 91.3 / 85.6 ps at SS / TT / FF (`load_slew87700/A`) | 82.2 / 70.6 / 66.2 ps | sign-off electrical check (passed), its reports |
 | Clock transition, every corner | at most 80 ps | 59.5 ps SS, 42.3 ps FF | the same | `make own-checks`, `make eco-own-checks` |
 | Overflow, router and antenna violations | none | none | none | runs 41 and 42 |
 | DRC, LVS, placement, grid, macros | pass | pass | pass | sign-off |
-| Routing (every net connected, no short) | pass | pass; 0 of 197,652 nets open, no short | not ended | sign-off routing check |
+| Routing (every net connected, no short) | pass | pass; 0 of 197,652 nets open, no short | pass; 0 of 199,229 nets open, no short | sign-off routing check |
 | Equivalence, crossings, structure, RTL match, gate-level simulation | pass | pass | pass | sign-off |
-| Power on the workload, IR drop | pass | 81.7 mW, 0.86% (6.0 mV) on VDD, 0.85% on VSS | power passed; IR not ended | sign-off power and ir checks |
-| Clocks, constraints, exceptions (timing audit) | pass | pass in both modes | not ended | sign-off |
+| Power on the workload, IR drop | pass | 81.7 mW, 0.86% (6.0 mV) on VDD, 0.85% on VSS | 81.9 mW, 0.86% (6.0 mV) on VDD, 0.85% on VSS | sign-off power and ir checks |
+| Clocks, constraints, exceptions (timing audit) | pass | pass in both modes | pass in both modes | sign-off |
 | Frozen clock tree and its wiring, macros, pins, flop placement, power grid | unchanged | | 11 of 11 frozen items pass; 4,794 clock nets compared by `make eco-checks`, none changed | sign-off frozen check; `make eco-checks` |
 | Cells touched by the revision | at most 4% of the base's | | 1,600 (0.82%): 1,577 added, 23 resized, none moved | `make eco-checks` |
 | Hold buffers, share of cell area | under 8% | 1.88% (6,154) | 2.28% (7,715, the base's included) | `make eco-checks` |
@@ -91,7 +91,7 @@ unless the last column names another source.
 | No unknown control output after each reset, four states | none | none | none | the same |
 | SLVT share | at most 28% | 3.69% | 3.66% | the same |
 | Murphi models of the list protocols and the flow-state pipeline | run, no error | seven runs pass; each planted fault gives its counterexample | | `make model`, `make model-faults` |
-| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN on the two pending rates alone (run 43) | no verdict: 22 checks passed; the audit, `ir` and `routing` had not ended (run 44) | record of whole sign-off runs |
+| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN on the two pending rates alone (run 45: 27 passed, open: goals) | SIGNOFF OPEN on the two pending rates alone (run 46: 28 passed, open: goals) | record of whole sign-off runs |
 
 Synthesis turns register enables into clock gates, which took the netlist from 155,568 to 133,032 cells and the
 placed miss from -205.6 to -82.2 ps (`runs/first_full_pass.rst`). `FLOWS` stays at 1,024, which gives the required
@@ -125,7 +125,7 @@ and `make eco-checks-cases` (the revision's frozen placement, power grid, clock 
 at each corner, netlist, parasitics and GDS; the base's views are built beside them), `make model` (the Murphi models;
 needs the Debian package rumur), and `make signoff`, which rebuilds the base and the revision from the sources to GDS,
 runs both sign-offs side by side (seven jobs each) and the own checks of both layouts; with
-`SIGNOFF_FLAGS=--record` it renews `runs/signoff.csv`. From a clean clone it took 4 hours 9 minutes at release 1.0 and about 6 hours at commit 93913fb (runs 34 and 35, `runs/whole_signoff.rst`).
+`SIGNOFF_FLAGS=--record` it renews `runs/signoff.csv`. From a clean clone it took 4 hours 9 minutes at release 1.0 and about 6 hours at commit 93913fb (runs 34 and 35, `runs/whole_signoff.rst`); at commit 0255da0 synthesis, both layouts and the views took ten minutes and the revision's sign-off run 2 h 43 min, and the base's, run again alone after it was killed for want of memory, 2 h 26 min. The two runs side by side need the machine's swap (56 GB here).
 
 Layout
 ------
