@@ -111,7 +111,7 @@ The test command is
 which runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, synthesis, the layout through
 detailed placement, an equivalence proof of the placed netlist against the RTL, the early sign-off of the placed
 design, and the floorplan and scan checks with their failing cases. The function checks and the layout run side by
-side. A run of `.ci/run` on a clean clone of commit 13d7520, with an empty home folder, passed in 25.6 minutes on this machine at the lowest priority beside two sign-off runs (17.8 minutes at commit f21b416 with the machine to itself, before the longer wheel_join run). It needs the installed tools that `tools/README.rst` names
+side. A run of `.ci/run` on a clean clone of commit cdc924d, with an empty home folder, passed in 28.6 minutes on this machine with nothing else running (23.6 minutes at the same sources on an earlier machine of the same size). It needs the installed tools that `tools/README.rst` names
 (synthesis, place and route, simulation and equivalence tools, OpenROAD, Verilator) and the sign-off command
 `signoff`, which is the project's sign-off: only SIGNOFF PASS is signed off. `.ci/run` installs the Debian packages
 the scripts use and calls `make ci`.
