@@ -460,7 +460,7 @@ A double error in a free-list link word is found when the cache refills from the
 
 To move a drained flow whose write was refused, the host sends one cell to that flow and repeats the write 16 or more cycles after the command of that cell has left. Each service of the flow takes the empty flow behind it out of the ring, and the flow leaves once it is the only one left. The write is therefore accepted after at most n + 1 such cells, where n is the number of other flows of the wheel that have held a cell since the last core reset. The bound holds while no descriptor of another flow whose state is in the same flow-state memory is accepted, because a leave read that meets such an enqueue as well as the next visit's read is cancelled (specification, section Leaves and passes). A core reset also unlinks every flow, and sets every table back to its default. A read or write whose flow-state word has a double error is also answered with error 4.
 
-``WHEEL_CONFIG`` holds the wheel's weight (0 acts as 1) and port. A new weight applies from the wheel's next visit. A write whose port field differs from the wheel's port is refused with error 4, and changes nothing, while the wheel's membership is above 0 or the wheel is on one of its slot lists. A wheel whose membership has fallen to 0 stays on its list until its port's walk next reaches it in a round of its rate slot, and is dropped then (specification, section Rounds and list moves). The walk stops at each wheel of the port that has members until the port holds a credit and traffic is enabled, so the drop, and with it the port change, can wait for the port's next credit. A write with the same port changes only the weight. A ``WHEEL_CONFIG`` read of a weights word with a double error answers OK with an undefined weight. Membership is the wheel's live number of backlogged flows and is read only.
+``WHEEL_CONFIG`` holds the wheel's weight (0 acts as 1) and port. The shares follow a new weight as section Service order states. A write whose port field differs from the wheel's port is refused with error 4, and changes nothing, while the wheel's membership is above 0 or the wheel is on one of its slot lists. A wheel whose membership has fallen to 0 stays on its list until its port's walk next reaches it in a round of its rate slot, and is dropped then (specification, section Rounds and list moves). The walk stops at each wheel of the port that has members until the port holds a credit and traffic is enabled, so the drop, and with it the port change, can wait for the port's next credit. A write with the same port changes only the weight. A ``WHEEL_CONFIG`` read of a weights word with a double error answers OK with an undefined weight. Membership is the wheel's live number of backlogged flows and is read only.
 
 Defaults after init
 ~~~~~~~~~~~~~~~~~~~
@@ -495,7 +495,7 @@ Service order
 
 Cells of one flow leave in the order of their descriptors. A port is served only while it holds a credit, and each decision serves one wheel of the port. The wheels of a port are selected by the binary scheduling wheels method (specification, section Scheduling method), so over a window a wheel's share of its port is in proportion to its product, its weight times its membership (the number of its backlogged flows). The wheel stands on the rate slot of its product rounded up to a power of two, and a rate slot of binary product 2^b comes up about once in S / 2^b commands of the port, where S is the sum of the products of the port's backlogged wheels. Within a wheel, backlogged flows are served one cell each in ring order. When more than one port holds a credit and has work, the serve engine takes them in round-robin order.
 
-A wheel changes its rate slot only through its visits (specification, sections Rounds and list moves and Skip credits). After a change of its membership or of its weight, the wheel's first visit that serves a cell finds the new rate slot, and the walk moves the wheel to it, in place of a visit, at the next round of the old slot that reaches the wheel. The wheel is first served on the new slot at that slot's next round. The move is therefore made no later than the second round of the old slot that starts after the change, and one round later for each round that the wheel sits out on its skip credit or whose visit serves no cell. Where the wheel is visited back to back, up to four visits selected before that first visit completes are still made on the old slot. Until its first service on the new slot, the wheel's share and the shares of the other wheels of its port follow the old product, and the round that moves the wheel gives its service to another wheel. Services missed or gained meanwhile are not made up later.
+A wheel changes its rate slot through its visits (specification, sections Rounds and list moves and Skip credits), with one exception: a weight written while the wheel's membership is 0 also sets the rate slot of the new weight times one, and a wheel that is off its lists when it next joins is pushed onto that slot. In every other case, after a change of its membership or of its weight, the wheel's first visit that serves a cell finds the new rate slot, and the walk moves the wheel to it, in place of a visit, at the next round of the old slot that reaches the wheel. The wheel is first served on the new slot at that slot's next round. The move is therefore made no later than the second round of the old slot that starts after the change, and one round later for each round that the wheel sits out on its skip credit or whose visit serves no cell. Where the wheel is visited back to back, up to four visits selected before that first visit completes are still made on the old slot. Until its first service on the new slot, the wheel's share and the shares of the other wheels of its port follow the old product, and the round that moves the wheel gives its service to another wheel. Services missed or gained meanwhile are not made up later.
 
 Requests that meet
 ------------------
@@ -517,7 +517,7 @@ Requests that meet
    * - A write to ``FLOW_WHEEL`` in traffic
      - Refused with error 4 while the flow is linked. Otherwise the flow joins its new wheel at its next enqueue.
    * - A write to a wheel's weight in traffic
-     - Answered OK. The new weight applies from the wheel's next visit, and decisions before that visit follow the old weight.
+     - Answered OK. The shares follow the new weight as section Service order states.
    * - A write to a wheel's port in traffic
      - Refused with error 4 while the wheel has members or is on a list.
    * - A pointer return while the free-pointer cache is full

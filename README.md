@@ -9,58 +9,44 @@ module `qm_top`), in ASAP7 at 850 MHz at the slow corner, with ten SRAM macros.
 
 <img src="doc/images/routed.png" width="280" alt="routed layout of the revision">
 
-The picture is the routed layout of run 42, the revision of the present base (commit 122c320), drawn by `make
-routed-image PNR_DIR=build/eco`; the release run rebuilt it as run 46. The integration notes give the clock and
+The picture is the routed revision, drawn from run 42 (commit 122c320) by `make routed-image PNR_DIR=build/eco`;
+run 46 rebuilt it from the same sources. The integration notes give the clock and
 hand-off figures of run 42 (`make eco-clock-figures` prints the clock table) and the power of runs 45 and 46. The sign-off command and its open items are
 described in `signoff/`, and the tools and which of them runs each step in `tools/README.rst`.
 
 Present layout
 --------------
 
-The RTL mends two departures from the Interface document found on the RTL of commit a116ffb:
+The present layout is that of the release run of commit 0255da0, `make signoff SIGNOFF_FLAGS=--record` from a clean
+clone: the base is layout run 45 and its revision run 46 (`runs/whole_signoff.rst`, section Runs 45 and 46, and
+`runs/signoff.csv`). Their RTL, constraints and flow are those of commit 122c320, whose runs 41 and 42 gave the same
+router timing and own-check figures. The commits after 0255da0 change documents, run records and a unit bench that
+the sign-off does not run.
 
-- a flow left alone in its ring beside an orphan visit of its wheel stayed linked and refused `FLOW_WHEEL` writes
-  (commit 6e58746, `runs/orphan_ring.rst`);
-- the flow-state write-back buffer held enqueues back, so fewer than 500 descriptors per 1,000 cycles were taken at
-  768 and 1,024 flows. The buffer is now 24 words deep at 1,024 flows (32 at 768, 16 at 2,048) and admits at the
-  exact bound (commit 296707a, `runs/write_back_buffer.rst`).
+| Layout | Sign-off command | Own checks |
+|---|---|---|
+| Base, run 45 | **SIGNOFF OPEN** `qm`: 27 passed; open: goals, on the two pending rates alone | `make own-checks`, `make own-checks-cases`: pass |
+| Revision, run 46 | **SIGNOFF OPEN** `qm_eco`: 28 passed; open: goals, on the two pending rates alone | `make eco-own-checks`, `make eco-checks`, `make eco-checks-cases`: pass |
 
-The single_cell bench run now ends with the enqueue-rate phase and wheel_join with the orphan sweep. Both failed on the
-old RTL and pass at seeds 1 to 24. The netlist grew from 137,222 to 142,755 cells. Release 1.0's flow then broke the
-transition limit at 489 pins, where nets of the west pass-through column detoured around the west link macro. The
-pass-through ports' buffers now join the fences of their registers, and the columns are sized at 30% density, 5.02 um
-(`runs/pass_column.rst`). The base is layout run 41 and its revision run 42, whose stages are those of commit 20c7167
-and all still run. Run 41 routes with no transition violation, and run 42 has no pin over 84 ps.
+The design is **not signed off**. Open items:
 
-A release run, `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit 0255da0 (the RTL, constraints
-and flow of commit 122c320 and the present bench), rebuilt both layouts as runs 45 and 46, with the router's timing
-and the own checks' figures of runs 41 and 42, and ran both whole sign-off runs. The revision's run ended with
-**SIGNOFF OPEN** (28 passed; open: goals, on the two pending rates alone) after 2 h 43 min. The base's run was killed
-for want of memory eleven minutes in, since the machine's swap was not yet on, and was run again alone on the same
-build, and ended with **SIGNOFF OPEN** on the same two rates (27 passed) after 2 h 26 min. The project's own checks of both layouts passed in the same make run, and every
-spoiled input failed its check (`runs/whole_signoff.rst`). Utilization is 69.44% and 69.72% against the own limit of
-70%.
-
-The design is **not signed off**. The open items are on the pending list
-(`signoff/pending`): the workload's dequeue rate, 498 against 500 per 1,000 cycles, and the rate of one port alone on
-eight rate slots, 365 against 500, both losses of the serve engine's decision slots that the specification's section
-Rates derives. Three different changes aimed at the first have been made and measured, and none reaches 500 at any
-seed (`runs/rate_changes.rst`, `runs/rate_backlog.rst`, `runs/rate_leave_record.rst`); a change aimed at the second
-reached 500 but was left out after its review found a critical case (`runs/round_read_ahead.rst`). The one_macro bench
-run misses its own bar of 490 at 7 of seeds 1 to 24 (`bench_seeds`).
-
-After commit 122c320 the one_macro run gained a phase that fills the write-back buffer to its top entries, which
-catches mutant 1 of the present draw (a lost write of entry 20), and the own-check case `chain_bypass` was mended for
-the new netlist. Neither changes the layout; both are in the release run's inputs. Mutant 103 (`rtl/qm_csr.sv:119`, the IDLE request condition of
-`access_wdata` stuck at 1) survives. It is not equivalent, since it can change a `FLOW_WHEEL` write cut by a ring
-reset, but no bench run reaches that window (`runs/mutant_survivors.rst`), a listed miss.
+- the workload's dequeue rate, 498 against 500 per 1,000 cycles, lost in decision slots of the serve engine as the
+  specification's section Rates derives (`signoff/pending`; the changes tried are in `runs/rate_changes.rst`,
+  `runs/rate_backlog.rst` and `runs/rate_leave_record.rst`);
+- the rate of one port alone on eight rate slots, 365 against 500, lost at round changes to slots outside the port's
+  copies (specification, section Eight rate slots on one port; `signoff/pending`; `runs/round_read_ahead.rst`);
+- the one_macro bench run misses its own bar of 490 at 7 of seeds 1 to 24, by the same passes of the serve engine
+  as the workload rate (`signoff/pending`, `bench_seeds`);
+- mutant 103 (`rtl/qm_csr.sv:119`, the IDLE request condition of `access_wdata` stuck at 1) survives, a listed miss:
+  it can change a `FLOW_WHEEL` write cut by a ring reset, and no bench run reaches that window
+  (`runs/mutant_survivors.rst`).
 
 Targets
 -------
 
-The base is layout run 41 and the revision run 42, both built from commit 122c320 and rebuilt with the same figures
-as runs 45 and 46 by the release run of commit 0255da0. Figures come from the sign-off command's reports in the record of whole sign-off runs,
-unless the last column names another source.
+Figures are those of the present layout (runs 45 and 46, and runs 41 and 42 where the router's timing is named). They
+come from the sign-off command's reports in the record of whole sign-off runs, unless the last column names another
+source.
 
 | Target | Specification | Base (runs 41, 45) | Revision (runs 42, 46) | Source |
 |---|---|---|---|---|
@@ -93,8 +79,7 @@ unless the last column names another source.
 | Murphi models of the list protocols and the flow-state pipeline | run, no error | seven runs pass; each planted fault gives its counterexample | | `make model`, `make model-faults` |
 | Full sign-off | SIGNOFF PASS | SIGNOFF OPEN on the two pending rates alone (run 45: 27 passed, open: goals) | SIGNOFF OPEN on the two pending rates alone (run 46: 28 passed, open: goals) | record of whole sign-off runs |
 
-Synthesis turns register enables into clock gates, which took the netlist from 155,568 to 133,032 cells and the
-placed miss from -205.6 to -82.2 ps (`runs/first_full_pass.rst`). `FLOWS` stays at 1,024, which gives the required
+Synthesis turns register enables into clock gates (`runs/first_full_pass.rst`). `FLOWS` stays at 1,024, which gives the required
 ten SRAMs. The planned size of the specification is 140,000 cells at that value, and the size check allows half as
 much again; the excess over the design's first estimate of 50,000 is mostly the serve engine's per-wheel register
 arrays (`runs/synthesis.rst`).
@@ -111,7 +96,7 @@ The test command is
 which runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, synthesis, the layout through
 detailed placement, an equivalence proof of the placed netlist against the RTL, the early sign-off of the placed
 design, and the floorplan and scan checks with their failing cases. The function checks and the layout run side by
-side. A run of `.ci/run` on a clean clone of commit cdc924d, with an empty home folder, passed in 28.6 minutes on this machine with nothing else running (23.6 minutes at the same sources on an earlier machine of the same size). It needs the installed tools that `tools/README.rst` names
+side. A run of `.ci/run` on a clean clone of commit cdc924d, with an empty home folder, passed in 28.6 minutes on this machine with nothing else running. It needs the installed tools that `tools/README.rst` names
 (synthesis, place and route, simulation and equivalence tools, OpenROAD, Verilator) and the sign-off command
 `signoff`, which is the project's sign-off: only SIGNOFF PASS is signed off. `.ci/run` installs the Debian packages
 the scripts use and calls `make ci`.
@@ -125,7 +110,9 @@ and `make eco-checks-cases` (the revision's frozen placement, power grid, clock 
 at each corner, netlist, parasitics and GDS; the base's views are built beside them), `make model` (the Murphi models;
 needs the Debian package rumur), and `make signoff`, which rebuilds the base and the revision from the sources to GDS,
 runs both sign-offs side by side (seven jobs each) and the own checks of both layouts; with
-`SIGNOFF_FLAGS=--record` it renews `runs/signoff.csv`. From a clean clone it took 4 hours 9 minutes at release 1.0 and about 6 hours at commit 93913fb (runs 34 and 35, `runs/whole_signoff.rst`); at commit 0255da0 synthesis, both layouts and the views took ten minutes and the revision's sign-off run 2 h 43 min, and the base's, run again alone after it was killed for want of memory, 2 h 26 min. The two runs side by side need the machine's swap (56 GB here).
+`SIGNOFF_FLAGS=--record` it renews `runs/signoff.csv`. From a clean clone of commit 0255da0, synthesis, both layouts and the views took ten minutes, the revision's
+sign-off run 2 h 43 min and the base's, run alone, 2 h 26 min (`runs/whole_signoff.rst`). Side by side, the two
+sign-off runs need more than the machine's 47 GB of memory: switch on swap first (56 GB here).
 
 Layout
 ------
