@@ -96,7 +96,7 @@ The test command is
 which runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, synthesis, the layout through
 detailed placement, an equivalence proof of the placed netlist against the RTL, the early sign-off of the placed
 design, and the floorplan and scan checks with their failing cases. The function checks and the layout run side by
-side. A run of `.ci/run` on a clean clone of commit cdc924d, with an empty home folder, passed in 28.6 minutes on this machine with nothing else running. It needs the installed tools that `tools/README.rst` names
+side. A run of `.ci/run` on a clean clone of commit 98fbf3e, with an empty home folder, passed in 29.4 minutes on this machine with nothing else running. It needs the installed tools that `tools/README.rst` names
 (synthesis, place and route, simulation and equivalence tools, OpenROAD, Verilator) and the sign-off command
 `signoff`, which is the project's sign-off: only SIGNOFF PASS is signed off. `.ci/run` installs the Debian packages
 the scripts use and calls `make ci`.
